@@ -1,0 +1,138 @@
+=======================================
+I/O Coherency Bridge Design Review
+=======================================
+
+.. sectnum::
+
+First Review
+============
+
+The plan was given, with the requirements alone, to reviewers who had no part in
+it. Each worked concrete cases through one kind of fault across the whole
+design: ordinary operation, limits with errors and mode changes, and the budgets.
+Every fault they showed has been fixed in the plan, and the Specification
+describes the fixed design. The faults are listed in the following table with
+the test or run that covers each.
+
++-------+----------+----------------------------------------+----------------------------------------+------------------------------+
+| ID    | Severity | Failing case                           | Fix or reason for none                 | Test or run                  |
++=======+==========+========================================+========================================+==============================+
+| DR-1  | high     | Two DMA streams interleave lines into  | Dirty snoop beats take the RAM write   | +test=dirty_streams, two     |
+|       |          | one bank and every snoop returns dirty | port first. W beats wait in a          | interleaved streams into one |
+|       |          | data. W beats hold the RAM write port  | four-beat buffer per bank whose        | bank with every snoop dirty  |
+|       |          | for 8 of 32 cycles, the four-beat      | credits return to the ingress, which   | and every byte checked       |
+|       |          | snoop data buffer overflows, and the   | lowers ``s_wready`` when they run out. |                              |
+|       |          | line leaves with all-ones strobes over |                                        |                              |
+|       |          | stale bytes.                           |                                        |                              |
++-------+----------+----------------------------------------+----------------------------------------+------------------------------+
+| DR-2  | high     | The last CR of a partial line is       | The AW leaves once the W beats and     | latency assertion on every   |
+|       |          | PassDirty with four CD beats. Counted  | both CRs are in, and the commit reader | line of every run, and       |
+|       |          | from that CR, the AW left 8 to 9       | waits beat by beat for the merge. The  | +test=latency with CD before |
+|       |          | cycles later, and the count had been   | router reads CR beside it and tags CD  | CR                           |
+|       |          | moved to the last CD beat.             | from a per-port queue filled at AC     |                              |
+|       |          |                                        | issue. The count starts at the         |                              |
+|       |          |                                        | registered CR on the last port.        |                              |
++-------+----------+----------------------------------------+----------------------------------------+------------------------------+
+| DR-3  | medium   | Two lines of one bank get their last   | The bank pushes commit requests        | +test=latency, back-to-back  |
+|       |          | CR in consecutive cycles. With a       | against credits into a two-entry queue | CRs for two lines of one     |
+|       |          | request and grant handshake the second | per bank in the top. An empty queue    | bank                         |
+|       |          | waits three cycles for the first, and  | offers the request in the cycle it     |                              |
+|       |          | its AW leaves 6 cycles after its CR.   | arrives.                               |                              |
++-------+----------+----------------------------------------+----------------------------------------+------------------------------+
+| DR-4  | medium   | A powered-down cluster never answers   | ``SNOOP_EN`` and ``PORTn_IDLE`` for    | +test=port_disable, port 1   |
+|       |          | AC. Every line waits for its response, | each port. A disabled port counts as a | disabled and enabled again   |
+|       |          | all 64 lines fill, and AW stalls.      | clean response. The power-down and     | by the sequence in           |
+|       |          |                                        | power-up sequences are specified.      | mid-traffic, with data and   |
+|       |          |                                        |                                        | order checked                |
++-------+----------+----------------------------------------+----------------------------------------+------------------------------+
+| DR-5  | high     | Power-on reset in ``func``. The clock  | The retimed reset forces every clock   | four-state simulation from X |
+|       |          | gates are closed during reset, so the  | gate open while asserted. The minimum  | in make signoff, and         |
+|       |          | synchronously reset flops behind them  | reset length counts the latch cycle of | +test=resets at minimum      |
+|       |          | see no edge and keep X.                | the gate.                              | length from a random start   |
+|       |          |                                        |                                        | state                        |
++-------+----------+----------------------------------------+----------------------------------------+------------------------------+
+| DR-6  | high     | ``rst_n`` is pulsed in mid-traffic     | The peers' channel state is part of    | +test=resets, mid-traffic    |
+|       |          | while the system cache, NoC and        | the core reset, and they are reset     | core reset with the peers,   |
+|       |          | clusters run on. A cut W burst is      | with ``rst_n``. To reset the core      | drain then reset with live   |
+|       |          | completed by the next line's beats, a  | alone while they run, software drains  | peers, and an access in the  |
+|       |          | stale B frees a reused line, and a     | the bridge first.                      | first cycle after each reset |
+|       |          | stale CR is matched to a new snoop.    |                                        |                              |
++-------+----------+----------------------------------------+----------------------------------------+------------------------------+
+| DR-7  | medium   | 32-byte WriteUniques at one beat per   | Throughput is specified for line-sized | +test=sustained with         |
+|       |          | cycle need a line and a snoop every 2  | writes, which is one write every four  | line-sized writes of full    |
+|       |          | cycles, twice what the lines and       | cycles whatever its size.              | and partial strobes, and     |
+|       |          | downstream bursts carry.               |                                        | +test=small_writes           |
++-------+----------+----------------------------------------+----------------------------------------+------------------------------+
+| DR-8  | medium   | A line was held until its downstream   | A line's RAM rows and mask are freed   | +test=sustained with a round |
+|       |          | B, so 16 lines per bank covered 256    | after its commit read, and a           | trip of 232 cycles and a     |
+|       |          | cycles less the pipeline and the       | completion tracker keeps its address   | system cache latency of 64   |
+|       |          | system cache latency, not the round    | and write number until B. The covered  | cycles, at one beat per      |
+|       |          | trip.                                  | round trip is derived as 237 cycles    | cycle                        |
+|       |          |                                        | with a system cache latency of 64      |                              |
+|       |          |                                        | cycles.                                |                              |
++-------+----------+----------------------------------------+----------------------------------------+------------------------------+
+| DR-9  | medium   | Four banks send about 208 wires each   | Banks 0 and 1, and banks 2 and 3,      | make signoff, global route   |
+|       |          | to the AXI master in the east margin,  | share one commit data bus each, merged | of the top without overflow, |
+|       |          | 425 beside the ingress against about   | beside bank1 and bank2.                | with its congestion map kept |
+|       |          | 364 tracks.                            |                                        | in the run record            |
++-------+----------+----------------------------------------+----------------------------------------+------------------------------+
+| DR-10 | medium   | The macro Liberty gives 4.4 mW each    | The SRAM wrapper gates each macro      | make signoff, IR drop at     |
+|       |          | with both clocks running every cycle,  | clock by its enable. IR runs add 2.5   | every level and the sum of   |
+|       |          | against 2.5 mW assumed for IR drop,    | mW per macro. The 3% is shared as 1%   | the levels' drops for each   |
+|       |          | and the partitions had the smaller     | for the top grid and 2% inside a       | rail                         |
+|       |          | share of the drop.                     | partition.                             |                              |
++-------+----------+----------------------------------------+----------------------------------------+------------------------------+
+| DR-11 | medium   | Outlines sized from synthesized area   | Outlines are sized from the placed     | make signoff, utilization of |
+|       |          | reach 56% in the bank and about 60% in | area after scan, clock tree, hold and  | every routed level in both   |
+|       |          | the final ingress once hold buffers,   | repair, and the ingress from the final | revisions                    |
+|       |          | taps, clock tree and repair are added. | revision's content.                    |                              |
++-------+----------+----------------------------------------+----------------------------------------+------------------------------+
+
+The review also noted, without a fault, that the top's own 1,700 to 2,600 flops
+and their clock tree would draw 2 to 3 mW if never gated. The idle power target
+then holds only with the top's port slices and register file gated too, and the
+plan gates them.
+
+Second Review
+=============
+
+A second review of the fixed plan worked further cases through the allocation,
+reset and clock gating paths. Its five cases are listed in the following table.
+The status of each is set when its fix has been checked in the design.
+
++------+----------+--------------------------------------+------------------------------------+----------------------------+--------+
+| ID   | Severity | Failing case                         | Fix or reason for none             | Test or run                | Status |
++======+==========+======================================+====================================+============================+========+
+| SR-1 | high     | A line's entry is freed after its    | Each write gets a write number     | +test=sustained, tags      | open   |
+|      |          | commit read, so its tag can go to a  | that stays unique until its        | reused under a 64-cycle    |        |
+|      |          | new write while the old write still  | upstream B. It travels with        | system cache latency, and  |        |
+|      |          | waits for its downstream B. A        | ``alloc_``, is kept by the         | +test=random with          |        |
+|      |          | completion found by tag would then   | completion tracker and comes back  | downstream B out of order  |        |
+|      |          | be credited to the new write.        | with ``done_up_``.                 |                            |        |
++------+----------+--------------------------------------+------------------------------------+----------------------------+--------+
+| SR-2 | high     | Between the snoop and the downstream | Integration rule: the interconnect | SoC integration test of    | open   |
+|      |          | write, a CPU can read the line back  | holds fills of the line by a       | the rule, and +test=random |        |
+|      |          | from the system cache and keep stale | cluster from the bridge's AC       | for the order of AC, CR    |        |
+|      |          | data. The bridge has no means to     | handshake on that cluster's port   | and downstream AW of every |        |
+|      |          | stop it.                             | until the downstream B.            | line                       |        |
++------+----------+--------------------------------------+------------------------------------+----------------------------+--------+
+| SR-3 | high     | A core-only reset returns            | ``DRAIN`` resets to 1. After every | +test=resets, core reset   | open   |
+|      |          | ``SNOOP_EN`` to both ports enabled.  | core reset, software writes        | with port 1 disabled       |        |
+|      |          | Traffic that restarts at once snoops | ``SNOOP_EN`` and then clears       | beforehand, and            |        |
+|      |          | a cluster that is powered down,      | ``DRAIN``.                         | +test=port_disable         |        |
+|      |          | which never answers.                 |                                    |                            |        |
++------+----------+--------------------------------------+------------------------------------+----------------------------+--------+
+| SR-4 | high     | W beats sent ahead of their AW wait  | The south W slice takes a beat     | +test=resets, drain with W | open   |
+|      |          | in the south W slice while the drain | only while beats are owed to AWs   | offered ahead of AW, then  |        |
+|      |          | refuses the AW. The bridge reports   | already accepted at the pin. Idle  | core reset                 |        |
+|      |          | idle, the core reset drops the       | includes every port slice.         |                            |        |
+|      |          | beats, and the master's burst comes  |                                    |                            |        |
+|      |          | up short afterwards.                 |                                    |                            |        |
++------+----------+--------------------------------------+------------------------------------+----------------------------+--------+
+| SR-5 | medium   | In the final revision the ingress    | The meters stay clocked,           | +test=idle on the final    | open   |
+|      |          | root gate also stops the bandwidth   | independently of the root gate,    | revision, traffic after a  |        |
+|      |          | meters. Their buckets stop refilling | until every bucket with a nonzero  | long idle gap              |        |
+|      |          | while the ingress is idle, and the   | rate is full, and are then gated.  |                            |        |
+|      |          | first writes after a long gap wait   | Every bucket starts full after     |                            |        |
+|      |          | or lose priority.                    | reset.                             |                            |        |
++------+----------+--------------------------------------+------------------------------------+----------------------------+--------+
