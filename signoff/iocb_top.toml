@@ -1,0 +1,48 @@
+# ============================================================================
+# iocb_top.toml
+# Sign-off configuration of the bridge top level
+# ============================================================================
+
+include = "signoff/iocb_top.limits.toml"
+design  = "designs/iocb_top.json"
+
+[files]
+synth = "build/iocb_top/synth.v"
+def   = "build/iocb_top/final.def"
+gds   = "build/iocb_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/iocb_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/iocb_top_shift.sdc"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "merge_bank"
+lef  = "build/views/merge_bank.lef"
+gds  = "build/merge_bank/final.gds"
+lib  = { slow = "build/views/merge_bank.slow.lib", fast = "build/views/merge_bank.fast.lib", typical = "build/views/merge_bank.typical.lib" }
+
+[[macro]]
+name = "ingress"
+lef  = "build/views/ingress.lef"
+gds  = "build/ingress/final.gds"
+lib  = { slow = "build/views/ingress.slow.lib", fast = "build/views/ingress.fast.lib", typical = "build/views/ingress.typical.lib" }
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["func"]
+reason = "both resets are asynchronous at the pins and reach only their synchronizers"
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and stitched after the floorplan"

@@ -1,0 +1,30 @@
+# ============================================================================
+# merge_bank.toml
+# Sign-off configuration of the merge bank
+# ============================================================================
+
+include = "signoff/merge_bank.limits.toml"
+design  = "designs/merge_bank.json"
+
+[files]
+synth = "build/merge_bank/synth.v"
+def   = "build/merge_bank/final.def"
+gds   = "build/merge_bank/final.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/merge_bank_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/merge_bank_shift.sdc"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and stitched after the floorplan"
