@@ -1,0 +1,1136 @@
+// =============================================================================
+// iocb_tb.sv : self-checking top-level testbench of iocb_top
+// =============================================================================
+
+`timescale 1ns/1ps
+
+module iocb_tb;
+  import iocb_tb_pkg::*;
+
+  // ---------------------------------------------------------------------------
+  // Clocks and resets
+  // ---------------------------------------------------------------------------
+  // pclk runs at 10.03 ns so that its phase drifts against clk.
+  localparam realtime PCLK_PERIOD = 10.03;
+  localparam int      RST_CYCLES  = 32;
+  localparam int      PRST_CYCLES = 4;
+
+  realtime clk_period = 1.25;
+  logic    clk = 1'b0;
+  logic    pclk = 1'b0;
+  logic    rst_n = 1'b0;
+  logic    presetn = 1'b0;
+  logic    peer_rst_n = 1'b0;
+  int      cycles = 0;
+
+  initial begin
+    real period;
+    if ($value$plusargs("period_ns=%f", period))
+      clk_period = period;
+    forever begin
+      #(clk_period / 2);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    #(3.3);
+    forever begin
+      #(PCLK_PERIOD / 2);
+      pclk = ~pclk;
+    end
+  end
+
+  always @(posedge clk)
+    cycles++;
+
+  // ---------------------------------------------------------------------------
+  // Bridge pins
+  // ---------------------------------------------------------------------------
+  logic [23:0]  scan_out;
+
+  logic         s_awvalid;
+  logic         s_awready;
+  aw_t          s_aw;
+  logic         s_wvalid;
+  logic         s_wready;
+  logic [127:0] s_wdata;
+  logic [15:0]  s_wstrb;
+  logic         s_wlast;
+  logic         s_bvalid;
+  logic         s_bready;
+  logic [7:0]   s_bid;
+  logic [1:0]   s_bresp;
+
+  logic [1:0]        acvalid;
+  logic [1:0]        acready;
+  logic [1:0][39:0]  acaddr;
+  logic [1:0][3:0]   acsnoop;
+  logic [1:0][2:0]   acprot;
+  logic [1:0]        crvalid;
+  logic [1:0]        crready;
+  logic [1:0][4:0]   crresp;
+  logic [1:0]        cdvalid;
+  logic [1:0]        cdready;
+  logic [1:0][127:0] cddata;
+  logic [1:0]        cdlast;
+
+  logic         m_awvalid;
+  logic         m_awready;
+  logic [4:0]   m_awid;
+  logic [39:0]  m_awaddr;
+  logic [7:0]   m_awlen;
+  logic [2:0]   m_awsize;
+  logic [1:0]   m_awburst;
+  logic         m_awlock;
+  logic [3:0]   m_awcache;
+  logic [2:0]   m_awprot;
+  logic [3:0]   m_awqos;
+  logic [3:0]   m_awregion;
+  logic         m_wvalid;
+  logic         m_wready;
+  logic [127:0] m_wdata;
+  logic [15:0]  m_wstrb;
+  logic         m_wlast;
+  logic         m_bvalid;
+  logic         m_bready;
+  logic [4:0]   m_bid;
+  logic [1:0]   m_bresp;
+
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [3:0]   apb_pstrb;
+  logic [2:0]   apb_pprot;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+
+  iocb_top dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .pclk            (pclk),
+    .presetn         (presetn),
+    .scan_en         (1'b0),
+    .test_mode       (1'b0),
+    .scan_in         (24'd0),
+    .scan_out        (scan_out),
+    .s_awvalid       (s_awvalid),
+    .s_awready       (s_awready),
+    .s_awid          (s_aw.id),
+    .s_awaddr        (s_aw.addr),
+    .s_awlen         (s_aw.len),
+    .s_awsize        (s_aw.size),
+    .s_awburst       (s_aw.burst),
+    .s_awlock        (s_aw.lock),
+    .s_awcache       (s_aw.cache),
+    .s_awprot        (s_aw.prot),
+    .s_awqos         (s_aw.qos),
+    .s_awregion      (s_aw.region),
+    .s_awsnoop       (s_aw.snoop),
+    .s_awdomain      (s_aw.domain),
+    .s_awbar         (s_aw.bar),
+    .s_wvalid        (s_wvalid),
+    .s_wready        (s_wready),
+    .s_wdata         (s_wdata),
+    .s_wstrb         (s_wstrb),
+    .s_wlast         (s_wlast),
+    .s_bvalid        (s_bvalid),
+    .s_bready        (s_bready),
+    .s_bid           (s_bid),
+    .s_bresp         (s_bresp),
+    .snp0_acvalid    (acvalid[0]),
+    .snp0_acready    (acready[0]),
+    .snp0_acaddr     (acaddr[0]),
+    .snp0_acsnoop    (acsnoop[0]),
+    .snp0_acprot     (acprot[0]),
+    .snp0_crvalid    (crvalid[0]),
+    .snp0_crready    (crready[0]),
+    .snp0_crresp     (crresp[0]),
+    .snp0_cdvalid    (cdvalid[0]),
+    .snp0_cdready    (cdready[0]),
+    .snp0_cddata     (cddata[0]),
+    .snp0_cdlast     (cdlast[0]),
+    .snp1_acvalid    (acvalid[1]),
+    .snp1_acready    (acready[1]),
+    .snp1_acaddr     (acaddr[1]),
+    .snp1_acsnoop    (acsnoop[1]),
+    .snp1_acprot     (acprot[1]),
+    .snp1_crvalid    (crvalid[1]),
+    .snp1_crready    (crready[1]),
+    .snp1_crresp     (crresp[1]),
+    .snp1_cdvalid    (cdvalid[1]),
+    .snp1_cdready    (cdready[1]),
+    .snp1_cddata     (cddata[1]),
+    .snp1_cdlast     (cdlast[1]),
+    .m_awvalid       (m_awvalid),
+    .m_awready       (m_awready),
+    .m_awid          (m_awid),
+    .m_awaddr        (m_awaddr),
+    .m_awlen         (m_awlen),
+    .m_awsize        (m_awsize),
+    .m_awburst       (m_awburst),
+    .m_awlock        (m_awlock),
+    .m_awcache       (m_awcache),
+    .m_awprot        (m_awprot),
+    .m_awqos         (m_awqos),
+    .m_awregion      (m_awregion),
+    .m_wvalid        (m_wvalid),
+    .m_wready        (m_wready),
+    .m_wdata         (m_wdata),
+    .m_wstrb         (m_wstrb),
+    .m_wlast         (m_wlast),
+    .m_bvalid        (m_bvalid),
+    .m_bready        (m_bready),
+    .m_bid           (m_bid),
+    .m_bresp         (m_bresp),
+    .apb_psel        (apb_psel),
+    .apb_penable     (apb_penable),
+    .apb_pwrite      (apb_pwrite),
+    .apb_paddr       (apb_paddr),
+    .apb_pwdata      (apb_pwdata),
+    .apb_pstrb       (apb_pstrb),
+    .apb_pprot       (apb_pprot),
+    .apb_prdata      (apb_prdata),
+    .apb_pready      (apb_pready),
+    .apb_pslverr     (apb_pslverr)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Peers and checkers
+  // ---------------------------------------------------------------------------
+  logic [1:0] port_enable_shadow = 2'b11;
+  logic       drain_shadow = 1'b1;
+
+  iocb_tb_ace_master u_master (
+    .clk(clk), .reset_n(peer_rst_n),
+    .s_awvalid(s_awvalid), .s_awready(s_awready), .s_aw(s_aw),
+    .s_wvalid(s_wvalid), .s_wready(s_wready), .s_wdata(s_wdata), .s_wstrb(s_wstrb), .s_wlast(s_wlast),
+    .s_bvalid(s_bvalid), .s_bready(s_bready), .s_bid(s_bid), .s_bresp(s_bresp));
+
+  iocb_tb_snoop_cluster #(.PORT(0)) u_cluster0 (
+    .clk(clk), .reset_n(peer_rst_n),
+    .acvalid(acvalid[0]), .acready(acready[0]), .acaddr(acaddr[0]), .acsnoop(acsnoop[0]), .acprot(acprot[0]),
+    .crvalid(crvalid[0]), .crready(crready[0]), .crresp(crresp[0]),
+    .cdvalid(cdvalid[0]), .cdready(cdready[0]), .cddata(cddata[0]), .cdlast(cdlast[0]));
+
+  iocb_tb_snoop_cluster #(.PORT(1)) u_cluster1 (
+    .clk(clk), .reset_n(peer_rst_n),
+    .acvalid(acvalid[1]), .acready(acready[1]), .acaddr(acaddr[1]), .acsnoop(acsnoop[1]), .acprot(acprot[1]),
+    .crvalid(crvalid[1]), .crready(crready[1]), .crresp(crresp[1]),
+    .cdvalid(cdvalid[1]), .cdready(cdready[1]), .cddata(cddata[1]), .cdlast(cdlast[1]));
+
+  iocb_tb_system_cache u_cache (
+    .clk(clk), .reset_n(peer_rst_n),
+    .m_awvalid(m_awvalid), .m_awready(m_awready), .m_awid(m_awid), .m_awaddr(m_awaddr),
+    .m_wvalid(m_wvalid), .m_wready(m_wready), .m_wdata(m_wdata), .m_wstrb(m_wstrb), .m_wlast(m_wlast),
+    .m_bvalid(m_bvalid), .m_bready(m_bready), .m_bid(m_bid), .m_bresp(m_bresp));
+
+  iocb_tb_apb_master u_apb (
+    .pclk(pclk), .presetn(presetn),
+    .psel(apb_psel), .penable(apb_penable), .pwrite(apb_pwrite), .paddr(apb_paddr),
+    .pwdata(apb_pwdata), .pstrb(apb_pstrb), .pprot(apb_pprot),
+    .prdata(apb_prdata), .pready(apb_pready), .pslverr(apb_pslverr));
+
+  iocb_tb_scoreboard u_scoreboard (
+    .clk(clk), .rst_n(rst_n), .port_enable_shadow(port_enable_shadow), .drain_shadow(drain_shadow),
+    .s_awvalid(s_awvalid), .s_awready(s_awready), .s_aw(s_aw),
+    .s_wvalid(s_wvalid), .s_wready(s_wready), .s_wdata(s_wdata), .s_wstrb(s_wstrb), .s_wlast(s_wlast),
+    .s_bvalid(s_bvalid), .s_bready(s_bready), .s_bid(s_bid), .s_bresp(s_bresp),
+    .acvalid(acvalid), .acready(acready), .acaddr(acaddr), .acsnoop(acsnoop), .acprot(acprot),
+    .crvalid(crvalid), .crready(crready), .crresp(crresp),
+    .cdvalid(cdvalid), .cdready(cdready), .cddata(cddata), .cdlast(cdlast),
+    .m_awvalid(m_awvalid), .m_awready(m_awready), .m_awid(m_awid), .m_awaddr(m_awaddr), .m_awlen(m_awlen),
+    .m_awsize(m_awsize), .m_awburst(m_awburst), .m_awlock(m_awlock), .m_awcache(m_awcache),
+    .m_awprot(m_awprot), .m_awqos(m_awqos), .m_awregion(m_awregion),
+    .m_wvalid(m_wvalid), .m_wready(m_wready), .m_wdata(m_wdata), .m_wstrb(m_wstrb), .m_wlast(m_wlast),
+    .m_bvalid(m_bvalid), .m_bready(m_bready), .m_bid(m_bid), .m_bresp(m_bresp));
+
+  // ---------------------------------------------------------------------------
+  // Run control
+  // ---------------------------------------------------------------------------
+  string       test_name = "random";
+  int          seed = 1;
+  int          watchdog_cycles = 20000;
+  int          lines_per_bank = 16;
+  logic [31:0] random_state = 32'h2545_F491;
+
+  function automatic logic [31:0] random32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic logic chance(int percent);
+    return (random32() % 100) < percent;
+  endfunction
+
+  always @(posedge clk)
+    if (cycles > watchdog_cycles) begin
+      bench_error($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
+      finish_run();
+    end
+
+  task automatic finish_run();
+    $display("FIGURE cycles %0d", cycles);
+    if (u_scoreboard.latency_checked > 0)
+      $display("FIGURE snoop_to_aw_max_cycles %0d", u_scoreboard.latency_worst);
+    $display("FIGURE snoop_to_aw_lines %0d", u_scoreboard.latency_checked);
+    $display("DEBUG excluded %p", u_scoreboard.excluded);
+    $display("FIGURE downstream_lines %0d", u_scoreboard.downstream_lines);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", error_count);
+    end
+    $finish;
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets
+  // ---------------------------------------------------------------------------
+  task automatic power_on();
+    rst_n = 1'b0;
+    peer_rst_n = 1'b0;
+    presetn = 1'b0;
+    drain_shadow = 1'b1;
+    port_enable_shadow = 2'b11;
+    #(0.4);
+    fork
+      begin
+        #(RST_CYCLES * clk_period);
+        rst_n = 1'b1;
+        peer_rst_n = 1'b1;
+      end
+      begin
+        #(PRST_CYCLES * PCLK_PERIOD);
+        presetn = 1'b1;
+      end
+    join
+  endtask
+
+  // Core reset at its minimum length, placed between clock edges
+  task automatic core_reset(input logic with_peers);
+    #(0.3 * clk_period);
+    rst_n = 1'b0;
+    if (with_peers)
+      peer_rst_n = 1'b0;
+    drain_shadow = 1'b1;
+    port_enable_shadow = 2'b11;
+    #(RST_CYCLES * clk_period);
+    rst_n = 1'b1;
+    peer_rst_n = 1'b1;
+  endtask
+
+  task automatic apb_reset();
+    #(0.37 * PCLK_PERIOD);
+    presetn = 1'b0;
+    #(PRST_CYCLES * PCLK_PERIOD);
+    presetn = 1'b1;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Register access
+  // ---------------------------------------------------------------------------
+  task automatic register_access(input logic write, input logic [11:0] addr, input logic [31:0] wdata,
+                                 input logic [3:0] strobe, output logic [31:0] rdata,
+                                 output logic slverr, output logic cut);
+    logic [1:0] enable_after;
+    enable_after = port_enable_shadow;
+    if (write && addr == REG_CTRL && strobe[0] && !wdata[0])
+      drain_shadow = 1'b0;
+    if (write && addr == REG_SNOOP_EN && strobe[0]) begin
+      enable_after = wdata[1:0];
+      port_enable_shadow = port_enable_shadow & wdata[1:0];
+    end
+    u_apb.access(write, addr, wdata, strobe, rdata, slverr, cut);
+    if (write && addr == REG_CTRL && strobe[0] && wdata[0])
+      drain_shadow = 1'b1;
+    if (write && addr == REG_SNOOP_EN && strobe[0] && !slverr && !cut)
+      port_enable_shadow = enable_after;
+  endtask
+
+  task automatic reg_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strobe = 4'hF);
+    logic [31:0] rdata;
+    logic        slverr;
+    logic        cut;
+    register_access(1'b1, addr, data, strobe, rdata, slverr, cut);
+    if (slverr || cut)
+      bench_error($sformatf("APB write of %h to %h failed (pslverr %b)", data, addr, slverr));
+  endtask
+
+  task automatic reg_read(input logic [11:0] addr, output logic [31:0] data);
+    logic slverr;
+    logic cut;
+    register_access(1'b0, addr, 32'd0, 4'h0, data, slverr, cut);
+    if (slverr || cut)
+      bench_error($sformatf("APB read of %h failed (pslverr %b)", addr, slverr));
+  endtask
+
+  task automatic reg_expect(input logic [11:0] addr, input logic [31:0] expected, input logic [31:0] mask = '1);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if ((data & mask) !== (expected & mask))
+      bench_error($sformatf("register %h reads %h, expected %h (mask %h)", addr, data, expected, mask));
+  endtask
+
+  task automatic reg_unmapped(input logic [11:0] addr);
+    logic [31:0] data;
+    logic        slverr;
+    logic        cut;
+    register_access(1'b0, addr, 32'd0, 4'h0, data, slverr, cut);
+    if (slverr !== 1'b1 || data !== 32'd0)
+      bench_error($sformatf("unmapped read of %h: pslverr %b data %h, expected 1 and 0", addr, slverr, data));
+    register_access(1'b1, addr, 32'hFFFF_FFFF, 4'hF, data, slverr, cut);
+    if (slverr !== 1'b1)
+      bench_error($sformatf("unmapped write of %h: pslverr %b, expected 1", addr, slverr));
+  endtask
+
+  // Software set-up after every core reset, retried while the core is still in reset
+  task automatic core_setup(input logic [1:0] enable = 2'b11);
+    logic [31:0] rdata;
+    logic        slverr;
+    logic        cut;
+    int          tries;
+    tries = 0;
+    do begin
+      register_access(1'b1, REG_SNOOP_EN, {30'd0, enable}, 4'hF, rdata, slverr, cut);
+      tries++;
+    end while ((slverr || cut) && tries < 16);
+    if (slverr || cut)
+      bench_error("SNOOP_EN write still refused 16 accesses after the core reset");
+    reg_write(REG_CTRL, 32'd0);
+  endtask
+
+  // STATUS read, judged against the traffic seen at the pins during the access
+  task automatic status_read(output logic [31:0] status);
+    int quiet_before;
+    quiet_before = u_scoreboard.edge_count - u_scoreboard.last_activity_edge;
+    u_scoreboard.start_window();
+    reg_read(REG_STATUS, status);
+    if (status[0] && u_scoreboard.window_min_outstanding > 0)
+      bench_error($sformatf("STATUS.BRIDGE_IDLE is 1 while %0d writes were outstanding throughout the read",
+                            u_scoreboard.window_min_outstanding));
+    for (int port = 0; port < 2; port++)
+      if (status[1 + port] && u_scoreboard.window_min_port_busy[port] > 0)
+        bench_error($sformatf("STATUS.PORT%0d_IDLE is 1 while a snoop on that port was waiting throughout the read", port));
+    if (quiet_before > 16 && u_scoreboard.last_activity_edge < u_scoreboard.window_start_edge
+        && u_scoreboard.window_max_outstanding == 0 && status[2:0] != 3'b111)
+      bench_error($sformatf("STATUS reads %h while the bridge had no traffic at all", status));
+    if (status[31:3] != 0)
+      bench_error($sformatf("STATUS reads %h, reserved bits set", status));
+  endtask
+
+  task automatic poll_status(input int bit_index, input int limit);
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      status_read(status);
+      polls++;
+    end while (!status[bit_index] && polls < limit);
+    if (!status[bit_index])
+      bench_error($sformatf("STATUS bit %0d still 0 after %0d polls", bit_index, limit));
+  endtask
+
+  task automatic check_identity();
+    logic [31:0] data;
+    reg_expect(REG_ID, ID_VALUE);
+    reg_read(REG_CONFIG, data);
+    if (data[15:8] != 8'd4 || data[23:16] != 8'd8 || data[31:24] != 8'd0 || data[7:0] < 12 || data[7:0] > 24)
+      bench_error($sformatf("CONFIG reads %h", data));
+    lines_per_bank = int'(data[7:0]);
+    reg_expect(REG_CTRL, 32'h1);
+    reg_expect(REG_SNOOP_EN, 32'h3);
+    reg_expect(REG_OUTSTANDING, 32'h0);
+    reg_expect(REG_ERRORS, 32'h0);
+  endtask
+
+  // Quiet bridge: counters and status agree with the pins
+  task automatic check_quiet_registers();
+    logic [31:0] status;
+    reg_expect(REG_OUTSTANDING, 32'h0);
+    reg_expect(REG_ERRORS, 32'(u_scoreboard.error_responses > 65535 ? 65535 : u_scoreboard.error_responses));
+    status_read(status);
+    if (status[2:0] != 3'b111)
+      bench_error($sformatf("STATUS reads %h on a quiet bridge", status));
+  endtask
+
+  task automatic wait_quiet(input int limit);
+    int waited;
+    waited = 0;
+    while (!(u_master.idle() && u_scoreboard.quiet() && u_cluster0.idle() && u_cluster1.idle() && u_cache.idle())
+           && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= limit)
+      bench_error($sformatf("traffic not finished %0d cycles after the last request (%0d writes outstanding)",
+                            limit, u_scoreboard.outstanding));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Write builders
+  // ---------------------------------------------------------------------------
+  function automatic aw_t with_attributes(aw_t aw);
+    aw.cache = 4'(random32());
+    aw.prot = 3'(random32());
+    aw.qos = 4'(random32());
+    aw.region = 4'(random32());
+    aw.domain = chance(50) ? 2'b01 : 2'b10;
+    return aw;
+  endfunction
+
+  // Full-line writes: 0 WriteUnique with partial strobes, 1 WriteUnique full, 2 WriteLineUnique
+  task automatic push_line(input logic [39:0] addr, input int flavour, input int w_mode = W_WITH_AW);
+    aw_t aw;
+    logic [1:0] burst;
+    burst = chance(25) ? BURST_WRAP : BURST_INCR;
+    aw = with_attributes(make_aw(8'(random32()), {addr[39:6], 6'd0}, 8'd3, 3'd4, burst, flavour == 2 ? 3'b001 : 3'b000));
+    u_master.push(aw, flavour == 0 ? STROBE_PARTIAL : STROBE_FULL, w_mode);
+  endtask
+
+  function automatic aw_t random_unique(logic [39:0] line_addr, logic [7:0] id);
+    aw_t aw;
+    int size;
+    int bytes;
+    int offset;
+    int max_len;
+    int lens[4];
+    size = int'(random32() % 5);
+    bytes = 1 << size;
+    aw = with_attributes(make_aw(id, line_addr, 8'd0, 3'(size), BURST_INCR, 3'b000));
+    if (chance(30) && size < 4 || chance(15)) begin
+      lens = '{1, 3, 7, 15};
+      do
+        aw.len = 8'(lens[random32() % 4]);
+      while (bytes * (int'(aw.len) + 1) > 64);
+      aw.burst = BURST_WRAP;
+      offset = int'(random32() % 64) & ~(bytes - 1);
+      aw.addr = line_addr | 40'(offset);
+    end else begin
+      offset = int'(random32() % 64);
+      max_len = (64 - (offset & ~(bytes - 1))) / bytes - 1;
+      if (max_len > 15)
+        max_len = 15;
+      aw.len = 8'(random32() % (max_len + 1));
+      aw.addr = line_addr | 40'(offset);
+    end
+    aw.lock = chance(10);
+    return aw;
+  endfunction
+
+  function automatic aw_t illegal_write(int kind, logic [39:0] line_addr, logic [7:0] id);
+    aw_t aw;
+    aw = with_attributes(make_aw(id, line_addr, 8'd3, 3'd4, BURST_INCR, 3'b000));
+    case (kind)
+      0:  aw.domain = 2'b00;
+      1:  aw.domain = 2'b11;
+      2:  aw.snoop = 3'b010;
+      3:  aw.snoop = 3'b011;
+      4:  aw.snoop = 3'b101;
+      5:  begin aw.snoop = 3'b001; aw.domain = 2'b00; end
+      6:  aw.addr = line_addr | 40'h30;
+      7:  begin aw.addr = line_addr | 40'h08; aw.len = 8'd15; aw.size = 3'd2; end
+      8:  begin aw.len = 8'd7; aw.burst = BURST_WRAP; end
+      9:  begin aw.len = 8'd1; aw.burst = BURST_FIXED; end
+      10: begin aw.len = 8'd16; aw.size = 3'd0; end
+      11: begin aw.len = 8'd0; aw.size = 3'd5; end
+      12: begin aw.snoop = 3'b001; aw.len = 8'd1; end
+      13: begin aw.snoop = 3'b001; aw.burst = BURST_WRAP; aw.addr = line_addr | 40'h10; end
+      14: begin aw.snoop = 3'b001; aw.len = 8'd7; aw.size = 3'd3; end
+      15: begin aw.snoop = 3'b001; aw.burst = BURST_FIXED; end
+      16: begin aw.len = 8'd0; aw.size = 3'd7; end
+      default: begin aw.len = 8'd63; aw.size = 3'd0; end
+    endcase
+    if (classify(aw) != KIND_ILLEGAL)
+      bench_error($sformatf("testbench: illegal write class %0d is legal", kind));
+    return aw;
+  endfunction
+
+  localparam int ILLEGAL_CLASSES = 18;
+
+  // ---------------------------------------------------------------------------
+  // Common start
+  // ---------------------------------------------------------------------------
+  task automatic start_bridge();
+    power_on();
+    wait_cycles(4);
+    check_identity();
+    core_setup();
+    reg_expect(REG_CTRL, 32'h0);
+  endtask
+
+  task automatic finish_test(input int limit = 4000);
+    wait_quiet(limit);
+    check_quiet_registers();
+    if (u_scoreboard.b_order.size() != 0 || u_scoreboard.live.size() != 0)
+      bench_error("writes left without a B at the end of the test");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Tests
+  // ---------------------------------------------------------------------------
+  task automatic test_idle();
+    realtime start_time;
+    start_bridge();
+    wait_cycles(200);
+    start_time = $realtime;
+    $display("FIGURE idle_start_ns %0.1f", start_time);
+    u_scoreboard.start_window();
+    wait_cycles(1600);
+    $display("FIGURE idle_end_ns %0.1f", $realtime);
+    if (u_scoreboard.last_activity_edge >= u_scoreboard.window_start_edge)
+      bench_error("idle: the bridge drove a valid during the idle window");
+    check_quiet_registers();
+    reg_expect(REG_ID, ID_VALUE);
+  endtask
+
+  task automatic test_sustained();
+    logic [39:0] base;
+    int lines;
+    int start_cycle;
+    int start_beats;
+    int window;
+    int beats;
+    base = 40'h01_2340_0000;
+    lines = 352;
+    window = 768;
+    watchdog_cycles = 6000;
+    u_cluster0.round_trip = 232;
+    u_cluster1.round_trip = 232;
+    u_cluster0.dirty_percent = 25;
+    u_cluster1.dirty_percent = 25;
+    u_cache.latency = 64;
+    start_bridge();
+    for (int line = 0; line < lines; line++)
+      push_line(base + 40'(line) * 64, int'(random32() % 3), chance(50) ? W_WITH_AW : W_AHEAD);
+    while (u_master.w_beats_sent < 512)
+      @(posedge clk);
+    start_cycle = cycles;
+    start_beats = u_master.w_beats_sent;
+    $display("FIGURE sustained_start_ns %0.1f", $realtime);
+    wait_cycles(window);
+    $display("FIGURE sustained_end_ns %0.1f", $realtime);
+    beats = u_master.w_beats_sent - start_beats;
+    $display("FIGURE sustained_beats_per_cycle %0.3f", real'(beats) / real'(window));
+    if (beats < window)
+      bench_error($sformatf("sustained: %0d W beats in %0d cycles, below one per cycle", beats, window));
+    finish_test();
+  endtask
+
+  task automatic test_small_writes();
+    logic [39:0] base;
+    int writes;
+    int start_accepted;
+    int window;
+    int accepted;
+    aw_t aw;
+    base = 40'h02_0000_0000;
+    writes = 400;
+    window = 600;
+    watchdog_cycles = 6000;
+    u_cluster0.round_trip = 150;
+    u_cluster1.round_trip = 150;
+    u_cluster0.dirty_percent = 20;
+    u_cluster1.dirty_percent = 20;
+    start_bridge();
+    for (int index = 0; index < writes; index++) begin
+      logic [39:0] addr;
+      addr = base + 40'(index) * 64;
+      if (chance(50))
+        aw = make_aw(8'(index), addr | 40'(random32() % 4) * 16, 8'd0, 3'd4, BURST_INCR, 3'b000);
+      else
+        aw = make_aw(8'(index), addr | 40'(random32() % 3) * 16, 8'd1, 3'd4, BURST_INCR, 3'b000);
+      u_master.push(with_attributes(aw), chance(50) ? STROBE_FULL : STROBE_PARTIAL, W_WITH_AW);
+    end
+    while (u_scoreboard.accepted < 100)
+      @(posedge clk);
+    start_accepted = u_scoreboard.accepted;
+    wait_cycles(window);
+    accepted = u_scoreboard.accepted - start_accepted;
+    $display("FIGURE small_write_cycles_per_write %0.2f", real'(window) / real'(accepted));
+    if (4 * accepted < window - 4)
+      bench_error($sformatf("small writes: %0d writes in %0d cycles, fewer than one every four cycles", accepted, window));
+    finish_test();
+  endtask
+
+  task automatic test_random();
+    logic [39:0] base;
+    logic [39:0] illegal_base;
+    int writes;
+    logic [31:0] status;
+    base = 40'h03_0000_0000 + 40'(seed) * 40'h1_0000;
+    illegal_base = 40'h05_0000_0000;
+    writes = 260;
+    watchdog_cycles = 12000;
+    u_master.aw_gap_percent = 20;
+    u_master.w_gap_percent = 20;
+    u_master.bready_percent = 70;
+    for (int port = 0; port < 2; port++) begin
+      if (port == 0) begin
+        u_cluster0.round_trip = 20 + int'(random32() % 40);
+        u_cluster0.round_trip_jitter = 30;
+        u_cluster0.acready_percent = 70;
+        u_cluster0.cd_gap_percent = 20;
+        u_cluster0.error_percent = 3;
+        u_cluster0.cd_before_cr_percent = 30;
+      end else begin
+        u_cluster1.round_trip = 20 + int'(random32() % 40);
+        u_cluster1.round_trip_jitter = 30;
+        u_cluster1.acready_percent = 70;
+        u_cluster1.cd_gap_percent = 20;
+        u_cluster1.error_percent = 3;
+        u_cluster1.cd_before_cr_percent = 30;
+      end
+    end
+    u_cache.awready_percent = 70;
+    u_cache.wready_percent = 70;
+    u_cache.latency = 16;
+    u_cache.latency_jitter = 60;
+    u_cache.slverr_percent = 3;
+    u_cache.decerr_percent = 2;
+    start_bridge();
+    fork
+      begin
+        for (int index = 0; index < writes; index++) begin
+          int choice;
+          logic [39:0] line_addr;
+          logic [7:0] id;
+          line_addr = base + 40'(random32() % 20) * 64;
+          id = 8'(random32() % 4) << 6 | 8'(random32() % 2);
+          choice = int'(random32() % 100);
+          if (choice < 7)
+            u_master.push(make_barrier(id, chance(50) ? 2'b01 : 2'b11), STROBE_FULL, W_AFTER_AW);
+          else if (choice < 13)
+            u_master.push(illegal_write(int'(random32() % ILLEGAL_CLASSES), illegal_base + 40'(index) * 64, id),
+                          STROBE_FULL, int'(random32() % 3));
+          else if (choice < 28)
+            push_line(line_addr, 2, int'(random32() % 3));
+          else if (choice < 40)
+            push_line(line_addr, int'(random32() % 2), int'(random32() % 3));
+          else
+            u_master.push(random_unique(line_addr, id), int'(random32() % 3), int'(random32() % 3));
+          while (u_master.pending() > 24)
+            @(posedge clk);
+        end
+      end
+      begin
+        repeat (6) begin
+          wait_cycles(300);
+          status_read(status);
+        end
+      end
+    join
+    finish_test(6000);
+  endtask
+
+  task automatic test_errors();
+    logic [39:0] base;
+    logic [39:0] illegal_base;
+    logic [39:0] directed;
+    logic [31:0] data;
+    watchdog_cycles = 12000;
+    base = 40'h06_0000_0000;
+    illegal_base = 40'h07_0000_0000;
+    u_cluster0.round_trip = 30;
+    u_cluster1.round_trip = 34;
+    start_bridge();
+
+    // Every illegal class between legal writes
+    for (int kind = 0; kind < ILLEGAL_CLASSES; kind++) begin
+      push_line(base + 40'(kind) * 64, kind % 3);
+      u_master.push(illegal_write(kind, illegal_base + 40'(kind) * 64, 8'(kind)), STROBE_FULL, kind % 3);
+    end
+
+    // Barriers and exclusive writes
+    for (int index = 0; index < 4; index++) begin
+      aw_t aw;
+      push_line(base + 40'h1000 + 40'(index) * 64, 0);
+      u_master.push(make_barrier(8'(index), index % 2 == 1 ? 2'b11 : 2'b01), STROBE_FULL, W_AFTER_AW);
+      aw = random_unique(base + 40'h2000 + 40'(index) * 64, 8'h40);
+      aw.lock = 1'b1;
+      u_master.push(aw, STROBE_PARTIAL, W_WITH_AW);
+    end
+
+    // Snoop errors and system cache errors, addressed
+    for (int index = 0; index < 16; index++) begin
+      directed = {4'hD, 2'(index), 2'(index >> 2), 26'd0, 6'd0} + 40'(index) * 256 + 40'(index % 4) * 64;
+      push_line(directed, index % 3);
+    end
+    finish_test();
+
+    // ERRORS counts and clears
+    reg_expect(REG_ERRORS, 32'(u_scoreboard.error_responses));
+    if (u_scoreboard.error_responses < ILLEGAL_CLASSES + 12)
+      bench_error($sformatf("errors: only %0d error responses", u_scoreboard.error_responses));
+    reg_write(REG_ERRORS, 32'h0, 4'h1);
+    u_scoreboard.error_responses = 0;
+    reg_expect(REG_ERRORS, 32'h0);
+
+    // Read-only registers, strobes and unmapped addresses
+    reg_write(REG_ID, 32'h0);
+    reg_write(REG_CONFIG, 32'h0);
+    reg_write(REG_STATUS, 32'h0);
+    reg_write(REG_OUTSTANDING, 32'hFF);
+    reg_expect(REG_ID, ID_VALUE);
+    reg_expect(REG_OUTSTANDING, 32'h0);
+    reg_write(REG_SNOOP_EN, 32'h0, 4'h0);
+    reg_expect(REG_SNOOP_EN, 32'h3);
+    reg_write(REG_CTRL, 32'h1, 4'hE);
+    reg_expect(REG_CTRL, 32'h0);
+    reg_write(REG_CTRL, 32'hFFFF_FFFF);
+    reg_expect(REG_CTRL, 32'h1);
+    reg_write(REG_CTRL, 32'h0);
+    reg_write(REG_SNOOP_EN, 32'hFFFF_FFFF);
+    reg_expect(REG_SNOOP_EN, 32'h3);
+    reg_unmapped(12'h014);
+    reg_unmapped(12'h0FC);
+    reg_unmapped(12'h108);
+    reg_unmapped(12'h13C);
+    reg_unmapped(12'h180);
+    reg_unmapped(12'h1FC);
+    reg_unmapped(12'h200);
+    reg_unmapped(12'hFFC);
+    reg_expect(REG_CTRL, 32'h0);
+    reg_expect(REG_SNOOP_EN, 32'h3);
+    reg_expect(REG_ERRORS, 32'h0);
+
+    // OUTSTANDING and BRIDGE_IDLE while B is held
+    u_master.bready_percent = 0;
+    for (int index = 0; index < 6; index++)
+      push_line(base + 40'h3000 + 40'(index) * 64, 1);
+    while (u_scoreboard.accepted < ILLEGAL_CLASSES * 2 + 12 + 16 + 6)
+      @(posedge clk);
+    wait_cycles(200);
+    reg_read(REG_OUTSTANDING, data);
+    if (data < 1 || data > 6)
+      bench_error($sformatf("OUTSTANDING reads %0d with six writes waiting for B", data));
+    status_read(data);
+    if (data[0])
+      bench_error("STATUS.BRIDGE_IDLE reads 1 with six writes waiting for B");
+    u_master.bready_percent = 100;
+    wait_cycles(1);
+
+    // DRAIN holds new writes at the pin
+    reg_write(REG_CTRL, 32'h1);
+    for (int index = 0; index < 4; index++)
+      push_line(base + 40'h4000 + 40'(index) * 64, 0);
+    wait_cycles(100);
+    poll_status(0, 20);
+    reg_write(REG_CTRL, 32'h0);
+    finish_test();
+  endtask
+
+  task automatic test_dirty_streams();
+    logic [39:0] first;
+    logic [39:0] second;
+    int lines;
+    int start_cycle;
+    watchdog_cycles = 8000;
+    first = 40'h08_1000_0000;
+    second = 40'h08_2000_0000;
+    lines = 64;
+    u_cluster0.round_trip = 48;
+    u_cluster1.round_trip = 52;
+    u_cluster0.dirty_percent = 100;
+    u_cluster1.dirty_percent = 100;
+    u_cluster0.clean_data_percent = 0;
+    u_cluster1.clean_data_percent = 0;
+    u_cluster0.cd_before_cr_percent = 30;
+    u_cluster1.cd_before_cr_percent = 30;
+    start_bridge();
+    start_cycle = cycles;
+    for (int line = 0; line < lines; line++) begin
+      aw_t aw;
+      aw = with_attributes(make_aw(8'h10, first + 40'(line) * 256, 8'd3, 3'd4, BURST_INCR, 3'b000));
+      u_master.push(aw, line % 4 == 3 ? STROBE_SPARSE : STROBE_PARTIAL, W_WITH_AW);
+      aw = with_attributes(make_aw(8'h20, second + 40'(line) * 256, 8'd3, 3'd4, BURST_INCR, 3'b000));
+      u_master.push(aw, line % 4 == 1 ? STROBE_SPARSE : STROBE_PARTIAL, W_WITH_AW);
+    end
+    finish_test();
+    $display("FIGURE dirty_streams_cycles_per_line %0.2f", real'(cycles - start_cycle) / real'(2 * lines));
+    if (u_scoreboard.dirty_lines != 2 * lines)
+      bench_error($sformatf("dirty streams: %0d of %0d lines had dirty data", u_scoreboard.dirty_lines, 2 * lines));
+  endtask
+
+  task automatic test_latency();
+    logic [39:0] base;
+    watchdog_cycles = 12000;
+    base = 40'h09_0000_0000;
+    u_cluster0.round_trip = 30;
+    u_cluster1.round_trip = 30;
+    u_cluster0.clean_data_percent = 0;
+    u_cluster1.clean_data_percent = 0;
+    start_bridge();
+
+    // Single lines, clean and dirty, CD after CR
+    u_cluster0.cd_before_cr_percent = 0;
+    u_cluster1.cd_before_cr_percent = 0;
+    for (int index = 0; index < 12; index++) begin
+      push_line(base + 40'(index) * 64, index % 3);
+      wait_cycles(70);
+    end
+
+    // Dirty lines with CD before CR
+    u_cluster0.dirty_percent = 100;
+    u_cluster1.dirty_percent = 100;
+    u_cluster0.cd_before_cr_percent = 100;
+    u_cluster1.cd_before_cr_percent = 100;
+    for (int index = 0; index < 12; index++) begin
+      push_line(base + 40'h1000 + 40'(index) * 64, index % 2);
+      wait_cycles(70);
+    end
+
+    // Two lines of one bank with their last CRs on consecutive edges
+    for (int index = 0; index < 16; index++) begin
+      int bank;
+      int snoops0;
+      int snoops1;
+      bank = index % 4;
+      snoops0 = u_cluster0.snoops;
+      snoops1 = u_cluster1.snoops;
+      u_cluster0.dirty_percent = index % 3 == 0 ? 100 : 0;
+      u_cluster1.dirty_percent = index % 3 == 0 ? 100 : 0;
+      u_cluster0.hold_cr = 1'b1;
+      u_cluster1.hold_cr = 1'b1;
+      push_line(base + 40'h2000 + 40'(index) * 1024 + 40'(bank) * 64, index % 3);
+      push_line(base + 40'h2000 + 40'(index) * 1024 + 40'h100 + 40'(bank) * 64, (index + 1) % 3);
+      while (u_cluster0.snoops < snoops0 + 2 || u_cluster1.snoops < snoops1 + 2)
+        @(posedge clk);
+      wait_cycles(40);
+      u_cluster0.hold_cr = 1'b0;
+      if (index >= 8)
+        @(posedge clk);
+      u_cluster1.hold_cr = 1'b0;
+      wait_cycles(100);
+    end
+    finish_test();
+    if (u_scoreboard.latency_checked < 40)
+      bench_error($sformatf("latency: only %0d lines met the conditions of the limit", u_scoreboard.latency_checked));
+    if (u_scoreboard.latency_pairs < 8)
+      bench_error($sformatf("latency: only %0d back-to-back pairs in one bank", u_scoreboard.latency_pairs));
+    if (u_cluster0.data_ahead_count + u_cluster1.data_ahead_count < 8)
+      bench_error("latency: too few snoops with CD before CR");
+    $display("FIGURE snoop_to_aw_pairs %0d", u_scoreboard.latency_pairs);
+  endtask
+
+  // Power a cluster down and up again by the register sequence, with traffic running
+  task automatic cycle_port(input int port);
+    reg_write(REG_SNOOP_EN, port == 0 ? 32'h2 : 32'h1);
+    poll_status(1 + port, 60);
+    if (port == 0)
+      u_cluster0.powered_down = 1'b1;
+    else
+      u_cluster1.powered_down = 1'b1;
+    wait_cycles(500);
+    if (port == 0)
+      u_cluster0.powered_down = 1'b0;
+    else
+      u_cluster1.powered_down = 1'b0;
+    reg_write(REG_SNOOP_EN, 32'h3);
+  endtask
+
+  task automatic test_port_disable();
+    logic [39:0] base;
+    int writes;
+    watchdog_cycles = 12000;
+    base = 40'h0A_0000_0000;
+    writes = 420;
+    u_cluster0.round_trip = 60;
+    u_cluster1.round_trip = 90;
+    u_cluster1.dirty_percent = 0;
+    u_cluster0.dirty_percent = 40;
+    u_master.aw_gap_percent = 40;
+    start_bridge();
+    fork
+      for (int index = 0; index < writes; index++) begin
+        logic [39:0] line_addr;
+        line_addr = base + 40'(index) * 64;
+        if (chance(50))
+          push_line(line_addr, int'(random32() % 3));
+        else
+          u_master.push(random_unique(line_addr, 8'(random32() % 8)), STROBE_PARTIAL, W_WITH_AW);
+        while (u_master.pending() > 8)
+          @(posedge clk);
+      end
+      begin
+        wait_cycles(300);
+        cycle_port(1);
+        wait_cycles(200);
+        cycle_port(0);
+      end
+    join
+    finish_test();
+  endtask
+
+  // Traffic for the reset test, stopped by a reset of the peers
+  task automatic reset_traffic(input logic [39:0] base, input int writes);
+    for (int index = 0; index < writes; index++) begin
+      if (chance(50))
+        push_line(base + 40'(random32() % 32) * 64, int'(random32() % 3), int'(random32() % 3));
+      else
+        u_master.push(random_unique(base + 40'(random32() % 32) * 64, 8'(random32() % 4)),
+                      STROBE_PARTIAL, int'(random32() % 3));
+    end
+  endtask
+
+  // Access in the first cycle after a reset ends; either answer is legal
+  task automatic first_access();
+    logic [31:0] data;
+    logic        slverr;
+    logic        cut;
+    register_access(1'b0, REG_ID, 32'd0, 4'h0, data, slverr, cut);
+    if (!slverr && !cut && data !== ID_VALUE)
+      bench_error($sformatf("first access after reset: ID reads %h without pslverr", data));
+  endtask
+
+  task automatic test_resets();
+    logic [39:0] base;
+    logic [31:0] data;
+    logic        slverr;
+    logic        cut;
+    int          transfer_cycles;
+    int          start_cycle;
+    watchdog_cycles = 30000;
+    base = 40'h0B_0000_0000;
+    u_cluster0.round_trip = 24;
+    u_cluster1.round_trip = 28;
+    u_master.aw_gap_percent = 30;
+    u_cache.latency = 20;
+    start_bridge();
+
+    // Core reset alone in mid-traffic, peers reset with it
+    reset_traffic(base, 40);
+    wait_cycles(150);
+    core_reset(1'b1);
+    u_master.push(with_attributes(make_aw(8'h1, base + 40'h800, 8'd3, 3'd4, BURST_INCR, 3'b000)), STROBE_FULL, W_WITH_AW);
+    first_access();
+    core_setup();
+    reg_expect(REG_CTRL, 32'h0);
+    reset_traffic(base + 40'h1000, 30);
+    finish_test();
+
+    // Access while the core is held in reset ends at once without effect
+    #(0.3 * clk_period);
+    rst_n = 1'b0;
+    peer_rst_n = 1'b0;
+    drain_shadow = 1'b1;
+    wait_cycles(40);
+    register_access(1'b1, REG_SNOOP_EN, 32'h0, 4'hF, data, slverr, cut);
+    if (slverr !== 1'b1 || u_apb.wait_states != 0)
+      bench_error($sformatf("write during the core reset: pslverr %b after %0d wait states, expected 1 at once",
+                            slverr, u_apb.wait_states));
+    wait_cycles(40);
+    rst_n = 1'b1;
+    peer_rst_n = 1'b1;
+    first_access();
+    core_setup();
+    reg_expect(REG_SNOOP_EN, 32'h3);
+
+    // APB reset alone in mid-traffic
+    reset_traffic(base + 40'h2000, 60);
+    wait_cycles(100);
+    fork
+      begin
+        for (int index = 0; index < 3; index++)
+          register_access(1'b0, REG_STATUS, 32'd0, 4'h0, data, slverr, cut);
+      end
+      begin
+        wait_cycles(30);
+        apb_reset();
+      end
+    join
+    first_access();
+    reg_expect(REG_CTRL, 32'h0);
+    reg_expect(REG_SNOOP_EN, 32'h3);
+    finish_test();
+
+    // Drain, then core reset with live peers
+    reset_traffic(base + 40'h3000, 80);
+    wait_cycles(200);
+    reg_write(REG_CTRL, 32'h1);
+    poll_status(0, 100);
+    if (u_scoreboard.outstanding != 0)
+      bench_error("drain: BRIDGE_IDLE read 1 with writes outstanding at the pins");
+    core_reset(1'b0);
+    first_access();
+    core_setup();
+    finish_test();
+
+    // Both resets together in mid-traffic
+    reset_traffic(base + 40'h4000, 40);
+    wait_cycles(150);
+    fork
+      core_reset(1'b1);
+      apb_reset();
+    join
+    u_master.push(with_attributes(make_aw(8'h2, base + 40'h4800, 8'd1, 3'd4, BURST_INCR, 3'b000)), STROBE_FULL, W_WITH_AW);
+    first_access();
+    core_setup();
+    finish_test();
+
+    // Core reset in each cycle of a register transfer
+    start_cycle = cycles;
+    reg_write(REG_SNOOP_EN, 32'h3);
+    transfer_cycles = cycles - start_cycle;
+    $display("FIGURE register_write_cycles %0d", transfer_cycles);
+    for (int offset = 0; offset <= transfer_cycles; offset++) begin
+      fork
+        register_access(1'b1, REG_SNOOP_EN, 32'h1, 4'hF, data, slverr, cut);
+        begin
+          @(posedge apb_psel);
+          wait_cycles(offset);
+          core_reset(1'b1);
+        end
+      join
+      u_master.push(with_attributes(make_aw(8'h3, base + 40'h5000 + 40'(offset) * 64, 8'd3, 3'd4, BURST_INCR,
+                                            3'b000)), STROBE_PARTIAL, W_WITH_AW);
+      register_access(1'b0, REG_SNOOP_EN, 32'd0, 4'h0, data, slverr, cut);
+      if (!slverr && !cut && data != 32'h3 && data != 32'h1)
+        bench_error($sformatf("SNOOP_EN reads %h after a core reset cut its write", data));
+      core_setup();
+      wait_quiet(1000);
+      reg_expect(REG_SNOOP_EN, 32'h3);
+    end
+    finish_test();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Main
+  // ---------------------------------------------------------------------------
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_state = random_state ^ (32'(seed) * 32'h9E37_79B9);
+    u_master.random_state = 32'h1234_5678 ^ (32'(seed) << 3);
+    u_cluster0.random_state = 32'h0BAD_5EED ^ (32'(seed) << 5);
+    u_cluster1.random_state = 32'h5EED_0BAD ^ (32'(seed) << 7);
+    u_cache.random_state = 32'hCAFE_F00D ^ (32'(seed) << 9);
+    $display("test %s seed %0d clk period %0.3f ns", test_name, seed, clk_period);
+
+    case (test_name)
+      "idle":          test_idle();
+      "sustained":     test_sustained();
+      "small_writes":  test_small_writes();
+      "random":        test_random();
+      "errors":        test_errors();
+      "dirty_streams": test_dirty_streams();
+      "latency":       test_latency();
+      "port_disable":  test_port_disable();
+      "resets":        test_resets();
+      default:         bench_error($sformatf("unknown test %s", test_name));
+    endcase
+    if (test_name != "idle" && u_scoreboard.downstream_lines == 0)
+      bench_error("no line reached the system cache");
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,748 @@
+// =============================================================================
+// iocb_tb_scoreboard.sv : transaction reference model and pin checks
+// =============================================================================
+
+`timescale 1ns/1ps
+
+module iocb_tb_scoreboard
+  import iocb_tb_pkg::*;
+(
+  input logic              clk,
+  input logic              rst_n,
+  input logic [1:0]        port_enable_shadow,
+  input logic              drain_shadow,
+
+  input logic              s_awvalid,
+  input logic              s_awready,
+  input aw_t               s_aw,
+  input logic              s_wvalid,
+  input logic              s_wready,
+  input logic [127:0]      s_wdata,
+  input logic [15:0]       s_wstrb,
+  input logic              s_wlast,
+  input logic              s_bvalid,
+  input logic              s_bready,
+  input logic [7:0]        s_bid,
+  input logic [1:0]        s_bresp,
+
+  input logic [1:0]        acvalid,
+  input logic [1:0]        acready,
+  input logic [1:0][39:0]  acaddr,
+  input logic [1:0][3:0]   acsnoop,
+  input logic [1:0][2:0]   acprot,
+  input logic [1:0]        crvalid,
+  input logic [1:0]        crready,
+  input logic [1:0][4:0]   crresp,
+  input logic [1:0]        cdvalid,
+  input logic [1:0]        cdready,
+  input logic [1:0][127:0] cddata,
+  input logic [1:0]        cdlast,
+
+  input logic              m_awvalid,
+  input logic              m_awready,
+  input logic [4:0]        m_awid,
+  input logic [39:0]       m_awaddr,
+  input logic [7:0]        m_awlen,
+  input logic [2:0]        m_awsize,
+  input logic [1:0]        m_awburst,
+  input logic              m_awlock,
+  input logic [3:0]        m_awcache,
+  input logic [2:0]        m_awprot,
+  input logic [3:0]        m_awqos,
+  input logic [3:0]        m_awregion,
+  input logic              m_wvalid,
+  input logic              m_wready,
+  input logic [127:0]      m_wdata,
+  input logic [15:0]       m_wstrb,
+  input logic              m_wlast,
+  input logic              m_bvalid,
+  input logic              m_bready,
+  input logic [4:0]        m_bid,
+  input logic [1:0]        m_bresp
+);
+
+  localparam int DEPTH         = 1024;
+  localparam int RESET_SETTLE  = 8;
+  localparam int LATENCY_LIMIT = 5;
+  localparam int QUIET_MARGIN  = 8;
+
+  localparam logic [1:0] SNOOP_WAIT_AC  = 2'd0;
+  localparam logic [1:0] SNOOP_WAIT_CR  = 2'd1;
+  localparam logic [1:0] SNOOP_DONE     = 2'd2;
+  localparam logic [1:0] SNOOP_SKIPPED  = 2'd3;
+
+  // ---------------------------------------------------------------------------
+  // Write records, indexed by acceptance number
+  // ---------------------------------------------------------------------------
+  aw_t          w_aw            [DEPTH];
+  kind_t        w_kind          [DEPTH];
+  int           w_accept_edge   [DEPTH];
+  int           w_beats         [DEPTH];
+  int           w_beats_in      [DEPTH];
+  int           w_last_beat_edge[DEPTH];
+  logic [63:0]  w_mask          [DEPTH];
+  logic [511:0] w_data          [DEPTH];
+  logic [1:0]   w_snoop_state   [DEPTH][2];
+  int           w_cr_edge       [DEPTH][2];
+  logic         w_snoop_error   [DEPTH];
+  logic         w_dirty         [DEPTH];
+  logic [511:0] w_dirty_data    [DEPTH];
+  int           w_dirty_beats   [DEPTH];
+  logic         w_ds_aw_done    [DEPTH];
+  logic         w_ds_b_done     [DEPTH];
+  int           w_ds_b_edge     [DEPTH];
+  logic [1:0]   w_ds_resp       [DEPTH];
+
+  int b_order[$];
+  int w_owed[$];
+  int live[$];
+  int snoop_wait[2][$];
+  int data_wait[2][$];
+  int data_beat[2];
+  int ds_jobs[$];
+  int ds_beat;
+  int ds_id_seq[32];
+  logic [31:0] ds_id_busy;
+  int bank_outstanding[4];
+  int bank_full_edge[4];
+  int line_last_b_edge[logic [33:0]];
+  int recent_aw_edges[$];
+  int port_disabled_edge[2];
+
+  // ---------------------------------------------------------------------------
+  // Counters and figures
+  // ---------------------------------------------------------------------------
+  int   edge_count;
+  int   reset_edges;
+  logic reset_seen;
+  int   next_seq;
+  int   outstanding;
+  int   owed_beats;
+  int   port_busy[2];
+  int   error_responses;
+  int   accepted;
+  int   answered;
+  int   downstream_lines;
+  int   dirty_lines;
+  int   aw_beats_in;
+  int   last_activity_edge;
+  int   last_awready_low_edge;
+  int   last_wready_low_edge;
+
+  logic aw_open;
+  int   aw_open_seq;
+
+  int   excluded[8];
+  int   latency_checked;
+  int   latency_worst;
+  int   latency_pairs;
+  int   previous_bank;
+  int   previous_cr_edge;
+
+  int   window_start_edge;
+  int   window_min_outstanding;
+  int   window_max_outstanding;
+  int   window_min_port_busy[2];
+  int   window_max_port_busy[2];
+
+  initial begin
+    edge_count = 0;
+    reset_edges = 0;
+    reset_seen = 1'b0;
+    error_responses = 0;
+    accepted = 0;
+    answered = 0;
+    downstream_lines = 0;
+    dirty_lines = 0;
+    aw_beats_in = 0;
+    latency_checked = 0;
+    latency_worst = 0;
+    latency_pairs = 0;
+    previous_bank = -1;
+    previous_cr_edge = -100;
+    port_disabled_edge[0] = -1;
+    port_disabled_edge[1] = -1;
+    last_activity_edge = 0;
+    last_awready_low_edge = 0;
+    last_wready_low_edge = 0;
+    clear_state();
+    start_window();
+  end
+
+  function automatic void clear_state();
+    b_order.delete();
+    w_owed.delete();
+    live.delete();
+    ds_jobs.delete();
+    recent_aw_edges.delete();
+    for (int port = 0; port < 2; port++) begin
+      snoop_wait[port].delete();
+      data_wait[port].delete();
+      data_beat[port] = 0;
+      port_busy[port] = 0;
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      bank_outstanding[bank] = 0;
+      bank_full_edge[bank] = -100;
+    end
+    for (int id = 0; id < 32; id++)
+      ds_id_seq[id] = -1;
+    ds_id_busy = '0;
+    ds_beat = 0;
+    next_seq = 0;
+    outstanding = 0;
+    owed_beats = 0;
+    error_responses = 0;
+    aw_open = 1'b0;
+    aw_open_seq = -1;
+  endfunction
+
+  function automatic void start_window();
+    window_start_edge = edge_count;
+    window_min_outstanding = outstanding;
+    window_max_outstanding = outstanding;
+    for (int port = 0; port < 2; port++) begin
+      window_min_port_busy[port] = port_busy[port];
+      window_max_port_busy[port] = port_busy[port];
+    end
+  endfunction
+
+  function automatic logic quiet();
+    return outstanding == 0 && port_busy[0] == 0 && port_busy[1] == 0 && ds_jobs.size() == 0
+           && edge_count - last_activity_edge > QUIET_MARGIN;
+  endfunction
+
+  function automatic int slot(int seq);
+    return seq % DEPTH;
+  endfunction
+
+  function automatic logic legal(int seq);
+    return w_kind[slot(seq)] == KIND_UNIQUE || w_kind[slot(seq)] == KIND_LINE_UNIQUE;
+  endfunction
+
+  function automatic logic [33:0] line_of(int seq);
+    return w_aw[slot(seq)].addr[39:6];
+  endfunction
+
+  function automatic string describe(int seq);
+    aw_t aw;
+    aw = w_aw[slot(seq)];
+    return $sformatf("write #%0d (id %h addr %h len %0d size %0d burst %0d snoop %0d)",
+                     seq, aw.id, aw.addr, aw.len, aw.size, aw.burst, aw.snoop);
+  endfunction
+
+  // Oldest live write of a line still waiting for an AC on this port
+  function automatic int find_snoop_target(int port, logic [33:0] line);
+    foreach (live[index]) begin
+      int seq;
+      seq = live[index];
+      if (line_of(seq) == line && w_snoop_state[slot(seq)][port] == SNOOP_WAIT_AC && !w_ds_aw_done[slot(seq)])
+        return seq;
+    end
+    return -1;
+  endfunction
+
+  // Oldest live write of a line without its downstream AW
+  function automatic int find_downstream_target(logic [33:0] line);
+    foreach (live[index]) begin
+      int seq;
+      seq = live[index];
+      if (line_of(seq) == line && !w_ds_aw_done[slot(seq)])
+        return seq;
+    end
+    return -1;
+  endfunction
+
+  function automatic logic port_was_disabled(int port, int seq);
+    return port_disabled_edge[port] >= w_accept_edge[slot(seq)];
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Accepted write, W beat, snoop and downstream events
+  // ---------------------------------------------------------------------------
+  task automatic accept_write();
+    int seq;
+    int index;
+    if (drain_shadow)
+      bench_error($sformatf("AW %h accepted while CTRL.DRAIN is set", s_aw.addr));
+    if (outstanding >= DEPTH - 4)
+      bench_error("testbench write record overflow");
+    seq = next_seq++;
+    index = slot(seq);
+    w_aw[index] = s_aw;
+    w_kind[index] = classify(s_aw);
+    w_accept_edge[index] = edge_count;
+    w_beats[index] = beat_count(s_aw);
+    w_beats_in[index] = 0;
+    w_last_beat_edge[index] = edge_count;
+    w_mask[index] = '0;
+    w_data[index] = '0;
+    w_snoop_state[index][0] = SNOOP_WAIT_AC;
+    w_snoop_state[index][1] = SNOOP_WAIT_AC;
+    w_cr_edge[index][0] = -1;
+    w_cr_edge[index][1] = -1;
+    w_snoop_error[index] = 1'b0;
+    w_dirty[index] = 1'b0;
+    w_dirty_data[index] = '0;
+    w_dirty_beats[index] = 0;
+    w_ds_aw_done[index] = 1'b0;
+    w_ds_b_done[index] = 1'b0;
+    w_ds_b_edge[index] = -1;
+    w_ds_resp[index] = RESP_OKAY;
+    b_order.push_back(seq);
+    outstanding++;
+    accepted++;
+    if (w_beats[index] > 0) begin
+      w_owed.push_back(seq);
+      owed_beats += w_beats[index];
+    end
+    if (legal(seq))
+      live.push_back(seq);
+  endtask
+
+  task automatic accept_beat();
+    int seq;
+    int index;
+    int beat;
+    logic [15:0] lanes;
+    logic [39:0] address;
+    int row;
+    if (w_owed.size() == 0) begin
+      bench_error("W beat accepted at the ACE-Lite port while no beat was owed to an accepted AW");
+      return;
+    end
+    seq = w_owed[0];
+    index = slot(seq);
+    beat = w_beats_in[index];
+    if (s_wlast !== (beat == w_beats[index] - 1))
+      bench_error($sformatf("%s: WLAST %b on beat %0d", describe(seq), s_wlast, beat));
+    if (legal(seq)) begin
+      lanes = beat_lanes(w_aw[index], beat) & s_wstrb;
+      address = beat_address(w_aw[index], beat);
+      row = int'(address[5:4]);
+      for (int lane = 0; lane < 16; lane++)
+        if (lanes[lane]) begin
+          w_mask[index][16*row + lane] = 1'b1;
+          w_data[index][8*(16*row + lane) +: 8] = s_wdata[8*lane +: 8];
+        end
+    end
+    w_beats_in[index] = beat + 1;
+    w_last_beat_edge[index] = edge_count;
+    owed_beats--;
+    aw_beats_in++;
+    if (beat + 1 == w_beats[index])
+      void'(w_owed.pop_front());
+  endtask
+
+  task automatic accept_snoop(int port);
+    int seq;
+    logic [33:0] line;
+    line = acaddr[port][39:6];
+    if (acaddr[port][5:0] != 6'd0)
+      bench_error($sformatf("snoop port %0d: ACADDR %h is not line aligned", port, acaddr[port]));
+    seq = find_snoop_target(port, line);
+    if (seq < 0) begin
+      bench_error($sformatf("snoop port %0d: AC for line %h with no accepted write waiting for it", port, acaddr[port]));
+      return;
+    end
+    if (acsnoop[port] !== (w_kind[slot(seq)] == KIND_LINE_UNIQUE ? SNOOP_MAKE_INVALID : SNOOP_CLEAN_INVALID))
+      bench_error($sformatf("snoop port %0d: ACSNOOP %b for %s", port, acsnoop[port], describe(seq)));
+    if (acprot[port] !== w_aw[slot(seq)].prot)
+      bench_error($sformatf("snoop port %0d: ACPROT %b, AWPROT was %b", port, acprot[port], w_aw[slot(seq)].prot));
+    w_snoop_state[slot(seq)][port] = SNOOP_WAIT_CR;
+    snoop_wait[port].push_back(seq);
+    port_busy[port]++;
+  endtask
+
+  task automatic accept_response(int port);
+    int seq;
+    int index;
+    if (snoop_wait[port].size() == 0) begin
+      bench_error($sformatf("snoop port %0d: CR taken with no snoop outstanding", port));
+      return;
+    end
+    seq = snoop_wait[port].pop_front();
+    index = slot(seq);
+    w_snoop_state[index][port] = SNOOP_DONE;
+    w_cr_edge[index][port] = edge_count;
+    if (crresp[port][CR_ERROR])
+      w_snoop_error[index] = 1'b1;
+    if (crresp[port][CR_DATA_TRANSFER]) begin
+      if (crresp[port][CR_PASS_DIRTY]) begin
+        if (w_dirty[index])
+          bench_error($sformatf("testbench: dirty data from both clusters for %s", describe(seq)));
+        w_dirty[index] = 1'b1;
+        dirty_lines++;
+      end
+      data_wait[port].push_back(2 * seq + int'(crresp[port][CR_PASS_DIRTY]));
+    end else begin
+      port_busy[port]--;
+    end
+  endtask
+
+  task automatic accept_snoop_data(int port);
+    int seq;
+    int index;
+    logic dirty;
+    if (data_wait[port].size() == 0) begin
+      bench_error($sformatf("snoop port %0d: CD beat taken before the CR of its snoop", port));
+      return;
+    end
+    seq = data_wait[port][0] / 2;
+    dirty = data_wait[port][0] % 2 == 1;
+    index = slot(seq);
+    if (dirty) begin
+      w_dirty_data[index][128*data_beat[port] +: 128] = cddata[port];
+      w_dirty_beats[index] = data_beat[port] + 1;
+    end
+    data_beat[port]++;
+    if (data_beat[port] == 4) begin
+      void'(data_wait[port].pop_front());
+      data_beat[port] = 0;
+      port_busy[port]--;
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Latency from the last CR to the downstream AW
+  // ---------------------------------------------------------------------------
+  task automatic check_latency(int seq, int valid_edge);
+    int   index;
+    int   last_cr;
+    int   latency;
+    int   bank;
+    int   others;
+    logic counted;
+    index = slot(seq);
+    last_cr = -1;
+    for (int port = 0; port < 2; port++) begin
+      if (w_snoop_state[index][port] == SNOOP_DONE) begin
+        if (w_cr_edge[index][port] > last_cr)
+          last_cr = w_cr_edge[index][port];
+      end else if (w_snoop_state[index][port] != SNOOP_WAIT_AC || !port_was_disabled(port, seq)) begin
+        return;
+      end
+    end
+    if (last_cr < 0)
+      return;
+    latency = valid_edge - last_cr - 1;
+    bank = int'(w_aw[index].addr[7:6]);
+
+    // Conditions under which the limit applies
+    counted = 1'b1;
+    if (w_last_beat_edge[index] > last_cr - 8) begin counted = 1'b0; excluded[0]++; end
+    foreach (live[position])
+      if (live[position] < seq && line_of(live[position]) == line_of(seq) && !w_ds_b_done[slot(live[position])])
+        begin counted = 1'b0; excluded[1]++; end
+    if (line_last_b_edge.exists(line_of(seq)) && line_last_b_edge[line_of(seq)] > last_cr - 8)
+      begin counted = 1'b0; excluded[2]++; end
+    if (last_awready_low_edge >= last_cr)
+      begin counted = 1'b0; excluded[3]++; end
+    if (last_wready_low_edge >= last_cr - 8) begin counted = 1'b0; excluded[4]++; end
+    if (ds_jobs.size() > 1) begin counted = 1'b0; excluded[5]++; end
+    if (bank_full_edge[bank] >= last_cr - 8)
+      begin counted = 1'b0; excluded[6]++; end
+    others = 0;
+    foreach (recent_aw_edges[position])
+      if (recent_aw_edges[position] > last_cr)
+        others++;
+    if (others > 1)
+      begin counted = 1'b0; excluded[7]++; end
+    if (latency > LATENCY_LIMIT || seq % 40 == 0) $display("DEBUG lat %0d counted %b seq %0d jobs %0d beat %0d others %0d", latency, counted, seq, ds_jobs.size(), ds_beat, others);
+
+    if (counted) begin
+      latency_checked++;
+      if (latency > latency_worst)
+        latency_worst = latency;
+      if (latency > LATENCY_LIMIT)
+        bench_error($sformatf("latency: %s has its downstream AW %0d cycles after its last CR (limit %0d)",
+                              describe(seq), latency, LATENCY_LIMIT));
+      if (bank == previous_bank && last_cr == previous_cr_edge + 1)
+        latency_pairs++;
+      previous_bank = bank;
+      previous_cr_edge = last_cr;
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Downstream AW, W and B
+  // ---------------------------------------------------------------------------
+  task automatic open_downstream();
+    int seq;
+    seq = find_downstream_target(m_awaddr[39:6]);
+    aw_open = 1'b1;
+    aw_open_seq = seq;
+    if (seq < 0) begin
+      bench_error($sformatf("downstream AW for line %h with no accepted write of that line", m_awaddr));
+      return;
+    end
+    check_latency(seq, edge_count);
+  endtask
+
+  task automatic accept_downstream();
+    int seq;
+    int index;
+    logic [33:0] line;
+    seq = aw_open_seq;
+    aw_open = 1'b0;
+    if (seq < 0)
+      return;
+    index = slot(seq);
+    line = line_of(seq);
+    downstream_lines++;
+    if (m_awaddr != {line, 6'd0} || m_awlen != 8'd3 || m_awsize != 3'd4 || m_awburst != BURST_INCR || m_awlock != 1'b0)
+      bench_error($sformatf("downstream AW addr %h len %0d size %0d burst %0d lock %b for %s",
+                            m_awaddr, m_awlen, m_awsize, m_awburst, m_awlock, describe(seq)));
+    if (m_awcache != w_aw[index].cache || m_awprot != w_aw[index].prot || m_awqos != w_aw[index].qos
+        || m_awregion != w_aw[index].region)
+      bench_error($sformatf("downstream AW attributes cache %h prot %h qos %h region %h for %s",
+                            m_awcache, m_awprot, m_awqos, m_awregion, describe(seq)));
+    if (m_awid[4:3] != line[1:0])
+      bench_error($sformatf("downstream AWID %h does not carry bank %0d", m_awid, line[1:0]));
+    if (w_beats_in[index] != w_beats[index])
+      bench_error($sformatf("downstream AW for %s before all its W beats (%0d of %0d)",
+                            describe(seq), w_beats_in[index], w_beats[index]));
+    for (int port = 0; port < 2; port++) begin
+      if (w_snoop_state[index][port] == SNOOP_WAIT_CR)
+        bench_error($sformatf("downstream AW for %s before the CR of port %0d", describe(seq), port));
+      else if (w_snoop_state[index][port] == SNOOP_WAIT_AC) begin
+        if (port_was_disabled(port, seq))
+          w_snoop_state[index][port] = SNOOP_SKIPPED;
+        else
+          bench_error($sformatf("downstream AW for %s that was never snooped on enabled port %0d", describe(seq), port));
+      end
+    end
+    foreach (live[position]) begin
+      int other;
+      other = live[position];
+      if (other != seq && line_of(other) == line && w_ds_aw_done[slot(other)] && !w_ds_b_done[slot(other)])
+        bench_error($sformatf("downstream AW for %s while %s of the same line waits for its B",
+                              describe(seq), describe(other)));
+    end
+    if (ds_id_busy[m_awid])
+      bench_error($sformatf("downstream AWID %h reused before its B", m_awid));
+    ds_id_busy[m_awid] = 1'b1;
+    ds_id_seq[m_awid] = seq;
+    bank_outstanding[m_awid[4:3]]++;
+    w_ds_aw_done[index] = 1'b1;
+    ds_jobs.push_back(seq);
+    recent_aw_edges.push_back(edge_count);
+    if (recent_aw_edges.size() > 8)
+      void'(recent_aw_edges.pop_front());
+  endtask
+
+  task automatic accept_downstream_beat();
+    int seq;
+    int index;
+    int byte_index;
+    logic [15:0]  strobe;
+    logic [127:0] data;
+    if (ds_jobs.size() == 0) begin
+      bench_error("downstream W beat before any downstream AW");
+      return;
+    end
+    seq = ds_jobs[0];
+    index = slot(seq);
+    for (int lane = 0; lane < 16; lane++) begin
+      byte_index = 16 * ds_beat + lane;
+      strobe[lane] = w_dirty[index] | w_mask[index][byte_index];
+      data[8*lane +: 8] = w_mask[index][byte_index] ? w_data[index][8*byte_index +: 8]
+                                                     : w_dirty_data[index][8*byte_index +: 8];
+    end
+    if (w_dirty[index] && w_dirty_beats[index] <= ds_beat)
+      bench_error($sformatf("downstream W beat %0d of %s sent before its dirty snoop data arrived", ds_beat, describe(seq)));
+    if (m_wstrb !== strobe)
+      bench_error($sformatf("downstream W beat %0d of %s: WSTRB %h, expected %h", ds_beat, describe(seq), m_wstrb, strobe));
+    for (int lane = 0; lane < 16; lane++)
+      if (strobe[lane] && m_wdata[8*lane +: 8] !== data[8*lane +: 8]) begin
+        bench_error($sformatf("downstream W beat %0d of %s: byte %0d is %h, expected %h (%s)", ds_beat, describe(seq),
+                              16 * ds_beat + lane, m_wdata[8*lane +: 8], data[8*lane +: 8],
+                              w_mask[index][16*ds_beat + lane] ? "written" : "dirty"));
+        break;
+      end
+    if (m_wlast !== (ds_beat == 3))
+      bench_error($sformatf("downstream W beat %0d of %s: WLAST %b", ds_beat, describe(seq), m_wlast));
+    ds_beat++;
+    if (ds_beat == 4) begin
+      void'(ds_jobs.pop_front());
+      ds_beat = 0;
+    end
+  endtask
+
+  task automatic accept_downstream_response();
+    int seq;
+    int index;
+    if (!ds_id_busy[m_bid]) begin
+      bench_error($sformatf("downstream B for ID %h with no write outstanding", m_bid));
+      return;
+    end
+    seq = ds_id_seq[m_bid];
+    index = slot(seq);
+    ds_id_busy[m_bid] = 1'b0;
+    bank_outstanding[m_bid[4:3]]--;
+    w_ds_b_done[index] = 1'b1;
+    w_ds_b_edge[index] = edge_count;
+    w_ds_resp[index] = m_bresp;
+    line_last_b_edge[line_of(seq)] = edge_count;
+  endtask
+
+  task automatic accept_upstream_response();
+    int seq;
+    int index;
+    logic [1:0] expected;
+    if (b_order.size() == 0) begin
+      bench_error($sformatf("B (id %h) with no write outstanding", s_bid));
+      return;
+    end
+    seq = b_order.pop_front();
+    index = slot(seq);
+    case (w_kind[index])
+      KIND_BARRIER: expected = RESP_OKAY;
+      KIND_ILLEGAL: expected = RESP_SLVERR;
+      default: begin
+        if (!w_ds_b_done[index])
+          bench_error($sformatf("B for %s before its downstream B", describe(seq)));
+        expected = worse_resp(w_snoop_error[index] ? RESP_SLVERR : RESP_OKAY, w_ds_resp[index]);
+      end
+    endcase
+    if (w_beats_in[index] != w_beats[index])
+      bench_error($sformatf("B for %s before its last W beat", describe(seq)));
+    if (s_bid !== w_aw[index].id || s_bresp !== expected)
+      bench_error($sformatf("B id %h resp %0d, expected id %h resp %0d for %s (B order is AW order)",
+                            s_bid, s_bresp, w_aw[index].id, expected, describe(seq)));
+    if (s_bresp == RESP_SLVERR || s_bresp == RESP_DECERR)
+      error_responses++;
+    outstanding--;
+    answered++;
+    foreach (live[position])
+      if (live[position] == seq) begin
+        live.delete(position);
+        break;
+      end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Reset behaviour at the pins
+  // ---------------------------------------------------------------------------
+  task automatic check_reset_quiet();
+    logic [11:0] levels;
+    levels = {s_awready, s_wready, crready, cdready, m_bready, s_bvalid, m_awvalid, m_wvalid, acvalid};
+    if (levels !== '0)
+      bench_error($sformatf("core in reset: ready or valid not low at the pins (s_awready %b s_wready %b crready %b cdready %b m_bready %b s_bvalid %b m_awvalid %b m_wvalid %b acvalid %b)",
+                            s_awready, s_wready, crready, cdready, m_bready, s_bvalid, m_awvalid, m_wvalid, acvalid));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Edge processing
+  // ---------------------------------------------------------------------------
+  always @(posedge clk) begin
+    edge_count++;
+    if (!rst_n) begin
+      reset_edges++;
+      if (reset_edges >= RESET_SETTLE) begin
+        reset_seen = 1'b1;
+        check_reset_quiet();
+      end
+      if (reset_seen && (s_awvalid && s_awready || s_wvalid && s_wready || s_bvalid && s_bready
+                         || (acvalid & acready) != 0 || (crvalid & crready) != 0 || (cdvalid & cdready) != 0
+                         || m_awvalid && m_awready || m_wvalid && m_wready || m_bvalid && m_bready))
+        bench_error("core in reset: a transfer took place at the pins");
+      clear_state();
+      last_activity_edge = edge_count;
+    end else begin
+      reset_edges = 0;
+      if (reset_seen) begin
+        if ($isunknown({s_awready, s_wready, crready, cdready, m_bready}))
+          bench_error("a ready output of the bridge is unknown");
+
+        if (s_awvalid || s_wvalid || s_bvalid || acvalid != 0 || crvalid != 0 || cdvalid != 0
+            || m_awvalid || m_wvalid || m_bvalid)
+          last_activity_edge = edge_count;
+        if (!m_awready)
+          last_awready_low_edge = edge_count;
+        if (!m_wready)
+          last_wready_low_edge = edge_count;
+        for (int bank = 0; bank < 4; bank++)
+          if (bank_outstanding[bank] >= 8)
+            bank_full_edge[bank] = edge_count;
+
+        // Upstream requests; a W beat may not use an AW of the same edge
+        if (s_wvalid && s_wready)
+          accept_beat();
+        if (s_awvalid && s_awready)
+          accept_write();
+
+        // Snoops; a CD beat may not use a CR of the same edge
+        for (int port = 0; port < 2; port++) begin
+          if (port_enable_shadow[port] == 1'b0)
+            port_disabled_edge[port] = edge_count;
+          if (acvalid[port] && acready[port])
+            accept_snoop(port);
+          if (cdvalid[port] && cdready[port])
+            accept_snoop_data(port);
+          if (crvalid[port] && crready[port])
+            accept_response(port);
+        end
+
+        // Downstream
+        if (m_awvalid && !aw_open)
+          open_downstream();
+        if (m_awvalid && m_awready)
+          accept_downstream();
+        if (m_wvalid && m_wready)
+          accept_downstream_beat();
+        if (m_bvalid && m_bready)
+          accept_downstream_response();
+        if (s_bvalid && s_bready)
+          accept_upstream_response();
+      end
+
+      // Status window
+      if (outstanding < window_min_outstanding)
+        window_min_outstanding = outstanding;
+      if (outstanding > window_max_outstanding)
+        window_max_outstanding = outstanding;
+      for (int port = 0; port < 2; port++) begin
+        if (port_busy[port] < window_min_port_busy[port])
+          window_min_port_busy[port] = port_busy[port];
+        if (port_busy[port] > window_max_port_busy[port])
+          window_max_port_busy[port] = port_busy[port];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Channel rules
+  // ---------------------------------------------------------------------------
+  logic check_enable;
+  assign check_enable = rst_n && reset_seen;
+
+  iocb_tb_handshake_check #(.WIDTH($bits(aw_t)), .NAME("s_aw")) u_check_s_aw (
+    .clk(clk), .enable(check_enable), .valid(s_awvalid), .ready(s_awready), .payload(s_aw));
+  iocb_tb_handshake_check #(.WIDTH(145), .NAME("s_w")) u_check_s_w (
+    .clk(clk), .enable(check_enable), .valid(s_wvalid), .ready(s_wready), .payload({s_wdata, s_wstrb, s_wlast}));
+  iocb_tb_handshake_check #(.WIDTH(10), .NAME("s_b")) u_check_s_b (
+    .clk(clk), .enable(check_enable), .valid(s_bvalid), .ready(s_bready), .payload({s_bid, s_bresp}));
+  iocb_tb_handshake_check #(.WIDTH(47), .NAME("snp0_ac")) u_check_ac0 (
+    .clk(clk), .enable(check_enable), .valid(acvalid[0]), .ready(acready[0]),
+    .payload({acaddr[0], acsnoop[0], acprot[0]}));
+  iocb_tb_handshake_check #(.WIDTH(47), .NAME("snp1_ac")) u_check_ac1 (
+    .clk(clk), .enable(check_enable), .valid(acvalid[1]), .ready(acready[1]),
+    .payload({acaddr[1], acsnoop[1], acprot[1]}));
+  iocb_tb_handshake_check #(.WIDTH(5), .NAME("snp0_cr")) u_check_cr0 (
+    .clk(clk), .enable(check_enable), .valid(crvalid[0]), .ready(crready[0]), .payload(crresp[0]));
+  iocb_tb_handshake_check #(.WIDTH(5), .NAME("snp1_cr")) u_check_cr1 (
+    .clk(clk), .enable(check_enable), .valid(crvalid[1]), .ready(crready[1]), .payload(crresp[1]));
+  iocb_tb_handshake_check #(.WIDTH(129), .NAME("snp0_cd")) u_check_cd0 (
+    .clk(clk), .enable(check_enable), .valid(cdvalid[0]), .ready(cdready[0]), .payload({cddata[0], cdlast[0]}));
+  iocb_tb_handshake_check #(.WIDTH(129), .NAME("snp1_cd")) u_check_cd1 (
+    .clk(clk), .enable(check_enable), .valid(cdvalid[1]), .ready(cdready[1]), .payload({cddata[1], cdlast[1]}));
+  iocb_tb_handshake_check #(.WIDTH(74), .NAME("m_aw")) u_check_m_aw (
+    .clk(clk), .enable(check_enable), .valid(m_awvalid), .ready(m_awready),
+    .payload({m_awid, m_awaddr, m_awlen, m_awsize, m_awburst, m_awlock, m_awcache, m_awprot, m_awqos, m_awregion}));
+  iocb_tb_handshake_check #(.WIDTH(145), .NAME("m_w"), .CHECK_KNOWN(1'b0)) u_check_m_w (
+    .clk(clk), .enable(check_enable), .valid(m_wvalid), .ready(m_wready), .payload({m_wdata, m_wstrb, m_wlast}));
+  iocb_tb_handshake_check #(.WIDTH(7), .NAME("m_b")) u_check_m_b (
+    .clk(clk), .enable(check_enable), .valid(m_bvalid), .ready(m_bready), .payload({m_bid, m_bresp}));
+
+endmodule
