@@ -1,0 +1,31 @@
+# ============================================================================
+# tools.mk
+# Tool commands for synthesis, layout and equivalence
+# ============================================================================
+
+THREADS        ?= 8
+
+# ----------------------------------------------------------------------------
+# Programs
+# ----------------------------------------------------------------------------
+
+SYNTH_TOOL     := gatesyn
+LAYOUT_TOOL    := laypnr
+EQUIV_TOOL     := eqcheck
+SIM_TOOL       := poppy
+
+# ----------------------------------------------------------------------------
+# Commands
+# ----------------------------------------------------------------------------
+
+# $(SYNTHESIZE) LEVEL OUT_DIR SOURCES..
+SYNTHESIZE     = THREADS=$(THREADS) $(SYNTH_TOOL) tools/synth.tcl
+
+# $(LAYOUT) SCRIPT, with LEVEL and BUILD_DIR in the environment
+LAYOUT         = $(LAYOUT_TOOL) -threads $(THREADS) -exit
+
+# $(EQUIVALENCE) LEVEL NETLIST WORK_DIR SOURCES..
+EQUIVALENCE    = THREADS=$(THREADS) tools/equivalence.sh
+
+# Versions for the run records
+TOOL_VERSIONS  = $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) -version; $(EQUIV_TOOL) --version; $(SIM_TOOL) --version
