@@ -1,0 +1,191 @@
+# ============================================================================
+# Makefile
+# Bridge build: synthesis, layout, checks and hand-off views
+# ============================================================================
+
+-include model/model.mk tb/tb.mk
+include tools/tools.mk
+
+SHELL          := /bin/bash
+.SHELLFLAGS    := -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+.SECONDEXPANSION:
+
+BUILD          := build
+LEVELS         := merge_bank ingress iocb_top
+PARTITIONS     := merge_bank ingress
+export FLOW_HOME ?= /opt/orfs/flow
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+
+COMMON_RTL     := rtl/common/iocb_pkg.sv $(filter-out rtl/common/iocb_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+MACRO_RTL      := $(sort $(wildcard rtl/macros/*.sv))
+RTL_merge_bank := $(COMMON_RTL) $(MACRO_RTL) $(sort $(wildcard rtl/merge_bank/*.sv))
+RTL_ingress    := $(COMMON_RTL) $(sort $(wildcard rtl/ingress/*.sv))
+RTL_iocb_top   := $(COMMON_RTL) $(MACRO_RTL) $(sort $(wildcard rtl/merge_bank/*.sv rtl/ingress/*.sv rtl/top/*.sv))
+
+SDC_merge_bank := constraints/merge_bank.sdc
+SDC_ingress    := constraints/ingress.sdc
+SDC_iocb_top   := constraints/iocb_top.sdc
+
+# Stage scripts in order; each reads the previous checkpoint
+PLACE_STAGES   := 1_floorplan 2_power_grid 3_scan_swap 4_global_place 5_scan_stitch 6_detail_place
+LATER_STAGES   := 7_clock_tree 8_route 9_fill
+SCRIPT_1_floorplan     := flow/floorplan.tcl
+SCRIPT_2_power_grid    := flow/power_grid.tcl
+SCRIPT_3_scan_swap     := flow/scan_swap.tcl
+SCRIPT_4_global_place  := flow/global_place.tcl
+SCRIPT_5_scan_stitch   := flow/scan_stitch.tcl
+SCRIPT_6_detail_place  := flow/detail_place.tcl
+SCRIPT_7_clock_tree    := flow/clock_tree.tcl
+SCRIPT_8_route         := flow/route.tcl
+SCRIPT_9_fill          := flow/fill.tcl
+PREVIOUS_2_power_grid  := 1_floorplan
+PREVIOUS_3_scan_swap   := 2_power_grid
+PREVIOUS_4_global_place := 3_scan_swap
+PREVIOUS_5_scan_stitch := 4_global_place
+PREVIOUS_6_detail_place := 5_scan_stitch
+PREVIOUS_7_clock_tree  := 6_detail_place
+PREVIOUS_8_route       := 7_clock_tree
+PREVIOUS_9_fill        := 8_route
+
+FLOW_COMMON    := flow/config.tcl flow/common.tcl
+BLOCK_VIEWS    := $(abspath $(BUILD))/views
+export BLOCK_VIEWS
+
+.PHONY: all ci ci-flow $(foreach l,$(LEVELS),synth-$(l) place-$(l) early-$(l) route-$(l) gds-$(l) views-$(l))
+all: $(foreach l,$(LEVELS),place-$(l))
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+$(foreach l,$(LEVELS),$(eval synth-$(l): $(BUILD)/$(l)/synth.v))
+
+$(BUILD)/%/synth.v: tools/synth.tcl constraints/%.sdc constraints/partition.sdc $$(RTL_$$*) $$(if $$(filter iocb_top,$$*),$(PARTITIONS:%=$(BLOCK_VIEWS)/%.slow.lib))
+	@mkdir -p $(@D)
+	$(SYNTHESIZE) $* $(@D) $(RTL_$*) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -E "FLOW-040" $(@D)/synth.log
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+
+$(BUILD)/%/1_floorplan.odb: $(BUILD)/%/synth.v $(SCRIPT_1_floorplan) $(FLOW_COMMON) flow/levels/%.tcl
+	LEVEL=$* BUILD_DIR=$(@D) NETLIST=$< $(LAYOUT) $(SCRIPT_1_floorplan) > $(@D)/1_floorplan.log 2>&1 \
+	  || { tail -20 $(@D)/1_floorplan.log; exit 1; }
+
+define stage_rule
+$(BUILD)/%/$(1).odb: $(BUILD)/%/$(PREVIOUS_$(1)).odb $(SCRIPT_$(1)) $(FLOW_COMMON) flow/levels/%.tcl
+	LEVEL=$$* BUILD_DIR=$$(@D) $$(LAYOUT) $(SCRIPT_$(1)) > $$(@D)/$(1).log 2>&1 \
+	  || { tail -20 $$(@D)/$(1).log; exit 1; }
+endef
+$(foreach s,$(wordlist 2,99,$(PLACE_STAGES)) $(LATER_STAGES),$(eval $(call stage_rule,$(s))))
+
+$(foreach l,$(LEVELS),$(eval place-$(l): $(BUILD)/$(l)/6_detail_place.odb))
+$(foreach l,$(LEVELS),$(eval route-$(l): $(BUILD)/$(l)/9_fill.odb))
+
+# ----------------------------------------------------------------------------
+# Partition views for the top
+# ----------------------------------------------------------------------------
+
+# Placed views let the top start before the partitions are routed
+VIEW_STAGE     ?= 6_detail_place
+
+# $(call view_rule,CORNER,VIEW)
+define view_rule
+$(BLOCK_VIEWS)/%.$(2).lib: $(BUILD)/%/$(VIEW_STAGE).odb flow/views.tcl constraints/%.sdc constraints/partition.sdc
+	@mkdir -p $(BLOCK_VIEWS)
+	LEVEL=$$* BUILD_DIR=$(BUILD)/$$* STAGE=$(VIEW_STAGE) VIEW_CORNER=$(1) $$(LAYOUT) flow/views.tcl \
+	  > $(BUILD)/$$*/views_$(1).log 2>&1 || { tail -20 $(BUILD)/$$*/views_$(1).log; exit 1; }
+endef
+$(eval $(call view_rule,SS,slow))
+$(eval $(call view_rule,FF,fast))
+$(eval $(call view_rule,TT,typical))
+$(BLOCK_VIEWS)/%.lef: $(BLOCK_VIEWS)/%.slow.lib ;
+
+$(foreach l,$(PARTITIONS),$(eval views-$(l): $(foreach v,slow fast typical,$(BLOCK_VIEWS)/$(l).$(v).lib)))
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+PLATFORM       := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS       := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                  $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/fakeregfile_64x64.lef
+GDS_CELLS      := $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds
+
+$(foreach l,$(LEVELS),$(eval gds-$(l): $(BUILD)/$(l)/final.gds))
+
+$(BUILD)/%/final.gds: $(BUILD)/%/9_fill.odb flow/gds.py
+	klayout -zz -rd def_file=$(BUILD)/$*/9_fill.def -rd gds_file=$@ -rd top=$* \
+	  -rd tech=$(PLATFORM)/KLayout/asap7.lyt \
+	  -rd lefs="$(GDS_LEFS) $(if $(filter iocb_top,$*),$(PARTITIONS:%=$(BLOCK_VIEWS)/%.lef))" \
+	  -rd cell_gds="$(GDS_CELLS) $(if $(filter iocb_top,$*),$(PARTITIONS:%=$(BUILD)/%/final.gds))" \
+	  -r flow/gds.py > $(BUILD)/$*/gds.log 2>&1 || { tail -20 $(BUILD)/$*/gds.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Stage views: DEF and netlist
+# ----------------------------------------------------------------------------
+
+$(BUILD)/%.def $(BUILD)/%.v: $(BUILD)/%.odb flow/write_def.tcl
+	LEVEL=$(word 1,$(subst /, ,$*)) BUILD_DIR=$(@D) STAGE=$(notdir $*) DEF=$(BUILD)/$*.def \
+	  $(LAYOUT) flow/write_def.tcl > $(BUILD)/$*.def.log 2>&1 || { tail -20 $(BUILD)/$*.def.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Early sign-off input
+# ----------------------------------------------------------------------------
+
+# The DEF after scan stitching holds every port that the constraints name
+$(foreach l,$(LEVELS),$(eval early-$(l): $(BUILD)/$(l)/early.def))
+
+$(BUILD)/%/early.def: $(BUILD)/%/5_scan_stitch.def
+	cp $< $@
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+CHECK_MODES    := flow func shift
+
+# $(call check_stage,LEVEL,STAGE)
+define check_stage
+	for mode in $(CHECK_MODES); do \
+	  LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) STAGE=$(2) MODE=$$mode $(LAYOUT) scripts/check_stage.tcl \
+	    > $(BUILD)/$(1)/check_stage_$$mode.log 2>&1 || { grep -E "FAIL|check_stage|Error" $(BUILD)/$(1)/check_stage_$$mode.log; exit 1; }; \
+	  tail -1 $(BUILD)/$(1)/check_stage_$$mode.log; \
+	done
+endef
+
+# $(call check_floorplan,LEVEL,STAGE)
+define check_floorplan
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) STAGE=$(2) $(LAYOUT) scripts/check_floorplan.tcl \
+	  > $(BUILD)/$(1)/check_floorplan.log 2>&1 || { grep -E "FAIL|check_floorplan|Error" $(BUILD)/$(1)/check_floorplan.log; exit 1; }
+	@tail -1 $(BUILD)/$(1)/check_floorplan.log
+endef
+
+.PHONY: $(foreach l,$(LEVELS),check-$(l))
+define check_rule
+check-$(1): $(BUILD)/$(1)/6_detail_place.odb
+	$$(call check_stage,$(1),6_detail_place)
+	$$(call check_floorplan,$(1),6_detail_place)
+endef
+$(foreach l,$(LEVELS),$(eval $(call check_rule,$(l))))
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+CI_TARGETS += ci-flow
+ci: $(CI_TARGETS)
+
+# Synthesis and layout of the main partition through scan stitching, the
+# stage checks, then the stitched netlist against the RTL
+CI_LEVEL := merge_bank
+ci-flow: $(BUILD)/$(CI_LEVEL)/5_scan_stitch.odb $(BUILD)/$(CI_LEVEL)/5_scan_stitch.v
+	$(call check_stage,$(CI_LEVEL),5_scan_stitch)
+	$(call check_floorplan,$(CI_LEVEL),5_scan_stitch)
+	$(EQUIVALENCE) $(CI_LEVEL) $(BUILD)/$(CI_LEVEL)/5_scan_stitch.v $(BUILD)/$(CI_LEVEL)/equivalence $(RTL_$(CI_LEVEL))

@@ -1,0 +1,7 @@
+# ============================================================================
+# ingress_func.sdc
+# Ingress constraints, functional mode
+# ============================================================================
+
+set ::sdc_mode func
+source constraints/ingress.sdc

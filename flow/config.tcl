@@ -1,0 +1,66 @@
+# ============================================================================
+# config.tcl
+# Kit, libraries and layers shared by every stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Level and folders
+# ----------------------------------------------------------------------------
+
+set level      $::env(LEVEL)
+set build_dir  $::env(BUILD_DIR)
+set platform   $::env(FLOW_HOME)/platforms/asap7
+set lib_dir    $platform/lib/NLDM
+
+# ----------------------------------------------------------------------------
+# Kit views
+# ----------------------------------------------------------------------------
+
+set tech_lef   $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs  [list \
+  $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef]
+set macro_lefs [list $platform/lef/fakeregfile_64x64.lef]
+set macro_libs [list $lib_dir/fakeregfile_64x64.lib]
+
+# Cell libraries by corner, RVT first for the units
+proc cell_libs {corner} {
+  set libs {}
+  foreach vt {RVT LVT} {
+    lappend libs \
+      $::lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+      $::lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+      $::lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
+      $::lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+      $::lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  return $libs
+}
+
+# ----------------------------------------------------------------------------
+# Cells
+# ----------------------------------------------------------------------------
+
+set site         asap7sc7p5t
+set tap_cell     TAPCELL_ASAP7_75t_R
+set tie_cells    {TIEHIx1_ASAP7_75t_R TIELOx1_ASAP7_75t_R}
+set fill_cells   {}
+foreach vt {R L} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+set dont_use     {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* ICG* SDFL*}
+set row_height   0.27
+set site_width   0.054
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set signal_layers   M2-M6
+set clock_layers    M4-M6
+if {$level eq "iocb_top"} {
+  set signal_layers M2-M7
+  set clock_layers  M4-M7
+}

@@ -1,0 +1,37 @@
+# ============================================================================
+# gds.py
+# GDS of a level: routed DEF merged with the cell layouts
+# ============================================================================
+
+import pya
+
+# ----------------------------------------------------------------------------
+# Routed design
+# ----------------------------------------------------------------------------
+
+technology = pya.Technology()
+technology.load(tech)
+options = technology.load_layout_options
+options.lefdef_config.lef_files = lefs.split()
+options.lefdef_config.macro_resolution_mode = 1
+
+layout = pya.Layout()
+layout.read(def_file, options)
+
+# ----------------------------------------------------------------------------
+# Cell layouts
+# ----------------------------------------------------------------------------
+
+# Cells that the cell layouts hold replace their LEF views. The register
+# files and hardened partitions keep theirs: they have no layout of their own
+# here, and the partitions' GDS is merged at the top from their own runs.
+merge_options = pya.LoadLayoutOptions()
+merge_options.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
+for path in cell_gds.split():
+    layout.read(path, merge_options)
+
+top_cell = layout.cell(top)
+if top_cell is None:
+    raise SystemExit("gds: no cell " + top)
+layout.write(gds_file)
+print("gds: wrote " + gds_file)

@@ -1,0 +1,83 @@
+# ============================================================================
+# iocb_top.tcl
+# Bridge top settings by flow stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Outline (um): a portrait 2:1 die; partitions are full-width strips
+set die_width        146.880
+set die_height       293.760
+set core_inset_x       1.080
+set core_inset_y       0.540
+set macro_style      partitions
+
+# Margins and channels around the strips (um)
+set margin_west       10.800
+set margin_south      11.070
+set channel            4.320
+set macro_halo         0.540
+
+# Strips from north to south by master. Instances of one master fill its
+# slots in name order; a strip south of the ingress is mirrored about the
+# x axis so that its write-data edge faces the ingress.
+set partition_stack {
+  merge_bank R0
+  merge_bank R0
+  ingress    R0
+  merge_bank MX
+  merge_bank MX
+}
+
+# Pin sides by interface
+set pin_sides {
+  bottom {s_*}
+  top    {snp0_* snp1_*}
+  right  {m_*}
+  left   {apb_* clk rst_n pclk presetn scan_en test_mode scan_in* scan_out*}
+}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set strap_pitch        5.400
+set supply_pin_layer   M9
+array set mesh_pitch {
+  M7   10.800
+  M8   21.600
+  M9   21.600
+}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Chains 0 to 19 lie in the partitions; the top's own follow
+set scan_first_chain  20
+set scan_groups        {clk 3 pclk 1}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density      0.55
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set clock_root_buffer  BUFx12_ASAP7_75t_R
+set clock_buffers      {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_max_skew     30
+set clock_cluster_size 24
+set hold_margin        20
+set macro_hold_margin  40
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set route_adjustment   0.25

@@ -1,0 +1,65 @@
+# ============================================================================
+# power_grid.tcl
+# Supply nets, rails, straps and macro connections
+# ============================================================================
+
+source flow/common.tcl
+open_stage 1_floorplan
+
+# ----------------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+
+# M1 and M2 rails along the rows, M5 and M6 straps
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch $strap_pitch -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# The top adds M7 stubs and an M8 and M9 mesh, fed from its M9 pins. The
+# cut pitches keep the V6 and V8 arrays at the deck's spacing.
+if {$level eq "iocb_top"} {
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.352 -pitch $mesh_pitch(M7) -offset 1.000
+  add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.600 -pitch $mesh_pitch(M8) -offset 2.000
+  add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.600 -pitch $mesh_pitch(M9) -offset 2.000
+  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+  add_pdn_connect -grid core -layers {M7 M8}
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+}
+
+# ----------------------------------------------------------------------------
+# Macro grids
+# ----------------------------------------------------------------------------
+
+switch $macro_style {
+  bank {
+    # The register files have their supply on M4 stripes under the M5 straps
+    define_pdn_grid -name macros -voltage_domains CORE -macro -default \
+      -orient {R0 R180 MX MY} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+    add_pdn_connect -grid macros -layers {M4 M5}
+  }
+  partitions {
+    # Partitions bring their supply pins up on M6 under the top's M7 stubs
+    define_pdn_grid -name partitions -voltage_domains CORE -macro -default \
+      -orient {R0 MX} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+    add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+  }
+}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+save_stage 2_power_grid

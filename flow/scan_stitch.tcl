@@ -1,0 +1,143 @@
+# ============================================================================
+# scan_stitch.tcl
+# Scan chains stitched by placed location
+# ============================================================================
+
+source flow/common.tcl
+open_stage 4_global_place
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Chain members
+# ----------------------------------------------------------------------------
+
+# Flops on other clocks than clk form chains of their own at the top, and
+# first stages of synchronizers never end a chain.
+proc scan_flops {clock_name} {
+  set flops {}
+  foreach cell [all_registers -clock [get_clocks $clock_name] -cells] {
+    set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+# Snake through bands of rows, west to east, then east to west
+proc order_by_location {flops band} {
+  set keyed {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set row [expr {int($y / $band)}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $key $inst]
+  }
+  return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
+}
+
+# A synchronizer's first stage goes right before its second, so that it
+# feeds nothing but that flop in shift mode too
+proc keep_synchronizers_whole {ordered} {
+  set firsts {}
+  foreach inst $ordered {
+    if {[regexp {^(.*)stage1(.*)$} [$inst getName] -> head tail]} {
+      dict set firsts "${head}stage2$tail" $inst
+    }
+  }
+  set result {}
+  foreach inst $ordered {
+    set name [$inst getName]
+    if {[regexp {^(.*)stage1(.*)$} $name -> head tail] && [dict exists $firsts "${head}stage2$tail"]} continue
+    if {[dict exists $firsts $name]} {
+      lappend result [dict get $firsts $name]
+    }
+    lappend result $inst
+  }
+  return $result
+}
+
+# ----------------------------------------------------------------------------
+# Stitching
+# ----------------------------------------------------------------------------
+
+proc output_net {inst} {
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_qn"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc stitch_chain {index flops} {
+  set block [ord::get_db_block]
+  set scan_in  [$block findBTerm "scan_in\[$index\]"]
+  set scan_out [$block findBTerm "scan_out\[$index\]"]
+
+  # Scan input port to the first flop
+  set in_net [$scan_in getNet]
+  if {$in_net eq "NULL"} {
+    set in_net [odb::dbNet_create $block "scan_in_$index"]
+    $scan_in connect $in_net
+  }
+  set previous $in_net
+  foreach inst $flops {
+    [$inst findITerm SI] connect $previous
+    set previous [output_net $inst]
+  }
+
+  # The RTL ties the scan output low: drop that driver and move the port
+  set old_net [$scan_out getNet]
+  $scan_out disconnect
+  if {$old_net ne "NULL"} {
+    remove_dead_drivers $old_net
+  }
+  $scan_out connect $previous
+}
+
+# Tie cells and buffers left driving nothing after the port moved
+proc remove_dead_drivers {net} {
+  if {[llength [$net getBTerms]]} return
+  set loads {}
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] } else { lappend loads $iterm }
+  }
+  if {[llength $loads]} return
+  odb::dbNet_destroy $net
+  foreach inst $drivers {
+    set inputs [lmap iterm [$inst getITerms] {
+      expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]}
+    }]
+    odb::dbInst_destroy $inst
+    foreach input $inputs { remove_dead_drivers $input }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Chains
+# ----------------------------------------------------------------------------
+
+set band [expr {round(4 * $row_height * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+set chain $scan_first_chain
+foreach {clock_name chains} $scan_groups {
+  set ordered [keep_synchronizers_whole [order_by_location [scan_flops $clock_name] $band]]
+  set length [expr {int(ceil([llength $ordered] / double($chains)))}]
+  for {set part 0} {$part < $chains} {incr part} {
+    set members [lrange $ordered [expr {$part * $length}] [expr {($part + 1) * $length - 1}]]
+    stitch_chain $chain $members
+    puts "scan_stitch: chain $chain on $clock_name, [llength $members] flops"
+    incr chain
+  }
+}
+
+# Every scan flop must sit in a chain
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] eq "NULL"} {
+    error "scan_stitch: [$inst getName] is in no chain"
+  }
+}
+save_stage 5_scan_stitch

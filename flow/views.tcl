@@ -1,0 +1,33 @@
+# ============================================================================
+# views.tcl
+# Abstract LEF and one corner's timing view of a partition
+# ============================================================================
+
+source flow/common.tcl
+
+# One corner a session: with several loaded, every view would take the
+# slow corner's clock-to-output and hide hold misses at the top.
+set corner   $::env(VIEW_CORNER)
+set view     [dict get {SS slow FF fast TT typical} $corner]
+set stage    $::env(STAGE)
+set view_dir $::env(BLOCK_VIEWS)
+file mkdir $view_dir
+
+# Constraints without a driver on the clock port, which the view would
+# count into every arc
+set ::sdc_views 1
+open_stage $stage $corner
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+if {[regexp {^[0-9]+_(clock_tree|route|fill)} $stage]} {
+  set_propagated_clock [all_clocks]
+}
+estimate_parasitics -placement
+write_timing_model -library_name ${level}_$view -cell_name $level $view_dir/$level.$view.lib
+
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
+}
