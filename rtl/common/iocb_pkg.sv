@@ -13,8 +13,9 @@ package iocb_pkg;
 
   // Banks and lines
   localparam int NUM_BANKS      = 4;
-  localparam int LINES_PER_BANK = 16;
-  localparam int ENTRY_W        = (LINES_PER_BANK > 16) ? 5 : 4;
+  localparam int LINES_PER_BANK = 24;
+  localparam int NUM_LINES      = NUM_BANKS * LINES_PER_BANK;
+  localparam int ENTRY_W        = $clog2(LINES_PER_BANK);
   localparam int TAG_W          = ENTRY_W + 2;
   localparam int LADDR_W        = 32;
   localparam int ROWS_PER_LINE  = 4;

@@ -57,8 +57,7 @@ module ingress_snoop
   output logic                          busy
 );
 
-  localparam int TAGS        = 1 << TAG_W;
-  localparam int ORDER_DEPTH = 1 << $clog2(NUM_BANKS * LINES_PER_BANK);
+  localparam int TAGS = 1 << TAG_W;
 
   logic [1:0]             ac_ready_in;
   logic [1:0]             ac_valid_out;
@@ -169,7 +168,7 @@ module ingress_snoop
 
   for (genvar n = 0; n < 2; n++) begin : g_order
     ingress_snoop_order #(
-      .DEPTH (ORDER_DEPTH)
+      .DEPTH (NUM_LINES)
     ) u_order (
       .clk          (clk),
       .rst_n        (rst_n),
@@ -212,28 +211,36 @@ module ingress_snoop
   end
 
   // A line's flags are cleared when it is accepted. A disabled port is
-  // marked as answered right away.
+  // marked as answered right away. Tags whose entry lies past the last line
+  // of a bank are never issued and read as zero.
   for (genvar t = 0; t < TAGS; t++) begin : g_tag
-    logic init_here;
-    logic resp0_here;
-    logic resp1_here;
+    if ((t % (1 << ENTRY_W)) < LINES_PER_BANK) begin : g_line
+      logic init_here;
+      logic resp0_here;
+      logic resp1_here;
 
-    assign init_here  = accept & (accept_tag == TAG_W'(t));
-    assign resp0_here = taken_q[0] & (taken_tag_q[0] == TAG_W'(t));
-    assign resp1_here = taken_q[1] & (taken_tag_q[1] == TAG_W'(t));
+      assign init_here  = accept & (accept_tag == TAG_W'(t));
+      assign resp0_here = taken_q[0] & (taken_tag_q[0] == TAG_W'(t));
+      assign resp1_here = taken_q[1] & (taken_tag_q[1] == TAG_W'(t));
 
-    always_ff @(posedge clk) begin
-      if (init_here) begin
-        resp_in[0][t] <= !snoop_en[0];
-        resp_in[1][t] <= !snoop_en[1];
-        resp_dirty[t] <= 1'b0;
-        resp_error[t] <= 1'b0;
-      end else begin
-        resp_in[0][t] <= resp_in[0][t] | resp0_here;
-        resp_in[1][t] <= resp_in[1][t] | resp1_here;
-        resp_dirty[t] <= resp_dirty[t] | (resp0_here & taken_dirty_q[0]) | (resp1_here & taken_dirty_q[1]);
-        resp_error[t] <= resp_error[t] | (resp0_here & taken_error_q[0]) | (resp1_here & taken_error_q[1]);
+      always_ff @(posedge clk) begin
+        if (init_here) begin
+          resp_in[0][t] <= !snoop_en[0];
+          resp_in[1][t] <= !snoop_en[1];
+          resp_dirty[t] <= 1'b0;
+          resp_error[t] <= 1'b0;
+        end else begin
+          resp_in[0][t] <= resp_in[0][t] | resp0_here;
+          resp_in[1][t] <= resp_in[1][t] | resp1_here;
+          resp_dirty[t] <= resp_dirty[t] | (resp0_here & taken_dirty_q[0]) | (resp1_here & taken_dirty_q[1]);
+          resp_error[t] <= resp_error[t] | (resp0_here & taken_error_q[0]) | (resp1_here & taken_error_q[1]);
+        end
       end
+    end else begin : g_none
+      assign resp_in[0][t] = 1'b0;
+      assign resp_in[1][t] = 1'b0;
+      assign resp_dirty[t] = 1'b0;
+      assign resp_error[t] = 1'b0;
     end
   end
 

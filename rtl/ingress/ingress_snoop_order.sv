@@ -6,7 +6,7 @@
 module ingress_snoop_order
   import iocb_pkg::*;
 #(
-  parameter int DEPTH = 64
+  parameter int DEPTH = NUM_LINES
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -20,11 +20,20 @@ module ingress_snoop_order
   output logic             empty
 );
 
-  localparam int PTR_W = $clog2(DEPTH);
+  localparam int IDX_W = $clog2(DEPTH);
+  localparam int SLOTS = 1 << IDX_W;
 
-  logic [TAG_W-1:0] store [DEPTH];
-  logic [PTR_W:0]   wr_ptr;
-  logic [PTR_W:0]   rd_ptr;
+  // Pointers are {lap, index}, the index wrapping at DEPTH
+  function automatic logic [IDX_W:0] step(input logic [IDX_W:0] ptr);
+    if (ptr[IDX_W-1:0] == IDX_W'(DEPTH - 1)) begin
+      return {~ptr[IDX_W], {IDX_W{1'b0}}};
+    end
+    return ptr + 1'b1;
+  endfunction
+
+  logic [TAG_W-1:0] store [SLOTS];
+  logic [IDX_W:0]   wr_ptr;
+  logic [IDX_W:0]   rd_ptr;
   logic             stored;
   logic             next_valid;
   logic             next_load;
@@ -40,9 +49,19 @@ module ingress_snoop_order
   // Store
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      store[wr_ptr[PTR_W-1:0]] <= push_tag;
+  for (genvar i = 0; i < SLOTS; i++) begin : g_store
+    if (i < DEPTH) begin : g_used
+      logic [TAG_W-1:0] tag_q;
+
+      always_ff @(posedge clk) begin
+        if (push && wr_ptr[IDX_W-1:0] == IDX_W'(i)) begin
+          tag_q <= push_tag;
+        end
+      end
+
+      assign store[i] = tag_q;
+    end else begin : g_unused
+      assign store[i] = '0;
     end
   end
 
@@ -51,8 +70,12 @@ module ingress_snoop_order
       wr_ptr <= '0;
       rd_ptr <= '0;
     end else begin
-      wr_ptr <= wr_ptr + (PTR_W+1)'(push);
-      rd_ptr <= rd_ptr + (PTR_W+1)'(next_load);
+      if (push) begin
+        wr_ptr <= step(wr_ptr);
+      end
+      if (next_load) begin
+        rd_ptr <= step(rd_ptr);
+      end
     end
   end
 
@@ -72,7 +95,7 @@ module ingress_snoop_order
 
   always_ff @(posedge clk) begin
     if (next_load) begin
-      next_tag <= store[rd_ptr[PTR_W-1:0]];
+      next_tag <= store[rd_ptr[IDX_W-1:0]];
     end
     if (next_to_head) begin
       head_tag <= next_tag;

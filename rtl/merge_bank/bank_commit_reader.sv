@@ -23,8 +23,7 @@ module bank_commit_reader
   input  logic               rd_req_q,
 
   // Entry table
-  output logic [ENTRY_W-1:0] head_entry,
-  input  logic               head_ready,
+  input  logic [LINES-1:0]   line_merged,
   output logic               free_now,
   output logic [ENTRY_W-1:0] free_index,
   output logic [ENTRY_W-1:0] read_entry,
@@ -55,7 +54,14 @@ module bank_commit_reader
   logic [ENTRY_W-1:0] order_q [TRACKERS];
   logic [ORDER_W-1:0] push_ptr_q;
   logic [ORDER_W-1:0] pop_ptr_q;
+  logic [ORDER_W-1:0] pop_ptr_ahead;
   logic [ENTRY_W-1:0] grant_entry;
+  logic [ENTRY_W-1:0] head_stay;
+  logic [ENTRY_W-1:0] head_ahead;
+  logic [ENTRY_W-1:0] head_next;
+  logic [ENTRY_W-1:0] head_entry;
+  logic [LINES-1:0]   head_hit;
+  logic               head_ready;
   logic               request;
   logic               start;
   logic               pending_q;
@@ -94,7 +100,23 @@ module bank_commit_reader
     end
   end
 
-  assign head_entry = order_q[pop_ptr_q];
+  // The head is kept in registers, one-hot beside binary, so that the
+  // merge check before a read start is a short AND-OR. Both possible next
+  // heads are formed before the start is known, and a push into an empty
+  // queue is bypassed.
+  assign pop_ptr_ahead = pop_ptr_q + 1'b1;
+  assign head_stay     = (cm_valid_q && push_ptr_q == pop_ptr_q) ? grant_entry : head_entry;
+  assign head_ahead    = (cm_valid_q && push_ptr_q == pop_ptr_ahead) ? grant_entry : order_q[pop_ptr_ahead];
+  assign head_next     = start ? head_ahead : head_stay;
+
+  always_ff @(posedge reader_clk) begin
+    head_entry <= head_next;
+    for (int e = 0; e < LINES; e++) begin
+      head_hit[e] <= (head_next == ENTRY_W'(e));
+    end
+  end
+
+  assign head_ready = |(head_hit & line_merged);
 
   // ---------------------------------------------------------------------------
   // Read sequence

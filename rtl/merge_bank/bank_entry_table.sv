@@ -62,8 +62,7 @@ module bank_entry_table
   input  logic                        done_valid_q,
 
   // Commit reader
-  input  logic [ENTRY_W-1:0]          head_entry,
-  output logic                        head_ready,
+  output logic [LINES-1:0]            line_merged,
   input  logic                        free_now,
   input  logic [ENTRY_W-1:0]          free_index,
   input  logic [ENTRY_W-1:0]          read_entry,
@@ -75,6 +74,7 @@ module bank_entry_table
 );
 
   localparam int MASK_W = 4 * STRB_W;
+  localparam int SLOTS  = 1 << ENTRY_W;
 
   logic [LINES-1:0]    alloc_hit;
   logic [LINES-1:0]    sd_hit;
@@ -90,9 +90,8 @@ module bank_entry_table
   logic [LINES-1:0]    valid;
   logic [LINES-1:0]    committed;
   logic [LINES-1:0]    snoop_in;
-  logic [LINES-1:0]    dirty;
-  logic [3:0]          merged  [LINES];
-  logic [MASK_W-1:0]   mask    [LINES];
+  logic [SLOTS-1:0]    dirty;
+  logic [MASK_W-1:0]   mask    [SLOTS];
   logic [LADDR_W-1:0]  laddr   [LINES];
 
   // ---------------------------------------------------------------------------
@@ -275,7 +274,6 @@ module bank_entry_table
     assign committed[e] = committed_q;
     assign snoop_in[e]  = snoop_in_q;
     assign dirty[e]     = dirty_q;
-    assign merged[e]    = merged_q;
     assign mask[e]      = mask_q;
     assign laddr[e]     = laddr_q;
 
@@ -283,18 +281,25 @@ module bank_entry_table
     assign entry_attr[e*ATTR_W +: ATTR_W]    = attr_q;
     assign entry_wnum[e*WNUM_W +: WNUM_W]    = wnum_q;
     assign entry_error[e]                    = error_q;
+
+    // A line starts its commit read once every dirty beat is merged
+    assign line_merged[e] = ~dirty_q | (&merged_q);
   end
 
   // ---------------------------------------------------------------------------
   // Lookups
   // ---------------------------------------------------------------------------
 
+  // Entry numbers past the last line read as zero. An entry field can then
+  // never select a missing line when LINES is not a power of two.
+  for (genvar e = LINES; e < SLOTS; e++) begin : g_unused
+    assign dirty[e] = 1'b0;
+    assign mask[e]  = '0;
+  end
+
   assign sd_mask_row   = mask[sd_entry_q][sd_row_q*STRB_W +: STRB_W];
   assign read_mask_row = mask[read_entry][read_row*STRB_W +: STRB_W];
   assign read_dirty    = dirty[read_entry];
-
-  // The head line starts its read once every dirty beat is merged
-  assign head_ready = ~dirty[head_entry] | (&merged[head_entry]);
 
   assign table_busy = |valid;
 

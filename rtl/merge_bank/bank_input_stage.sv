@@ -73,7 +73,9 @@ module bank_input_stage
   // Always-on valid flops
   // ---------------------------------------------------------------------------
 
-  // Inputs are dropped while the retimed reset is asserted
+  // Inputs are dropped while the retimed reset is asserted. The tracker hit
+  // of a completion is decoded with its valid here, so that the commit
+  // select sees the release of a same-line predecessor straight from a flop.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       alloc_valid_q <= 1'b0;
@@ -83,6 +85,7 @@ module bank_input_stage
       cm_credit_q   <= 1'b0;
       rd_req_q      <= 1'b0;
       done_valid_q  <= 1'b0;
+      done_hit_q    <= '0;
     end else begin
       alloc_valid_q <= alloc_valid;
       wd_valid_q    <= wd_valid;
@@ -91,6 +94,9 @@ module bank_input_stage
       cm_credit_q   <= cm_credit;
       rd_req_q      <= rd_req;
       done_valid_q  <= done_valid;
+      for (int t = 0; t < TRACKERS; t++) begin
+        done_hit_q[t] <= done_valid & (done_trk == TRK_W'(t));
+      end
     end
   end
 
@@ -171,9 +177,6 @@ module bank_input_stage
   );
 
   always_ff @(posedge done_clk) begin
-    for (int t = 0; t < TRACKERS; t++) begin
-      done_hit_q[t] <= (done_trk == TRK_W'(t));
-    end
     done_resp_q <= done_resp;
   end
 

@@ -75,7 +75,7 @@ module bank_trackers
   end
 
   assign trk_avail  = ~trk_busy & ~fresh;
-  assign done_clear = {TRACKERS{done_valid_q}} & done_hit_q;
+  assign done_clear = done_hit_q;
 
   iocb_clock_gate u_control_gate (
     .clk        (clk),

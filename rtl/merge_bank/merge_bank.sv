@@ -262,8 +262,7 @@ module merge_bank
   logic [TRACKERS-1:0]         trk_avail;
   logic [TRACKERS*LADDR_W-1:0] trk_laddr;
   logic [TRACKERS-1:0]         done_clear;
-  logic [ENTRY_W-1:0]          head_entry;
-  logic                        head_ready;
+  logic [LINES-1:0]            line_merged;
   logic                        free_now;
   logic [ENTRY_W-1:0]          free_index;
   logic [ENTRY_W-1:0]          read_entry;
@@ -315,8 +314,7 @@ module merge_bank
     .trk_laddr        (trk_laddr),
     .done_clear       (done_clear),
     .done_valid_q     (done_valid_q),
-    .head_entry       (head_entry),
-    .head_ready       (head_ready),
+    .line_merged      (line_merged),
     .free_now         (free_now),
     .free_index       (free_index),
     .read_entry       (read_entry),
@@ -412,8 +410,7 @@ module merge_bank
     .cm_valid_q     (cm_valid),
     .grant_q        (grant_q),
     .rd_req_q       (rd_req_q),
-    .head_entry     (head_entry),
-    .head_ready     (head_ready),
+    .line_merged    (line_merged),
     .free_now       (free_now),
     .free_index     (free_index),
     .read_entry     (read_entry),

@@ -33,79 +33,93 @@ module iocb_snoop_tags
   output logic             empty
 );
 
-  localparam int DEPTH = 64;
-  localparam int IDX_W = 6;
-  localparam int PTR_W = IDX_W + 1;
+  // One entry per line. A tag is held from AC slice entry to the end of its
+  // CD, and clean data still owed for freed lines closes the slice through
+  // room rather than overrunning the queue.
+  localparam int DEPTH  = NUM_LINES;
+  localparam int IDX_W  = $clog2(DEPTH);
+  localparam int SLOTS  = 1 << IDX_W;
+  localparam int FILL_W = $clog2(DEPTH + 1);
 
-  logic [TAG_W-1:0] tags [DEPTH];
-  logic [DEPTH-1:0] transfer;
-  logic [DEPTH-1:0] pass_dirty;
-  logic [DEPTH-1:0] tag_clk;
-  logic [PTR_W-1:0] issue_ptr;
-  logic [PTR_W-1:0] issue_ptr_next;
-  logic [PTR_W-1:0] write_ptr;
-  logic [PTR_W-1:0] cr_ptr;
-  logic [PTR_W-1:0] cd_ptr;
-  logic [PTR_W-1:0] write_ptr_next;
-  logic [PTR_W-1:0] cr_ptr_next;
-  logic [PTR_W-1:0] cd_ptr_ahead;
-  logic [PTR_W-1:0] fill_next;
-  logic [IDX_W-1:0] write_idx;
-  logic [IDX_W-1:0] cr_idx;
-  logic [IDX_W-1:0] cd_idx;
-  logic [IDX_W-1:0] ahead_idx;
-  logic             transfer_here;
-  logic             transfer_ahead;
-  logic             responded_here;
-  logic             responded_ahead;
-  logic             skip;
-  logic             advance;
-  logic [1:0]       row;
+  // Pointers are {lap, index}, the index wrapping at DEPTH
+  function automatic logic [IDX_W:0] step(input logic [IDX_W:0] ptr);
+    if (ptr[IDX_W-1:0] == IDX_W'(DEPTH - 1)) begin
+      return {~ptr[IDX_W], {IDX_W{1'b0}}};
+    end
+    return ptr + 1'b1;
+  endfunction
+
+  logic [TAG_W-1:0]  tags [SLOTS];
+  logic [SLOTS-1:0]  transfer;
+  logic [SLOTS-1:0]  pass_dirty;
+  logic [FILL_W-1:0] fill;
+  logic [FILL_W-1:0] fill_next;
+  logic [IDX_W:0]    write_ptr;
+  logic [IDX_W:0]    cr_ptr;
+  logic [IDX_W:0]    cd_ptr;
+  logic [IDX_W:0]    cr_ptr_next;
+  logic [IDX_W:0]    cd_ptr_ahead;
+  logic [IDX_W-1:0]  write_idx;
+  logic [IDX_W-1:0]  cr_idx;
+  logic [IDX_W-1:0]  cd_idx;
+  logic [IDX_W-1:0]  ahead_idx;
+  logic              transfer_here;
+  logic              transfer_ahead;
+  logic              responded_here;
+  logic              responded_ahead;
+  logic              skip;
+  logic              advance;
+  logic [1:0]        row;
 
   assign write_idx = write_ptr[IDX_W-1:0];
   assign cr_idx    = cr_ptr[IDX_W-1:0];
   assign cd_idx    = cd_ptr[IDX_W-1:0];
 
   // --------------------------------------------------------------------------
-  // Tags written at AC issue
+  // Entries
   // --------------------------------------------------------------------------
 
-  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    iocb_clock_gate u_tag_gate (
-      .clk        (clk),
-      .enable     (push_valid & (write_idx == IDX_W'(i))),
-      .test_mode  (test_mode),
-      .force_open (force_open),
-      .gated_clk  (tag_clk[i])
-    );
+  // Tags are written at AC issue, the CR flags when the CR is taken. Slots
+  // past DEPTH are never addressed and read as zero.
+  for (genvar i = 0; i < SLOTS; i++) begin : g_entry
+    if (i < DEPTH) begin : g_used
+      logic             tag_clk;
+      logic [TAG_W-1:0] tag;
+      logic             transfer_q;
+      logic             pass_dirty_q;
 
-    logic [TAG_W-1:0] tag;
+      iocb_clock_gate u_tag_gate (
+        .clk        (clk),
+        .enable     (push_valid & (write_idx == IDX_W'(i))),
+        .test_mode  (test_mode),
+        .force_open (force_open),
+        .gated_clk  (tag_clk)
+      );
 
-    always_ff @(posedge tag_clk[i]) begin
-      tag <= push_tag;
+      always_ff @(posedge tag_clk) begin
+        tag <= push_tag;
+      end
+
+      always_ff @(posedge clk) begin
+        if (cr_taken && cr_idx == IDX_W'(i)) begin
+          transfer_q   <= cr_transfer;
+          pass_dirty_q <= cr_pass_dirty;
+        end
+      end
+
+      assign tags[i]       = tag;
+      assign transfer[i]   = transfer_q;
+      assign pass_dirty[i] = pass_dirty_q;
+    end else begin : g_unused
+      assign tags[i]       = '0;
+      assign transfer[i]   = 1'b0;
+      assign pass_dirty[i] = 1'b0;
     end
-
-    assign tags[i] = tag;
   end
 
   // Room is counted at the AC slice, because the tag arrives a cycle after
   // the snoop has entered it.
-  assign write_ptr_next = write_ptr + PTR_W'(push_valid);
-  assign issue_ptr_next = issue_ptr + PTR_W'(ac_taken);
-  assign fill_next      = issue_ptr_next - cd_ptr;
-
-  // --------------------------------------------------------------------------
-  // CR pairing
-  // --------------------------------------------------------------------------
-
-  assign cr_ptr_next = cr_ptr + PTR_W'(cr_taken);
-
-  always_ff @(posedge clk) begin
-    if (cr_taken) begin
-      transfer[cr_idx]   <= cr_transfer;
-      pass_dirty[cr_idx] <= cr_pass_dirty;
-    end
-  end
+  assign fill_next = fill + FILL_W'(ac_taken);
 
   // --------------------------------------------------------------------------
   // CD window
@@ -113,7 +127,8 @@ module iocb_snoop_tags
 
   // The head and the entry behind it are both evaluated with this cycle's CR
   // forwarded, so that cdready is a flop and a line follows a line with no gap.
-  assign cd_ptr_ahead = cd_ptr + 1'b1;
+  assign cr_ptr_next  = cr_taken ? step(cr_ptr) : cr_ptr;
+  assign cd_ptr_ahead = step(cd_ptr);
   assign ahead_idx    = cd_ptr_ahead[IDX_W-1:0];
 
   assign transfer_here   = (cr_taken && cr_idx == cd_idx) ? cr_transfer : transfer[cd_idx];
@@ -125,7 +140,7 @@ module iocb_snoop_tags
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      issue_ptr <= '0;
+      fill      <= '0;
       write_ptr <= '0;
       cr_ptr    <= '0;
       cd_ptr    <= '0;
@@ -134,10 +149,12 @@ module iocb_snoop_tags
       row       <= '0;
       room      <= 1'b0;
     end else begin
-      issue_ptr <= issue_ptr_next;
-      write_ptr <= write_ptr_next;
+      fill      <= fill_next - FILL_W'(advance);
       cr_ptr    <= cr_ptr_next;
-      room      <= (fill_next < PTR_W'(DEPTH));
+      room      <= (fill_next < FILL_W'(DEPTH));
+      if (push_valid) begin
+        write_ptr <= step(write_ptr);
+      end
       if (advance) begin
         cd_ptr  <= cd_ptr_ahead;
         cd_open <= responded_ahead & transfer_ahead;
