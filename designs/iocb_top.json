@@ -93,7 +93,7 @@
   "spec": "doc/specification.rst",
   "model": "tb/iocb_tb_scoreboard.sv",
   "macros": [
-    "fakeregfile_64x64",
+    "fakeregfile_128x64",
     "merge_bank",
     "ingress"
   ],

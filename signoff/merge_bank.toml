@@ -20,8 +20,8 @@ name = "shift"
 sdc  = ["constraints/merge_bank_shift.sdc"]
 
 [[macro]]
-name  = "fakeregfile_64x64"
-model = ["rtl/macros/fakeregfile_64x64.sv"]
+name  = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
 
 [[inserted]]
 hold   = { scan_en = 0 }
