@@ -5,6 +5,12 @@
 
 source constraints/partition.sdc
 
+# The register files ship a typical view only, so they take a 10% derate
+# in place of the 5% of the standard cells.
+set register_files [get_lib_cells */fakeregfile_*]
+set_timing_derate -early 0.90 -cell_delay $register_files
+set_timing_derate -late 1.10 -cell_delay $register_files
+
 # ----------------------------------------------------------------------------
 # Interface: ingress to bank
 # ----------------------------------------------------------------------------

@@ -11,6 +11,17 @@ synth = "build/ingress/synth.v"
 def   = "build/ingress/final.def"
 gds   = "build/ingress/final.gds"
 
+# ----------------------------------------------------------------------------
+# Partition port budgets, derived from the top's channel delays
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.71]
+output_ns = [0.0, 0.91]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/ingress_func.sdc"]

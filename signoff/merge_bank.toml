@@ -11,6 +11,17 @@ synth = "build/merge_bank/synth.v"
 def   = "build/merge_bank/final.def"
 gds   = "build/merge_bank/final.gds"
 
+# ----------------------------------------------------------------------------
+# Partition port budgets, derived from the top's channel delays
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.71]
+output_ns = [0.0, 0.91]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/merge_bank_func.sdc"]
