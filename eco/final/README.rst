@@ -1,0 +1,58 @@
+=======================================
+Final Revision RTL Patch
+=======================================
+
+.. sectnum::
+
+Purpose
+=======
+
+The final revision adds the write bandwidth regulator to the ingress partition.
+The base revision's RTL is frozen, so the regulator is kept here as one patch,
+``regulator.patch``, which make applies to a copy of ``rtl/`` before it builds
+the final revision. The patch changes only the ingress. Its ports, the top and
+the merge bank are untouched, so the final revision keeps the base revision's
+outline and pins. The regulator itself is described in ``doc/regulator.rst``.
+
+Changes
+=======
+
+The patch makes the changes listed in the following table.
+
+==========================  ==============================================================
+File (rtl/ingress)          Change
+==========================  ==============================================================
+``ingress_meter.sv``        New unit with four two-rate meters, their registers and clock
+                            gate
+``ingress_aw_accept.sv``    A legal write waits while the meter holds it, ``alloc_qos``
+                            takes the meter's QoS, and the decode's legal flag of the
+                            buffer head is passed out
+``ingress_cfg.sv``          ``cfg_wdata`` and ``cfg_wstrb`` are captured, ``cfg_addr``
+                            0x40 to 0x7F is passed to the meters, and their reply returns
+                            one cycle later
+``ingress.sv``              ``u_meter`` is placed on the free clock and wired to the AW
+                            buffer head, the decoded stage and the register slave
+==========================  ==============================================================
+
+The meters use the ``cfg_wdata`` and ``cfg_wstrb`` inputs, which the base
+revision leaves unused, and the ``s_aw`` fields that already reach the
+acceptance stage. No partition port is added or removed.
+
+Applying the patch
+==================
+
+make copies ``rtl/`` into the final revision's build folder and applies the
+patch there, from the folder that holds the copy:
+
+.. code-block:: sh
+
+   rm -rf build/final/rtl
+   mkdir -p build/final
+   cp -r rtl build/final/rtl
+   patch -p1 -d build/final --forward --no-backup-if-mismatch < eco/final/regulator.patch
+
+``patch`` exits with an error when a hunk does not apply, and make stops
+there, so a change of the frozen RTL that moves one of the patched lines is
+found at once. The patch is then remade against the new base with ``diff -ruN``
+between a clean copy and the patched one, with the paths written as
+``a/rtl/...`` and ``b/rtl/...``.
