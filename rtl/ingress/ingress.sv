@@ -191,6 +191,8 @@ module ingress
   logic [NUM_BANKS*ENTRY_W-1:0]  line_pick;
   logic                          tracker_room;
   logic [WNUM_W-1:0]             tracker_tail;
+  logic                          drop_done;
+  logic [WNUM_W-1:0]             drop_wnum;
   logic                          job_room;
   logic [1:0]                    ac_room;
   logic                          auto_room;
@@ -423,7 +425,7 @@ module ingress
     .clk          (trk_clk),
     .rst_n        (rst_q),
     .accept       (accept),
-    .accept_done  (!d_legal),
+    .accept_done  (d_barrier),
     .accept_error (!d_legal & !d_barrier),
     .accept_id    (d_id),
     .room         (tracker_room),
@@ -431,6 +433,8 @@ module ingress
     .done_valid   (done_valid_q),
     .done_wnum    (done_wnum_q),
     .done_resp    (done_resp_q),
+    .drop_done    (drop_done),
+    .drop_wnum    (drop_wnum),
     .s_bvalid     (s_bvalid),
     .s_bready     (s_bready),
     .s_bid        (s_bid),
@@ -458,7 +462,10 @@ module ingress
     .job_offset    (d_offset),
     .job_size      (d_size),
     .job_wrap_mask (d_wrap_mask),
+    .job_wnum      (tracker_tail),
     .job_room      (job_room),
+    .drop_done     (drop_done),
+    .drop_wnum     (drop_wnum),
     .beat_valid    (w_valid),
     .beat_pop      (w_pop),
     .beat_data     (w_head[W_BITS-1 -: DATA_W]),

@@ -20,7 +20,12 @@ module ingress_write_path
   input  logic [5:0]                    job_offset,
   input  logic [2:0]                    job_size,
   input  logic [5:0]                    job_wrap_mask,
+  input  logic [WNUM_W-1:0]             job_wnum,
   output logic                          job_room,
+
+  // Last beat of a dropped write
+  output logic                          drop_done,
+  output logic [WNUM_W-1:0]             drop_wnum,
 
   // Buffered W beats
   input  logic                          beat_valid,
@@ -42,7 +47,7 @@ module ingress_write_path
 
   localparam int JOBS    = 8;
   localparam int JOB_PTR = $clog2(JOBS);
-  localparam int JOB_W   = 2 + ENTRY_W + 1 + 6 + 3 + 6;
+  localparam int JOB_W   = 2 + ENTRY_W + 1 + 6 + 3 + 6 + WNUM_W;
   localparam int CREDIT_W = $clog2(WBUF_DEPTH + 1);
 
   logic [JOB_W-1:0]     job_store [JOBS];
@@ -58,6 +63,7 @@ module ingress_write_path
   logic [5:0]           cur_offset;
   logic [2:0]           cur_size;
   logic [5:0]           cur_wrap_mask;
+  logic [WNUM_W-1:0]    cur_wnum;
   logic                 cur_load;
 
   logic [5:0]           step;
@@ -81,7 +87,7 @@ module ingress_write_path
 
   always_ff @(posedge clk) begin
     if (job_push) begin
-      job_store[job_wr] <= {job_bank, job_entry, job_drop, job_offset, job_size, job_wrap_mask};
+      job_store[job_wr] <= {job_bank, job_entry, job_drop, job_offset, job_size, job_wrap_mask, job_wnum};
     end
   end
 
@@ -124,9 +130,26 @@ module ingress_write_path
 
   always_ff @(posedge clk) begin
     if (cur_load) begin
-      {cur_bank, cur_entry, cur_drop, cur_offset, cur_size, cur_wrap_mask} <= job_store[job_rd];
+      {cur_bank, cur_entry, cur_drop, cur_offset, cur_size, cur_wrap_mask, cur_wnum} <= job_store[job_rd];
     end else if (send) begin
       cur_offset <= offset_next;
+    end
+  end
+
+  // A dropped write is answered only after its last beat, as AXI requires.
+  // The pulse register runs on the free clock, since the path clock may stop
+  // right after that beat.
+  always_ff @(posedge clk_free) begin
+    if (!rst_n) begin
+      drop_done <= 1'b0;
+    end else begin
+      drop_done <= send & beat_last & cur_drop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send & beat_last & cur_drop) begin
+      drop_wnum <= cur_wnum;
     end
   end
 

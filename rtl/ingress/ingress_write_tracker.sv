@@ -22,6 +22,10 @@ module ingress_write_tracker
   input  logic [NUM_BANKS*WNUM_W-1:0]   done_wnum,
   input  logic [NUM_BANKS*2-1:0]        done_resp,
 
+  // Dropped writes after their last W beat
+  input  logic                          drop_done,
+  input  logic [WNUM_W-1:0]             drop_wnum,
+
   // B channel
   output logic                          s_bvalid,
   input  logic                          s_bready,
@@ -59,12 +63,15 @@ module ingress_write_tracker
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     logic                 write_here;
     logic [NUM_BANKS-1:0] hit;
+    logic                 drop_hit;
     logic [1:0]           hit_resp;
 
     assign write_here = accept & (tail == WNUM_W'(s));
 
+    assign drop_hit = drop_done & (drop_wnum == WNUM_W'(s));
+
     always_comb begin
-      hit_resp = 2'b00;
+      hit_resp = drop_hit ? RESP_SLVERR : 2'b00;
       for (int b = 0; b < NUM_BANKS; b++) begin
         hit[b] = done_valid[b] & (done_wnum[b*WNUM_W +: WNUM_W] == WNUM_W'(s));
         if (hit[b]) begin
@@ -78,7 +85,7 @@ module ingress_write_tracker
         slot_id[s]   <= accept_id;
         slot_done[s] <= accept_done;
         slot_resp[s] <= accept_error ? RESP_SLVERR : RESP_OKAY;
-      end else if (hit != '0) begin
+      end else if ((hit != '0) | drop_hit) begin
         slot_done[s] <= 1'b1;
         slot_resp[s] <= hit_resp;
       end

@@ -74,7 +74,10 @@ module iocb_north_port
   output logic [DATA_W-1:0]    sd_data
 );
 
-  localparam int AC_W = 47;
+  // Only the line address, the MakeInvalid bit of the opcode and the
+  // protection travel through the slice. The ingress ties the offset and the
+  // other opcode bits, and a tied partition output has no timing arc.
+  localparam int AC_W = 34 + 1 + 3;
   localparam int CR_W = 5;
   localparam int CD_W = DATA_W + TAG_W + 3;
 
@@ -140,7 +143,7 @@ module iocb_north_port
     .accept     (ac_room[0]),
     .in_valid   (ingress0_acvalid),
     .in_ready   (ingress0_acready),
-    .in_data    ({ingress0_acaddr, ingress0_acsnoop, ingress0_acprot}),
+    .in_data    ({ingress0_acaddr[39:6], ingress0_acsnoop[2], ingress0_acprot}),
     .out_valid  (snp0_acvalid),
     .out_ready  (snp0_acready),
     .out_data   (ac0_out),
@@ -148,7 +151,9 @@ module iocb_north_port
     .empty      (ac_empty[0])
   );
 
-  assign {snp0_acaddr, snp0_acsnoop, snp0_acprot} = ac0_out;
+  assign snp0_acaddr  = {ac0_out[AC_W-1 -: 34], 6'b0};
+  assign snp0_acsnoop = {1'b1, ac0_out[3], 2'b01};
+  assign snp0_acprot  = ac0_out[2:0];
 
   iocb_port_slice #(
     .WIDTH (CR_W)
@@ -200,7 +205,7 @@ module iocb_north_port
     .accept     (ac_room[1]),
     .in_valid   (ingress1_acvalid),
     .in_ready   (ingress1_acready),
-    .in_data    ({ingress1_acaddr, ingress1_acsnoop, ingress1_acprot}),
+    .in_data    ({ingress1_acaddr[39:6], ingress1_acsnoop[2], ingress1_acprot}),
     .out_valid  (snp1_acvalid),
     .out_ready  (snp1_acready),
     .out_data   (ac1_out),
@@ -208,7 +213,9 @@ module iocb_north_port
     .empty      (ac_empty[1])
   );
 
-  assign {snp1_acaddr, snp1_acsnoop, snp1_acprot} = ac1_out;
+  assign snp1_acaddr  = {ac1_out[AC_W-1 -: 34], 6'b0};
+  assign snp1_acsnoop = {1'b1, ac1_out[3], 2'b01};
+  assign snp1_acprot  = ac1_out[2:0];
 
   iocb_port_slice #(
     .WIDTH (CR_W)

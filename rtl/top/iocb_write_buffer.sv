@@ -80,7 +80,7 @@ module iocb_write_buffer #(
   // Checks
   // --------------------------------------------------------------------------
 
-  no_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+  no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(in_valid && !sent && count == (IDX_W+1)'(DEPTH)));
 
 endmodule
