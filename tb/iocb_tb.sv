@@ -254,7 +254,6 @@ module iocb_tb;
   string       test_name = "random";
   int          seed = 1;
   int          watchdog_cycles = 20000;
-  int          lines_per_bank = 16;
   logic [31:0] random_state = 32'h2545_F491;
 
   function automatic logic [31:0] random32();
@@ -279,7 +278,6 @@ module iocb_tb;
     if (u_scoreboard.latency_checked > 0)
       $display("FIGURE snoop_to_aw_max_cycles %0d", u_scoreboard.latency_worst);
     $display("FIGURE snoop_to_aw_lines %0d", u_scoreboard.latency_checked);
-    $display("DEBUG excluded %p", u_scoreboard.excluded);
     $display("FIGURE downstream_lines %0d", u_scoreboard.downstream_lines);
     if (error_count == 0) begin
       $display("BENCH PASS");
@@ -343,6 +341,9 @@ module iocb_tb;
                                  input logic [3:0] strobe, output logic [31:0] rdata,
                                  output logic slverr, output logic cut);
     logic [1:0] enable_after;
+
+    // The register changes somewhere inside the access, so the shadows take
+    // a cleared DRAIN or a disabled port from its start and the opposite from its end.
     enable_after = port_enable_shadow;
     if (write && addr == REG_CTRL && strobe[0] && !wdata[0])
       drain_shadow = 1'b0;
@@ -428,6 +429,19 @@ module iocb_tb;
       bench_error($sformatf("STATUS reads %h, reserved bits set", status));
   endtask
 
+  // OUTSTANDING read during traffic, bounded by the writes open at the pins
+  task automatic outstanding_read();
+    logic [31:0] data;
+    u_scoreboard.start_window();
+    reg_read(REG_OUTSTANDING, data);
+    if (data > 32'(u_scoreboard.window_max_outstanding))
+      bench_error($sformatf("OUTSTANDING reads %0d, at most %0d writes were open at the pins",
+                            data, u_scoreboard.window_max_outstanding));
+    if (data == 0 && u_scoreboard.window_min_outstanding >= 6)
+      bench_error($sformatf("OUTSTANDING reads 0 while at least %0d writes were open at the pins",
+                            u_scoreboard.window_min_outstanding));
+  endtask
+
   task automatic poll_status(input int bit_index, input int limit);
     logic [31:0] status;
     int polls;
@@ -446,14 +460,14 @@ module iocb_tb;
     reg_read(REG_CONFIG, data);
     if (data[15:8] != 8'd4 || data[23:16] != 8'd8 || data[31:24] != 8'd0 || data[7:0] < 12 || data[7:0] > 24)
       bench_error($sformatf("CONFIG reads %h", data));
-    lines_per_bank = int'(data[7:0]);
+    $display("CONFIG reads %h: %0d lines per bank", data, data[7:0]);
     reg_expect(REG_CTRL, 32'h1);
     reg_expect(REG_SNOOP_EN, 32'h3);
     reg_expect(REG_OUTSTANDING, 32'h0);
     reg_expect(REG_ERRORS, 32'h0);
   endtask
 
-  // Quiet bridge: counters and status agree with the pins
+  // Counters and status of a quiet bridge
   task automatic check_quiet_registers();
     logic [31:0] status;
     reg_expect(REG_OUTSTANDING, 32'h0);
@@ -596,8 +610,8 @@ module iocb_tb;
   task automatic test_sustained();
     logic [39:0] base;
     int lines;
-    int start_cycle;
     int start_beats;
+    int start_lines;
     int window;
     int beats;
     base = 40'h01_2340_0000;
@@ -614,10 +628,11 @@ module iocb_tb;
       push_line(base + 40'(line) * 64, int'(random32() % 3), chance(50) ? W_WITH_AW : W_AHEAD);
     while (u_master.w_beats_sent < 512)
       @(posedge clk);
-    start_cycle = cycles;
     start_beats = u_master.w_beats_sent;
+    start_lines = u_cache.writes;
     $display("FIGURE sustained_start_ns %0.1f", $realtime);
     wait_cycles(window);
+    $display("FIGURE sustained_downstream_beats_per_cycle %0.3f", real'(4 * (u_cache.writes - start_lines)) / real'(window));
     $display("FIGURE sustained_end_ns %0.1f", $realtime);
     beats = u_master.w_beats_sent - start_beats;
     $display("FIGURE sustained_beats_per_cycle %0.3f", real'(beats) / real'(window));
@@ -634,7 +649,7 @@ module iocb_tb;
     int accepted;
     aw_t aw;
     base = 40'h02_0000_0000;
-    writes = 400;
+    writes = 480;
     window = 600;
     watchdog_cycles = 6000;
     u_cluster0.round_trip = 150;
@@ -651,7 +666,7 @@ module iocb_tb;
         aw = make_aw(8'(index), addr | 40'(random32() % 3) * 16, 8'd1, 3'd4, BURST_INCR, 3'b000);
       u_master.push(with_attributes(aw), chance(50) ? STROBE_FULL : STROBE_PARTIAL, W_WITH_AW);
     end
-    while (u_scoreboard.accepted < 100)
+    while (u_scoreboard.accepted < 240)
       @(posedge clk);
     start_accepted = u_scoreboard.accepted;
     wait_cycles(window);
@@ -726,6 +741,7 @@ module iocb_tb;
         repeat (6) begin
           wait_cycles(300);
           status_read(status);
+          outstanding_read();
         end
       end
     join
@@ -742,6 +758,7 @@ module iocb_tb;
     illegal_base = 40'h07_0000_0000;
     u_cluster0.round_trip = 30;
     u_cluster1.round_trip = 34;
+    u_master.w_gap_percent = 30;
     start_bridge();
 
     // Every illegal class between legal writes
@@ -924,13 +941,23 @@ module iocb_tb;
 
   // Power a cluster down and up again by the register sequence, with traffic running
   task automatic cycle_port(input int port);
+    int          lines_before;
+    logic [31:0] status;
     reg_write(REG_SNOOP_EN, port == 0 ? 32'h2 : 32'h1);
     poll_status(1 + port, 60);
     if (port == 0)
       u_cluster0.powered_down = 1'b1;
     else
       u_cluster1.powered_down = 1'b1;
-    wait_cycles(500);
+    lines_before = u_scoreboard.downstream_lines;
+    wait_cycles(250);
+    status_read(status);
+    if (!status[1 + port])
+      bench_error($sformatf("STATUS.PORT%0d_IDLE reads 0 while that port is disabled", port));
+    wait_cycles(250);
+    if (u_scoreboard.downstream_lines - lines_before < 20)
+      bench_error($sformatf("port %0d powered down: only %0d lines written in 500 cycles", port,
+                            u_scoreboard.downstream_lines - lines_before));
     if (port == 0)
       u_cluster0.powered_down = 1'b0;
     else
@@ -982,7 +1009,7 @@ module iocb_tb;
     end
   endtask
 
-  // Access in the first cycle after a reset ends; either answer is legal
+  // Access in the first cycle after a reset, which may end with pslverr
   task automatic first_access();
     logic [31:0] data;
     logic        slverr;
@@ -999,6 +1026,8 @@ module iocb_tb;
     logic        cut;
     int          transfer_cycles;
     int          start_cycle;
+    int          refused;
+    int          landed_late;
     watchdog_cycles = 30000;
     base = 40'h0B_0000_0000;
     u_cluster0.round_trip = 24;
@@ -1082,6 +1111,8 @@ module iocb_tb;
     reg_write(REG_SNOOP_EN, 32'h3);
     transfer_cycles = cycles - start_cycle;
     $display("FIGURE register_write_cycles %0d", transfer_cycles);
+    refused = 0;
+    landed_late = 0;
     for (int offset = 0; offset <= transfer_cycles; offset++) begin
       fork
         register_access(1'b1, REG_SNOOP_EN, 32'h1, 4'hF, data, slverr, cut);
@@ -1093,13 +1124,19 @@ module iocb_tb;
       join
       u_master.push(with_attributes(make_aw(8'h3, base + 40'h5000 + 40'(offset) * 64, 8'd3, 3'd4, BURST_INCR,
                                             3'b000)), STROBE_PARTIAL, W_WITH_AW);
+      if (slverr || cut)
+        refused++;
       register_access(1'b0, REG_SNOOP_EN, 32'd0, 4'h0, data, slverr, cut);
       if (!slverr && !cut && data != 32'h3 && data != 32'h1)
         bench_error($sformatf("SNOOP_EN reads %h after a core reset cut its write", data));
+      if (!slverr && !cut && data == 32'h1)
+        landed_late++;
       core_setup();
       wait_quiet(1000);
       reg_expect(REG_SNOOP_EN, 32'h3);
     end
+    $display("FIGURE reset_cut_writes_refused %0d", refused);
+    $display("FIGURE reset_cut_writes_landed_after_reset %0d", landed_late);
     finish_test();
   endtask
 

@@ -24,11 +24,7 @@ module iocb_tb_apb_master
 
   localparam int WAIT_LIMIT = 64;
 
-  // Access records read by the test sequence
-  realtime start_time;
-  realtime end_time;
-  int      wait_states;
-  int      accesses;
+  int         wait_states;
   logic [2:0] prot_pattern;
 
   initial begin
@@ -39,10 +35,7 @@ module iocb_tb_apb_master
     pwdata = '0;
     pstrb = '0;
     pprot = '0;
-    start_time = 0;
-    end_time = 0;
     wait_states = 0;
-    accesses = 0;
     prot_pattern = 3'b000;
   end
 
@@ -73,8 +66,6 @@ module iocb_tb_apb_master
       cut = 1'b1;
       return;
     end
-    start_time = $realtime;
-    accesses++;
     prot_pattern = prot_pattern + 3'd3;
     psel <= 1'b1;
     penable <= 1'b0;
@@ -95,7 +86,6 @@ module iocb_tb_apb_master
       @(posedge pclk or negedge presetn);
       if (!presetn) begin
         cut = 1'b1;
-        end_time = $realtime;
         return;
       end
       if ($isunknown(pready))
@@ -115,7 +105,6 @@ module iocb_tb_apb_master
       bench_error($sformatf("APB: pslverr unknown at the end of the access to %h", addr));
     if (!write && !slverr && $isunknown(prdata))
       bench_error($sformatf("APB: prdata unknown at the end of the read of %h", addr));
-    end_time = $realtime;
     psel <= 1'b0;
     penable <= 1'b0;
   endtask

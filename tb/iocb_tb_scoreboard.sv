@@ -90,7 +90,6 @@ module iocb_tb_scoreboard
   int           w_dirty_beats   [DEPTH];
   logic         w_ds_aw_done    [DEPTH];
   logic         w_ds_b_done     [DEPTH];
-  int           w_ds_b_edge     [DEPTH];
   logic [1:0]   w_ds_resp       [DEPTH];
 
   int b_order[$];
@@ -100,6 +99,9 @@ module iocb_tb_scoreboard
   int data_wait[2][$];
   int data_beat[2];
   int ds_jobs[$];
+  logic [127:0] early_data[$];
+  logic [15:0]  early_strobe[$];
+  logic         early_last[$];
   int ds_beat;
   int ds_id_seq[32];
   logic [31:0] ds_id_busy;
@@ -117,22 +119,19 @@ module iocb_tb_scoreboard
   logic reset_seen;
   int   next_seq;
   int   outstanding;
-  int   owed_beats;
   int   port_busy[2];
   int   error_responses;
   int   accepted;
-  int   answered;
   int   downstream_lines;
   int   dirty_lines;
-  int   aw_beats_in;
   int   last_activity_edge;
   int   last_awready_low_edge;
   int   last_wready_low_edge;
+  int   last_wvalid_low_edge;
 
   logic aw_open;
   int   aw_open_seq;
 
-  int   excluded[8];
   int   latency_checked;
   int   latency_worst;
   int   latency_pairs;
@@ -143,18 +142,14 @@ module iocb_tb_scoreboard
   int   window_min_outstanding;
   int   window_max_outstanding;
   int   window_min_port_busy[2];
-  int   window_max_port_busy[2];
-
   initial begin
     edge_count = 0;
     reset_edges = 0;
     reset_seen = 1'b0;
     error_responses = 0;
     accepted = 0;
-    answered = 0;
     downstream_lines = 0;
     dirty_lines = 0;
-    aw_beats_in = 0;
     latency_checked = 0;
     latency_worst = 0;
     latency_pairs = 0;
@@ -165,6 +160,7 @@ module iocb_tb_scoreboard
     last_activity_edge = 0;
     last_awready_low_edge = 0;
     last_wready_low_edge = 0;
+    last_wvalid_low_edge = 0;
     clear_state();
     start_window();
   end
@@ -174,6 +170,9 @@ module iocb_tb_scoreboard
     w_owed.delete();
     live.delete();
     ds_jobs.delete();
+    early_data.delete();
+    early_strobe.delete();
+    early_last.delete();
     recent_aw_edges.delete();
     for (int port = 0; port < 2; port++) begin
       snoop_wait[port].delete();
@@ -191,7 +190,6 @@ module iocb_tb_scoreboard
     ds_beat = 0;
     next_seq = 0;
     outstanding = 0;
-    owed_beats = 0;
     error_responses = 0;
     aw_open = 1'b0;
     aw_open_seq = -1;
@@ -203,12 +201,11 @@ module iocb_tb_scoreboard
     window_max_outstanding = outstanding;
     for (int port = 0; port < 2; port++) begin
       window_min_port_busy[port] = port_busy[port];
-      window_max_port_busy[port] = port_busy[port];
     end
   endfunction
 
   function automatic logic quiet();
-    return outstanding == 0 && port_busy[0] == 0 && port_busy[1] == 0 && ds_jobs.size() == 0
+    return outstanding == 0 && port_busy[0] == 0 && port_busy[1] == 0 && ds_jobs.size() == 0 && early_data.size() == 0
            && edge_count - last_activity_edge > QUIET_MARGIN;
   endfunction
 
@@ -287,15 +284,12 @@ module iocb_tb_scoreboard
     w_dirty_beats[index] = 0;
     w_ds_aw_done[index] = 1'b0;
     w_ds_b_done[index] = 1'b0;
-    w_ds_b_edge[index] = -1;
     w_ds_resp[index] = RESP_OKAY;
     b_order.push_back(seq);
     outstanding++;
     accepted++;
-    if (w_beats[index] > 0) begin
+    if (w_beats[index] > 0)
       w_owed.push_back(seq);
-      owed_beats += w_beats[index];
-    end
     if (legal(seq))
       live.push_back(seq);
   endtask
@@ -328,8 +322,6 @@ module iocb_tb_scoreboard
     end
     w_beats_in[index] = beat + 1;
     w_last_beat_edge[index] = edge_count;
-    owed_beats--;
-    aw_beats_in++;
     if (beat + 1 == w_beats[index])
       void'(w_owed.pop_front());
   endtask
@@ -429,26 +421,27 @@ module iocb_tb_scoreboard
     bank = int'(w_aw[index].addr[7:6]);
 
     // Conditions under which the limit applies
-    counted = 1'b1;
-    if (w_last_beat_edge[index] > last_cr - 8) begin counted = 1'b0; excluded[0]++; end
+    counted = w_last_beat_edge[index] <= last_cr - 8;
     foreach (live[position])
       if (live[position] < seq && line_of(live[position]) == line_of(seq) && !w_ds_b_done[slot(live[position])])
-        begin counted = 1'b0; excluded[1]++; end
+        counted = 1'b0;
     if (line_last_b_edge.exists(line_of(seq)) && line_last_b_edge[line_of(seq)] > last_cr - 8)
-      begin counted = 1'b0; excluded[2]++; end
+      counted = 1'b0;
     if (last_awready_low_edge >= last_cr)
-      begin counted = 1'b0; excluded[3]++; end
-    if (last_wready_low_edge >= last_cr - 8) begin counted = 1'b0; excluded[4]++; end
-    if (ds_jobs.size() > 1) begin counted = 1'b0; excluded[5]++; end
+      counted = 1'b0;
+
+    // A saturated or stalled downstream W channel, a full set of completion
+    // trackers, or two other lines granted first also hold the AW back.
+    if (last_wready_low_edge >= last_cr - 8 || last_wvalid_low_edge < last_cr)
+      counted = 1'b0;
     if (bank_full_edge[bank] >= last_cr - 8)
-      begin counted = 1'b0; excluded[6]++; end
+      counted = 1'b0;
     others = 0;
     foreach (recent_aw_edges[position])
       if (recent_aw_edges[position] > last_cr)
         others++;
     if (others > 1)
-      begin counted = 1'b0; excluded[7]++; end
-    if (latency > LATENCY_LIMIT || seq % 40 == 0) $display("DEBUG lat %0d counted %b seq %0d jobs %0d beat %0d others %0d", latency, counted, seq, ds_jobs.size(), ds_beat, others);
+      counted = 1'b0;
 
     if (counted) begin
       latency_checked++;
@@ -529,18 +522,30 @@ module iocb_tb_scoreboard
     recent_aw_edges.push_back(edge_count);
     if (recent_aw_edges.size() > 8)
       void'(recent_aw_edges.pop_front());
+    match_downstream_beats();
   endtask
 
+  // AXI lets a W beat reach the pin before its AW, so such beats wait here
+  // for the next downstream AW.
   task automatic accept_downstream_beat();
+    early_data.push_back(m_wdata);
+    early_strobe.push_back(m_wstrb);
+    early_last.push_back(m_wlast);
+    match_downstream_beats();
+  endtask
+
+  task automatic match_downstream_beats();
+    while (early_data.size() > 0 && ds_jobs.size() > 0) begin
+      check_downstream_beat(early_data.pop_front(), early_strobe.pop_front(), early_last.pop_front());
+    end
+  endtask
+
+  task automatic check_downstream_beat(logic [127:0] wdata, logic [15:0] wstrb, logic wlast);
     int seq;
     int index;
     int byte_index;
     logic [15:0]  strobe;
     logic [127:0] data;
-    if (ds_jobs.size() == 0) begin
-      bench_error("downstream W beat before any downstream AW");
-      return;
-    end
     seq = ds_jobs[0];
     index = slot(seq);
     for (int lane = 0; lane < 16; lane++) begin
@@ -551,17 +556,17 @@ module iocb_tb_scoreboard
     end
     if (w_dirty[index] && w_dirty_beats[index] <= ds_beat)
       bench_error($sformatf("downstream W beat %0d of %s sent before its dirty snoop data arrived", ds_beat, describe(seq)));
-    if (m_wstrb !== strobe)
-      bench_error($sformatf("downstream W beat %0d of %s: WSTRB %h, expected %h", ds_beat, describe(seq), m_wstrb, strobe));
+    if (wstrb !== strobe)
+      bench_error($sformatf("downstream W beat %0d of %s: WSTRB %h, expected %h", ds_beat, describe(seq), wstrb, strobe));
     for (int lane = 0; lane < 16; lane++)
-      if (strobe[lane] && m_wdata[8*lane +: 8] !== data[8*lane +: 8]) begin
+      if (strobe[lane] && wdata[8*lane +: 8] !== data[8*lane +: 8]) begin
         bench_error($sformatf("downstream W beat %0d of %s: byte %0d is %h, expected %h (%s)", ds_beat, describe(seq),
-                              16 * ds_beat + lane, m_wdata[8*lane +: 8], data[8*lane +: 8],
+                              16 * ds_beat + lane, wdata[8*lane +: 8], data[8*lane +: 8],
                               w_mask[index][16*ds_beat + lane] ? "written" : "dirty"));
         break;
       end
-    if (m_wlast !== (ds_beat == 3))
-      bench_error($sformatf("downstream W beat %0d of %s: WLAST %b", ds_beat, describe(seq), m_wlast));
+    if (wlast !== (ds_beat == 3))
+      bench_error($sformatf("downstream W beat %0d of %s: WLAST %b", ds_beat, describe(seq), wlast));
     ds_beat++;
     if (ds_beat == 4) begin
       void'(ds_jobs.pop_front());
@@ -581,7 +586,6 @@ module iocb_tb_scoreboard
     ds_id_busy[m_bid] = 1'b0;
     bank_outstanding[m_bid[4:3]]--;
     w_ds_b_done[index] = 1'b1;
-    w_ds_b_edge[index] = edge_count;
     w_ds_resp[index] = m_bresp;
     line_last_b_edge[line_of(seq)] = edge_count;
   endtask
@@ -606,14 +610,13 @@ module iocb_tb_scoreboard
       end
     endcase
     if (w_beats_in[index] != w_beats[index])
-      bench_error($sformatf("B for %s before its last W beat", describe(seq)));
+      bench_error($sformatf("B for %s after %0d of its %0d W beats", describe(seq), w_beats_in[index], w_beats[index]));
     if (s_bid !== w_aw[index].id || s_bresp !== expected)
       bench_error($sformatf("B id %h resp %0d, expected id %h resp %0d for %s (B order is AW order)",
                             s_bid, s_bresp, w_aw[index].id, expected, describe(seq)));
     if (s_bresp == RESP_SLVERR || s_bresp == RESP_DECERR)
       error_responses++;
     outstanding--;
-    answered++;
     foreach (live[position])
       if (live[position] == seq) begin
         live.delete(position);
@@ -662,17 +665,21 @@ module iocb_tb_scoreboard
           last_awready_low_edge = edge_count;
         if (!m_wready)
           last_wready_low_edge = edge_count;
+        if (!m_wvalid)
+          last_wvalid_low_edge = edge_count;
         for (int bank = 0; bank < 4; bank++)
           if (bank_outstanding[bank] >= 8)
             bank_full_edge[bank] = edge_count;
 
-        // Upstream requests; a W beat may not use an AW of the same edge
+        // A W beat is judged before the AW of its edge, because the south slice
+        // takes beats only for AWs accepted earlier.
         if (s_wvalid && s_wready)
           accept_beat();
         if (s_awvalid && s_awready)
           accept_write();
 
-        // Snoops; a CD beat may not use a CR of the same edge
+        // A CD beat is judged before the CR of its edge, because the router holds
+        // cdready low until the CR has been taken.
         for (int port = 0; port < 2; port++) begin
           if (port_enable_shadow[port] == 1'b0)
             port_disabled_edge[port] = edge_count;
@@ -705,8 +712,6 @@ module iocb_tb_scoreboard
       for (int port = 0; port < 2; port++) begin
         if (port_busy[port] < window_min_port_busy[port])
           window_min_port_busy[port] = port_busy[port];
-        if (port_busy[port] > window_max_port_busy[port])
-          window_max_port_busy[port] = port_busy[port];
       end
     end
   end

@@ -77,8 +77,6 @@ module iocb_tb_snoop_cluster
   int        last_due;
   int        data_beat;
   int        data_ahead_count;
-  int        dirty_count;
-  int        error_count_sent;
 
   initial begin
     edge_count = 0;
@@ -87,8 +85,6 @@ module iocb_tb_snoop_cluster
     last_due = 0;
     data_beat = 0;
     data_ahead_count = 0;
-    dirty_count = 0;
-    error_count_sent = 0;
   end
 
   function automatic logic idle();
@@ -104,11 +100,9 @@ module iocb_tb_snoop_cluster
     resp = {2'(random32()), 3'b000};
     if (directed_snoop_error(addr, PORT) || chance(error_percent)) begin
       resp[CR_ERROR] = 1'b1;
-      error_count_sent++;
     end else if (snoop == SNOOP_CLEAN_INVALID && dirty_owner(addr) == PORT && chance(dirty_percent)) begin
       resp[CR_DATA_TRANSFER] = 1'b1;
       resp[CR_PASS_DIRTY] = 1'b1;
-      dirty_count++;
     end else if (chance(clean_data_percent)) begin
       resp[CR_DATA_TRANSFER] = 1'b1;
     end
