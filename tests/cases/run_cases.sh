@@ -1,0 +1,102 @@
+#!/bin/bash
+# ============================================================================
+# run_cases.sh
+# Each own check run on a bad input
+# ============================================================================
+
+# Runs from the project root with SIMULATE, LAYOUT and OWN set by make. Each
+# case builds its bad input from the routed bank under $OWN/cases, and must
+# make its check fail.
+cases=$OWN/cases
+mkdir -p "$cases"
+bank=build/merge_bank/9_fill.v
+missed=0
+
+expect_fail() {
+  local name=$1
+  shift
+  local output
+  output=$("$@" 2>&1)
+  local status=$?
+  local line
+  line=$(echo "$output" | grep -E ': (PASS|FAIL)' | tail -1)
+  if [ $status -ne 0 ] && [ "${line#*: FAIL}" != "$line" ]; then
+    echo "case $name: failed as it must, exit $status"
+  else
+    echo "case $name: MISSED, exit $status"
+    missed=1
+  fi
+  echo "  $line"
+}
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+for edit in scan_enable_cut scan_chain_open; do
+  mkdir -p "$cases/$edit"
+  sed -f tests/cases/$edit.sed $bank > "$cases/$edit/merge_bank.v"
+  expect_fail $edit tclsh scripts/scan_chains.tcl merge_bank "$cases/$edit/scan" "$cases/$edit/merge_bank.v"
+done
+
+# ----------------------------------------------------------------------------
+# Reset from X
+# ----------------------------------------------------------------------------
+
+mkdir -p "$cases/reset_gate_closed"
+sed -f tests/cases/reset_gate_closed.sed rtl/common/iocb_clock_gate.sv > "$cases/reset_gate_closed/iocb_clock_gate.sv"
+rtl="rtl/common/iocb_pkg.sv $(ls rtl/common/*.sv | grep -v -e iocb_pkg -e iocb_clock_gate) $cases/reset_gate_closed/iocb_clock_gate.sv"
+rtl="$rtl $(ls rtl/macros/*.sv rtl/merge_bank/*.sv rtl/ingress/*.sv rtl/top/*.sv)"
+expect_fail reset_gate_closed scripts/reset_x.sh "$cases/reset_gate_closed/run" $rtl
+
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+
+mkdir -p "$cases/spef_heavy" "$OWN/parasitics"
+if [ ! -f "$OWN/parasitics/merge_bank.spef" ] || [ build/merge_bank/9_fill.odb -nt "$OWN/parasitics/merge_bank.spef" ]; then
+  DATABASE=build/merge_bank/9_fill.odb SPEF=$OWN/parasitics/merge_bank.spef $LAYOUT scripts/extract.tcl > "$cases/spef_heavy/extract.log" 2>&1
+fi
+awk -f tests/cases/spef_heavy.awk "$OWN/parasitics/merge_bank.spef" > "$cases/spef_heavy/merge_bank.spef"
+expect_fail spef_heavy env PARASITICS=$cases/spef_heavy LEVEL=merge_bank MODE=func CORNER=SS $LAYOUT scripts/flat_timing.tcl
+
+# ----------------------------------------------------------------------------
+# Utilization and SLVT share
+# ----------------------------------------------------------------------------
+
+$LAYOUT tests/cases/utilization_crowded.tcl > "$cases/utilization_crowded.log" 2>&1
+expect_fail utilization_crowded env LEVEL=merge_bank DATABASE=$cases/utilization_crowded.odb $LAYOUT scripts/utilization.tcl
+
+# ----------------------------------------------------------------------------
+# Latency
+# ----------------------------------------------------------------------------
+
+mkdir -p "$cases/latency"
+scripts/bench_run.sh rtl latency "$cases/latency" > /dev/null
+scripts/bench_run.sh rtl idle "$cases/latency" > /dev/null
+sed -f tests/cases/latency_six_cycles.sed "$cases/latency/latency.log" > "$cases/latency/latency_six_cycles.log"
+expect_fail latency_six_cycles tclsh scripts/latency.tcl "$cases/latency/latency_six_cycles.log"
+expect_fail latency_no_figure tclsh scripts/latency.tcl "$cases/latency/idle.log"
+
+# ----------------------------------------------------------------------------
+# Idle power
+# ----------------------------------------------------------------------------
+
+# The idle window is read from the sustained run's dump, as if the dumps
+# had been mixed up
+runs=$cases/power_swapped
+rm -rf "$runs"
+mkdir -p "$runs"
+scripts/bench_run.sh merge_bank sustained "$runs" > /dev/null
+scripts/bench_run.sh merge_bank idle "$runs" > /dev/null
+ln -sf sustained.vcd "$runs/idle.vcd"
+expect_fail power_swapped env LEVEL=merge_bank RUNS_DIR=$runs $LAYOUT scripts/idle_power.tcl
+
+# ----------------------------------------------------------------------------
+# IR drop sum
+# ----------------------------------------------------------------------------
+
+expect_fail ir_sum_over tclsh scripts/ir_sum.tcl tests/cases/ir_sum tests/cases/ir_sum/merge_bank.toml
+expect_fail ir_sum_no_sram_power tclsh scripts/ir_sum.tcl tests/cases/ir_sum signoff/merge_bank.toml
+
+exit $missed
