@@ -138,14 +138,14 @@ bridge stops a cluster from reading the line back from the system cache between
 the snoop and the write, and such a fill would return stale data. The
 interconnect must therefore obey this rule:
 
-   A fill of a line by cluster ``n`` is held from the handshake of the bridge's
-   AC for that line on snoop port ``n`` until the bridge's B for that line on the
-   AXI master.
+   A fill of a line by either cluster is held from the first handshake of the
+   bridge's AC for that line on either snoop port until the bridge's B for that
+   line on the AXI master.
 
 A fill is any request by which the cluster can obtain a copy of the line. The
 interconnect can track the window by line address, from ``snpN_acaddr`` at the
 AC handshake to the matching ``m_awaddr``, whose ``m_awid`` then names the B that
-ends the window. At most 96 lines can be inside their window at once. When two
+ends the window. At most 128 lines can be inside their window at once. When two
 writes to one line overlap, the line stays held until the B of the later one,
 and the bridge sends their downstream writes in order.
 

@@ -683,10 +683,13 @@ Integration Contract
 Nothing in the bridge orders a CPU fill of a line between the snoop that
 invalidated it and the downstream write that updates it. A cluster that refills
 the line from the system cache in that window would hold stale data. The
-interconnect must therefore hold every fill of a line by cluster ``n`` from the
-AC handshake of that line on snoop port ``n`` until the bridge's downstream B for
-that line. At most 96 lines can be in that window at once (64 entries and 32
-completion trackers). Two writes to one line give two overlapping windows, and
+interconnect must therefore hold every fill of a line, by either cluster, from
+the first AC handshake of that line on either snoop port until the bridge's
+downstream B for that line. A hold on port ``n`` alone is not enough: the
+message model found a cluster that had not yet been snooped refilling the line
+while the other cluster's dirty data was held in the bridge. At most 128 lines
+can be in that window at once (96 entries and 32 completion trackers). Two
+writes to one line give two overlapping windows, and
 their downstream writes leave in order. The Integration Notes give the rule to
 the SoC team with the drain and power sequences.
 
