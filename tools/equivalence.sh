@@ -37,7 +37,7 @@ for lib in "${libs[@]}"; do lib_args+=(--lib "$lib"); done
 # ----------------------------------------------------------------------------
 
 # The RTL ties the scan outputs low; layout drives them from the chains.
-gatesyn ref --top "$level" "${lib_args[@]}" --blackbox fakeregfile_64x64 \
+gatesyn ref --top "$level" "${lib_args[@]}" --blackbox fakeregfile_64x64 --blackbox fakeregfile_128x64 \
   --remove-port scan_out --findings "$work/in/findings.txt" \
   -o "$work/in/ref.v" "${sources[@]}" > "$work/ref.log" 2>&1
 

@@ -32,14 +32,16 @@ foreach vt {R L} {
 read_liberty {*}$cell_libs
 
 # Hardened partitions at the top, then the macros last (their units are ns)
-set boxes {fakeregfile_64x64}
+set boxes {fakeregfile_64x64 fakeregfile_128x64}
 if {$level eq "iocb_top"} {
   foreach block {merge_bank ingress} {
     read_liberty $env(BLOCK_VIEWS)/$block.slow.lib
     lappend boxes $block
   }
 }
-read_liberty $lib_dir/fakeregfile_64x64.lib
+foreach box {fakeregfile_64x64 fakeregfile_128x64} {
+  read_liberty $lib_dir/$box.lib
+}
 
 # ----------------------------------------------------------------------------
 # Cells

@@ -24,6 +24,9 @@ SYNTHESIZE     = THREADS=$(THREADS) $(SYNTH_TOOL) tools/synth.tcl
 # $(LAYOUT) SCRIPT, with LEVEL and BUILD_DIR in the environment
 LAYOUT         = $(LAYOUT_TOOL) -threads $(THREADS) -exit
 
+# Repair on extracted parasitics after routing, sourced by flow/route.tcl
+export ROUTED_REPAIR := tools/hooks/routed_repair.tcl
+
 # $(EQUIVALENCE) LEVEL NETLIST WORK_DIR SOURCES..
 EQUIVALENCE    = THREADS=$(THREADS) tools/equivalence.sh
 
