@@ -27,10 +27,6 @@ RTL_merge_bank := $(COMMON_RTL) $(MACRO_RTL) $(sort $(wildcard rtl/merge_bank/*.
 RTL_ingress    := $(COMMON_RTL) $(sort $(wildcard rtl/ingress/*.sv))
 RTL_iocb_top   := $(COMMON_RTL) $(MACRO_RTL) $(sort $(wildcard rtl/merge_bank/*.sv rtl/ingress/*.sv rtl/top/*.sv))
 
-SDC_merge_bank := constraints/merge_bank.sdc
-SDC_ingress    := constraints/ingress.sdc
-SDC_iocb_top   := constraints/iocb_top.sdc
-
 # Stage scripts in order; each reads the previous checkpoint
 PLACE_STAGES   := 1_floorplan 2_power_grid 3_scan_swap 4_global_place 5_scan_stitch 6_detail_place
 LATER_STAGES   := 7_clock_tree 8_route 9_fill
@@ -56,7 +52,7 @@ FLOW_COMMON    := flow/config.tcl flow/common.tcl
 BLOCK_VIEWS    := $(abspath $(BUILD))/views
 export BLOCK_VIEWS
 
-.PHONY: all ci ci-flow $(foreach l,$(LEVELS),synth-$(l) place-$(l) early-$(l) route-$(l) gds-$(l) views-$(l))
+.PHONY: all ci ci-flow $(foreach l,$(LEVELS),synth-$(l) place-$(l) early-$(l) route-$(l) gds-$(l)) $(PARTITIONS:%=views-%)
 all: $(foreach l,$(LEVELS),place-$(l))
 
 # ----------------------------------------------------------------------------
@@ -65,7 +61,10 @@ all: $(foreach l,$(LEVELS),place-$(l))
 
 $(foreach l,$(LEVELS),$(eval synth-$(l): $(BUILD)/$(l)/synth.v))
 
-$(BUILD)/%/synth.v: tools/synth.tcl constraints/%.sdc constraints/partition.sdc $$(RTL_$$*) $$(if $$(filter iocb_top,$$*),$(PARTITIONS:%=$(BLOCK_VIEWS)/%.slow.lib))
+# The top reads the partitions' views: slow for synthesis, all three later
+TOP_VIEWS      := $(foreach p,$(PARTITIONS),$(foreach v,slow fast typical,$(BLOCK_VIEWS)/$(p).$(v).lib))
+
+$(BUILD)/%/synth.v: tools/synth.tcl constraints/%.sdc constraints/partition.sdc $$(RTL_$$*) $$(if $$(filter iocb_top,$$*),$(TOP_VIEWS))
 	@mkdir -p $(@D)
 	$(SYNTHESIZE) $* $(@D) $(RTL_$*) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -E "FLOW-040" $(@D)/synth.log
@@ -86,7 +85,12 @@ endef
 $(foreach s,$(wordlist 2,99,$(PLACE_STAGES)) $(LATER_STAGES),$(eval $(call stage_rule,$(s))))
 
 $(foreach l,$(LEVELS),$(eval place-$(l): $(BUILD)/$(l)/6_detail_place.odb))
-$(foreach l,$(LEVELS),$(eval route-$(l): $(BUILD)/$(l)/9_fill.odb))
+$(foreach l,$(LEVELS),$(eval route-$(l): $(BUILD)/$(l)/final.def))
+
+# The routed layout as sign-off reads it
+$(BUILD)/%/final.def: $(BUILD)/%/9_fill.odb
+	cp $(BUILD)/$*/9_fill.def $@
+	cp $(BUILD)/$*/9_fill.v $(BUILD)/$*/final.v
 
 # ----------------------------------------------------------------------------
 # Partition views for the top
@@ -115,13 +119,14 @@ $(foreach l,$(PARTITIONS),$(eval views-$(l): $(foreach v,slow fast typical,$(BLO
 
 PLATFORM       := $(FLOW_HOME)/platforms/asap7
 GDS_LEFS       := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-                  $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/fakeregfile_64x64.lef
+                  $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/fakeregfile_64x64.lef \
+                  $(PLATFORM)/lef/fakeregfile_128x64.lef
 GDS_CELLS      := $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds
 
 $(foreach l,$(LEVELS),$(eval gds-$(l): $(BUILD)/$(l)/final.gds))
 
-$(BUILD)/%/final.gds: $(BUILD)/%/9_fill.odb flow/gds.py
-	klayout -zz -rd def_file=$(BUILD)/$*/9_fill.def -rd gds_file=$@ -rd top=$* \
+$(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/gds.py
+	klayout -zz -rd def_file=$< -rd gds_file=$@ -rd top=$* \
 	  -rd tech=$(PLATFORM)/KLayout/asap7.lyt \
 	  -rd lefs="$(GDS_LEFS) $(if $(filter iocb_top,$*),$(PARTITIONS:%=$(BLOCK_VIEWS)/%.lef))" \
 	  -rd cell_gds="$(GDS_CELLS) $(if $(filter iocb_top,$*),$(PARTITIONS:%=$(BUILD)/%/final.gds))" \
@@ -168,16 +173,20 @@ define check_floorplan
 endef
 
 .PHONY: $(foreach l,$(LEVELS),check-$(l))
+# The placed stage by default; CHECK_STAGE=9_fill checks the routed one
+CHECK_STAGE    ?= 6_detail_place
 define check_rule
-check-$(1): $(BUILD)/$(1)/6_detail_place.odb
-	$$(call check_stage,$(1),6_detail_place)
-	$$(call check_floorplan,$(1),6_detail_place)
+check-$(1): $(BUILD)/$(1)/$(CHECK_STAGE).odb
+	$$(call check_stage,$(1),$(CHECK_STAGE))
+	$$(call check_floorplan,$(1),$(CHECK_STAGE))
 endef
 $(foreach l,$(LEVELS),$(eval $(call check_rule,$(l))))
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
+
+include ci.mk
 
 CI_TARGETS += ci-flow
 ci: $(CI_TARGETS)
