@@ -122,13 +122,15 @@ set_input_delay  {*}$apb -min 0 [get_ports {scan_in[23]}]
 set_output_delay {*}$apb -max 4000 [get_ports {scan_out[23]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[23]}]
 
-# The flow leaves the test controls free. test_mode is static within a
-# test, so it gets no budget beyond the clock edge.
+# The flow leaves the test controls free, only so that shift paths get hold
+# repair. Both are static in a functional cycle and reach every register of
+# the die. scan_en changes between shift and capture at the shift period,
+# eight core periods, so its paths get eight cycles here.
 if {$::sdc_mode eq "flow"} {
-  set_input_delay {*}$core -max $scan_budget [get_ports scan_en]
-  set_input_delay {*}$core -min 0 [get_ports scan_en]
-  set_input_delay {*}$core -max 0 [get_ports test_mode]
-  set_input_delay {*}$core -min 0 [get_ports test_mode]
+  set_input_delay {*}$core -max 0 [get_ports {scan_en test_mode}]
+  set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
+  set_multicycle_path -setup 8 -from [get_ports scan_en]
+  set_multicycle_path -hold 7 -from [get_ports scan_en]
 }
 
 # ----------------------------------------------------------------------------

@@ -56,22 +56,22 @@ budgets apply in every mode, so that no port is left without a delay.
 Partition ports meet the top's wires in the channels. The buses that cross
 other strips run on M7, whose resistance is 12.5 ohm/um and capacitance
 0.147 fF/um, with a repeater in each channel and margin that they pass. A
-segment of one strip height (51.3 um) then costs about 20 ps at the typical
-corner and 30 ps at the slow one, most of it in the repeater. The longest
-path of each interface is listed below with its estimate at the slow corner.
+segment of 50 um then costs about 20 ps at the typical corner and 30 ps at
+the slow one, most of it in the repeater, or 0.6 ps/um. The longest path of
+each interface is listed below with its estimate at the slow corner.
 
 ================================  ===================================  ========  ==========
 Interface                         Longest path                         Length    Estimate
 ================================  ===================================  ========  ==========
-Snoop data ``sd_``                north router to ``u_bank3``          330 um    200 ps
-Write data, allocation ``wd_``    ``u_ingress`` to ``u_bank0``         110 um    70 ps
-Snoop status ``snp_``             ``u_ingress`` to ``u_bank0``         110 um    70 ps
-Freed lines, completions          ``u_bank0`` to ``u_ingress``         110 um    70 ps
-Commit request, read data         ``u_bank0`` to the east merge point  120 um    80 ps
-Completions ``done_``             east margin to ``u_bank3``           170 um    110 ps
-ACE-Lite relay ``s_``             south slices to ``u_ingress``        140 um    90 ps
-Snoop AC and CR ``snp0_ snp1_``   north slices to ``u_ingress``        140 um    90 ps
-Configuration ``cfg_``            west margin to ``u_ingress``         40 um     30 ps
+Snoop data ``sd_``                north router to ``u_bank3``          400 um    240 ps
+ACE-Lite relay ``s_``             south slices to ``u_ingress``        280 um    170 ps
+Snoop AC and CR ``snp0_ snp1_``   north slices to ``u_ingress``        280 um    170 ps
+Write data, allocation            ``u_ingress`` to ``u_bank0``         210 um    130 ps
+Snoop status ``snp_``             ``u_ingress`` to ``u_bank0``         210 um    130 ps
+Freed lines, completions up       ``u_bank0`` to ``u_ingress``         210 um    130 ps
+Completions ``done_``             east margin to ``u_bank0``           150 um    90 ps
+Commit request, read data         ``u_bank0`` to the east merge point  130 um    80 ps
+Configuration ``cfg_``            west margin to ``u_ingress``         20 um     20 ps
 ================================  ===================================  ========  ==========
 
 4. Partition port budgets
@@ -91,8 +91,8 @@ Setup uncertainty                    40 ps
 Period                               1250 ps
 ===================================  ========
 
-The channel share covers the longest estimate of section 3 (200 ps) with
-170 ps left for the clock skew between partitions and the top's trunk. The
+The channel share covers the longest estimate of section 3 (240 ps) with
+130 ps left for the clock skew between partitions and the top's trunk. The
 partition constraints therefore set, on ``clk`` and from the mean clock
 arrival, the delays below on every port but the clock.
 

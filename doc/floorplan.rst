@@ -10,7 +10,7 @@ Floorplan
 1. Die
 ------
 
-The bridge is a portrait die of 146.88 um by 293.76 um, twice as high as it
+The bridge is a portrait die of 168.924 um by 337.848 um, twice as high as it
 is wide. Its five partitions are full-width strips stacked from north to
 south in the order of the data flow: the snoop ports and their router lie
 north, the ACE-Lite slave south, and the ingress in the middle, where both
@@ -18,15 +18,15 @@ reach it. Banks 2 and 3 are mirrored about the x axis (MX), so that the
 write-data edge of every bank faces the ingress. The strips are listed below
 from north to south.
 
-=============  ==========  ===========  ========  =========
+=============  ==========  ===========  ========  ==========
 Instance       Master      Orientation  Height    Lower y
-=============  ==========  ===========  ========  =========
-``u_bank0``    merge_bank  R0           51.30 um  231.39 um
-``u_bank1``    merge_bank  R0           51.30 um  175.77 um
-``u_ingress``  ingress     R0           49.14 um  122.31 um
-``u_bank2``    merge_bank  MX           51.30 um  66.69 um
-``u_bank3``    merge_bank  MX           51.30 um  11.07 um
-=============  ==========  ===========  ========  =========
+=============  ==========  ===========  ========  ==========
+``u_bank0``    merge_bank  R0           61.56 um  264.774 um
+``u_bank1``    merge_bank  R0           61.56 um  198.894 um
+``u_ingress``  ingress     R0           51.30 um  143.274 um
+``u_bank2``    merge_bank  MX           61.56 um  77.394 um
+``u_bank3``    merge_bank  MX           61.56 um  11.514 um
+=============  ==========  ===========  ========  ==========
 
 The floorplan script finds the partitions by their master and takes the
 instances of one master in name order. The placer moves each strip by less
@@ -42,73 +42,98 @@ strips. Their widths and contents are given below. None is wider than
 ===============  ========  =============================================
 Area             Width     Contents
 ===============  ========  =============================================
-North margin     11.07 um  Snoop port slices, snoop data router
-South margin     11.07 um  ACE-Lite slices
-East margin      10.80 um  Bank arbiter, AXI write master and its slices
+North margin     11.51 um  Snoop port slices, snoop data router
+South margin     11.51 um  ACE-Lite slices
+East margin      12.00 um  Bank arbiter, AXI write master and its slices
 West margin      10.80 um  APB bridge, register file, reset synchronizers
 Channels (4)     4.32 um   Repeaters, drops of the M7 buses to the pins
 ===============  ========  =============================================
 
 The partition width is the die width less both side margins,
-146.88 - 2 x 10.80 = 125.28 um. The height of the die is then
-4 x 51.30 + 49.14 + 4 x 4.32 + 2 x 11.07 = 293.76 um, exactly twice the
-width. The north-south buses of the top (write data, snoop data, AC and CR,
+168.924 - 10.80 - 12.00 = 146.124 um. The height of the die is then
+4 x 61.56 + 51.30 + 4 x 4.32 + 2 x 11.514 = 337.848 um, exactly twice the
+width. The width is the one for which the partitions' core areas of section
+3, stacked with these margins and channels, give a 2:1 die. The east margin
+is the widest, because the commit and read data of all four banks meet the
+AXI master there.
+The north-south buses of the top (write data, snoop data, AC and CR,
 the ACE-Lite relay) run on M7 over the strips and drop to the partition
 pins in the channels.
+
+The units of the top are held to their margins by regions, found by the
+first level of their instance names. The north margin holds ``u_north``
+(snoop port slices and router), the south margin ``u_south`` (ACE-Lite
+slices), and the east margin from y = 105 um to 235 um holds ``u_east``
+(arbiter, commit queues, read merge and AXI master), beside the ingress and
+the inner banks. The APB bridge and the register file need no region, since
+their pins keep them west.
 
 3. Partition outlines
 ---------------------
 
 Each outline is sized from the placed area after scan, clock tree, hold
-repair and routing repair, not from the synthesized area. The figures that
-size them are listed below.
+repair and routing repair, not from the synthesized area. The banks hold 24
+lines (``LINES_PER_BANK``), so their register files are two
+``fakeregfile_128x64``. The figures that size the outlines are listed below.
 
 ================================  ============  ============
 Figure                            merge_bank    ingress
 ================================  ============  ============
-Synthesized cells                 12,699        15,481
-Synthesized area                  2,546 um2     2,312 um2
-Placed area with scan and taps    2,565 um2     2,757 um2
-Routed area with taps             2,866 um2     (open)
-Register file area (2 macros)     468 um2       none
-Core (123.12 um wide)             6,183 um2     5,917 um2
+Synthesized cells                 18,750        18,890
+Synthesized area                  3,591 um2     2,783 um2
+Placed cells with scan and taps   3,694 um2     3,302 um2
+Routed cells with taps            4,013 um2     3,533 um2
+Register files (2 macros)         562 um2       none
+Core (143.964 um wide)            8,707 um2     7,152 um2
 Utilization target                54 %          50 % (58 % final)
-Core height                       50.22 um      48.06 um
-Outline (with 1.08 um and         125.28 x      125.28 x
-0.54 um core insets)              51.30 um      49.14 um
+Routed utilization                52.5 %        49.4 %
+Outline (1.08 um and 0.54 um      146.124 x     146.124 x
+core insets)                      61.56 um      50.76 um
 ================================  ============  ============
 
-The bank reaches 54 % once routed: the clock tree, hold buffers and
-repair add 12 % to its placed cell area. The ingress outline holds the final
-revision, whose regulator adds about 16 % to the cells, at 58 %, and the
-base revision at about 50 %.
+The clock tree, hold buffers and repair add 8 to 9 % to the placed cell
+area. The bank's core was sized for 53.5 % routed, half a point under the
+target, to leave room for the hold buffers that the top may add at its
+inputs. The ingress outline holds the final revision, whose regulator adds
+about 16 % to the cells, at 58 %, and the base revision at about 50 %.
 
 4. Register files in the bank
 -----------------------------
 
-The two ``fakeregfile_64x64`` macros (8.36 um by 28 um) stand side by side
-near the east edge, flush with the north edge of the core, in R0. Their pins
-are on M4 along their west edge and face the entry table and the write port.
-The placement of the macros is given below.
+The two ``fakeregfile_128x64`` macros (8.36 um by 33.6 um) stand side by
+side near the east edge, flush with the north edge of the core, in R0. Their
+pins are on M4 along their west edge and face the entry table and the write
+port. Their placement is given below.
 
-===========================  ========  ==================================
-Item                         Value     Reason
-===========================  ========  ==================================
-Space east of the east macro  5.40 um  Read data and commit registers
-                                       beside the east pins
-Pin halo (west of each)      4.32 um   Room for about five hold buffers
-                                       for each of the 142 inputs
-Keep-out around each macro   1.08 um   Pin access and the macro grid
-===========================  ========  ==================================
+=============================  ========  ==================================
+Item                           Value     Reason
+=============================  ========  ==================================
+Space east of the east macro   5.40 um   Read data and commit registers
+                                         beside the east pins
+Pin halo (west of each)        4.32 um   Room for about five hold buffers
+                                         for each of the 144 inputs
+Keep-out around each macro     1.08 um   Pin access and the macro grid
+=============================  ========  ==================================
 
 The pin halo is a soft blockage: global placement leaves it free, and hold
 repair and legalizing fill it. With the macros flush north, the rows under
 them are whole, and only rows beside the macros are cut.
 
+The register file's own M4 supply stripes start 0.024 um from its M4 pins,
+so a via straight onto a pin breaks spacing. Each macro's x origin is
+therefore 0.216 um past a multiple of 0.432 um: on the site grid, with
+every M5 track clear of the pins, so that the router reaches them from the
+side. At an origin where an M5 track crossed the pins, the bank ended with
+336 routing violations at the pins; with this rule it routes clean.
+
 5. Pins
 -------
 
 Pins of vertical edges are on M4 and M6, pins of horizontal edges on M5.
+Every level puts its M6 tracks at an offset of 0.012 um, like M4 and M5,
+in place of the kit's 0.016 um. Only then can a bank mirrored about the x
+axis keep both its M4 and its M6 pins on the top's tracks.
+
 The floorplan script gives each port the side of the first pattern that its
 name matches, and fails on a port that matches none. The sides are listed
 below in each level's own frame.
@@ -117,14 +142,15 @@ below in each level's own frame.
 Level       Side    Interfaces
 ==========  ======  ==========================================================
 merge_bank  south   ``alloc_ wd_ snp_ sd_ free_ done_up_`` (faces the ingress)
-merge_bank  east    ``cm_ rd_``, ``done_valid done_trk done_resp``
+merge_bank  east    ``cm_ rd_``, ``done_valid done_trk done_resp``, in the
+                    30 um nearest the ingress
 merge_bank  west    clock, reset, scan
 ingress     north   ``snp0_ snp1_ sdt0_ sdt1_ snp_``, bits of banks 0 and 1
 ingress     south   ``s_``, ``alloc_ wd_`` payload, bits of banks 2 and 3
 ingress     west    clock, reset, scan, ``cfg_``
 iocb_top    north   ``snp0_ snp1_``
 iocb_top    south   ``s_``
-iocb_top    east    ``m_``
+iocb_top    east    ``m_``, from y = 125 um to 215 um
 iocb_top    west    ``apb_``, clocks, resets, scan
 ==========  ======  ==========================================================
 

@@ -71,9 +71,6 @@ proc save_stage {name} {
 proc report_stage {name} {
   set report $::build_dir/reports/$name.txt
   file mkdir [file dirname $report]
-  report_design_area
-  report_worst_slack -max
-  report_tns
   with_output_to_variable area { report_design_area }
   with_output_to_variable wns { report_worst_slack -max -digits 1 }
   with_output_to_variable tns { report_tns -digits 1 }
@@ -82,6 +79,7 @@ proc report_stage {name} {
   set handle [open $report w]
   puts $handle "$area\n$wns\n$tns\n\n$paths\n$holds"
   close $handle
+  puts "$name: $area, $wns, $tns"
 }
 
 # ----------------------------------------------------------------------------

@@ -20,8 +20,9 @@ set tech_lef   $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs  [list \
   $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef]
-set macro_lefs [list $platform/lef/fakeregfile_64x64.lef]
-set macro_libs [list $lib_dir/fakeregfile_64x64.lib]
+set macro_masters {fakeregfile_64x64 fakeregfile_128x64}
+set macro_lefs [lmap macro $macro_masters { file join $platform lef $macro.lef }]
+set macro_libs [lmap macro $macro_masters { file join $lib_dir $macro.lib }]
 
 # Cell libraries by corner, RVT first for the units
 proc cell_libs {corner} {

@@ -12,7 +12,7 @@ check_placement -verbose
 
 # Routed timing on extracted parasitics
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_stage 9_fill
 save_stage 9_fill
 write_def $build_dir/9_fill.def

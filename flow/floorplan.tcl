@@ -28,6 +28,12 @@ initialize_floorplan -site $site \
   -core_area [list $core_inset_x $core_inset_y $core_urx $core_ury]
 source $platform/openRoad/make_tracks.tcl
 
+# M6 tracks start at 0.012 um like M4 and M5, so that a partition mirrored
+# about the x axis keeps its M4 and M6 pins on the top's tracks too.
+set m6_grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M6]]
+odb::dbTrackGrid_destroy $m6_grid
+make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.012 -y_pitch 0.064
+
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
@@ -49,17 +55,23 @@ switch $macro_style {
       set master [[lindex $entry 1] getMaster]
       set width  [expr {double([$master getWidth]) / $dbu}]
       set height [expr {double([$master getHeight]) / $dbu}]
+
+      # The register file's M4 supply stripes start 0.024 um from its M4
+      # pins, so a via onto a pin breaks spacing. An origin 0.216 um past a
+      # multiple of 0.432 um (sites of 0.054, M5 pitch 0.048 from 0.012) is
+      # on the site grid and keeps every M5 track off the pins, so the
+      # router reaches them from the side.
       set x [expr {$x - $width}]
-      set x [expr {$core_inset_x + floor(($x - $core_inset_x) / $site_width) * $site_width}]
+      set x [expr {floor(($x - 0.216) / 0.432) * 0.432 + 0.216}]
       set y [expr {$core_inset_y + floor(($core_ury - $height - $core_inset_y) / $row_height) * $row_height}]
       place_macro -macro_name [lindex $entry 0] -location [list $x $y] -orientation $macro_orient
       [lindex $entry 1] setPlacementStatus FIRM
 
       # Keep-out around the macro, and a soft one over the pin halo for hold buffers
       set box [[lindex $entry 1] getBBox]
-      set blockage [odb::dbBlockage_create $block \
+      odb::dbBlockage_create $block \
         [expr {[$box xMin] - round($macro_halo * $dbu)}] [expr {[$box yMin] - round($macro_halo * $dbu)}] \
-        [expr {[$box xMax] + round($macro_halo * $dbu)}] [expr {[$box yMax] + round($macro_halo * $dbu)}]]
+        [expr {[$box xMax] + round($macro_halo * $dbu)}] [expr {[$box yMax] + round($macro_halo * $dbu)}]
       set pin_blockage [odb::dbBlockage_create $block \
         [expr {[$box xMin] - round($macro_pin_halo * $dbu)}] [$box yMin] [$box xMin] [$box yMax]]
       $pin_blockage setSoft
@@ -97,6 +109,45 @@ switch $macro_style {
       place_macro -macro_name $name -location [list $margin_west $y] -orientation $orient
       $inst setPlacementStatus FIRM
       set y [expr {$y + double([[$inst getMaster] getHeight]) / $dbu + $channel}]
+    }
+
+    # Each unit of the top keeps to its margin: a region per unit, found by
+    # the instance names' first level
+    set strips_box [list 1e9 1e9 0 0]
+    foreach entry $order {
+      set box [[lindex $entry 1] getBBox]
+      lassign $strips_box llx lly urx ury
+      set strips_box [list [expr {min($llx, [$box xMin])}] [expr {min($lly, [$box yMin])}] \
+                           [expr {max($urx, [$box xMax])}] [expr {max($ury, [$box yMax])}]]
+    }
+    lassign $strips_box llx lly urx ury
+    set halo [expr {round($macro_halo * $dbu)}]
+    set core [$block getCoreArea]
+    foreach {unit margin} $unit_regions {
+      lassign [split $margin :] side stretch
+      switch $side {
+        north { set box [list [$core xMin] [expr {$ury + $halo}] [$core xMax] [$core yMax]] }
+        south { set box [list [$core xMin] [$core yMin] [$core xMax] [expr {$lly - $halo}]] }
+        west  { set box [list [$core xMin] [$core yMin] [expr {$llx - $halo}] [$core yMax]] }
+        east  { set box [list [expr {$urx + $halo}] [$core yMin] [$core xMax] [$core yMax]] }
+      }
+      if {$stretch ne ""} {
+        lassign [split $stretch -] low high
+        lset box 1 [expr {round($low * $dbu)}]
+        lset box 3 [expr {round($high * $dbu)}]
+      }
+      set region [odb::dbRegion_create $block $unit]
+      $region setRegionType INCLUSIVE
+      odb::dbBox_create $region {*}$box
+      set group [odb::dbGroup_create $region $unit]
+      set members 0
+      foreach inst [$block getInsts] {
+        if {[string match "$unit.*" [$inst getName]]} {
+          $group addInst $inst
+          incr members
+        }
+      }
+      puts "floorplan: $unit, $members cells, in the $margin margin"
     }
   }
   none {
@@ -136,7 +187,8 @@ foreach {side patterns} $pin_sides {
   if {![llength $names]} {
     error "floorplan: no port matches the $side side patterns $patterns"
   }
-  set_io_pin_constraint -region $side:* -pin_names $names
+  set region [expr {[string match *:* $side] ? $side : "$side:*"}]
+  set_io_pin_constraint -region $region -pin_names $names
 }
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $placed_ports} {

@@ -14,6 +14,8 @@ technology.load(tech)
 options = technology.load_layout_options
 options.lefdef_config.lef_files = lefs.split()
 options.lefdef_config.macro_resolution_mode = 1
+options.lefdef_config.produce_placement_blockages = False
+options.lefdef_config.produce_regions = False
 
 layout = pya.Layout()
 layout.read(def_file, options)
@@ -33,5 +35,11 @@ for path in cell_gds.split():
 top_cell = layout.cell(top)
 if top_cell is None:
     raise SystemExit("gds: no cell " + top)
+
+# Library cells that the design does not use
+for cell in layout.top_cells():
+    if cell.cell_index() != top_cell.cell_index():
+        cell.prune_cell()
+
 layout.write(gds_file)
 print("gds: wrote " + gds_file)

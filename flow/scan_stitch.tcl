@@ -12,8 +12,7 @@ set block [ord::get_db_block]
 # Chain members
 # ----------------------------------------------------------------------------
 
-# Flops on other clocks than clk form chains of their own at the top, and
-# first stages of synchronizers never end a chain.
+# Flops on other clocks than clk form chains of their own at the top
 proc scan_flops {clock_name} {
   set flops {}
   foreach cell [all_registers -clock [get_clocks $clock_name] -cells] {
@@ -125,9 +124,11 @@ set band [expr {round(4 * $row_height * [[ord::get_db_tech] getDbUnitsPerMicron]
 set chain $scan_first_chain
 foreach {clock_name chains} $scan_groups {
   set ordered [keep_synchronizers_whole [order_by_location [scan_flops $clock_name] $band]]
-  set length [expr {int(ceil([llength $ordered] / double($chains)))}]
+  set count [llength $ordered]
   for {set part 0} {$part < $chains} {incr part} {
-    set members [lrange $ordered [expr {$part * $length}] [expr {($part + 1) * $length - 1}]]
+    set first [expr {$count * $part / $chains}]
+    set last  [expr {$count * ($part + 1) / $chains - 1}]
+    set members [lrange $ordered $first $last]
     stitch_chain $chain $members
     puts "scan_stitch: chain $chain on $clock_name, [llength $members] flops"
     incr chain

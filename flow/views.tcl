@@ -22,10 +22,13 @@ open_stage $stage $corner
 # Views
 # ----------------------------------------------------------------------------
 
-if {[regexp {^[0-9]+_(clock_tree|route|fill)} $stage]} {
-  set_propagated_clock [all_clocks]
+# Routed stages are timed on extracted parasitics, others on estimates
+if {[regexp {^[0-9]+_(route|fill)} $stage]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
 }
-estimate_parasitics -placement
 write_timing_model -library_name ${level}_$view -cell_name $level $view_dir/$level.$view.lib
 
 if {$corner eq "SS"} {

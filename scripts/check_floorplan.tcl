@@ -115,7 +115,7 @@ if {$macro_style eq "bank"} {
   if {[llength [lsort -unique $tops]] != 1 || [lindex $tops 0] > [$core yMax] || [$core yMax] - [lindex $tops 0] > round($row_height * $dbu)} {
     fault "macros do not stand side by side against the north core edge"
   }
-  if {abs($east_most - $east_edge) > round($site_width * $dbu)} {
+  if {$east_most > $east_edge || $east_edge - $east_most > round(0.432 * $dbu)} {
     fault [format "east macro edge at %.3f um, not %.3f um from the core edge" [microns $east_most] $macro_east_space]
   }
 }
@@ -153,6 +153,12 @@ foreach bterm [$block getBTerms] {
     fault "port $name has no pin or no side"
     continue
   }
+
+  # A side may name a stretch of its edge in um, as right:0-30
+  set span {}
+  if {[regexp {^(\w+):([0-9.]+)-([0-9.]+)$} $side -> side low high]} {
+    set span [list [expr {round($low * $dbu)}] [expr {round($high * $dbu)}]]
+  }
   foreach pin $pins {
     foreach box [$pin getBoxes] {
       set layer [[$box getTechLayer] getName]
@@ -163,6 +169,12 @@ foreach bterm [$block getBTerms] {
         top    { expr {[$box yMax] == [$die yMax]} }
       }]
       if {!$on_edge} { fault "port $name is not on the $side edge" }
+      if {[llength $span]} {
+        set along [expr {$side in {left right} ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2}]
+        if {$along < [lindex $span 0] || $along > [lindex $span 1]} {
+          fault "port $name lies outside its stretch of the $side edge"
+        }
+      }
       if {$layer ni [dict get $edge_layers $side]} { fault "port $name is on $layer, not [dict get $edge_layers $side]" }
     }
   }

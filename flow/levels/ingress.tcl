@@ -8,8 +8,8 @@
 # ----------------------------------------------------------------------------
 
 # Outline and core inset (um); the outline holds the final revision at 58 %
-set die_width        125.280
-set die_height        49.140
+set die_width        146.124
+set die_height        51.300
 set core_inset_x       1.080
 set core_inset_y       0.540
 set target_util       50.0
@@ -54,7 +54,7 @@ set clock_root_buffer  BUFx12_ASAP7_75t_R
 set clock_buffers      {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set clock_max_skew     30
 set clock_cluster_size 24
-set hold_margin        20
+set hold_margin        10
 set macro_hold_margin  40
 
 # ----------------------------------------------------------------------------

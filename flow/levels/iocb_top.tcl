@@ -8,15 +8,15 @@
 # ----------------------------------------------------------------------------
 
 # Outline (um): a portrait 2:1 die; partitions are full-width strips
-set die_width        146.880
-set die_height       293.760
+set die_width        168.924
+set die_height       337.848
 set core_inset_x       1.080
 set core_inset_y       0.540
 set macro_style      partitions
 
 # Margins and channels around the strips (um)
 set margin_west       10.800
-set margin_south      11.070
+set margin_south      11.514
 set channel            4.320
 set macro_halo         0.540
 
@@ -31,11 +31,21 @@ set partition_stack {
   merge_bank MX
 }
 
-# Pin sides by interface
+# Units of the top and the margin that holds each; a stretch of a margin is
+# given in um along it. The APB bridge and the register file need no
+# region: their pins and the clock and scan buffers keep them west.
+set unit_regions {
+  u_north      north
+  u_south      south
+  u_east       east:105-235
+}
+
+# Pin sides by interface; the AXI master's pins stand beside the ingress
+# and the arbiter
 set pin_sides {
-  bottom {s_*}
-  top    {snp0_* snp1_*}
-  right  {m_*}
+  bottom         {s_*}
+  top            {snp0_* snp1_*}
+  right:125-215  {m_*}
   left   {apb_* clk rst_n pclk presetn scan_en test_mode scan_in* scan_out*}
 }
 
@@ -73,7 +83,7 @@ set clock_root_buffer  BUFx12_ASAP7_75t_R
 set clock_buffers      {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set clock_max_skew     30
 set clock_cluster_size 24
-set hold_margin        20
+set hold_margin        10
 set macro_hold_margin  40
 
 # ----------------------------------------------------------------------------

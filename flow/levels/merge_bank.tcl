@@ -8,8 +8,8 @@
 # ----------------------------------------------------------------------------
 
 # Outline and core inset (um)
-set die_width        125.280
-set die_height        51.300
+set die_width        146.124
+set die_height        61.560
 set core_inset_x       1.080
 set core_inset_y       0.540
 set target_util       54.0
@@ -22,10 +22,12 @@ set macro_pin_halo     4.320
 set macro_halo         1.080
 set macro_east_space   5.400
 
-# Pin sides by interface (frame of bank0 and bank1; banks 2 and 3 are mirrored)
+# Pin sides by interface (frame of bank0 and bank1; banks 2 and 3 are
+# mirrored). The commit and read data pins keep to the southern half of the
+# east edge, nearest the arbiter beside the ingress.
 set pin_sides {
-  bottom {alloc_* wd_* snp_* free_* done_up_* sd_*}
-  right  {cm_* rd_* done_valid done_trk* done_resp*}
+  bottom     {alloc_* wd_* snp_* free_* done_up_* sd_*}
+  right:0-30 {cm_* rd_* done_valid done_trk* done_resp*}
   left   {clk rst_n scan_en test_mode scan_in* scan_out*}
 }
 
@@ -57,7 +59,7 @@ set clock_root_buffer  BUFx12_ASAP7_75t_R
 set clock_buffers      {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set clock_max_skew     30
 set clock_cluster_size 24
-set hold_margin        20
+set hold_margin        10
 set macro_hold_margin  40
 
 # ----------------------------------------------------------------------------
