@@ -187,6 +187,7 @@ $(foreach l,$(LEVELS),$(eval $(call check_rule,$(l))))
 # ----------------------------------------------------------------------------
 
 include ci.mk
+include eco/final/final.mk
 
 CI_TARGETS += ci-flow
 ci: $(CI_TARGETS)

@@ -3,13 +3,11 @@
 # Sign-off configuration of the ingress partition
 # ============================================================================
 
-include = "signoff/ingress.limits.toml"
-design  = "designs/ingress.json"
+include = ["signoff/ingress.limits.toml", "signoff/ingress.$rev.toml"]
+name    = "ingress-$rev"
 
-[files]
-synth = "build/ingress/synth.v"
-def   = "build/ingress/final.def"
-gds   = "build/ingress/final.gds"
+[vars]
+rev = "base"
 
 # ----------------------------------------------------------------------------
 # Partition port budgets, derived from the top's channel delays

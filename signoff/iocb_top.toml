@@ -3,13 +3,11 @@
 # Sign-off configuration of the bridge top level
 # ============================================================================
 
-include = "signoff/iocb_top.limits.toml"
-design  = "designs/iocb_top.json"
+include = ["signoff/iocb_top.limits.toml", "signoff/iocb_top.$rev.toml"]
+name    = "iocb_top-$rev"
 
-[files]
-synth = "build/iocb_top/synth.v"
-def   = "build/iocb_top/final.def"
-gds   = "build/iocb_top/final.gds"
+[vars]
+rev = "base"
 
 [[mode]]
 name = "func"
@@ -28,12 +26,6 @@ name = "merge_bank"
 lef  = "build/views/merge_bank.lef"
 gds  = "build/merge_bank/final.gds"
 lib  = { slow = "build/views/merge_bank.slow.lib", fast = "build/views/merge_bank.fast.lib", typical = "build/views/merge_bank.typical.lib" }
-
-[[macro]]
-name = "ingress"
-lef  = "build/views/ingress.lef"
-gds  = "build/ingress/final.gds"
-lib  = { slow = "build/views/ingress.slow.lib", fast = "build/views/ingress.fast.lib", typical = "build/views/ingress.typical.lib" }
 
 [[crossing]]
 scheme = "reset"

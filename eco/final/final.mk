@@ -1,0 +1,22 @@
+# ============================================================================
+# final.mk
+# Final revision sources: the frozen RTL and bench with the patches applied
+# ============================================================================
+
+FINAL_DIR      := $(BUILD)/final
+FINAL_PATCHES  := eco/final/regulator.patch $(wildcard eco/final/tb.patch)
+FINAL_SOURCES  := $(FINAL_DIR)/sources.stamp
+
+.PHONY: final-sources
+
+final-sources: $(FINAL_SOURCES)
+
+# The copy is made afresh, so a patch that no longer applies stops make here
+$(FINAL_SOURCES): $(FINAL_PATCHES) $(shell find rtl tb -type f)
+	rm -rf $(FINAL_DIR)/rtl $(FINAL_DIR)/tb
+	mkdir -p $(FINAL_DIR)
+	cp -r rtl tb $(FINAL_DIR)/
+	for patch in $(FINAL_PATCHES); do \
+	  patch -p1 -d $(FINAL_DIR) --forward --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	done
+	touch $@
