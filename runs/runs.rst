@@ -1,0 +1,102 @@
+..
+   ============================================================================
+   runs.rst
+   Table of layout and sign-off runs
+   ============================================================================
+
+Runs
+====
+
+1. Table
+--------
+
+Every layout or sign-off run that decided something is listed below, oldest
+first. Timing is at SS (0.63 V, 100 C) with 5% derates and 40 ps setup
+uncertainty, hold at SS and FF with 8 ps. Routed figures are on extracted
+parasitics. Area includes the register files. A dash means the stage was not
+reached or the figure was not read. The record of each run is the file named
+in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - trial-16
+     - merge_bank
+     - routed
+     - +94.1
+     - 0
+     - -2.9
+     - 0
+     - 0
+     - 2,546 synth
+     - lines_per_bank.rst
+   * - trial-16
+     - ingress
+     - placed
+     - +64.7
+     - 0
+     - -
+     - -
+     - -
+     - 2,312 synth
+     - lines_per_bank.rst
+   * - trial-16
+     - iocb_top
+     - placed
+     - +88.1
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - lines_per_bank.rst
+   * - base-24-a
+     - merge_bank
+     - routed, GDS
+     - +39.1
+     - 0
+     - +8.7
+     - 0
+     - 0 (router)
+     - 4,635
+     - merge_bank_signoff_1.rst
+   * - base-24-a
+     - ingress
+     - routed, GDS
+     - +38.4
+     - 0
+     - +10.3
+     - 0
+     - 0 (router)
+     - 3,594
+     - merge_bank_signoff_1.rst
+   * - base-24-a
+     - iocb_top
+     - clock tree
+     - -132.6
+     - -
+     - +9.9
+     - global route fails
+     - -
+     - -
+     - top_route_1.rst
+   * - signoff merge_bank 1
+     - merge_bank
+     - sign-off
+     - +50.7
+     - 0
+     - +9.6
+     - 0
+     - 24 (M4.S.2)
+     - 4,030 cells
+     - merge_bank_signoff_1.rst
