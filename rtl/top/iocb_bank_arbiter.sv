@@ -6,7 +6,8 @@
 module iocb_bank_arbiter
   import iocb_pkg::*;
 #(
-  parameter int CM_W = 50
+  parameter int CM_W    = 50,
+  parameter int W_SPACE = 9
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
@@ -30,10 +31,9 @@ module iocb_bank_arbiter
   output logic                       idle
 );
 
-  localparam int JOBS     = 8;
-  localparam int JOB_W    = 3;
-  localparam int W_SPACE  = 8;
-  localparam int SPACE_W  = 4;
+  localparam int JOBS    = 8;
+  localparam int JOB_W   = 3;
+  localparam int SPACE_W = $clog2(W_SPACE + 1);
 
   logic [1:0]         last_bank;
   logic               issue_ok;
@@ -46,6 +46,7 @@ module iocb_bank_arbiter
   logic               job_ready;
   logic [SPACE_W-1:0] space;
   logic [SPACE_W-1:0] space_seen;
+  logic               beat_sent_q;
   logic               expect_first;
   logic               awaiting_first;
   logic               first_beat;
@@ -111,8 +112,10 @@ module iocb_bank_arbiter
 
   // A read is issued when the W buffer can take four more beats and the first
   // beat of the previous read has arrived, which is the bank's spacing rule.
+  // Space comes back a cycle after the beat leaves, to keep m_wready off the
+  // job count. The buffer has one beat more than a line pair to cover it.
   assign first_beat = beat_valid & expect_first;
-  assign space_seen = space + SPACE_W'(beat_sent);
+  assign space_seen = space + SPACE_W'(beat_sent_q);
   assign read_issue = job_ready & (space_seen >= SPACE_W'(4)) & (~awaiting_first | first_beat);
 
   always_ff @(posedge clk) begin
@@ -122,6 +125,7 @@ module iocb_bank_arbiter
       job_count      <= '0;
       rd_req         <= '0;
       space          <= SPACE_W'(W_SPACE);
+      beat_sent_q    <= 1'b0;
       expect_first   <= 1'b1;
       awaiting_first <= 1'b0;
     end else begin
@@ -132,6 +136,7 @@ module iocb_bank_arbiter
         rd_req[b] <= read_issue & (job_bank == 2'(b));
       end
       space          <= space_seen - (read_issue ? SPACE_W'(4) : SPACE_W'(0));
+      beat_sent_q    <= beat_sent;
       awaiting_first <= read_issue | (awaiting_first & ~first_beat);
       if (beat_valid) begin
         expect_first <= beat_last;

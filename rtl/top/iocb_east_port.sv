@@ -8,6 +8,7 @@ module iocb_east_port
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         rst_next_n,
   input  logic                         test_mode,
   output logic                         idle,
 
@@ -57,9 +58,10 @@ module iocb_east_port
   input  logic [1:0]                   m_bresp
 );
 
-  localparam int CM_W = TRK_W + LADDR_W + 15;
-  localparam int AW_W = CM_W + 2;
-  localparam int RD_W = DATA_W + STRB_W + 1;
+  localparam int CM_W    = TRK_W + LADDR_W + 15;
+  localparam int AW_W    = CM_W + 2;
+  localparam int RD_W    = DATA_W + STRB_W + 1;
+  localparam int W_DEPTH = 9;
 
   logic                        force_open;
   logic                        root_enable;
@@ -95,9 +97,10 @@ module iocb_east_port
   // Root clock gate
   // --------------------------------------------------------------------------
 
+  // Also open in the cycle before reset, for the pin-side flops
   assign root_enable = (|cm_valid) | ~(&queue_empty) | (|cm_credit) | aw_busy |
                        ~arbiter_idle | beat_valid | m_wvalid | m_bvalid |
-                       (|done_valid);
+                       (|done_valid) | ~rst_next_n;
 
   iocb_clock_gate u_root_gate (
     .clk        (clk),
@@ -138,7 +141,8 @@ module iocb_east_port
   // --------------------------------------------------------------------------
 
   iocb_bank_arbiter #(
-    .CM_W (CM_W)
+    .CM_W    (CM_W),
+    .W_SPACE (W_DEPTH)
   ) u_arbiter (
     .clk        (root_clk),
     .rst_n      (rst_n),
@@ -164,6 +168,7 @@ module iocb_east_port
   ) u_aw_slice (
     .clk        (root_clk),
     .rst_n      (rst_n),
+    .rst_next_n (rst_next_n),
     .test_mode  (test_mode),
     .force_open (force_open),
     .accept     (1'b1),
@@ -225,10 +230,11 @@ module iocb_east_port
 
   iocb_write_buffer #(
     .WIDTH (RD_W),
-    .DEPTH (8)
+    .DEPTH (W_DEPTH)
   ) u_w_buffer (
     .clk        (root_clk),
     .rst_n      (rst_n),
+    .rst_next_n (rst_next_n),
     .test_mode  (test_mode),
     .force_open (force_open),
     .in_valid   (beat_valid),
@@ -244,9 +250,13 @@ module iocb_east_port
   // --------------------------------------------------------------------------
 
   // The banks take completions with no back-pressure, so one register stage
-  // stands in for the slice here.
-  assign m_bready = rst_n;
-  assign b_taken  = m_bvalid & m_bready;
+  // stands in for the slice here. m_bready is a flop that takes the reset a
+  // cycle ahead.
+  assign b_taken = m_bvalid & m_bready;
+
+  always_ff @(posedge root_clk) begin
+    m_bready <= rst_next_n;
+  end
 
   always_ff @(posedge root_clk) begin
     if (!rst_n) begin

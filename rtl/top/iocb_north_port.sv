@@ -8,6 +8,7 @@ module iocb_north_port
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 rst_next_n,
   input  logic                 test_mode,
   input  logic [1:0]           ingress_port_idle,
   output logic [1:0]           port_idle,
@@ -118,8 +119,9 @@ module iocb_north_port
   // Root clock gate
   // --------------------------------------------------------------------------
 
+  // Also open in the cycle before reset, for the slices' pin-side flops
   assign root_enable = (|ac_busy) | (|cr_busy) | (|cd_busy) | router_busy |
-                       sdt0_valid | sdt1_valid;
+                       sdt0_valid | sdt1_valid | ~rst_next_n;
 
   iocb_clock_gate u_root_gate (
     .clk        (clk),
@@ -138,6 +140,7 @@ module iocb_north_port
   ) u_snp0_ac_slice (
     .clk        (root_clk),
     .rst_n      (rst_n),
+    .rst_next_n (rst_next_n),
     .test_mode  (test_mode),
     .force_open (force_open),
     .accept     (ac_room[0]),
@@ -160,6 +163,7 @@ module iocb_north_port
   ) u_snp0_cr_slice (
     .clk        (root_clk),
     .rst_n      (rst_n),
+    .rst_next_n (rst_next_n),
     .test_mode  (test_mode),
     .force_open (force_open),
     .accept     (1'b1),
@@ -178,6 +182,7 @@ module iocb_north_port
   ) u_snp0_cd_slice (
     .clk        (root_clk),
     .rst_n      (rst_n),
+    .rst_next_n (rst_next_n),
     .test_mode  (test_mode),
     .force_open (force_open),
     .accept     (cd_open[0]),
@@ -200,6 +205,7 @@ module iocb_north_port
   ) u_snp1_ac_slice (
     .clk        (root_clk),
     .rst_n      (rst_n),
+    .rst_next_n (rst_next_n),
     .test_mode  (test_mode),
     .force_open (force_open),
     .accept     (ac_room[1]),
@@ -222,6 +228,7 @@ module iocb_north_port
   ) u_snp1_cr_slice (
     .clk        (root_clk),
     .rst_n      (rst_n),
+    .rst_next_n (rst_next_n),
     .test_mode  (test_mode),
     .force_open (force_open),
     .accept     (1'b1),
@@ -240,6 +247,7 @@ module iocb_north_port
   ) u_snp1_cd_slice (
     .clk        (root_clk),
     .rst_n      (rst_n),
+    .rst_next_n (rst_next_n),
     .test_mode  (test_mode),
     .force_open (force_open),
     .accept     (cd_open[1]),

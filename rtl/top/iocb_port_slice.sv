@@ -8,6 +8,7 @@ module iocb_port_slice #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             rst_next_n,
   input  logic             test_mode,
   input  logic             force_open,
   input  logic             accept,
@@ -23,6 +24,10 @@ module iocb_port_slice #(
 
   logic             main_valid;
   logic             skid_valid;
+  logic             main_next;
+  logic             skid_next;
+  logic             ready_q;
+  logic             valid_q;
   logic [WIDTH-1:0] main_data;
   logic [WIDTH-1:0] skid_data;
   logic             take;
@@ -36,14 +41,13 @@ module iocb_port_slice #(
   // Handshake
   // --------------------------------------------------------------------------
 
-  // Both sides are closed while the core is in reset
-  assign in_ready  = rst_n & accept & ~skid_valid;
+  assign in_ready  = ready_q & accept;
   assign take      = in_valid & in_ready;
   assign main_free = ~main_valid | (rst_n & out_ready);
   assign load_main = main_free & (skid_valid | take);
   assign load_skid = take & ~main_free;
 
-  assign out_valid = rst_n & main_valid;
+  assign out_valid = valid_q;
   assign out_data  = main_data;
   assign busy      = in_valid | main_valid | skid_valid;
   assign empty     = ~main_valid & ~skid_valid;
@@ -52,20 +56,27 @@ module iocb_port_slice #(
   // Occupancy
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    main_next = main_valid;
+    skid_next = skid_valid;
     if (!rst_n) begin
-      main_valid <= 1'b0;
-      skid_valid <= 1'b0;
-    end else begin
-      if (main_free) begin
-        main_valid <= skid_valid | take;
-      end
-      if (main_free) begin
-        skid_valid <= 1'b0;
-      end else if (take) begin
-        skid_valid <= 1'b1;
-      end
+      main_next = 1'b0;
+      skid_next = 1'b0;
+    end else if (main_free) begin
+      main_next = skid_valid | take;
+      skid_next = 1'b0;
+    end else if (take) begin
+      skid_next = 1'b1;
     end
+  end
+
+  // The pin-side ready and valid are flops of their own. They take the reset
+  // one cycle ahead, so both sides are closed from the first reset cycle.
+  always_ff @(posedge clk) begin
+    main_valid <= main_next;
+    skid_valid <= skid_next;
+    ready_q    <= rst_next_n & ~skid_next;
+    valid_q    <= rst_next_n & main_next;
   end
 
   // --------------------------------------------------------------------------

@@ -69,6 +69,8 @@ module iocb_snoop_tags
   logic              responded_ahead;
   logic              skip;
   logic              advance;
+  logic              advance_q;
+  logic              pointer_clk;
   logic [1:0]        row;
 
   assign write_idx = write_ptr[IDX_W-1:0];
@@ -118,7 +120,8 @@ module iocb_snoop_tags
   end
 
   // Room is counted at the AC slice, because the tag arrives a cycle after
-  // the snoop has entered it.
+  // the snoop has entered it. A snoop leaves the count one cycle after its
+  // last CD beat, to keep the CD pins off the adder, so room is conservative.
   assign fill_next = fill + FILL_W'(ac_taken);
 
   // --------------------------------------------------------------------------
@@ -127,9 +130,10 @@ module iocb_snoop_tags
 
   // The head and the entry behind it are both evaluated with this cycle's CR
   // forwarded, so that cdready is a flop and a line follows a line with no gap.
-  assign cr_ptr_next  = cr_taken ? step(cr_ptr) : cr_ptr;
-  assign cd_ptr_ahead = step(cd_ptr);
-  assign ahead_idx    = cd_ptr_ahead[IDX_W-1:0];
+  // Both are registers under a gate enabled by advance, which keeps the CD
+  // pins off the pointer logic.
+  assign cr_ptr_next = cr_taken ? step(cr_ptr) : cr_ptr;
+  assign ahead_idx   = cd_ptr_ahead[IDX_W-1:0];
 
   assign transfer_here   = (cr_taken && cr_idx == cd_idx) ? cr_transfer : transfer[cd_idx];
   assign transfer_ahead  = (cr_taken && cr_idx == ahead_idx) ? cr_transfer : transfer[ahead_idx];
@@ -138,25 +142,43 @@ module iocb_snoop_tags
 
   assign advance = skip | (cd_taken & cd_last);
 
+  iocb_clock_gate u_pointer_gate (
+    .clk        (clk),
+    .enable     (advance),
+    .test_mode  (test_mode),
+    .force_open (force_open),
+    .gated_clk  (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk) begin
+    if (!rst_n) begin
+      cd_ptr       <= '0;
+      cd_ptr_ahead <= step('0);
+    end else begin
+      cd_ptr       <= cd_ptr_ahead;
+      cd_ptr_ahead <= step(cd_ptr_ahead);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill      <= '0;
       write_ptr <= '0;
       cr_ptr    <= '0;
-      cd_ptr    <= '0;
+      advance_q <= 1'b0;
       cd_open   <= 1'b0;
       skip      <= 1'b0;
       row       <= '0;
       room      <= 1'b0;
     end else begin
-      fill      <= fill_next - FILL_W'(advance);
+      fill      <= fill_next - FILL_W'(advance_q);
+      advance_q <= advance;
       cr_ptr    <= cr_ptr_next;
       room      <= (fill_next < FILL_W'(DEPTH));
       if (push_valid) begin
         write_ptr <= step(write_ptr);
       end
       if (advance) begin
-        cd_ptr  <= cd_ptr_ahead;
         cd_open <= responded_ahead & transfer_ahead;
         skip    <= responded_ahead & ~transfer_ahead;
       end else begin
@@ -176,6 +198,7 @@ module iocb_snoop_tags
   assign cd_tag   = tags[cd_idx];
   assign cd_dirty = pass_dirty[cd_idx];
   assign cd_row   = row;
-  assign empty    = (write_ptr == cd_ptr);
+  // Held until the count has settled, which keeps the root clock running
+  assign empty    = (write_ptr == cd_ptr) & ~advance_q;
 
 endmodule

@@ -6,6 +6,7 @@
 module iocb_south_port (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         rst_next_n,
   input  logic         test_mode,
   input  logic         drain,
   output logic         idle,
@@ -73,15 +74,18 @@ module iocb_south_port (
   logic              root_clk;
   logic              aw_open;
   logic              w_open;
-  logic [OWED_W-1:0] owed;
-  logic [OWED_W-1:0] owed_next;
-  logic [OWED_W-1:0] owed_plus_len;
-  logic [OWED_W-1:0] owed_plus_beats;
-  logic [OWED_W-1:0] owed_less_one;
   logic              w_open_next;
   logic              aw_taken;
   logic              w_taken;
   logic              aw_with_data;
+  logic              aw_owed_q;
+  logic [7:0]        aw_len_q;
+  logic              w_taken_q;
+  logic              len_clk;
+  logic [OWED_W-1:0] owed;
+  logic [OWED_W-1:0] owed_now;
+  logic              owed_many;
+  logic              owed_one;
   logic              aw_busy;
   logic              w_busy;
   logic              b_busy;
@@ -99,7 +103,8 @@ module iocb_south_port (
   // Root clock gate
   // --------------------------------------------------------------------------
 
-  assign root_enable = aw_busy | w_busy | b_busy;
+  // Also open in the cycle before reset, for the slices' pin-side flops
+  assign root_enable = aw_busy | w_busy | b_busy | aw_owed_q | w_taken_q | ~rst_next_n;
 
   iocb_clock_gate u_root_gate (
     .clk        (clk),
@@ -131,29 +136,43 @@ module iocb_south_port (
   assign w_taken      = s_wvalid & s_wready;
   assign aw_with_data = aw_taken & ~s_awbar[0];
 
-  // The handshakes only select among sums formed ahead of them, to keep the
-  // pin inputs off the carry chain.
-  assign owed_plus_len   = owed + OWED_W'(s_awlen);
-  assign owed_plus_beats = owed + OWED_W'(s_awlen) + 1'b1;
-  assign owed_less_one   = owed - 1'b1;
+  // Pin handshakes are registered before the count
+  iocb_clock_gate u_len_gate (
+    .clk        (root_clk),
+    .enable     (aw_with_data),
+    .test_mode  (test_mode),
+    .force_open (force_open),
+    .gated_clk  (len_clk)
+  );
 
-  always_comb begin
-    case ({aw_with_data, w_taken})
-      2'b11:   owed_next = owed_plus_len;
-      2'b10:   owed_next = owed_plus_beats;
-      2'b01:   owed_next = owed_less_one;
-      default: owed_next = owed;
-    endcase
+  always_ff @(posedge len_clk) begin
+    aw_len_q <= s_awlen;
   end
 
-  assign w_open_next = aw_with_data | (owed > OWED_W'(1)) | ((owed == OWED_W'(1)) & ~w_taken);
+  always_ff @(posedge root_clk) begin
+    if (!rst_n) begin
+      aw_owed_q <= 1'b0;
+      w_taken_q <= 1'b0;
+    end else begin
+      aw_owed_q <= aw_with_data;
+      w_taken_q <= w_taken;
+    end
+  end
+
+  // owed trails the pins by one cycle, and owed_now adds the registered
+  // handshakes back. The W slice therefore opens exactly while a beat is owed.
+  assign owed_now  = owed + (aw_owed_q ? OWED_W'(aw_len_q) + 1'b1 : '0) - OWED_W'(w_taken_q);
+  assign owed_many = (owed_now > OWED_W'(1));
+  assign owed_one  = (owed_now == OWED_W'(1));
+
+  assign w_open_next = aw_with_data | owed_many | (owed_one & ~w_taken);
 
   always_ff @(posedge root_clk) begin
     if (!rst_n) begin
       owed   <= '0;
       w_open <= 1'b0;
     end else begin
-      owed   <= owed_next;
+      owed   <= owed_now;
       w_open <= w_open_next;
     end
   end
@@ -171,6 +190,7 @@ module iocb_south_port (
   ) u_aw_slice (
     .clk        (root_clk),
     .rst_n      (rst_n),
+    .rst_next_n (rst_next_n),
     .test_mode  (test_mode),
     .force_open (force_open),
     .accept     (aw_open),
@@ -194,6 +214,7 @@ module iocb_south_port (
   ) u_w_slice (
     .clk        (root_clk),
     .rst_n      (rst_n),
+    .rst_next_n (rst_next_n),
     .test_mode  (test_mode),
     .force_open (force_open),
     .accept     (w_open),
@@ -214,6 +235,7 @@ module iocb_south_port (
   ) u_b_slice (
     .clk        (root_clk),
     .rst_n      (rst_n),
+    .rst_next_n (rst_next_n),
     .test_mode  (test_mode),
     .force_open (force_open),
     .accept     (1'b1),

@@ -278,6 +278,7 @@ module iocb_top
   iocb_south_port u_south (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .rst_next_n       (core_sync_n),
     .test_mode        (test_mode),
     .drain            (cfg_drain),
     .idle             (south_idle),
@@ -338,6 +339,7 @@ module iocb_top
   iocb_north_port u_north (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .rst_next_n        (core_sync_n),
     .test_mode         (test_mode),
     .ingress_port_idle (cfg_port_idle),
     .port_idle         (port_idle),
@@ -399,6 +401,7 @@ module iocb_top
   iocb_east_port u_east (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .rst_next_n (core_sync_n),
     .test_mode  (test_mode),
     .idle       (east_idle),
     .cm_valid   (cm_valid),
@@ -469,7 +472,7 @@ module iocb_top
     .core_run  (core_rst_n)
   );
 
-  assign bridge_idle = cfg_idle & south_idle & north_idle & east_idle;
+  assign bridge_idle = cfg_idle & south_idle & north_idle & east_idle & (&port_idle);
 
   iocb_registers u_registers (
     .clk         (clk),
