@@ -52,7 +52,7 @@ FLOW_COMMON    := flow/config.tcl flow/common.tcl
 BLOCK_VIEWS    := $(abspath $(BUILD))/views
 export BLOCK_VIEWS
 
-.PHONY: all ci ci-flow $(foreach l,$(LEVELS),synth-$(l) place-$(l) early-$(l) route-$(l) gds-$(l)) $(PARTITIONS:%=views-%)
+.PHONY: all ci ci-flow $(foreach l,$(LEVELS),synth-$(l) place-$(l) early-$(l) route-$(l) gds-$(l) picture-$(l)) $(PARTITIONS:%=views-%)
 all: $(foreach l,$(LEVELS),place-$(l))
 
 # ----------------------------------------------------------------------------
@@ -131,6 +131,14 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/gds.py
 	  -rd lefs="$(GDS_LEFS) $(if $(filter iocb_top,$*),$(PARTITIONS:%=$(BLOCK_VIEWS)/%.lef))" \
 	  -rd cell_gds="$(GDS_CELLS) $(if $(filter iocb_top,$*),$(PARTITIONS:%=$(BUILD)/%/final.gds))" \
 	  -r flow/gds.py > $(BUILD)/$*/gds.log 2>&1 || { tail -20 $(BUILD)/$*/gds.log; exit 1; }
+
+# Layout picture of a level, from its GDS
+$(foreach l,$(LEVELS),$(eval picture-$(l): $(BUILD)/$(l)/$(l).png))
+
+$(BUILD)/%.png: $$(@D)/final.gds flow/picture.py
+	klayout -zz -rd gds_file=$< -rd layer_props=$(PLATFORM)/KLayout/asap7.lyp \
+	  -rd png_file=$@ -rd width=1600 -rd height=800 -r flow/picture.py > $(@D)/picture.log 2>&1 \
+	  || { tail -20 $(@D)/picture.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Stage views: DEF and netlist

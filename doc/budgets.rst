@@ -12,7 +12,8 @@ Timing budgets
 
 Every level is timed with the clocks below, at the slow corner (SS,
 0.63 V, 100 C) with derates of 0.95 and 1.05 on cell and net delays, early
-and late. Hold is also timed at the fast corner (FF).
+and late. Hold is also timed at the fast corner (FF). The register files
+have a typical view only, so their cells take derates of 0.90 and 1.10.
 
 =====  =====  ==============  ===========  =================  ================
 Clock  Port   Period (func)   Period       Uncertainty setup  Uncertainty hold

@@ -79,23 +79,23 @@ lines (``LINES_PER_BANK``), so their register files are two
 ================================  ============  ============
 Figure                            merge_bank    ingress
 ================================  ============  ============
-Synthesized cells                 18,750        18,890
-Synthesized area                  3,591 um2     2,783 um2
-Placed cells with scan and taps   3,694 um2     3,302 um2
-Routed cells with taps            4,013 um2     3,533 um2
+Synthesized cells                 18,980        19,284
+Synthesized area                  3,626 um2     2,837 um2
+Placed cells with scan and taps   3,699 um2     3,352 um2
+Routed cells with taps            4,073 um2     3,594 um2
 Register files (2 macros)         562 um2       none
-Core (143.964 um wide)            8,707 um2     7,152 um2
+Core (143.964 um wide)            8,707 um2     7,230 um2
 Utilization target                54 %          50 % (58 % final)
-Routed utilization                52.5 %        49.4 %
+Routed utilization                53.2 %        49.7 %
 Outline (1.08 um and 0.54 um      146.124 x     146.124 x
-core insets)                      61.56 um      50.76 um
+core insets)                      61.56 um      51.30 um
 ================================  ============  ============
 
-The clock tree, hold buffers and repair add 8 to 9 % to the placed cell
-area. The bank's core was sized for 53.5 % routed, half a point under the
-target, to leave room for the hold buffers that the top may add at its
-inputs. The ingress outline holds the final revision, whose regulator adds
-about 16 % to the cells, at 58 %, and the base revision at about 50 %.
+The clock tree, hold buffers and repair add 7 to 10 % to the placed cell
+area. The bank's core was sized for about 53.5 % routed, under the target,
+to leave room for the hold buffers that the top may add at its inputs.
+The ingress outline holds the final revision, whose regulator adds about
+16 % to the cells, at 58 %, and the base revision at about 50 %.
 
 4. Register files in the bank
 -----------------------------
@@ -135,8 +135,12 @@ in place of the kit's 0.016 um. Only then can a bank mirrored about the x
 axis keep both its M4 and its M6 pins on the top's tracks.
 
 The floorplan script gives each port the side of the first pattern that its
-name matches, and fails on a port that matches none. The sides are listed
-below in each level's own frame.
+name matches, and fails on a port that matches none. At the ingress, a bus
+with one slice for each bank (``alloc_valid``, ``wd_valid``, ``wd_credit``,
+``snp_valid``, ``free_valid``, ``free_entry``, ``done_valid``,
+``done_wnum``, ``done_resp``) is split by bank: the slices of banks 0 and 1
+leave north, those of banks 2 and 3 south. The sides are listed below in
+each level's own frame.
 
 ==========  ======  ==========================================================
 Level       Side    Interfaces
@@ -145,8 +149,8 @@ merge_bank  south   ``alloc_ wd_ snp_ sd_ free_ done_up_`` (faces the ingress)
 merge_bank  east    ``cm_ rd_``, ``done_valid done_trk done_resp``, in the
                     30 um nearest the ingress
 merge_bank  west    clock, reset, scan
-ingress     north   ``snp0_ snp1_ sdt0_ sdt1_ snp_``, bits of banks 0 and 1
-ingress     south   ``s_``, ``alloc_ wd_`` payload, bits of banks 2 and 3
+ingress     north   ``snp0_ snp1_ sdt0_ sdt1_ snp_``, slices of banks 0 and 1
+ingress     south   ``s_``, ``alloc_ wd_`` payload, slices of banks 2 and 3
 ingress     west    clock, reset, scan, ``cfg_``
 iocb_top    north   ``snp0_ snp1_``
 iocb_top    south   ``s_``

@@ -44,7 +44,6 @@ proc cell_libs {corner} {
 
 set site         asap7sc7p5t
 set tap_cell     TAPCELL_ASAP7_75t_R
-set tie_cells    {TIEHIx1_ASAP7_75t_R TIELOx1_ASAP7_75t_R}
 set fill_cells   {}
 foreach vt {R L} {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
@@ -64,4 +63,27 @@ set clock_layers    M4-M6
 if {$level eq "iocb_top"} {
   set signal_layers M2-M7
   set clock_layers  M4-M7
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# Side of a port: the first pattern of pin_sides that its name matches. A
+# bit of a bus in bank_buses (one equal slice a bank, bank 0 first) takes
+# bank_sides' side of its bank.
+proc pin_side {block name} {
+  if {[info exists ::bank_buses] && [regexp {^(\w+)\[([0-9]+)\]$} $name -> bus bit] && $bus in $::bank_buses} {
+    set width 0
+    foreach bterm [$block getBTerms] {
+      if {[string match "$bus\\\[*" [$bterm getName]]} { incr width }
+    }
+    return [lindex $::bank_sides [expr {$bit / ($width / [llength $::bank_sides])}]]
+  }
+  foreach {side patterns} $::pin_sides {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} { return $side }
+    }
+  }
+  return ""
 }

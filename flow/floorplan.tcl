@@ -131,10 +131,12 @@ switch $macro_style {
         west  { set box [list [$core xMin] [$core yMin] [expr {$llx - $halo}] [$core yMax]] }
         east  { set box [list [expr {$urx + $halo}] [$core yMin] [$core xMax] [$core yMax]] }
       }
+      # A stretch runs along the margin: in y at the sides, in x north and south
       if {$stretch ne ""} {
         lassign [split $stretch -] low high
-        lset box 1 [expr {round($low * $dbu)}]
-        lset box 3 [expr {round($high * $dbu)}]
+        set along [expr {$side in {east west} ? {1 3} : {0 2}}]
+        lset box [lindex $along 0] [expr {round($low * $dbu)}]
+        lset box [lindex $along 1] [expr {round($high * $dbu)}]
       }
       set region [odb::dbRegion_create $block $unit]
       $region setRegionType INCLUSIVE
@@ -169,31 +171,19 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
 # Pins
 # ----------------------------------------------------------------------------
 
-# Every port takes the side of the first interface pattern that it matches
-set placed_ports {}
-foreach {side patterns} $pin_sides {
-  set names {}
-  foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {[$bterm getSigType] in {POWER GROUND} || $name in $placed_ports} continue
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        lappend names $name
-        lappend placed_ports $name
-        break
-      }
-    }
-  }
-  if {![llength $names]} {
-    error "floorplan: no port matches the $side side patterns $patterns"
-  }
-  set region [expr {[string match *:* $side] ? $side : "$side:*"}]
-  set_io_pin_constraint -region $region -pin_names $names
-}
+# Every port takes its side by interface, and each side is one constraint
+set sides {}
 foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $placed_ports} {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set side [pin_side $block [$bterm getName]]
+  if {$side eq ""} {
     error "floorplan: port [$bterm getName] has no side"
   }
+  dict lappend sides $side [$bterm getName]
+}
+dict for {side names} $sides {
+  set region [expr {[string match *:* $side] ? $side : "$side:*"}]
+  set_io_pin_constraint -region $region -pin_names $names
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers
 place_pins -hor_layers {M4 M6} -ver_layers M5 -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks

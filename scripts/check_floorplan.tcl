@@ -141,13 +141,7 @@ set edge_layers {left {M4 M6} right {M4 M6} bottom {M5} top {M5}}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
   set name [$bterm getName]
-  set side ""
-  foreach {candidate patterns} $pin_sides {
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} { set side $candidate; break }
-    }
-    if {$side ne ""} break
-  }
+  set side [pin_side $block $name]
   set pins [$bterm getBPins]
   if {$side eq "" || ![llength $pins]} {
     fault "port $name has no pin or no side"

@@ -16,13 +16,13 @@ set target_util       50.0
 set macro_style      none
 
 # Pin sides by interface: banks 0 and 1 lie north, banks 2 and 3 south.
-# The first side whose pattern matches a port takes it.
+# Buses with a slice a bank split by bank; the shared payloads of W data and
+# allocation leave south beside the W channel, the snoop status north.
+set bank_buses {alloc_valid wd_valid wd_credit snp_valid free_valid free_entry done_valid done_wnum done_resp}
+set bank_sides {top top bottom bottom}
 set pin_sides {
-  top    {snp0_* snp1_* sdt0_* sdt1_* snp_*
-          alloc_valid\[[01]\] wd_valid\[[01]\] wd_credit\[[01]\] free_valid\[[01]\]
-          free_entry\[[0-7]\] done_valid\[[01]\] done_wnum\[[0-9]\] done_wnum\[1[0-3]\]
-          done_resp\[[0-3]\]}
-  bottom {s_* alloc_* wd_* free_* done_*}
+  top    {snp0_* snp1_* sdt0_* sdt1_* snp_*}
+  bottom {s_* alloc_* wd_*}
   left   {clk rst_n scan_en test_mode scan_in* scan_out* cfg_*}
 }
 

@@ -73,7 +73,9 @@ set scan_groups        {clk 3 pclk 1}
 # Placement
 # ----------------------------------------------------------------------------
 
-set place_density      0.55
+# A high target keeps each unit compact inside its margin; spread out, the
+# tag queues' broadcast wires of the north margin missed by 200 ps
+set place_density      0.80
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -82,7 +84,10 @@ set place_density      0.55
 set clock_root_buffer  BUFx12_ASAP7_75t_R
 set clock_buffers      {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set clock_max_skew     30
-set clock_cluster_size 24
+
+# Small leaf clusters suit the thin margins: they cut the median register
+# latency at SS from 850 to 689 ps
+set clock_cluster_size 12
 set hold_margin        10
 set macro_hold_margin  40
 

@@ -28,7 +28,7 @@ set macro_east_space   5.400
 set pin_sides {
   bottom     {alloc_* wd_* snp_* free_* done_up_* sd_*}
   right:0-30 {cm_* rd_* done_valid done_trk* done_resp*}
-  left   {clk rst_n scan_en test_mode scan_in* scan_out*}
+  left       {clk rst_n scan_en test_mode scan_in* scan_out*}
 }
 
 # ----------------------------------------------------------------------------
