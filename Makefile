@@ -21,11 +21,13 @@ export FLOW_HOME ?= /opt/orfs/flow
 # Sources
 # ----------------------------------------------------------------------------
 
-COMMON_RTL     := rtl/common/iocb_pkg.sv $(filter-out rtl/common/iocb_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
-MACRO_RTL      := $(sort $(wildcard rtl/macros/*.sv))
-RTL_merge_bank := $(COMMON_RTL) $(MACRO_RTL) $(sort $(wildcard rtl/merge_bank/*.sv))
-RTL_ingress    := $(COMMON_RTL) $(sort $(wildcard rtl/ingress/*.sv))
-RTL_iocb_top   := $(COMMON_RTL) $(MACRO_RTL) $(sort $(wildcard rtl/merge_bank/*.sv rtl/ingress/*.sv rtl/top/*.sv))
+# The final revision builds from its patched copy (RTL_DIR=build/final/rtl)
+RTL_DIR        ?= rtl
+COMMON_RTL     := $(RTL_DIR)/common/iocb_pkg.sv $(filter-out $(RTL_DIR)/common/iocb_pkg.sv,$(sort $(wildcard $(RTL_DIR)/common/*.sv)))
+MACRO_RTL      := $(sort $(wildcard $(RTL_DIR)/macros/*.sv))
+RTL_merge_bank := $(COMMON_RTL) $(MACRO_RTL) $(sort $(wildcard $(RTL_DIR)/merge_bank/*.sv))
+RTL_ingress    := $(COMMON_RTL) $(sort $(wildcard $(RTL_DIR)/ingress/*.sv))
+RTL_iocb_top   := $(COMMON_RTL) $(MACRO_RTL) $(sort $(wildcard $(RTL_DIR)/merge_bank/*.sv $(RTL_DIR)/ingress/*.sv $(RTL_DIR)/top/*.sv))
 
 # Stage scripts in order; each reads the previous checkpoint
 PLACE_STAGES   := 1_floorplan 2_power_grid 3_scan_swap 4_global_place 5_scan_stitch 6_detail_place

@@ -12,7 +12,7 @@ gds   = "build/final/iocb_top/final.gds"
 
 [[macro]]
 name   = "ingress"
-lef    = "build/views/ingress.lef"
+lef    = "build/final/views/ingress.lef"
 gds    = "build/final/ingress/final.gds"
 lib    = { slow = "build/final/views/ingress.slow.lib", fast = "build/final/views/ingress.fast.lib", typical = "build/final/views/ingress.typical.lib" }
 report = "build/signoff/ingress-final/report.json"
