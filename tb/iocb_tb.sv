@@ -278,6 +278,9 @@ module iocb_tb;
     if (u_scoreboard.latency_checked > 0)
       $display("FIGURE snoop_to_aw_max_cycles %0d", u_scoreboard.latency_worst);
     $display("FIGURE snoop_to_aw_lines %0d", u_scoreboard.latency_checked);
+    $display("FIGURE snoop_to_aw_dirty_lines %0d", u_scoreboard.latency_dirty);
+    $display("FIGURE snoop_to_aw_cd_before_cr_lines %0d", u_scoreboard.latency_early_cd);
+    $display("FIGURE snoop_to_aw_stalled_lines %0d", u_scoreboard.latency_stalled);
     $display("FIGURE downstream_lines %0d", u_scoreboard.downstream_lines);
     if (error_count == 0) begin
       $display("BENCH PASS");
@@ -408,6 +411,21 @@ module iocb_tb;
     if (slverr || cut)
       bench_error("SNOOP_EN write still refused 16 accesses after the core reset");
     reg_write(REG_CTRL, 32'd0);
+  endtask
+
+  // ID polled until it reads without pslverr, as software does after a core reset
+  task automatic poll_id();
+    logic [31:0] data;
+    logic        slverr;
+    logic        cut;
+    int          tries;
+    tries = 0;
+    do begin
+      register_access(1'b0, REG_ID, 32'd0, 4'h0, data, slverr, cut);
+      tries++;
+    end while ((slverr || cut) && tries < 16);
+    if (slverr || cut || data !== ID_VALUE)
+      bench_error($sformatf("ID reads %h (pslverr %b) after %0d polls", data, slverr, tries));
   endtask
 
   // STATUS read, judged against the traffic seen at the pins during the access
@@ -605,6 +623,17 @@ module iocb_tb;
       bench_error("idle: the bridge drove a valid during the idle window");
     check_quiet_registers();
     reg_expect(REG_ID, ID_VALUE);
+
+    // Single lines after long idle gaps, each met by stopped root clocks
+    for (int bank = 0; bank < 4; bank++) begin
+      wait_cycles(300);
+      push_line(40'h04_0000_0000 + 40'(bank) * 64 + 40'(bank) * 40'h1000, bank % 3);
+      wait_quiet(1000);
+      if (u_scoreboard.downstream_lines != bank + 1)
+        bench_error($sformatf("idle: %0d lines written downstream after %0d single writes",
+                              u_scoreboard.downstream_lines, bank + 1));
+    end
+    finish_test();
   endtask
 
   task automatic test_sustained();
@@ -784,6 +813,17 @@ module iocb_tb;
     end
     finish_test();
 
+    // Completion errors and dropped writes in every write tracker slot
+    errors_every_slot();
+    finish_test();
+    for (int index = 0; index < 130; index++) begin
+      u_master.push(illegal_write(0, illegal_base + 40'h10_0000 + 40'(index) * 64, 8'(index)), STROBE_FULL, index % 3);
+      while (u_master.pending() > 8)
+        @(posedge clk);
+    end
+    finish_test();
+    case_slot_reuse();
+
     // ERRORS counts and clears
     reg_expect(REG_ERRORS, 32'(u_scoreboard.error_responses));
     if (u_scoreboard.error_responses < ILLEGAL_CLASSES + 12)
@@ -819,6 +859,7 @@ module iocb_tb;
     reg_expect(REG_CTRL, 32'h0);
     reg_expect(REG_SNOOP_EN, 32'h3);
     reg_expect(REG_ERRORS, 32'h0);
+    registers_back_to_back();
 
     // OUTSTANDING and BRIDGE_IDLE while B is held
     u_master.bready_percent = 0;
@@ -844,6 +885,83 @@ module iocb_tb;
     poll_status(0, 20);
     reg_write(REG_CTRL, 32'h0);
     finish_test();
+  endtask
+
+  // Error responses for 132 writes in a row, so that every write tracker slot
+  // takes an error from a bank completion. The kinds rotate over SLVERR and
+  // DECERR from downstream and snoop errors on either port.
+  task automatic errors_every_slot();
+    logic [39:0] directed;
+    logic [3:0]  kind;
+    for (int index = 0; index < 132; index++) begin
+      case (index % 4)
+        0:       kind = 4'b0010;
+        1:       kind = 4'b0011;
+        2:       kind = 4'b1000;
+        default: kind = 4'b0110;
+      endcase
+      directed = {4'hD, kind, 32'h0100_0000 + 32'(index) * 64};
+      push_line(directed, index % 3);
+      while (u_master.pending() > 8)
+        @(posedge clk);
+    end
+  endtask
+
+  // A line's entry is reused while its old write still waits for the
+  // downstream B, and the new write's B comes back first. Bank 0 is empty
+  // before, and the lowest free entry is taken, so both writes get entry 0.
+  task automatic case_slot_reuse();
+    logic [39:0] first;
+    logic [39:0] second;
+    int          writes_before;
+    int          responses_before;
+    first = 40'hD2_0000_1000;
+    second = 40'hD3_0000_2000;
+    wait_quiet(2000);
+    writes_before = u_cache.writes;
+    responses_before = u_cache.responses;
+    u_cache.held_lines.push_back(first[39:6]);
+    u_master.push(with_attributes(make_aw(8'hA1, first, 8'd3, 3'd4, BURST_INCR, 3'b000)), STROBE_PARTIAL, W_WITH_AW);
+    while (u_cache.writes < writes_before + 1)
+      @(posedge clk);
+    wait_cycles(20);
+    u_master.push(with_attributes(make_aw(8'hB2, second, 8'd3, 3'd4, BURST_INCR, 3'b000)), STROBE_FULL, W_WITH_AW);
+    while (u_cache.responses < responses_before + 1)
+      @(posedge clk);
+    wait_cycles(100);
+    if (u_scoreboard.outstanding != 2)
+      bench_error($sformatf("slot reuse: %0d of 2 writes open while the first waits for its downstream B",
+                            u_scoreboard.outstanding));
+    void'(u_cache.held_lines.pop_front());
+    wait_quiet(2000);
+    $display("slot reuse: B of the second write returned first, both answered in AW order");
+  endtask
+
+  // Back-to-back APB accesses, reads right after writes and after an error
+  task automatic registers_back_to_back();
+    logic [31:0] config_value;
+    reg_read(REG_CONFIG, config_value);
+    u_apb.back_to_back = 1'b1;
+    reg_write(REG_SNOOP_EN, 32'h1);
+    reg_expect(REG_SNOOP_EN, 32'h1);
+    reg_expect(REG_ID, ID_VALUE);
+    reg_expect(REG_CTRL, 32'h0);
+    reg_write(REG_CTRL, 32'h1);
+    reg_expect(REG_CTRL, 32'h1);
+    reg_expect(REG_CONFIG, config_value);
+    reg_expect(REG_SNOOP_EN, 32'h1);
+    reg_write(REG_SNOOP_EN, 32'h2, 4'h1);
+    reg_expect(REG_SNOOP_EN, 32'h2);
+    reg_expect(REG_STATUS, 32'h7);
+    reg_expect(REG_OUTSTANDING, 32'h0);
+    reg_unmapped(12'h020);
+    reg_expect(REG_ID, ID_VALUE);
+    reg_write(REG_SNOOP_EN, 32'h3);
+    reg_write(REG_CTRL, 32'h0);
+    reg_expect(REG_ERRORS, 32'h0);
+    reg_expect(REG_CTRL, 32'h0);
+    reg_expect(REG_SNOOP_EN, 32'h3);
+    u_apb.back_to_back = 1'b0;
   endtask
 
   task automatic test_dirty_streams();
@@ -929,14 +1047,29 @@ module iocb_tb;
       u_cluster1.hold_cr = 1'b0;
       wait_cycles(100);
     end
+
+    // A stream over every bank, clean and dirty, CD before and after CR
+    u_cluster0.dirty_percent = 50;
+    u_cluster1.dirty_percent = 50;
+    u_cluster0.cd_before_cr_percent = 50;
+    u_cluster1.cd_before_cr_percent = 50;
+    u_cluster0.round_trip_jitter = 6;
+    u_cluster1.round_trip_jitter = 6;
+    for (int index = 0; index < 128; index++) begin
+      push_line(base + 40'h10_0000 + 40'(index) * 64, index % 3);
+      wait_cycles(8);
+    end
     finish_test();
-    if (u_scoreboard.latency_checked < 40)
-      bench_error($sformatf("latency: only %0d lines met the conditions of the limit", u_scoreboard.latency_checked));
+    $display("FIGURE snoop_to_aw_pairs %0d", u_scoreboard.latency_pairs);
+    if (u_scoreboard.latency_checked < 160)
+      bench_error($sformatf("latency: only %0d lines met the conditions of the bound", u_scoreboard.latency_checked));
+    if (u_scoreboard.latency_dirty < 40 || u_scoreboard.latency_early_cd < 20)
+      bench_error($sformatf("latency: only %0d dirty lines and %0d lines with CD before CR checked",
+                            u_scoreboard.latency_dirty, u_scoreboard.latency_early_cd));
     if (u_scoreboard.latency_pairs < 8)
       bench_error($sformatf("latency: only %0d back-to-back pairs in one bank", u_scoreboard.latency_pairs));
     if (u_cluster0.data_ahead_count + u_cluster1.data_ahead_count < 8)
       bench_error("latency: too few snoops with CD before CR");
-    $display("FIGURE snoop_to_aw_pairs %0d", u_scoreboard.latency_pairs);
   endtask
 
   // Power a cluster down and up again by the register sequence, with traffic running
@@ -965,12 +1098,33 @@ module iocb_tb;
     reg_write(REG_SNOOP_EN, 32'h3);
   endtask
 
+  // Both clusters powered down, so every write counts both snoops as clean
+  task automatic both_ports_off();
+    int lines_before;
+    reg_write(REG_SNOOP_EN, 32'h0);
+    poll_status(1, 60);
+    poll_status(2, 60);
+    u_cluster0.powered_down = 1'b1;
+    u_cluster1.powered_down = 1'b1;
+    lines_before = u_scoreboard.downstream_lines;
+    wait_cycles(300);
+    if (u_scoreboard.downstream_lines - lines_before < 20)
+      bench_error($sformatf("both ports powered down: only %0d lines written in 300 cycles",
+                            u_scoreboard.downstream_lines - lines_before));
+    u_cluster0.powered_down = 1'b0;
+    u_cluster1.powered_down = 1'b0;
+    reg_write(REG_SNOOP_EN, 32'h3);
+    reg_write(REG_CTRL, 32'h1);
+    poll_status(0, 100);
+    reg_write(REG_CTRL, 32'h0);
+  endtask
+
   task automatic test_port_disable();
     logic [39:0] base;
     int writes;
     watchdog_cycles = 12000;
     base = 40'h0A_0000_0000;
-    writes = 420;
+    writes = 560;
     u_cluster0.round_trip = 60;
     u_cluster1.round_trip = 90;
     u_cluster1.dirty_percent = 0;
@@ -993,6 +1147,8 @@ module iocb_tb;
         cycle_port(1);
         wait_cycles(200);
         cycle_port(0);
+        wait_cycles(100);
+        both_ports_off();
       end
     join
     finish_test();
@@ -1019,6 +1175,67 @@ module iocb_tb;
       bench_error($sformatf("first access after reset: ID reads %h without pslverr", data));
   endtask
 
+  // Core-only reset after a drain with port 1 disabled and its cluster
+  // powered down. A write waits at the pin while DRAIN is set after the
+  // reset, software rewrites SNOOP_EN and clears DRAIN, and port 1 sees no AC.
+  task automatic case_reset_drain_disabled_port(input logic [39:0] addr);
+    int accepted_before;
+    reg_write(REG_SNOOP_EN, 32'h1);
+    poll_status(2, 60);
+    u_cluster1.powered_down = 1'b1;
+    reg_write(REG_CTRL, 32'h1);
+    poll_status(0, 100);
+    accepted_before = u_scoreboard.accepted;
+    u_master.push(with_attributes(make_aw(8'h5, addr, 8'd1, 3'd4, BURST_INCR, 3'b000)), STROBE_FULL, W_AFTER_AW);
+    wait_cycles(20);
+    core_reset(1'b0);
+    poll_id();
+    reg_expect(REG_CTRL, 32'h1);
+    reg_expect(REG_SNOOP_EN, 32'h3);
+    if (u_scoreboard.accepted != accepted_before || s_awvalid !== 1'b1)
+      bench_error("reset with port 1 disabled: the write did not wait at the pin while DRAIN was set");
+    core_setup(2'b01);
+    wait_quiet(2000);
+    if (u_scoreboard.accepted != accepted_before + 1)
+      bench_error("reset with port 1 disabled: the waiting write was not accepted after DRAIN was cleared");
+
+    // Power-up of port 1
+    u_cluster1.powered_down = 1'b0;
+    reg_write(REG_SNOOP_EN, 32'h3);
+    reg_write(REG_CTRL, 32'h1);
+    poll_status(0, 100);
+    reg_write(REG_CTRL, 32'h0);
+    $display("reset with port 1 disabled: the write waited for DRAIN to clear and port 1 saw no AC");
+  endtask
+
+  // Drain with a master that raises AW and W together. No beat is taken
+  // while the AW is refused, the bridge reports idle, and after the core
+  // reset the write completes whole.
+  task automatic case_drain_aw_with_w(input logic [39:0] addr);
+    int accepted_before;
+    int beats_before;
+    reg_write(REG_CTRL, 32'h1);
+    accepted_before = u_scoreboard.accepted;
+    beats_before = u_master.w_beats_sent;
+    u_master.push(with_attributes(make_aw(8'h6, addr, 8'd1, 3'd4, BURST_INCR, 3'b000)), STROBE_FULL, W_WITH_AW);
+    repeat (64) begin
+      @(posedge clk);
+      if (s_wready !== 1'b0)
+        bench_error("drain with AW and W together: s_wready high while the AW is refused");
+    end
+    if (s_awvalid !== 1'b1 || s_wvalid !== 1'b1)
+      bench_error("testbench: the master does not offer AW and W together");
+    poll_status(0, 20);
+    core_reset(1'b0);
+    poll_id();
+    core_setup();
+    wait_quiet(2000);
+    if (u_scoreboard.accepted != accepted_before + 1 || u_master.w_beats_sent != beats_before + 2)
+      bench_error($sformatf("drain with AW and W together: %0d writes and %0d beats taken after the reset, expected 1 and 2",
+                            u_scoreboard.accepted - accepted_before, u_master.w_beats_sent - beats_before));
+    $display("drain with AW and W together: no beat taken ahead of the AW, the write completed after the reset");
+  endtask
+
   task automatic test_resets();
     logic [39:0] base;
     logic [31:0] data;
@@ -1042,6 +1259,10 @@ module iocb_tb;
     core_reset(1'b1);
     u_master.push(with_attributes(make_aw(8'h1, base + 40'h800, 8'd3, 3'd4, BURST_INCR, 3'b000)), STROBE_FULL, W_WITH_AW);
     first_access();
+    poll_id();
+    reg_expect(REG_OUTSTANDING, 32'h0);
+    reg_expect(REG_ERRORS, 32'h0);
+    reg_expect(REG_STATUS, 32'h7);
     core_setup();
     reg_expect(REG_CTRL, 32'h0);
     reset_traffic(base + 40'h1000, 30);
@@ -1093,6 +1314,8 @@ module iocb_tb;
     first_access();
     core_setup();
     finish_test();
+    case_reset_drain_disabled_port(base + 40'h6000);
+    case_drain_aw_with_w(base + 40'h6100);
 
     // Both resets together in mid-traffic
     reset_traffic(base + 40'h4000, 40);

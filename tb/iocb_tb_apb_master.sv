@@ -26,6 +26,8 @@ module iocb_tb_apb_master
 
   int         wait_states;
   logic [2:0] prot_pattern;
+  logic       back_to_back;
+  realtime    last_end;
 
   initial begin
     psel = 1'b0;
@@ -37,6 +39,8 @@ module iocb_tb_apb_master
     pprot = '0;
     wait_states = 0;
     prot_pattern = 3'b000;
+    back_to_back = 1'b0;
+    last_end = -1.0;
   end
 
   always @(negedge presetn) begin
@@ -60,8 +64,9 @@ module iocb_tb_apb_master
       return;
     end
 
-    // Setup phase
-    @(posedge pclk);
+    // Setup phase, at once after the last access when back to back
+    if (!(back_to_back && last_end == $realtime))
+      @(posedge pclk);
     if (!presetn) begin
       cut = 1'b1;
       return;
@@ -107,6 +112,7 @@ module iocb_tb_apb_master
       bench_error($sformatf("APB: prdata unknown at the end of the read of %h", addr));
     psel <= 1'b0;
     penable <= 1'b0;
+    last_end = $realtime;
   endtask
 
 endmodule

@@ -106,10 +106,23 @@ module iocb_tb_scoreboard
   int ds_id_seq[32];
   logic [31:0] ds_id_busy;
   int bank_outstanding[4];
-  int bank_full_edge[4];
+  int bank_b_edges[4][$];
   int line_last_b_edge[logic [33:0]];
-  int recent_aw_edges[$];
   int port_disabled_edge[2];
+  int early_beats[2];
+  logic w_cd_early [DEPTH];
+
+  // Latency history, one entry per clock edge. stall_sum[b][n] counts the
+  // cycles up to the one that begins at edge n in which the bound of a bank b
+  // line grows. dirty_cd_at[p][n] is 4 * write + bank for a dirty CD beat
+  // taken on port p at edge n, else -1.
+  int           stall_sum[4][$];
+  int           stall_detail[4][$];
+  int           dirty_cd_at[2][$];
+  logic         latency_seen[int];
+  logic [127:0] early_cd_data[2][2];
+  int           early_cd_edge[2][2];
+  logic         cd_offered[2];
 
   // ---------------------------------------------------------------------------
   // Counters and figures
@@ -125,9 +138,6 @@ module iocb_tb_scoreboard
   int   downstream_lines;
   int   dirty_lines;
   int   last_activity_edge;
-  int   last_awready_low_edge;
-  int   last_wready_low_edge;
-  int   last_wvalid_low_edge;
 
   logic aw_open;
   int   aw_open_seq;
@@ -135,8 +145,9 @@ module iocb_tb_scoreboard
   int   latency_checked;
   int   latency_worst;
   int   latency_pairs;
-  int   previous_bank;
-  int   previous_cr_edge;
+  int   latency_dirty;
+  int   latency_early_cd;
+  int   latency_stalled;
 
   int   window_start_edge;
   int   window_min_outstanding;
@@ -153,14 +164,16 @@ module iocb_tb_scoreboard
     latency_checked = 0;
     latency_worst = 0;
     latency_pairs = 0;
-    previous_bank = -1;
-    previous_cr_edge = -100;
+    latency_dirty = 0;
+    latency_early_cd = 0;
+    latency_stalled = 0;
     port_disabled_edge[0] = -1;
     port_disabled_edge[1] = -1;
     last_activity_edge = 0;
-    last_awready_low_edge = 0;
-    last_wready_low_edge = 0;
-    last_wvalid_low_edge = 0;
+    for (int port = 0; port < 2; port++) begin
+      dirty_cd_at[port].push_back(-1);
+      cd_offered[port] = 1'b0;
+    end
     clear_state();
     start_window();
   end
@@ -173,16 +186,16 @@ module iocb_tb_scoreboard
     early_data.delete();
     early_strobe.delete();
     early_last.delete();
-    recent_aw_edges.delete();
     for (int port = 0; port < 2; port++) begin
       snoop_wait[port].delete();
       data_wait[port].delete();
       data_beat[port] = 0;
+      early_beats[port] = 0;
       port_busy[port] = 0;
     end
     for (int bank = 0; bank < 4; bank++) begin
       bank_outstanding[bank] = 0;
-      bank_full_edge[bank] = -100;
+      bank_b_edges[bank].delete();
     end
     for (int id = 0; id < 32; id++)
       ds_id_seq[id] = -1;
@@ -282,6 +295,7 @@ module iocb_tb_scoreboard
     w_dirty[index] = 1'b0;
     w_dirty_data[index] = '0;
     w_dirty_beats[index] = 0;
+    w_cd_early[index] = 1'b0;
     w_ds_aw_done[index] = 1'b0;
     w_ds_b_done[index] = 1'b0;
     w_ds_resp[index] = RESP_OKAY;
@@ -366,26 +380,50 @@ module iocb_tb_scoreboard
         w_dirty[index] = 1'b1;
         dirty_lines++;
       end
+      if (cd_offered[port])
+        w_cd_early[index] = 1'b1;
+      cd_offered[port] = 1'b0;
       data_wait[port].push_back(2 * seq + int'(crresp[port][CR_PASS_DIRTY]));
+
+      // Beats taken ahead of this CR belong to it
+      for (int beat = 0; beat < early_beats[port]; beat++)
+        take_snoop_beat(port, early_cd_data[port][beat], early_cd_edge[port][beat]);
+      early_beats[port] = 0;
     end else begin
+      if (early_beats[port] > 0)
+        bench_error($sformatf("snoop port %0d: %0d CD beats taken ahead of a CR without DataTransfer for %s",
+                              port, early_beats[port], describe(seq)));
+      early_beats[port] = 0;
       port_busy[port]--;
     end
   endtask
 
+  // Up to two beats may be taken ahead of their CR, and wait here for it
   task automatic accept_snoop_data(int port);
+    if (data_wait[port].size() == 0) begin
+      if (early_beats[port] >= 2) begin
+        bench_error($sformatf("snoop port %0d: a third CD beat taken before the CR of its snoop", port));
+        return;
+      end
+      early_cd_data[port][early_beats[port]] = cddata[port];
+      early_cd_edge[port][early_beats[port]] = edge_count;
+      early_beats[port]++;
+      return;
+    end
+    take_snoop_beat(port, cddata[port], edge_count);
+  endtask
+
+  task automatic take_snoop_beat(int port, logic [127:0] data, int taken_edge);
     int seq;
     int index;
     logic dirty;
-    if (data_wait[port].size() == 0) begin
-      bench_error($sformatf("snoop port %0d: CD beat taken before the CR of its snoop", port));
-      return;
-    end
     seq = data_wait[port][0] / 2;
     dirty = data_wait[port][0] % 2 == 1;
     index = slot(seq);
     if (dirty) begin
-      w_dirty_data[index][128*data_beat[port] +: 128] = cddata[port];
+      w_dirty_data[index][128*data_beat[port] +: 128] = data;
       w_dirty_beats[index] = data_beat[port] + 1;
+      dirty_cd_at[port][taken_edge] = 4 * seq + int'(w_aw[index].addr[7:6]);
     end
     data_beat[port]++;
     if (data_beat[port] == 4) begin
@@ -398,62 +436,81 @@ module iocb_tb_scoreboard
   // ---------------------------------------------------------------------------
   // Latency from the last CR to the downstream AW
   // ---------------------------------------------------------------------------
+  // Cycle 0 begins at the edge of the last CR handshake on an enabled port.
+  // The line's AW must be valid by cycle 5, plus one cycle for each cycle from
+  // cycle 1 until its AW in which another AW is valid, four lines owe their
+  // downstream W beats, or eight lines of the bank hold a completion tracker.
   task automatic check_latency(int seq, int valid_edge);
     int   index;
     int   last_cr;
     int   latency;
     int   bank;
-    int   others;
-    logic counted;
+    int   stalls;
+    int   bound;
+    int   other;
     index = slot(seq);
     last_cr = -1;
-    for (int port = 0; port < 2; port++) begin
-      if (w_snoop_state[index][port] == SNOOP_DONE) begin
-        if (w_cr_edge[index][port] > last_cr)
-          last_cr = w_cr_edge[index][port];
-      end else if (w_snoop_state[index][port] != SNOOP_WAIT_AC || !port_was_disabled(port, seq)) begin
-        return;
-      end
-    end
+    for (int port = 0; port < 2; port++)
+      if (w_snoop_state[index][port] == SNOOP_DONE && w_cr_edge[index][port] > last_cr)
+        last_cr = w_cr_edge[index][port];
     if (last_cr < 0)
       return;
-    latency = valid_edge - last_cr - 1;
     bank = int'(w_aw[index].addr[7:6]);
 
-    // Conditions under which the limit applies
-    counted = w_last_beat_edge[index] <= last_cr - 8;
+    // Conditions under which the bound applies
+    if (w_last_beat_edge[index] > last_cr - 12)
+      return;
+    for (int edge_index = last_cr < 12 ? 0 : last_cr - 12; edge_index <= last_cr; edge_index++)
+      for (int port = 0; port < 2; port++) begin
+        other = dirty_cd_at[port][edge_index];
+        if (other >= 0 && other % 4 == bank && other / 4 != seq)
+          return;
+      end
     foreach (live[position])
       if (live[position] < seq && line_of(live[position]) == line_of(seq) && !w_ds_b_done[slot(live[position])])
-        counted = 1'b0;
-    if (line_last_b_edge.exists(line_of(seq)) && line_last_b_edge[line_of(seq)] > last_cr - 8)
-      counted = 1'b0;
-    if (last_awready_low_edge >= last_cr)
-      counted = 1'b0;
+        return;
+    if (line_last_b_edge.exists(line_of(seq)) && line_last_b_edge[line_of(seq)] > last_cr - 6)
+      return;
 
-    // A saturated or stalled downstream W channel, a full set of completion
-    // trackers, or two other lines granted first also hold the AW back.
-    if (last_wready_low_edge >= last_cr - 8 || last_wvalid_low_edge < last_cr)
-      counted = 1'b0;
-    if (bank_full_edge[bank] >= last_cr - 8)
-      counted = 1'b0;
-    others = 0;
-    foreach (recent_aw_edges[position])
-      if (recent_aw_edges[position] > last_cr)
-        others++;
-    if (others > 1)
-      counted = 1'b0;
+    latency = valid_edge - last_cr - 1;
+    stalls = valid_edge - 2 > last_cr ? stall_sum[bank][valid_edge - 2] - stall_sum[bank][last_cr] : 0;
+    bound = LATENCY_LIMIT + stalls;
+    latency_checked++;
+    if (stalls > 0)
+      latency_stalled++;
+    if (latency - stalls > latency_worst)
+      latency_worst = latency - stalls;
+    if (w_dirty[index])
+      latency_dirty++;
+    if (w_cd_early[index])
+      latency_early_cd++;
+    if (latency_seen.exists(4 * (last_cr - 1) + bank))
+      latency_pairs++;
+    latency_seen[4 * last_cr + bank] = 1'b1;
+    if (latency > bound) begin
+      for (int cycle = 1; cycle <= latency; cycle++)
+        $display("latency: cycle %0d of %s: m_awvalid %0d, lines owing W %0d, lines of bank %0d held %0d", cycle,
+                 describe(seq), stall_detail[bank][last_cr + cycle] / 10000, stall_detail[bank][last_cr + cycle] / 100 % 100,
+                 bank, stall_detail[bank][last_cr + cycle] % 100);
+      bench_error($sformatf("latency: %s has its downstream AW in cycle %0d after its last CR, bound %0d (%0d stalled cycles)",
+                            describe(seq), latency, bound, stalls));
+    end
+  endtask
 
-    if (counted) begin
-      latency_checked++;
-      if (latency > latency_worst)
-        latency_worst = latency;
-      if (latency > LATENCY_LIMIT)
-        bench_error($sformatf("latency: %s has its downstream AW %0d cycles after its last CR (limit %0d)",
-                              describe(seq), latency, LATENCY_LIMIT));
-      if (bank == previous_bank && last_cr == previous_cr_edge + 1)
-        latency_pairs++;
-      previous_bank = bank;
-      previous_cr_edge = last_cr;
+  // Growth of the bound in the cycle that ended at this edge, before its
+  // handshakes are taken. As for cycle 0, the cycle of a handshake is the one
+  // that begins with its edge, so a line holds its bank's place through the
+  // cycle that begins three edges after its m_b handshake.
+  task automatic record_stalls();
+    int held;
+    int previous;
+    for (int bank = 0; bank < 4; bank++) begin
+      while (bank_b_edges[bank].size() > 0 && bank_b_edges[bank][0] < edge_count - 4)
+        void'(bank_b_edges[bank].pop_front());
+      held = bank_outstanding[bank] + bank_b_edges[bank].size();
+      previous = stall_sum[bank].size() > 0 ? stall_sum[bank][$] : 0;
+      stall_sum[bank].push_back(previous + int'(rst_n && (m_awvalid || ds_jobs.size() >= 4 || held >= 8)));
+      stall_detail[bank].push_back(10000 * int'(m_awvalid) + 100 * ds_jobs.size() + held);
     end
   endtask
 
@@ -519,9 +576,6 @@ module iocb_tb_scoreboard
     bank_outstanding[m_awid[4:3]]++;
     w_ds_aw_done[index] = 1'b1;
     ds_jobs.push_back(seq);
-    recent_aw_edges.push_back(edge_count);
-    if (recent_aw_edges.size() > 8)
-      void'(recent_aw_edges.pop_front());
     match_downstream_beats();
   endtask
 
@@ -588,6 +642,7 @@ module iocb_tb_scoreboard
     w_ds_b_done[index] = 1'b1;
     w_ds_resp[index] = m_bresp;
     line_last_b_edge[line_of(seq)] = edge_count;
+    bank_b_edges[m_bid[4:3]].push_back(edge_count);
   endtask
 
   task automatic accept_upstream_response();
@@ -640,6 +695,9 @@ module iocb_tb_scoreboard
   // ---------------------------------------------------------------------------
   always @(posedge clk) begin
     edge_count++;
+    record_stalls();
+    for (int port = 0; port < 2; port++)
+      dirty_cd_at[port].push_back(-1);
     if (!rst_n) begin
       reset_edges++;
       if (reset_edges >= RESET_SETTLE) begin
@@ -661,15 +719,12 @@ module iocb_tb_scoreboard
         if (s_awvalid || s_wvalid || s_bvalid || acvalid != 0 || crvalid != 0 || cdvalid != 0
             || m_awvalid || m_wvalid || m_bvalid)
           last_activity_edge = edge_count;
-        if (!m_awready)
-          last_awready_low_edge = edge_count;
-        if (!m_wready)
-          last_wready_low_edge = edge_count;
-        if (!m_wvalid)
-          last_wvalid_low_edge = edge_count;
-        for (int bank = 0; bank < 4; bank++)
-          if (bank_outstanding[bank] >= 8)
-            bank_full_edge[bank] = edge_count;
+        // Fixed downstream fields and W ready hold in every cycle
+        if (m_awlen !== 8'd3 || m_awsize !== 3'd4 || m_awburst !== BURST_INCR || m_awlock !== 1'b0)
+          bench_error($sformatf("m_awlen %h m_awsize %h m_awburst %h m_awlock %b, expected 3, 4, 1 and 0",
+                                m_awlen, m_awsize, m_awburst, m_awlock));
+        if (s_wready === 1'b1 && w_owed.size() == 0)
+          bench_error("s_wready high while no W beat is owed to an accepted AW");
 
         // A W beat is judged before the AW of its edge, because the south slice
         // takes beats only for AWs accepted earlier.
@@ -678,11 +733,13 @@ module iocb_tb_scoreboard
         if (s_awvalid && s_awready)
           accept_write();
 
-        // A CD beat is judged before the CR of its edge, because the router holds
-        // cdready low until the CR has been taken.
+        // A CD beat is judged before the CR of its edge, so a beat taken with
+        // its CR waits for it as an early beat does.
         for (int port = 0; port < 2; port++) begin
           if (port_enable_shadow[port] == 1'b0)
             port_disabled_edge[port] = edge_count;
+          if (cdvalid[port] && data_wait[port].size() == 0 && snoop_wait[port].size() > 0)
+            cd_offered[port] = 1'b1;
           if (acvalid[port] && acready[port])
             accept_snoop(port);
           if (cdvalid[port] && cdready[port])

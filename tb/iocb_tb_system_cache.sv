@@ -66,6 +66,7 @@ module iocb_tb_system_cache
     logic [4:0]  id;
     logic [1:0]  resp;
     logic [31:0] due;
+    logic [33:0] line;
   } response_t;
 
   logic [511:0] memory [logic [33:0]];
@@ -77,6 +78,8 @@ module iocb_tb_system_cache
   int           edge_count;
   int           selected;
   int           writes;
+  int           responses;
+  logic [33:0]  held_lines[$];
 
   initial begin
     current = '0;
@@ -84,6 +87,7 @@ module iocb_tb_system_cache
     edge_count = 0;
     selected = -1;
     writes = 0;
+    responses = 0;
   end
 
   function automatic logic idle();
@@ -108,6 +112,7 @@ module iocb_tb_system_cache
       resp = RESP_DECERR;
     response.id = address.id;
     response.resp = resp;
+    response.line = address.addr[39:6];
     response.due = 32'(edge_count + latency);
     if (latency_jitter > 0)
       response.due += random32() % 32'(latency_jitter + 1);
@@ -115,12 +120,19 @@ module iocb_tb_system_cache
     writes++;
   endtask
 
-  // Earliest due response whose ID has no older response waiting
+  function automatic logic held(logic [33:0] line);
+    foreach (held_lines[index])
+      if (held_lines[index] == line)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // A random due response whose ID has no older response waiting, and whose line is not held
   function automatic int pick_response();
     int candidates[$];
     logic seen;
     for (int index = 0; index < response_list.size(); index++) begin
-      seen = 1'b0;
+      seen = held(response_list[index].line);
       for (int older = 0; older < index; older++)
         if (response_list[older].id == response_list[index].id)
           seen = 1'b1;
@@ -177,6 +189,7 @@ module iocb_tb_system_cache
       if (m_bvalid && m_bready) begin
         response_list.delete(selected);
         selected = -1;
+        responses++;
       end
       if (selected < 0) begin
         selected = pick_response();

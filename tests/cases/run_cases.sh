@@ -58,7 +58,7 @@ if [ ! -f "$OWN/parasitics/merge_bank.spef" ] || [ build/merge_bank/9_fill.odb -
   DATABASE=build/merge_bank/9_fill.odb SPEF=$OWN/parasitics/merge_bank.spef $LAYOUT scripts/extract.tcl > "$cases/spef_heavy/extract.log" 2>&1
 fi
 awk -f tests/cases/spef_heavy.awk "$OWN/parasitics/merge_bank.spef" > "$cases/spef_heavy/merge_bank.spef"
-expect_fail spef_heavy env PARASITICS=$cases/spef_heavy LEVEL=merge_bank MODE=func CORNER=SS $LAYOUT scripts/flat_timing.tcl
+expect_fail spef_heavy env SIGNOFF_RUNS=merge_bank:$cases/spef_heavy PARASITICS=$cases/spef_heavy LEVEL=merge_bank MODE=func CORNER=SS $LAYOUT scripts/flat_timing.tcl
 
 # ----------------------------------------------------------------------------
 # Utilization and SLVT share
@@ -73,10 +73,10 @@ expect_fail utilization_crowded env LEVEL=merge_bank DATABASE=$cases/utilization
 
 mkdir -p "$cases/latency"
 scripts/bench_run.sh rtl latency "$cases/latency" > /dev/null
-scripts/bench_run.sh rtl idle "$cases/latency" > /dev/null
-sed -f tests/cases/latency_six_cycles.sed "$cases/latency/latency.log" > "$cases/latency/latency_six_cycles.log"
-expect_fail latency_six_cycles tclsh scripts/latency.tcl "$cases/latency/latency_six_cycles.log"
-expect_fail latency_no_figure tclsh scripts/latency.tcl "$cases/latency/idle.log"
+for edit in latency_six_cycles latency_no_figure; do
+  sed -f tests/cases/$edit.sed "$cases/latency/latency.log" > "$cases/latency/$edit.log"
+  expect_fail $edit tclsh scripts/latency.tcl "$cases/latency/$edit.log"
+done
 
 # ----------------------------------------------------------------------------
 # Idle power
@@ -96,7 +96,8 @@ expect_fail power_swapped env LEVEL=merge_bank RUNS_DIR=$runs $LAYOUT scripts/id
 # IR drop sum
 # ----------------------------------------------------------------------------
 
-expect_fail ir_sum_over tclsh scripts/ir_sum.tcl tests/cases/ir_sum tests/cases/ir_sum/merge_bank.toml
-expect_fail ir_sum_no_sram_power tclsh scripts/ir_sum.tcl tests/cases/ir_sum signoff/merge_bank.toml
+runs="merge_bank:tests/cases/ir_sum/merge_bank ingress:tests/cases/ir_sum/ingress iocb_top:tests/cases/ir_sum/iocb_top"
+expect_fail ir_sum_over env SIGNOFF_RUNS="$runs" tclsh scripts/ir_sum.tcl tests/cases/ir_sum/merge_bank.toml
+expect_fail ir_sum_no_sram_power env SIGNOFF_RUNS="$runs" tclsh scripts/ir_sum.tcl signoff/merge_bank.toml
 
 exit $missed
