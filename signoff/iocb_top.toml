@@ -9,6 +9,51 @@ name    = "iocb_top-$rev"
 [vars]
 rev = "base"
 
+# ----------------------------------------------------------------------------
+# Port budgets beyond the specification's functional ones
+# ----------------------------------------------------------------------------
+
+# Shift mode keeps the functional budgets at its 10 ns period
+[[timing.port]]
+name      = "s_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.56]
+output_ns = [0.0, 0.56]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "snp*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.68]
+output_ns = [0.0, 0.68]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "m_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.44]
+output_ns = [0.0, 0.44]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "apb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
+# Clocks, resets and the test ports, in both modes
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/iocb_top_func.sdc"]
