@@ -41,7 +41,7 @@ the test or run that covers each.
 +-------+----------+----------------------------------------+----------------------------------------+------------------------------+
 | DR-4  | medium   | A powered-down cluster never answers   | ``SNOOP_EN`` and ``PORTn_IDLE`` for    | +test=port_disable, port 1   |
 |       |          | AC. Every line waits for its response, | each port. A disabled port counts as a | disabled and enabled again   |
-|       |          | all 64 lines fill, and AW stalls.      | clean response. The power-down and     | by the sequence in           |
+|       |          | every line fills, and AW stalls.       | clean response. The power-down and     | by the sequence in           |
 |       |          |                                        | power-up sequences are specified.      | mid-traffic, with data and   |
 |       |          |                                        |                                        | order checked                |
 +-------+----------+----------------------------------------+----------------------------------------+------------------------------+
@@ -63,13 +63,13 @@ the test or run that covers each.
 |       |          | cycles, twice what the lines and       | cycles whatever its size.              | and partial strobes, and     |
 |       |          | downstream bursts carry.               |                                        | +test=small_writes           |
 +-------+----------+----------------------------------------+----------------------------------------+------------------------------+
-| DR-8  | medium   | A line was held until its downstream   | A line's RAM rows and mask are freed   | +test=sustained with a round |
-|       |          | B, so 16 lines per bank covered 256    | after its commit read, and a           | trip of 232 cycles and a     |
-|       |          | cycles less the pipeline and the       | completion tracker keeps its address   | system cache latency of 64   |
-|       |          | system cache latency, not the round    | and write number until B. The covered  | cycles, at one beat per      |
-|       |          | trip.                                  | round trip is derived as 237 cycles    | cycle                        |
-|       |          |                                        | with a system cache latency of 64      |                              |
-|       |          |                                        | cycles.                                |                              |
+| DR-8  | medium   | A line was held until its downstream   | A line's RAM rows and mask are freed   | +test=sustained with the     |
+|       |          | B, so 16 lines per bank covered 256    | after its commit read, and a           | covered round trip of 366    |
+|       |          | cycles less the pipeline and the       | completion tracker keeps its address   | cycles, a system cache       |
+|       |          | system cache latency, not the round    | and write number until B. The covered  | latency of 64 cycles, at one |
+|       |          | trip.                                  | round trip is derived as 366 cycles    | beat per cycle               |
+|       |          |                                        | at 24 lines per bank, with a system    |                              |
+|       |          |                                        | cache latency of 64 cycles.            |                              |
 +-------+----------+----------------------------------------+----------------------------------------+------------------------------+
 | DR-9  | medium   | Four banks send about 208 wires each   | Banks 0 and 1, and banks 2 and 3,      | make signoff, global route   |
 |       |          | to the AXI master in the east margin,  | share one commit data bus each, merged | of the top without overflow, |
@@ -91,7 +91,9 @@ the test or run that covers each.
 The review also noted, without a fault, that the top's own 1,700 to 2,600 flops
 and their clock tree would draw 2 to 3 mW if never gated. The idle power target
 then holds only with the top's port slices and register file gated too, and the
-plan gates them.
+plan gates them. At 24 lines per bank the top holds about 5,300 flops in
+synthesis, most of them in the two snoop tag queues of 96 tags and the W buffer,
+and they are gated in the same way.
 
 Second Review
 =============
@@ -103,36 +105,38 @@ The status of each is set when its fix has been checked in the design.
 +------+----------+--------------------------------------+------------------------------------+----------------------------+--------+
 | ID   | Severity | Failing case                         | Fix or reason for none             | Test or run                | Status |
 +======+==========+======================================+====================================+============================+========+
-| SR-1 | high     | A line's entry is freed after its    | Each write gets a write number     | +test=sustained, tags      | open   |
-|      |          | commit read, so its tag can go to a  | that stays unique until its        | reused under a 64-cycle    |        |
-|      |          | new write while the old write still  | upstream B. It travels with        | system cache latency, and  |        |
-|      |          | waits for its downstream B. A        | ``alloc_``, is kept by the         | +test=random with          |        |
-|      |          | completion found by tag would then   | completion tracker and comes back  | downstream B out of order  |        |
+| SR-1 | high     | A line's entry is freed after its    | Each write gets a write number     | +test=errors (slot reuse   | closed |
+|      |          | commit read, so its tag can go to a  | that stays unique until its        | with the new write's B     |        |
+|      |          | new write while the old write still  | upstream B. It travels with        | first), +test=random with  |        |
+|      |          | waits for its downstream B. A        | ``alloc_``, is kept by the         | B out of order             |        |
+|      |          | completion found by tag would then   | completion tracker and comes back  |                            |        |
 |      |          | be credited to the new write.        | with ``done_up_``.                 |                            |        |
 +------+----------+--------------------------------------+------------------------------------+----------------------------+--------+
-| SR-2 | high     | Between the snoop and the downstream | Integration rule: the interconnect | SoC integration test of    | open   |
-|      |          | write, a CPU can read the line back  | holds fills of the line by a       | the rule, and +test=random |        |
-|      |          | from the system cache and keep stale | cluster from the bridge's AC       | for the order of AC, CR    |        |
-|      |          | data. The bridge has no means to     | handshake on that cluster's port   | and downstream AW of every |        |
-|      |          | stop it.                             | until the downstream B.            | line                       |        |
+| SR-2 | high     | Between the snoop and the downstream | Integration rule: the interconnect | Message model (refill hold | open   |
+|      |          | write, a CPU can read the line back  | holds every fill of the line, by   | variants); SoC integration |        |
+|      |          | from the system cache and keep stale | either cluster, from the first AC  | test of the rule           |        |
+|      |          | data. The bridge has no means to     | handshake of the line on either    |                            |        |
+|      |          | stop it.                             | port until the downstream B. The   |                            |        |
+|      |          |                                      | message model showed that a hold   |                            |        |
+|      |          |                                      | per port is not enough.            |                            |        |
 +------+----------+--------------------------------------+------------------------------------+----------------------------+--------+
-| SR-3 | high     | A core-only reset returns            | ``DRAIN`` resets to 1. After every | +test=resets, core reset   | open   |
-|      |          | ``SNOOP_EN`` to both ports enabled.  | core reset, software writes        | with port 1 disabled       |        |
-|      |          | Traffic that restarts at once snoops | ``SNOOP_EN`` and then clears       | beforehand, and            |        |
+| SR-3 | high     | A core-only reset returns            | ``DRAIN`` resets to 1. After every | +test=resets (core reset   | closed |
+|      |          | ``SNOOP_EN`` to both ports enabled.  | core reset, software writes        | after a drain with port 1  |        |
+|      |          | Traffic that restarts at once snoops | ``SNOOP_EN`` and then clears       | disabled),                 |        |
 |      |          | a cluster that is powered down,      | ``DRAIN``.                         | +test=port_disable         |        |
 |      |          | which never answers.                 |                                    |                            |        |
 +------+----------+--------------------------------------+------------------------------------+----------------------------+--------+
-| SR-4 | high     | W beats sent ahead of their AW wait  | The south W slice takes a beat     | +test=resets, drain with W | open   |
-|      |          | in the south W slice while the drain | only while beats are owed to AWs   | offered ahead of AW, then  |        |
-|      |          | refuses the AW. The bridge reports   | already accepted at the pin. Idle  | core reset                 |        |
+| SR-4 | high     | W beats sent ahead of their AW wait  | The south W slice takes a beat     | +test=resets (drain with   | closed |
+|      |          | in the south W slice while the drain | only while beats are owed to AWs   | AW and W raised together,  |        |
+|      |          | refuses the AW. The bridge reports   | already accepted at the pin. Idle  | then core reset)           |        |
 |      |          | idle, the core reset drops the       | includes every port slice.         |                            |        |
 |      |          | beats, and the master's burst comes  |                                    |                            |        |
 |      |          | up short afterwards.                 |                                    |                            |        |
 +------+----------+--------------------------------------+------------------------------------+----------------------------+--------+
-| SR-5 | medium   | In the final revision the ingress    | The meters stay clocked,           | +test=idle on the final    | open   |
-|      |          | root gate also stops the bandwidth   | independently of the root gate,    | revision, traffic after a  |        |
-|      |          | meters. Their buckets stop refilling | until every bucket with a nonzero  | long idle gap              |        |
-|      |          | while the ingress is idle, and the   | rate is full, and are then gated.  |                            |        |
+| SR-5 | medium   | In the final revision the ingress    | The meters stay clocked,           | +test=regulator on the     | closed |
+|      |          | root gate also stops the bandwidth   | independently of the root gate,    | final revision (buckets    |        |
+|      |          | meters. Their buckets stop refilling | until every bucket with a nonzero  | full after a long idle     |        |
+|      |          | while the ingress is idle, and the   | rate is full, and are then gated.  | gap)                       |        |
 |      |          | first writes after a long gap wait   | Every bucket starts full after     |                            |        |
 |      |          | or lose priority.                    | reset.                             |                            |        |
 +------+----------+--------------------------------------+------------------------------------+----------------------------+--------+

@@ -17,9 +17,10 @@ SoC must provide around the block.
 
 The block comes in two revisions with one outline and one set of pins. The base
 revision goes to engineering samples. The final revision adds a write bandwidth
-regulator and goes to production. The outline is a 2:1 portrait rectangle, fixed
-at RTL freeze, and its area is to be derived at the first full layout. The top
-routes on M1 to M7, and its supply enters through its M9 straps.
+regulator and goes to production. The outline is a portrait rectangle of
+168.924 um by 337.848 um (2:1), which is fixed at RTL freeze. RTL freeze has not
+yet been declared. The top routes on M1 to M7, and its supply enters through
+its M9 straps.
 
 Clocks
 ======
@@ -110,8 +111,9 @@ and counts as a clean response. A cluster is powered down by these steps:
 
 1. The cluster cleans and invalidates its caches and stops allocating lines.
 2. Clear its bit in ``SNOOP_EN``.
-3. Poll ``STATUS.PORTn_IDLE`` until it reads 1. The cluster may then be powered
-   down.
+3. Poll ``STATUS.PORTn_IDLE`` until it reads 1. Every AC already issued on the
+   port has then had its CR and all its CD beats, and the cluster may be
+   powered down.
 
 The cluster must be clean before its port is disabled. A dirty line left in it
 would not be snooped by later I/O writes, and its eventual write-back would
@@ -145,7 +147,8 @@ interconnect must therefore obey this rule:
 A fill is any request by which the cluster can obtain a copy of the line. The
 interconnect can track the window by line address, from ``snpN_acaddr`` at the
 AC handshake to the matching ``m_awaddr``, whose ``m_awid`` then names the B that
-ends the window. At most 128 lines can be inside their window at once. When two
+ends the window. At most 128 lines can be inside their window at once, which are
+the 96 lines of the four banks and their 32 completion trackers. When two
 writes to one line overlap, the line stays held until the B of the later one,
 and the bridge sends their downstream writes in order.
 

@@ -257,7 +257,7 @@ Address  Name             Access    Reset        Description
 0x004    ``CTRL``         RW        0x0000_0001  drain control
 0x008    ``SNOOP_EN``     RW        0x0000_0003  snoop port enables
 0x00C    ``STATUS``       RO        0x0000_0007  idle status
-0x010    ``CONFIG``       RO        0x0008_0410  build parameters
+0x010    ``CONFIG``       RO        0x0008_0418  build parameters
 0x100    ``OUTSTANDING``  RO        0x0000_0000  writes in flight
 0x104    ``ERRORS``       RW1C-all  0x0000_0000  error response count
 0x140    meters           RW        none         final revision only, 16 registers to 0x17C
@@ -274,17 +274,20 @@ Register         Bits     Field
 ``SNOOP_EN``     [0]      port 0 enable
 ``SNOOP_EN``     [1]      port 1 enable
 ``STATUS``       [0]      ``BRIDGE_IDLE``
-``STATUS``       [1]      ``PORT0_IDLE``, no snoop on port 0 waits for CR or CD
-``STATUS``       [2]      ``PORT1_IDLE``, no snoop on port 1 waits for CR or CD
-``CONFIG``       [7:0]    ``LINES_PER_BANK``, 16
+``STATUS``       [1]      ``PORT0_IDLE``, no snoop of port 0 outstanding
+``STATUS``       [2]      ``PORT1_IDLE``, no snoop of port 1 outstanding
+``CONFIG``       [7:0]    ``LINES_PER_BANK``, 24
 ``CONFIG``       [15:8]   ``NUM_BANKS``, 4
 ``CONFIG``       [23:16]  ``TRK_PER_BANK``, 8
 ``OUTSTANDING``  [7:0]    AWs accepted whose B has not yet left, 0 to 128
 ``ERRORS``       [15:0]   SLVERR and DECERR responses given, saturating at 0xFFFF
 ===============  =======  =======================================================
 
-``BRIDGE_IDLE`` is 1 when no accepted AW waits for its B, no W beat is owed, no
-snoop waits for CR or CD, every port slice is empty and every queue is empty.
+A snoop of port ``n`` is outstanding from its AC issue into the north port
+slice until its CR handshake, or until its last CD beat when the CR has
+DataTransfer set, with clean or dirty data. ``BRIDGE_IDLE`` is 1 when no
+accepted AW waits for its B, no W beat is owed, every port slice and every queue
+is empty, and both ``PORTn_IDLE`` bits are 1.
 ``OUTSTANDING`` and ``ERRORS`` count at the ingress, up to two transfers ahead of
 the south pins. They equal the counts at the pins whenever ``BRIDGE_IDLE`` is 1.
 In the final revision the meters of ID group ``g`` (``s_awid[7:6]``) are the four
@@ -351,13 +354,13 @@ The rules on and between the snoop ports are given in the following table.
 Case                         Rule or outcome
 ===========================  ============================================================
 AC order between ports       Free. Each port follows AW order.
-CD before its CR             Allowed. At most two beats are taken, then ``cdready`` stays low until the CR is taken. CR is never held for CD.
+CD before its CR             Allowed. ``cdready`` stays low until the CR has been taken, and the first CD beat of a snoop is taken two cycles after its CR handshake at the earliest. CR is never held for CD.
 two dirty responses at once  The two ports share one data path of one beat per cycle. One port waits with ``cdready`` low, which one is free, and both are merged.
 two PassDirty for one line   Not allowed by ACE. The write is answered, but the data of that line, and of a later line in the same entry, is not defined.
 port disabled                No AC on that port for writes whose AC would be issued while it is disabled. Earlier snoops still get their CR and CD taken.
 ``SNOOP_EN`` changed         Writes accepted after the APB write has ended use the new setting. Writes whose AC appeared on the port before the APB write started keep the old one. Between these the setting is free.
 port power-down              After ``PORTn_IDLE`` reads 1 with the port disabled, no AC appears on port ``n``.
-AC stall                     AC issue on a port may stall while nearly as many snoops wait for CR or CD on that port as the bridge has lines, for example when a cluster withholds CD.
+AC stall                     AC issue on a port stalls while 96 snoops of that port are outstanding, each counted until the cycle after its last CD beat. With CD beats that follow their CR this is reached only when the cluster withholds clean CD beats of completed writes.
 ===========================  ============================================================
 
 Drain and status
@@ -384,7 +387,7 @@ following table.
 ================================  ============================================================
 Case                              Rule or outcome
 ================================  ============================================================
-core reset and core transfers     From at most 3 ``clk`` cycles after ``rst_n`` falls until the release, no core-side port accepts a transfer. Transfers in flight are lost, and the peers must be reset with ``rst_n`` or the bridge drained first.
+core reset and core transfers     From at most 4 ``clk`` cycles after ``rst_n`` falls until the release, no core-side port accepts a transfer. Transfers in flight are lost, and the peers must be reset with ``rst_n`` or the bridge drained first.
 transfer just after ``rst_n``     An AW offered in the first cycle after the release waits with ``s_awready`` low until software clears ``DRAIN``. The other ports accept transfers from at most 4 ``clk`` cycles after the release.
 APB access during core reset      Ends in its first access cycle with ``apb_pslverr`` = 1 and no effect.
 core reset during an APB access   The access ends with ``apb_pslverr`` = 1 and may or may not have taken effect.
@@ -430,7 +433,7 @@ conditions hold:
 
 - Every write is legal and line-sized (four beats of 16 bytes), with any strobes.
 - Consecutive writes go to consecutive lines, so each bank gets every fourth line.
-- Each CR follows its AC handshake by at most 232 cycles, ``crready`` is met at
+- Each CR follows its AC handshake by at most 366 cycles, ``crready`` is met at
   once, and CD beats, if any, follow their CR at one beat per cycle.
 - Each ``m_b`` follows its ``m_wlast`` handshake by at most 64 cycles.
 - ``m_awready``, ``m_wready``, ``s_bready`` and both ``acready`` are high.

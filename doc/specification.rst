@@ -35,9 +35,10 @@ Name                Value  Meaning
 ``DATA_W``          128    data bits of one beat
 ``STRB_W``          16     strobe bits of one beat
 ``NUM_BANKS``       4      merge banks, bank = addr[7:6]
-``LINES_PER_BANK``  16     lines per bank (12 to 24 accepted)
-``ENTRY_W``         4      entry index bits (5 above 16 lines)
-``TAG_W``           6      tag = {bank[1:0], entry}
+``LINES_PER_BANK``  24     lines per bank (12 to 24 accepted)
+``NUM_LINES``       96     lines of the bridge, four banks of 24
+``ENTRY_W``         5      entry index bits (4 at 16 lines or fewer)
+``TAG_W``           7      tag = {bank[1:0], entry[4:0]}
 ``WNUM_W``          7      write number, index of the 128-slot write tracker
 ``TRK_PER_BANK``    8      completion trackers per bank (``TRK_W`` = 3)
 ``LADDR_W``         32     line address inside a bank, addr[39:8]
@@ -172,11 +173,11 @@ gates before its first flop. The top's units are listed below.
 =================  ============================================================
 Unit               Function
 =================  ============================================================
-port slices        two-entry full-throughput register slice on every channel, placed beside its pins
+port slices        two-entry full-throughput register slice on every channel, placed beside its pins, with every pin-side ready and valid driven by a flop of its own
 ``apb_bridge``     APB slave in the ``pclk`` domain, four-phase request and acknowledge into the core domain
 register file      core-domain registers, ``cfg_`` bus to the ingress, drain and idle status
-snoop data router  per-port tag queue filled at AC issue, pairs CR with its tag, drops clean data, sends dirty beats to the banks on the ``sd_`` bus
-bank arbiter       two-entry commit queue per bank, round robin among the queue heads, AW issue, W job queue, ``rd_req`` to the banks, B routed by ``m_bid[4:3]``
+snoop data router  tag queue of 96 tags per port filled at AC issue, pairs CR with its tag, drops clean data, sends dirty beats to the banks on the ``sd_`` bus
+bank arbiter       two-entry commit queue per bank, round robin among the queue heads, AW issue, W job queue, ``rd_req`` to the banks, W buffer of nine beats, B routed by ``m_bid[4:3]``
 reset and clock    reset synchronizers for ``rst_n`` and ``presetn``, test-mode overrides
 =================  ============================================================
 
@@ -189,7 +190,7 @@ AW decode            classifies writes and barriers, checks the burst shape, pic
 entry allocator      free list of every bank's lines, so the tag is known when the AW is accepted
 write tracker        128 slots indexed by the write number, B in AW order, barriers held until earlier writes are answered
 W path               routes W beats with their tag and row to the banks against four write-buffer credits per bank, drops the beats of illegal writes
-snoop unit           issues CleanInvalid or MakeInvalid per enabled port, takes CR in order per port, tells the bank when both responses are in
+snoop unit           issues CleanInvalid or MakeInvalid per enabled port, keeps the tags of issued snoops in an order store of 96 per port, takes CR in order per port, tells the bank when both responses are in
 bandwidth regulator  final revision only, four two-rate meters selected by ``s_awid[7:6]``
 ===================  ============================================================
 
@@ -198,7 +199,7 @@ The merge bank contains these units.
 ===================  ============================================================
 Unit                 Function
 ===================  ============================================================
-line RAM             two ``fakeregfile_64x64`` behind ``bank_line_ram``, 128 bits by 64 rows, row = {entry, beat}
+line RAM             two ``fakeregfile_128x64`` behind ``bank_line_ram``, 128 bits by 128 rows of which 96 are used, row = {entry, beat}
 write port arbiter   dirty snoop beats take the RAM write port first, W beats wait in a four-beat buffer whose credits return to the ingress
 entry table          per line in flops: state, line address, 64-bit byte mask, attributes, write number, same-line predecessor vector
 commit select        age matrix over the lines, updates an entry and selects the oldest commit-ready line in one cycle
@@ -238,12 +239,19 @@ address waits, and the AW path is free. The Interface document, section
 
 The bank arbiter keeps a W job queue of eight lines, in AW order. It issues
 ``rd_req`` to a bank for the line at the head of the queue, no earlier than the
-cycle after it received the first beat of the previous line. The bank then
-gives four ``rd_valid`` beats on consecutive cycles, the first no earlier than
-three cycles after ``rd_req``. It starts a line only when all four beats are
-merged and frees the line's entry once the fourth beat has been read from RAM.
-The W beats from banks 0 and 1 share one bus, and those of banks 2 and 3
-another, because only one line is read at a time.
+cycle after it received the first beat of the previous line, and only while the
+W buffer has room for four beats. The bank then gives four ``rd_valid`` beats
+on consecutive cycles, the first no earlier than three cycles after ``rd_req``.
+It starts a line only when all four beats are merged and frees the line's entry
+once the fourth beat has been read from RAM. The W beats from banks 0 and 1
+share one bus, and those of banks 2 and 3 another, because only one line is
+read at a time.
+
+The W buffer holds nine beats, eight in a store and one in the output register
+that drives ``m_wvalid`` and ``m_wdata``. The arbiter counts a place as free
+one cycle after its beat has left, to keep ``m_wready`` off the job count. Two
+lines fit in the store, and the ninth place covers that cycle, so the W channel
+runs at one beat per cycle.
 
 Snoop responses and the router
 ------------------------------
@@ -259,25 +267,31 @@ the north CD slice. The router relies on this order on each port:
 
 CD beats may reach the pins before or after their CR. The router takes the CD
 beats of a snoop only after that snoop's CR has been taken by the ingress, and
-holds the CD slice's ready low until then, so at most two early beats wait in
-the slice. CR never waits for CD. The router counts four beats per response and
+holds ``cdready`` low until then. Early beats therefore wait at the pins, and
+the first beat of a snoop is taken two cycles after its CR handshake at the
+earliest. CR never waits for CD. The router counts four beats per response and
 does not check ``cdlast``.
 
-A snoop holds its place in the tag queue of its port from AC issue until its CR,
-or until its last CD beat when the response carries data. The north AC slice
-stops taking ACs from the ingress while the queue is nearly full, so the queue
-never overflows. A cluster that withholds clean CD beats for a long time can
-therefore stall AC issue on its own port. The queue must hold a snoop for every
-line of the bridge on top of the places it keeps in reserve for the AC slice.
-Otherwise AC issue stalls before the lines run out, and the covered round trip
-shrinks. Dirty beats of the two ports
-share one ``sd_`` bus of one beat per cycle. When both ports offer dirty beats
-in one cycle, one port waits with ``cdready`` low.
+Each tag queue holds 96 tags, one for every line of the bridge. A snoop is
+counted from the cycle it enters the north AC slice until its CR, or until the
+cycle after its last CD beat when the response carries data. The slice takes no
+AC from the ingress while 96 snoops of its port are counted, so the queue never
+overflows. A line holds its entry from before its AC until after its CR and any
+dirty beats, so the count stays at or below the lines in use while CD beats
+follow their CR. Only a cluster that withholds clean CD beats of lines already
+freed can stall AC issue on its own port. The ingress keeps the tags of its
+issued snoops in an order store of 96 per port, which needs no full check,
+because a line waits on a port at most once.
 
-Two PassDirty responses to one snoop address would mean that both clusters held
-the line dirty, which ACE does not allow. The bridge does not detect it. Such a
-write is still completed and answered, but the data of its line, and of a later
-line that reuses its entry, is not defined.
+Dirty beats of the two ports share one ``sd_`` bus of one beat per cycle. When
+both ports offer dirty beats in one cycle, one port waits with ``cdready`` low.
+
+At most one snoop response of a line carries PassDirty, because only one
+cluster can hold the line dirty at its first AC handshake while fills are held
+as the integration contract requires. Two PassDirty responses to one line would
+break ACE, and the bridge does not detect them. Such a write is still completed
+and answered, but the data of its line, and of a later line that reuses its
+entry, is not defined.
 
 Throughput and Sizing
 =====================
@@ -293,7 +307,7 @@ half a beat per cycle, and a stream of single-beat writes at a quarter.
 
 Full rate needs the lines to be spread evenly over the banks, as consecutive
 line addresses are. A stream that keeps to one bank is limited by that bank's
-16 lines, its eight completion trackers and its single RAM write port, which
+24 lines, its eight completion trackers and its single RAM write port, which
 carries both W beats and dirty beats.
 
 Snoop round trip covered by the lines
@@ -301,88 +315,107 @@ Snoop round trip covered by the lines
 
 At full rate a line is accepted every four cycles and each bank receives one
 every 16 cycles. An entry must therefore be back on the ingress free list
-16 x 16 = 256 cycles after it was taken, or the AW stalls. The 64 lines cover
-64 x 4 = 256 cycles, less the cycles that the pipeline holds an entry outside
-the snoop round trip. The round trip is counted from the AC handshake at the pins
-to the CR handshake of the same snoop. The table below gives these cycles for a
-clean line with every stage at its design target, and for a dirty line whose CD
-follows its CR at once with every stage at its limit.
+24 x 16 = 384 cycles after it was taken, or the AW stalls. The 96 lines cover
+96 x 4 = 384 cycles, less the cycles that the pipeline holds an entry outside
+the snoop round trip. The round trip is counted from the AC handshake at the
+pins to the CR handshake of the same snoop. The table below counts clock edges
+from the one that takes the entry to the one that can take it again, for a
+clean line and for a dirty line whose CD beats follow its CR at once, with every
+stage at its design target.
 
-===============================================================  ======  ==========
-Step                                                             Target  Limit
-===============================================================  ======  ==========
-entry taken, ``alloc_`` registered, to AC at the ingress output  1       2
-AC through the north slice to its handshake                      2       2
-last CR handshake to ``m_awvalid`` (latency above)               4       5
-``m_awvalid`` to ``rd_req``                                      1       1
-``rd_req`` to the last beat read from RAM (clean line)           5       5
-wait for the merge of a dirty line whose CD follows its CR       0       1
-last read to ``free_valid``                                      1       1
-``free_`` to the entry back on the free list and allocatable     2       2
-total held outside the round trip                                16      19
-===============================================================  ======  ==========
+===============================================================  =====  =====
+Step                                                             Clean  Dirty
+===============================================================  =====  =====
+entry taken to AC valid at the ingress output                    1      1
+AC through the north slice to its handshake at the pins          2      2
+last CR handshake to ``m_awvalid`` (latency above)               4      4
+``m_awvalid`` to ``rd_req`` at the bank                          1      1
+``rd_req`` to the last row read from RAM and ``free_valid``      5      5
+wait for the merge of the last dirty beat                        0      2
+``free_valid`` to the entry taken again                          3      3
+total held outside the round trip                                16     18
+===============================================================  =====  =====
 
-The lines therefore cover a round trip of 256 - 16 = 240 cycles at the design
-target and 256 - 19 = 237 cycles with every stage at its limit. The sustained
-testbench run uses a round trip of 232 cycles. That figure is 5 cycles inside the
-covered round trip, so a one-cycle slip in any stage does not cost a beat in the
-run that measures one beat per cycle.
+The last step is the ingress input register, the free list register and the
+acceptance. The lines therefore cover a round trip of 384 - 16 = 368 cycles for
+clean lines and 384 - 18 = 366 cycles when snoops return dirty data. The first
+dirty beat is taken two cycles after the CR handshake at the earliest, and the
+last is merged in cycle 8, two cycles after a clean line would start its read.
+A commit at the latency limit of five cycles holds a clean line one cycle
+longer, which the merge wait of a dirty line already covers, so 366 cycles hold
+in either case.
+
+The sustained testbench run uses the covered round trip of 366 cycles, with a
+system cache latency of 64 cycles and a quarter of the snoops returning dirty
+data, and takes one W beat per cycle in its measured window.
 
 Completion trackers and write tracker
 -------------------------------------
 
 The system cache is assumed to answer a write 64 cycles after its ``m_wlast``
-handshake. With the design target stages, the line's W beats leave in cycles 9
-to 12 after its last CR, the B comes back in cycle 77, and it reaches the bank in
-cycle 79. A completion tracker taken in cycle 3 is therefore held for 77 cycles.
-Each bank commits one line every 16 cycles at full rate, so it needs 77 / 16,
-or five trackers. Eight trackers hold 128 cycles, which covers a system cache
-latency of up to about 110 cycles.
+handshake. Counted from the edge of the last CR handshake, a clean line takes
+its completion tracker at edge 3, its W beats leave in cycles 9 to 12, the
+``m_wlast`` handshake completes at edge 13 and the B handshake at edge 77. The
+bank sees the B in cycle 78 and clears the tracker at edge 79, and the next
+commit can take it at edge 80. A tracker is therefore held for 13 cycles plus
+the system cache latency, or 77 cycles. Each bank commits one line every 16
+cycles at full rate, so it needs 77 / 16, or five of its eight trackers. Eight
+trackers hold 8 x 16 = 128 cycles, which covers a system cache latency of up to
+128 - 13 = 115 cycles at any round trip. A dirty line writes its beats two
+cycles later, which leaves 113 cycles. The trackers do not depend on the number
+of lines.
 
 A write tracker slot is held from AW acceptance until the write's B leaves the
-ingress. At a round trip of 232 cycles that is 3 + 232 + 82 = 317 cycles, or 80
-writes at one write every four cycles. The 128 slots hold 512 cycles and cover a
-system cache latency of up to about 250 cycles at that round trip. The write
-number is unique until the upstream B, so a completion always reaches the write
-that made it, even when the line's tag has already been reused.
+ingress. The B leaves in cycle 82 after the last CR, and the slot can be taken
+again at edge 83, so a slot is held for 3 cycles, the round trip, 19 cycles and
+the system cache latency. At the covered round trip of 368 cycles that is
+3 + 368 + 19 + 64 = 454 cycles, and a dirty line at 366 cycles gives the same.
+This is 114 writes at one write every four cycles. The 128 slots hold 512
+cycles, so they cover a system cache latency of up to 122 cycles at that round
+trip, more than the completion trackers do. The write number is unique until the upstream B,
+so a completion always reaches the write that made it, even when the line's tag
+has already been reused.
 
 Lines per bank
 --------------
 
-``LINES_PER_BANK`` is 16. Values from 12 to 24 are accepted after trial
-synthesis. The number of lines sets the round trip that full rate covers, the
-size of the entry table and age matrix, and the RAM macro. The round trip covered
-at each size is 16 cycles times the lines per bank, less the 19 cycles above. It
-is given in the following table.
+``LINES_PER_BANK`` is 24. Values from 12 to 24 are accepted. The trial synthesis
+at 16 lines gave a bank of 12,082 cells against the 20,000 planned, and 24
+lines, at 17,544 cells, came nearest the plan. The number of lines sets the
+round trip that full rate covers, the size of the entry table and age matrix,
+the depth of the tag queues and order stores, and the RAM macro. The round trip
+covered at each size is 16 cycles times the lines per bank, less the 18 cycles
+of a dirty line above. It is given in the following table.
 
 =====  =======  =============  ========  ==========
 Lines  ENTRY_W  RAM rows used  Macro     Round trip
 =====  =======  =============  ========  ==========
-12     4        48             64 x 64   173 cycles
-16     4        64             64 x 64   237 cycles
-20     5        80             128 x 64  301 cycles
-24     5        96             128 x 64  365 cycles
+12     4        48             64 x 64   174 cycles
+16     4        64             64 x 64   238 cycles
+20     5        80             128 x 64  302 cycles
+24     5        96             128 x 64  366 cycles
 =====  =======  =============  ========  ==========
 
-The router's tag queues grow with the number of lines, as described under
-*Snoop responses and the router*. The write tracker and the completion trackers
-do not change with the number of lines. ``CONFIG`` reports the value that was
-built.
+The router's tag queues and the ingress order stores hold one tag for every line
+of the bridge, as described under *Snoop responses and the router*. The write
+tracker and the completion trackers do not change with the number of lines.
+``CONFIG`` reports the value that was built.
 
 Memories
 ========
 
-Each bank holds its lines in two masked 1R1W register files of 64 rows by
-64 bits, ``fakeregfile_64x64``, which store the low and high halves of a beat.
-They stand behind the wrapper ``bank_line_ram`` (128 bits by 64 rows). Row
-{entry, beat} holds beat addr[5:4] of line ``entry``. Above 16 lines per bank the
-macro is ``fakeregfile_128x64``. The 64 x 64 macro has the pins and timing
-given below.
+Each bank holds its lines in two masked 1R1W register files of 128 rows by
+64 bits, ``fakeregfile_128x64``, which store the low and high halves of a beat.
+They stand behind the wrapper ``bank_line_ram`` (128 bits by 128 rows). Row
+{entry, beat} holds beat addr[5:4] of line ``entry``, so the 24 lines use rows
+0 to 95 and rows 96 to 127 are never addressed. At 16 lines or fewer the wrapper
+takes ``fakeregfile_64x64`` instead, with a 6-bit row address and the same
+timing. The 128 x 64 macro has the pins and timing given below.
 
 ==============  ============================================================
 Item            Value
 ==============  ============================================================
-pins            ``rdata_out[63:0]``, ``raddr_in[5:0]``, ``ren_in``, ``rclk``, ``wdata_in[63:0]``, ``waddr_in[5:0]``, ``wen_in``, ``wclk``, ``wmask_in[63:0]``
+pins            ``rdata_out[63:0]``, ``raddr_in[6:0]``, ``ren_in``, ``rclk``, ``wdata_in[63:0]``, ``waddr_in[6:0]``, ``wen_in``, ``wclk``, ``wmask_in[63:0]``
 read            registered, ``rdata_out`` valid 0.218 ns after the ``rclk`` edge with ``ren_in`` high
 write           at the ``wclk`` edge with ``wen_in`` high, bit i where ``wmask_in[i]`` = 1
 setup and hold  50 ps
@@ -426,7 +459,8 @@ partition has a root gate that stops its whole tree except a small always-on
 group that watches the valid signals of its inputs. Group gates follow the
 units, and data registers load under a gate enabled by their input's valid.
 The top's port slices and register file are gated in the same way, because its
-1,700 to 2,600 flops alone would otherwise break the idle budget. The SRAM
+own flops, about 5,300 in synthesis at 24 lines, would otherwise break the idle
+budget. The SRAM
 wrapper opens each macro clock only for a read or a write. The ``pclk`` side has
 no clock gate.
 
@@ -503,9 +537,12 @@ Drain and Snoop Port Enable Sequences
 low. Writes already accepted run to completion, and W beats owed to them are
 still taken. The south W slice takes a W beat only while beats are owed to AWs
 already accepted at the pin, so a drain never leaves stray beats in the slice.
-``STATUS.BRIDGE_IDLE`` is 1 when no write is accepted and unanswered, every port
-slice is empty, no W beat is owed, no snoop waits for CR or CD, and every queue
-is empty.
+``STATUS.PORTn_IDLE`` is 1 when no snoop of port ``n`` is outstanding. A snoop
+is counted from its AC issue into the north slice until its CR, or until its
+last CD beat when the CR has DataTransfer set, whether the data is clean or
+dirty. ``STATUS.BRIDGE_IDLE`` is 1 when no write is accepted and unanswered,
+every port slice is empty, no W beat is owed, every queue is empty, and both
+``PORTn_IDLE`` bits are 1.
 
 A core-only reset with live peers follows these steps:
 
@@ -685,21 +722,87 @@ invalidated it and the downstream write that updates it. A cluster that refills
 the line from the system cache in that window would hold stale data. The
 interconnect must therefore hold every fill of a line, by either cluster, from
 the first AC handshake of that line on either snoop port until the bridge's
-downstream B for that line. A hold on port ``n`` alone is not enough: the
-message model found a cluster that had not yet been snooped refilling the line
-while the other cluster's dirty data was held in the bridge. At most 128 lines
-can be in that window at once (96 entries and 32 completion trackers). Two
-writes to one line give two overlapping windows, and
-their downstream writes leave in order. The Integration Notes give the rule to
-the SoC team with the drain and power sequences.
+downstream B for that line. A hold on the snooped port alone is not enough, as
+described under *Protocol Model Findings*. A line in its window holds an entry
+until its commit read and a completion tracker from its commit until its
+downstream B. At most 4 x 24 = 96 entries and 4 x 8 = 32 trackers, or 128
+lines, can therefore be in that window at once. Two writes to one line give two
+overlapping windows, and their downstream writes leave in order. The
+Integration Notes give the rule to the SoC team with the drain and power
+sequences.
+
+Protocol Model Findings
+=======================
+
+Two models check the coherence and ordering rules of the bridge. The message
+model exchanges whole messages between the I/O master, the ingress, one bank,
+both clusters, the system cache and the software sequences. The bank pipeline
+model runs one merge bank cycle by cycle. Both are described in the document
+*Protocol Models*, sections *Message Model* and *Bank Pipeline Model*. They run
+at the smallest sizes at which requests collide, with two lines and two
+completion trackers of one bank, so the sizes of this specification are not
+model-checked. What each model leaves out is listed in its *Left Out*
+subsection.
+
+The models found the faults in the following table, and each fix is a rule of
+this specification. Every counterexample is kept as a variant of its model that
+must fail and as a replay case, as listed in section *Counterexamples* of
+*Protocol Models*.
+
++--------------------------------------+----------------------------------------------+--------------------------------+
+| Fault found                          | Rule of the design                           | Section of *Protocol Models*   |
++======================================+==============================================+================================+
+| A snooped cluster refills the line   | The interconnect holds every fill of a line, | *Refill hold*, and *Decisions* |
+| before the downstream write, or the  | by either cluster, from the first AC         | rule 1                         |
+| cluster not yet snooped refills it   | handshake of the line on either port until   |                                |
+| while the other's dirty data waits   | the downstream B (*Integration Contract*).   |                                |
+| in the bridge.                       |                                              |                                |
++--------------------------------------+----------------------------------------------+--------------------------------+
+| A completion named by tag marks a    | Completions carry the write number, which is | *Completion by write number*   |
+| new write that reused the line's     | unique until the upstream B.                 |                                |
+| entry.                               |                                              |                                |
++--------------------------------------+----------------------------------------------+--------------------------------+
+| A write accepted after a core-only   | ``DRAIN`` resets to 1, and software writes   | *Drain, reset and port         |
+| reset is snooped on a port whose     | ``SNOOP_EN`` before it clears ``DRAIN``.     | enables*                       |
+| cluster is powered down.             |                                              |                                |
++--------------------------------------+----------------------------------------------+--------------------------------+
+| A W beat taken ahead of its AW keeps | The south W slice takes only beats owed to   | *Drain, reset and port         |
+| the bridge busy during a drain, and  | accepted AWs.                                | enables*                       |
+| a reset drops it.                    |                                              |                                |
++--------------------------------------+----------------------------------------------+--------------------------------+
+| Clean CD beats owed after a write    | ``PORTn_IDLE`` counts a snoop until its last | *Drain, reset and port         |
+| has completed reach the router after | CD beat, clean or dirty, and ``BRIDGE_IDLE`` | enables*, and *Decisions* rule |
+| a core reset.                        | includes both ``PORTn_IDLE`` conditions.     | 2                              |
++--------------------------------------+----------------------------------------------+--------------------------------+
+| A cluster is powered down under an   | ``PORTn_IDLE`` counts a snoop from its AC    | *Drain, reset and port         |
+| AC that waits in the north slice.    | issue into the north slice.                  | enables*, and *Decisions* rule |
+|                                      |                                              | 2                              |
++--------------------------------------+----------------------------------------------+--------------------------------+
+| A cluster powered up at once refills | Power-up sets the enable, drains the bridge  | *Drain, reset and port         |
+| a line whose write skipped its port. | and only then lets the cluster allocate      | enables*                       |
+|                                      | lines.                                       |                                |
++--------------------------------------+----------------------------------------------+--------------------------------+
+| An allocation in the cycle of an     | An allocation's predecessor bits are         | *Allocation in the cycle of a  |
+| older line's commit or downstream B  | computed after the commit and the downstream | commit or a B*, and            |
+| sets a bit that is never cleared, or | B of its cycle, and are set only for open    | *Decisions* rules 3 and 5      |
+| one that a younger line reuses.      | entries of the same address and busy         |                                |
+|                                      | trackers.                                    |                                |
++--------------------------------------+----------------------------------------------+--------------------------------+
+
+The message model also shows that at most one snoop response of a line carries
+PassDirty once fills are held from the first AC handshake, because only one
+cluster can then hold the line dirty (*Decisions* rule 4). The bank relies on
+this, as described under *Snoop responses and the router*.
 
 Floorplan, Budgets and Status
 =============================
 
-The floorplan, partition outlines, pins, macro placement, power grid and clock
-structure are described in the document *Floorplan*. The port, partition and
-timing budgets, the IR drop shares and the utilization targets are derived in
-the document *Budgets*. The die is a 2:1 portrait rectangle that is fixed at RTL
-freeze. Its area (``die_area_um2``) is to be derived at the first full layout.
+The floorplan, partition outlines, pins, macro placement, power grid and scan
+chains are described in the document *Floorplan*, and the clocks, port budgets,
+channel delays and partition budgets are derived in the document *Timing
+budgets*. The die is 168.924 um wide and 337.848 um high, a 2:1 portrait
+rectangle of 57,071 um2, and is fixed at RTL freeze. The static IR drop of 3%
+per rail is shared as 1% for the top's grid and 2% inside a partition, with
+2.5 mW for each register file macro.
 
 RTL freeze has not yet been declared.
