@@ -59,7 +59,7 @@ Name                   Value  RTL value
 =====================  =====  ========================================
 requests               2      unbounded
 line addresses         1      2\ :sup:`34`
-lines (one bank)       2      16 per bank
+lines (one bank)       2      24 per bank
 completion trackers    2      8 per bank
 snoop ports            2      2
 bytes per line         2      64
@@ -151,7 +151,7 @@ Name                   Value  RTL value
 =====================  =====  ========================================
 writes                 3      unbounded
 line addresses         1      2\ :sup:`32` per bank
-entries                2      16
+entries                2      24
 completion trackers    2      8
 rows per line          2      4
 bytes per row          2      16
