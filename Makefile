@@ -197,6 +197,7 @@ $(foreach l,$(LEVELS),$(eval $(call check_rule,$(l))))
 # ----------------------------------------------------------------------------
 
 include ci.mk
+include signoff.mk
 include eco/final/final.mk
 
 CI_TARGETS += ci-flow

@@ -39,3 +39,8 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and stitched after the floorplan"
+
+# Each register file is taken at 2.5 mW for the static drop, as the
+# specification assumes
+[power]
+macro_mw.fakeregfile_128x64 = 2.5

@@ -92,6 +92,20 @@ scripts/bench_run.sh merge_bank idle "$runs" > /dev/null
 ln -sf sustained.vcd "$runs/idle.vcd"
 expect_fail power_swapped env LEVEL=merge_bank RUNS_DIR=$runs $LAYOUT scripts/idle_power.tcl
 
+# Holding the bank's root clock gate open raises its idle power, but stays
+# within the limit; the figure is shown, and this case does not fail
+bad=$cases/power_gates_open
+rm -rf "$bad"
+mkdir -p "$bad/merge_bank"
+sed -f tests/cases/power_gates_open.sed $bank > "$bad/merge_bank/9_fill.v"
+mkdir -p "$bad/parasitics"
+cp "$OWN/parasitics/merge_bank.spef" "$bad/parasitics/"
+for test in sustained idle; do
+  LAYOUT_DIRS=merge_bank:$bad/merge_bank scripts/bench_run.sh merge_bank $test "$bad/runs" > /dev/null
+done
+echo "case power_gates_open: shown only"
+echo "  $(LAYOUT_DIRS=merge_bank:$bad/merge_bank SIGNOFF_RUNS=merge_bank:$bad PARASITICS=$bad/parasitics LEVEL=merge_bank RUNS_DIR=$bad/runs $LAYOUT scripts/idle_power.tcl 2>&1 | tail -1)"
+
 # ----------------------------------------------------------------------------
 # IR drop sum
 # ----------------------------------------------------------------------------

@@ -1,0 +1,239 @@
+..
+   ============================================================================
+   own_checks.rst
+   Own sign-off checks, their runs and bad inputs
+   ============================================================================
+
+Own sign-off checks
+===================
+
+1. Scope
+--------
+
+The bridge is signed off by the sign-off command at each of its three levels
+(``merge_bank``, placed four times as ``u_bank0`` to ``u_bank3``, ``ingress``
+as ``u_ingress``, and the top ``iocb_top``). The project's own scripts cover
+what that command does not measure: scan shift through every chain, control
+outputs after reset from X, flat timing across the hierarchy, and the targets
+of the specification that it does not judge. Each script prints one line
+with ``PASS`` or ``FAIL`` and its figure, and exits non-zero on a miss. A
+missing input, report section or tool fails the script.
+
+``make own-checks`` runs them all and fails at the end if any failed.
+``make signoff`` rebuilds every level to GDS, runs the sign-off command on
+``merge_bank``, ``ingress`` and ``iocb_top`` in turn, each into
+``build/signoff/LEVEL``, and then runs the own checks. ``make own-cases``
+runs each script on its bad inputs. The checks use 4 threads.
+
+2. Checks
+---------
+
+The scripts and their limits are listed below. Scratch files go to
+``build/own``.
+
+==============================  ==============================================  ==================
+Script                          Check                                           Limit
+==============================  ==============================================  ==================
+``scripts/scan_chains.tcl``     Traces each chain from ``scan_out`` back to     every bit exact
+                                its ``scan_in`` through scan flops, buffers
+                                and inverters, across partition ports, then
+                                shifts a random pattern through every chain
+                                in shift mode (``scan_en`` = ``test_mode`` =
+                                1) with the kit's cell models
+``scripts/reset_x.sh``          Runs ``tests/reset_x_tb.sv`` on the RTL from    no unknown sample
+                                X: both resets at their minimum length, then
+                                each alone, with APB accesses between. Every
+                                valid and ready output, ``s_bvalid``,
+                                ``m_wlast``, ``apb_pready`` and
+                                ``apb_pslverr`` is sampled once its reset has
+                                acted
+``scripts/flat_timing.tcl``     Links the top with every partition's routed     0 ps setup and
+                                netlist, reads each copy's parasitics by        hold slack
+                                instance path, and times ``func`` and
+                                ``shift`` at SS and at FF
+``scripts/utilization.tcl``     Routed utilization (cells, taps and macros      bank 54 %,
+                                over the core), SLVT share of the level's       ingress 50 % (58 %
+                                cells, and at the top the widest margin or      final), SLVT 25 %,
+                                channel between partitions and die edge         12 um
+``scripts/latency.tcl``         ``snoop_to_aw_max_cycles`` of the testbench's   5 cycles
+                                ``latency`` and ``sustained`` runs on the RTL
+``scripts/idle_power.tcl``      Standard-cell power of the ``idle`` window      15 %
+                                against the ``sustained`` window, from the
+                                activity of each run on the final netlists,
+                                with parasitics, register files left out
+``scripts/ir_sum.tcl``          Static drop of the top plus the worse           3 % per rail
+                                partition for each rail, from each level's
+                                sign-off report, with 2.5 mW per register file
+==============================  ==============================================  ==================
+
+Parasitics come from the sign-off run of a level once it has been made
+(``build/signoff/LEVEL/parasitics``). Until then ``scripts/extract.tcl``
+extracts the routed database into ``build/own/parasitics``. The kit has one
+set of extraction rules, so maximum and minimum RC are the same file.
+
+3. Results on the current design
+--------------------------------
+
+The checks were run on the layout of the base revision as it stood while
+the top was being placed and routed. The bank and the ingress partition were
+routed, and the top had reached its clock tree. The results are listed
+below.
+
+=======================  ======  ================================================================
+Check                    Result  Figure
+=======================  ======  ================================================================
+scan, ``merge_bank``     PASS    4 chains of 1458 to 1459 flops, 1715 cycles each (``9_fill.v``)
+scan, ``ingress``        PASS    4 chains of 1275 to 1276 flops, 1532 cycles each (``9_fill.v``)
+scan, ``iocb_top``       PASS    24 chains of 91 to 1737 flops, 1993 cycles each, on a netlist
+                                 written from the top's ``7_clock_tree.odb`` with the
+                                 partitions' ``9_fill.v``
+reset from X             PASS    0 unknown control samples
+flat timing              FAIL    ``build/iocb_top/9_fill.v`` is missing
+utilization, bank        PASS    53.2 %, SLVT 0.0 % of 24627 cells
+utilization, ingress     FAIL    50.03 % against 50 %, SLVT 0.0 % of 23343 cells
+utilization, top         FAIL    ``build/iocb_top/9_fill.odb`` is missing
+latency                  PASS    worst 4 cycles over 474 lines
+idle power               FAIL    ``build/iocb_top/9_fill.v`` is missing
+IR drop sum              FAIL    ``signoff/merge_bank.toml`` adds no 2.5 mW per register file
+=======================  ======  ================================================================
+
+The ingress partition's previous layout, with 22984 cells, measured 49.7 %
+here, and a whole sign-off run of that layout gave a ``utilisation_pct`` of
+49.71. The current layout added 359 cells and crossed the limit.
+
+The partitions were also timed and measured alone, with the same scripts
+and their own constraints, as a preview of the flat run. Their figures are
+listed below.
+
+==============  =====  ======  ==============  =============  ==========
+Level           Mode   Corner  Setup WNS (ps)  Hold WNS (ps)  Idle power
+==============  =====  ======  ==============  =============  ==========
+``merge_bank``  func   SS      46.7            24.1           5.8 %
+``merge_bank``  func   FF      183.6           9.5
+``merge_bank``  shift  SS      8796.7          24.1
+``merge_bank``  shift  FF      8933.6          9.5
+``ingress``     func   SS      33.6            36.8           2.5 %
+``ingress``     func   FF      172.9           10.3
+``ingress``     shift  SS      8783.6          36.8
+``ingress``     shift  FF      8922.9          10.3
+==============  =====  ======  ==============  =============  ==========
+
+Total negative slack was 0 in every row.
+
+The bank's idle power is 0.130 mW against 2.230 mW sustained, and the
+ingress partition's 0.181 mW against 7.190 mW. The register files are left
+out of both. On the previous ingress layout the sign-off run gave a setup
+slack of 42.7 ps and a hold slack of 7.0 ps, against 37.8 ps and 7.7 ps
+here, with the project's own extraction.
+
+The checks that can run on the final revision were run with
+``REVISION=final``, on its routed ingress partition and its patched RTL.
+Their results are listed below.
+
+=======================  ======  ================================================================
+Check                    Result  Figure
+=======================  ======  ================================================================
+scan, ``ingress``        PASS    4 chains of 1389 to 1390 flops, 1646 cycles each
+utilization, ingress     PASS    55.77 % against 58 %, SLVT 0.0 % of 25969 cells
+reset from X             PASS    0 unknown control samples
+latency                  PASS    worst 4 cycles over 474 lines
+idle power, ingress      PASS    0.247 mW against 7.570 mW, 3.3 %
+=======================  ======  ================================================================
+
+4. Bad inputs
+-------------
+
+Each script was seen to fail on a bad input made from the routed bank or
+from the RTL by the files in ``tests/cases``. The cases and the lines that
+the scripts printed are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Line printed
+   * - ``scan_enable_cut.sed``, one scan flop's SE tied low
+     - ``scan_chains merge_bank: FAIL 128 bits wrong over 4 chains``
+   * - ``scan_chain_open.sed``, one scan input tied low
+     - ``scan_chains merge_bank: FAIL chain 1: \reset_n$_DFF_P_ (SDFHx2_ASAP7_75t_R) in merge_bank has SI tied to 1'b0``
+   * - ``reset_gate_closed.sed``, clock gates not opened by reset (the case of DR-5)
+     - ``reset_x iocb_top: FAIL 909 unknown control samples after reset``
+   * - ``spef_heavy.awk``, every capacitance eight times over
+     - ``flat_timing merge_bank func SS: FAIL setup WNS -1661.3 ps TNS -2393291.5 ps, hold WNS -42.3 ps TNS -459.2 ps``
+   * - ``utilization_crowded.tcl``, 9,000 SLVT buffers added to the bank
+     - ``utilization merge_bank: FAIL utilization 60.8 % (limit 54 %, base), SLVT 26.8 % of 33627 cells (limit 25 %)``
+   * - ``latency_six_cycles.sed``, the latency run's log with 6 cycles
+     - ``latency iocb_top: FAIL worst 6 cycles over 182 lines of 1 runs (limit 5)``
+   * - ``latency_no_figure.sed``, the latency run's log without its figure
+     - ``latency iocb_top: FAIL no snoop_to_aw_max_cycles in build/own/cases/latency/latency_no_figure.log``
+   * - the idle window read from the sustained run's dump
+     - ``idle_power merge_bank: FAIL idle 1.840 mW against sustained 2.200 mW, ratio 83.6 % (limit 15 %)``
+   * - ``ir_sum``, drops of 0.9 % at the top and 2.3 % in the bank on VDD
+     - ``ir_sum iocb_top: FAIL VDD 3.20 % (top 0.90 + partition 2.30), VSS 2.90 % (top 0.80 + partition 2.10), limit 3.0 %``
+
+In the reset case the first unknown output is ``m_wlast``, 40 ns after the
+start, when the core reset has run its 32 cycles:
+
+.. code-block:: text
+
+   40.000 ns: core control outputs 00000000000x0 (s_awready .. m_bready)
+   RESET_X FAIL 909 unknown samples
+
+In the scan case with one flop held out of shift, chain 1 loses the bits that
+cross that flop:
+
+.. code-block:: text
+
+   chain 1: bit 1 left as 1
+   chain 1: bit 2 left as 1
+   SHIFT FAIL 128 errors
+
+Holding the bank's root clock gate open (``power_gates_open.sed``) raised
+its idle power from 0.130 mW to 0.299 mW, a ratio of 13.6 %, which is still
+within the limit, so that case does not fail. Holding every gate open broke
+the bank's function, since its group gates capture data. The idle power
+check was therefore shown failing with a mixed-up dump instead.
+
+The missing figure was first shown with the ``idle`` run's log, which then
+had no latency figure. The testbench now measures the lines of its start-up
+sequence in every run, so that log passed (4 cycles over 4 lines), and the
+case was made again by deleting the figure from the latency run's log.
+
+5. Open items
+-------------
+
+The top was not routed during these runs, so flat timing, the top's
+utilization and margins, and the idle power ratio of exit criterion 3 failed
+for a missing input. The flat run was tried on the top after its clock
+tree, with the partitions' routed netlists and parasitics, to prove the
+linking by instance path; its figures have no meaning without the top's own
+parasitics.
+
+The ingress partition is over its utilization limit by 0.03 points.
+
+No sign-off run of every level has passed, so the IR drop sum has no drops
+to read. It also fails because the bank's sign-off configuration does not
+yet add 2.5 mW to each register file (``[power]`` ``macro_mw``), which
+DR-10 asks for. The reading of the drop by rail from the ``ir`` items of
+``report.json`` has been tried only on the case files, because the one
+sign-off run that reached ``ir`` stopped before it (the bench of the
+ingress run could not find the register file's model).
+
+``make signoff`` has not been run whole. The sign-off runs are named as
+their configurations name them (``merge_bank``, ``ingress-base``,
+``iocb_top-base``), because the top's configuration reads the ingress run
+there. With ``REVISION=final`` the partition with a revision is read from
+``build/final``, the ingress limit is 58 %, and the RTL checks read
+``designs/iocb_top_final.json``. The final top is not laid out yet.
+
+The RTL's ``no_overflow`` assertion in ``iocb_write_buffer`` fires in the
+first two cycles of a four-state run from X, because its disable condition
+is unknown until the reset synchronizer fills. The reset bench turns the
+assertions on once the reset has acted, and the testbench runs for power
+accept such failures only within the first 32 cycles.
+
+The latency figure is read from RTL runs. The idle power comes from a
+zero-delay simulation at the typical corner, so glitches are not counted.
+The top's chains were checked before routing, and a routed top must be
+checked again.

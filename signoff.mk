@@ -1,0 +1,163 @@
+# ============================================================================
+# signoff.mk
+# Whole sign-off runs and the project's own checks
+# ============================================================================
+
+SIGNOFF        ?= signoff
+SIMULATE       := tools/hooks/simulate.sh
+OWN_THREADS    := 4
+SIGNOFF_LEVELS := merge_bank ingress iocb_top
+SIGNOFF_BUILDS ?= gds-merge_bank gds-ingress $(PARTITIONS:%=views-%) gds-iocb_top
+REVISION       ?= base
+OWN            := $(BUILD)/own$(if $(filter final,$(REVISION)),/final)
+
+.PHONY: signoff own-checks own-cases
+
+# ----------------------------------------------------------------------------
+# Levels and revisions
+# ----------------------------------------------------------------------------
+
+# A level whose configuration has the variable rev is laid out again for the
+# final revision under $(BUILD)/final, and its sign-off run is named LEVEL-REV
+revised        = $(if $(shell grep -s '^rev *=' signoff/$(1).toml),$(1))
+layout_dir     = $(BUILD)$(if $(and $(filter final,$(REVISION)),$(call revised,$(1))),/final)/$(1)
+signoff_run    = $(BUILD)/signoff/$(1)$(if $(call revised,$(1)),-$(REVISION))
+signoff_vars   = $(if $(call revised,$(1)),-D rev=$(REVISION))
+
+DESIGN         := designs/iocb_top$(if $(filter final,$(REVISION)),_final).json
+DESIGN_RTL      = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN))
+LEVEL_DIRS      = LAYOUT_DIRS="$(foreach level,$(SIGNOFF_LEVELS),$(level):$(call layout_dir,$(level)))" \
+                  SIGNOFF_RUNS="$(foreach level,$(SIGNOFF_LEVELS),$(level):$(call signoff_run,$(level)))" \
+                  DESIGN=$(DESIGN)
+
+# ----------------------------------------------------------------------------
+# Check runner
+# ----------------------------------------------------------------------------
+
+# $(call own_check,NAME,COMMAND) runs COMMAND with its output in a log, and
+# keeps the verdict line for the summary. It never stops make, so that every
+# check runs; a run without a verdict line counts as failed.
+define own_check
+	@mkdir -p $(OWN)/logs $(OWN)/results
+	@( $(2) ) > $(OWN)/logs/$(1).log 2>&1; status=$$?; \
+	  line=$$(grep -E ': (PASS|FAIL)' $(OWN)/logs/$(1).log | tail -1); \
+	  [ -n "$$line" ] || line="$(1): FAIL no verdict, exit $$status (see $(OWN)/logs/$(1).log)"; \
+	  if [ $$status -ne 0 ] && [ "$${line#*: PASS}" != "$$line" ]; then line="$(1): FAIL exit $$status after: $$line"; fi; \
+	  echo "$$line" | tee $(OWN)/results/$(1).txt
+endef
+
+define newline
+
+
+endef
+
+# The routed netlist of a level, or one written from its latest checkpoint
+# after scan stitching while it is not routed yet
+SCAN_STAGES    := 5_scan_stitch 6_detail_place 7_clock_tree 8_route
+latest_stage   = $(lastword $(foreach stage,$(SCAN_STAGES),$(if $(wildcard $(call layout_dir,$(1))/$(stage).odb),$(stage))))
+latest_netlist = $(if $(or $(wildcard $(call layout_dir,$(1))/9_fill.v),$(if $(call latest_stage,$(1)),,none)),$(call layout_dir,$(1))/9_fill.v,$(OWN)/netlists/$(1)/$(call latest_stage,$(1)).v)
+define write_latest
+	$(if $(filter $(OWN)/%,$(call latest_netlist,$(1))),DATABASE=$(call layout_dir,$(1))/$(call latest_stage,$(1)).odb NETLIST=$(call latest_netlist,$(1)) \
+	  $(LAYOUT) scripts/write_netlist.tcl > $(OWN)/logs/netlist_$(1).log 2>&1;)
+endef
+
+# Own extraction of a routed level, for flat timing and power while its
+# sign-off run has not written parasitics
+define own_extract
+	if [ -f $(call layout_dir,$(1))/9_fill.odb ] && { [ ! -f $(OWN)/parasitics/$(1).spef ] || [ $(call layout_dir,$(1))/9_fill.odb -nt $(OWN)/parasitics/$(1).spef ]; }; then \
+	  DATABASE=$(call layout_dir,$(1))/9_fill.odb SPEF=$(OWN)/parasitics/$(1).spef $(LAYOUT) scripts/extract.tcl > $(OWN)/logs/extract_$(1).log 2>&1; \
+	fi
+endef
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+
+OWN_CHECKS := $(SIGNOFF_LEVELS:%=own-scan-%) own-reset-x own-flat-timing \
+              $(SIGNOFF_LEVELS:%=own-utilization-%) own-latency own-idle-power own-ir-sum
+.PHONY: $(OWN_CHECKS) $(SIGNOFF_LEVELS:%=own-idle-power-%)
+$(OWN_CHECKS) $(SIGNOFF_LEVELS:%=own-idle-power-%): THREADS = $(OWN_THREADS)
+
+own-checks: THREADS = $(OWN_THREADS)
+own-checks: $(OWN_CHECKS)
+	@echo "Own checks ($(REVISION)):"
+	@cat $(OWN_CHECKS:own-%=$(OWN)/results/%.txt) | sed 's/^/  /'
+	@! cat $(OWN_CHECKS:own-%=$(OWN)/results/%.txt) | grep -q ': FAIL'
+
+# Scan shift through every chain, on the latest netlist of each level
+$(SIGNOFF_LEVELS:%=own-scan-%): own-scan-%:
+	@mkdir -p $(OWN)/logs
+	@$(foreach level,$* $(if $(filter iocb_top,$*),$(PARTITIONS)),$(call write_latest,$(level)))
+	$(call own_check,scan-$*,SIMULATE=$(SIMULATE) tclsh scripts/scan_chains.tcl $* $(OWN)/scan/$* \
+	  $(call latest_netlist,$*) $(if $(filter iocb_top,$*),$(foreach p,$(PARTITIONS),$(call latest_netlist,$(p)))))
+
+# Control outputs known after each reset, from X
+own-reset-x:
+	$(call own_check,reset-x,SIMULATE=$(SIMULATE) scripts/reset_x.sh $(OWN)/reset_x \
+	  $(filter %/iocb_pkg.sv,$(DESIGN_RTL)) $(wildcard $(dir $(filter %/iocb_pkg.sv,$(DESIGN_RTL)))../macros/*.sv) \
+	  $(filter-out %/iocb_pkg.sv,$(DESIGN_RTL)))
+
+# Flat timing of the top with every partition, both modes at both corners
+own-flat-timing:
+	@mkdir -p $(OWN)/logs $(OWN)/parasitics
+	@$(foreach level,$(SIGNOFF_LEVELS),$(call own_extract,$(level));)
+	$(foreach mode,func shift,$(foreach corner,SS FF,$(call own_check,flat-timing-$(mode)-$(corner),\
+	  $(LEVEL_DIRS) PARASITICS=$(OWN)/parasitics LEVEL=iocb_top MODE=$(mode) CORNER=$(corner) \
+	  $(LAYOUT) scripts/flat_timing.tcl)$(newline)))
+	@cat $(foreach mode,func shift,$(foreach corner,SS FF,$(OWN)/results/flat-timing-$(mode)-$(corner).txt)) \
+	  > $(OWN)/results/flat-timing.txt
+
+$(SIGNOFF_LEVELS:%=own-utilization-%): own-utilization-%:
+	$(call own_check,utilization-$*,LEVEL=$* DATABASE=$(call layout_dir,$*)/9_fill.odb REVISION=$(REVISION) \
+	  $(LAYOUT) scripts/utilization.tcl)
+
+# Latency figure of the testbench's latency and sustained runs on the RTL
+own-latency:
+	$(call own_check,latency,\
+	  for test in latency sustained; do $(LEVEL_DIRS) SIMULATE=$(SIMULATE) scripts/bench_run.sh rtl $$test $(OWN)/bench; done; \
+	  tclsh scripts/latency.tcl $(OWN)/bench/latency.log $(OWN)/bench/sustained.log)
+
+# Idle and sustained runs on the final netlists; at the top, of every level
+own-idle-power: own-idle-power-iocb_top
+	@cp $(OWN)/results/idle-power-iocb_top.txt $(OWN)/results/idle-power.txt
+
+$(SIGNOFF_LEVELS:%=own-idle-power-%): own-idle-power-%:
+	@mkdir -p $(OWN)/logs $(OWN)/parasitics
+	@$(foreach level,$(if $(filter iocb_top,$*),$(SIGNOFF_LEVELS),$*),$(call own_extract,$(level));)
+	$(call own_check,idle-power-$*,\
+	  rm -rf $(OWN)/power/$*; \
+	  for test in sustained idle; do $(LEVEL_DIRS) SIMULATE=$(SIMULATE) scripts/bench_run.sh $* $$test $(OWN)/power/$*; done; \
+	  $(LEVEL_DIRS) PARASITICS=$(OWN)/parasitics LEVEL=$* RUNS_DIR=$(OWN)/power/$* $(LAYOUT) scripts/idle_power.tcl)
+
+own-ir-sum:
+	$(call own_check,ir-sum,$(LEVEL_DIRS) tclsh scripts/ir_sum.tcl signoff/merge_bank.toml)
+
+# ----------------------------------------------------------------------------
+# Bad inputs
+# ----------------------------------------------------------------------------
+
+own-cases: THREADS = $(OWN_THREADS)
+own-cases:
+	SIMULATE=$(SIMULATE) LAYOUT="$(LAYOUT)" OWN=$(BUILD)/own tests/cases/run_cases.sh
+
+# ----------------------------------------------------------------------------
+# Whole sign-off
+# ----------------------------------------------------------------------------
+
+# Every level is rebuilt to GDS, then judged whole, one run at a time and
+# partitions first, since the top's levels check reads their runs. Each step
+# runs whatever the one before gave, and the target fails at the end. The
+# sign-off runs stand on lines of their own, so that make -n only lists them.
+SIGNOFF_FAILED := $(OWN)/signoff.failed
+
+signoff: THREADS = $(OWN_THREADS)
+signoff:
+	@mkdir -p $(OWN)
+	@rm -f $(SIGNOFF_FAILED)
+	$(MAKE) $(SIGNOFF_BUILDS) || touch $(SIGNOFF_FAILED)
+	$(foreach level,$(SIGNOFF_LEVELS),\
+	  $(SIGNOFF) run signoff/$(level).toml $(call signoff_vars,$(level)) -j $(OWN_THREADS) --out $(call signoff_run,$(level)) \
+	    > $(OWN)/signoff_$(level).log 2>&1 || touch $(SIGNOFF_FAILED); \
+	  echo "$(level): $$(tail -1 $(OWN)/signoff_$(level).log)"$(newline))
+	$(MAKE) own-checks || touch $(SIGNOFF_FAILED)
+	@[ ! -f $(SIGNOFF_FAILED) ] || { echo "signoff: FAIL, see $(OWN)/signoff_*.log and the own checks"; exit 1; }
