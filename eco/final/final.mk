@@ -20,3 +20,16 @@ $(FINAL_SOURCES): $(FINAL_PATCHES) $(shell find rtl tb -type f)
 	  patch -p1 -d $(FINAL_DIR) --forward --no-backup-if-mismatch --quiet < $$patch || exit 1; \
 	done
 	touch $@
+
+# ----------------------------------------------------------------------------
+# Final revision layout
+# ----------------------------------------------------------------------------
+
+.PHONY: final-ingress
+
+# The final ingress is laid out from its patched RTL in the base outline, with
+# every signal pin copied from the base layout. A base layout newer than the
+# final floorplan starts the final one again.
+final-ingress: $(FINAL_SOURCES) $(BUILD)/ingress/final.def
+	if [ $(BUILD)/ingress/final.def -nt $(FINAL_DIR)/ingress/1_floorplan.odb ]; then rm -f $(FINAL_DIR)/ingress/1_floorplan.odb; fi
+	FROZEN_PINS_DEF=$(abspath $(BUILD)/ingress/final.def) $(MAKE) gds-ingress views-ingress RTL_DIR=$(FINAL_DIR)/rtl BUILD=$(FINAL_DIR)
