@@ -33,3 +33,12 @@ $(FINAL_SOURCES): $(FINAL_PATCHES) $(shell find rtl tb -type f)
 final-ingress: $(FINAL_SOURCES) $(BUILD)/ingress/final.def
 	if [ $(BUILD)/ingress/final.def -nt $(FINAL_DIR)/ingress/1_floorplan.odb ]; then rm -f $(FINAL_DIR)/ingress/1_floorplan.odb; fi
 	FROZEN_PINS_DEF=$(abspath $(BUILD)/ingress/final.def) $(MAKE) gds-ingress views-ingress RTL_DIR=$(FINAL_DIR)/rtl BUILD=$(FINAL_DIR)
+
+.PHONY: final-top
+
+# The final top takes the final ingress and the base merge bank, which the
+# final revision does not change, in the base outline with the base top's pins.
+final-top: final-ingress $(BUILD)/iocb_top/final.def $(BUILD)/merge_bank/final.gds
+	ln -sfn $(abspath $(BUILD)/merge_bank) $(FINAL_DIR)/merge_bank
+	if [ $(BUILD)/iocb_top/final.def -nt $(FINAL_DIR)/iocb_top/1_floorplan.odb ]; then rm -f $(FINAL_DIR)/iocb_top/1_floorplan.odb; fi
+	FROZEN_PINS_DEF=$(abspath $(BUILD)/iocb_top/final.def) $(MAKE) gds-iocb_top RTL_DIR=$(FINAL_DIR)/rtl BUILD=$(FINAL_DIR)
