@@ -13,7 +13,10 @@ technology = pya.Technology()
 technology.load(tech)
 options = technology.load_layout_options
 options.lefdef_config.lef_files = lefs.split()
-options.lefdef_config.macro_resolution_mode = 1
+# Macros take no geometry from their LEF. The register files have no layout in
+# the kit and stay empty cells, as a black box in the decks, because their
+# abstracts put signal pins 24 nm from their own supply stripes.
+options.lefdef_config.macro_resolution_mode = 2
 options.lefdef_config.produce_placement_blockages = False
 options.lefdef_config.produce_regions = False
 
