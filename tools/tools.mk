@@ -27,6 +27,9 @@ LAYOUT         = $(LAYOUT_TOOL) -threads $(THREADS) -exit
 # Repair on extracted parasitics after routing, sourced by flow/route.tcl
 export ROUTED_REPAIR := tools/hooks/routed_repair.tcl
 
+# Repair settings by level, sourced by every layout stage
+export REPAIR_SETTINGS := tools/hooks/repair_settings.tcl
+
 # $(EQUIVALENCE) LEVEL NETLIST WORK_DIR SOURCES..
 EQUIVALENCE    = THREADS=$(THREADS) tools/equivalence.sh
 
