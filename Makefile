@@ -54,7 +54,7 @@ FLOW_COMMON    := flow/config.tcl flow/common.tcl
 BLOCK_VIEWS    := $(abspath $(BUILD))/views
 export BLOCK_VIEWS
 
-.PHONY: all ci ci-flow $(foreach l,$(LEVELS),synth-$(l) place-$(l) early-$(l) route-$(l) gds-$(l) picture-$(l)) $(PARTITIONS:%=views-%)
+.PHONY: all ci ci-flow $(foreach l,$(LEVELS),synth-$(l) place-$(l) early-$(l) route-$(l) gds-$(l) picture-$(l) congestion-$(l)) $(PARTITIONS:%=views-%)
 all: $(foreach l,$(LEVELS),place-$(l))
 
 # ----------------------------------------------------------------------------
@@ -98,15 +98,21 @@ $(BUILD)/%/final.def: $(BUILD)/%/9_fill.odb
 # Partition views for the top
 # ----------------------------------------------------------------------------
 
-# Placed views let the top start before the partitions are routed
-VIEW_STAGE     ?= 6_detail_place
+# The top is laid out on the routed partitions' views. VIEW_STAGE=6_detail_place
+# lets it start before they are routed, with a tree some 40 ps off.
+VIEW_STAGE     ?= 9_fill
+
+# Obstructions of an abstract are cleared this far (um) beside its pins
+PIN_CLEARANCE  := 0.1
 
 # $(call view_rule,CORNER,VIEW)
 define view_rule
-$(BLOCK_VIEWS)/%.$(2).lib: $(BUILD)/%/$(VIEW_STAGE).odb flow/views.tcl constraints/%.sdc constraints/partition.sdc
+$(BLOCK_VIEWS)/%.$(2).lib: $(BUILD)/%/$(VIEW_STAGE).odb flow/views.tcl flow/abstract_pins.py constraints/%.sdc constraints/partition.sdc
 	@mkdir -p $(BLOCK_VIEWS)
 	LEVEL=$$* BUILD_DIR=$(BUILD)/$$* STAGE=$(VIEW_STAGE) VIEW_CORNER=$(1) $$(LAYOUT) flow/views.tcl \
 	  > $(BUILD)/$$*/views_$(1).log 2>&1 || { tail -20 $(BUILD)/$$*/views_$(1).log; exit 1; }
+	$(if $(filter SS,$(1)),klayout -zz -rd lef=$(BLOCK_VIEWS)/$$*.lef -rd clearance=$(PIN_CLEARANCE) -r flow/abstract_pins.py \
+	  >> $(BUILD)/$$*/views_$(1).log 2>&1 || { tail -20 $(BUILD)/$$*/views_$(1).log; exit 1; })
 endef
 $(eval $(call view_rule,SS,slow))
 $(eval $(call view_rule,FF,fast))
@@ -137,10 +143,29 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/gds.py
 # Layout picture of a level, from its GDS
 $(foreach l,$(LEVELS),$(eval picture-$(l): $(BUILD)/$(l)/$(l).png))
 
+PICTURE_LAYERS          := 40 50 60 70 80 90 100
+PICTURE_SIZE            := 1600 800
+PICTURE_LAYERS_iocb_top := 40 50 60 70
+PICTURE_SIZE_iocb_top   := 700 1400
+
 $(BUILD)/%.png: $$(@D)/final.gds flow/picture.py
 	klayout -zz -rd gds_file=$< -rd layer_props=$(PLATFORM)/KLayout/asap7.lyp \
-	  -rd png_file=$@ -rd width=1600 -rd height=800 -r flow/picture.py > $(@D)/picture.log 2>&1 \
+	  -rd layers="$(or $(PICTURE_LAYERS_$(*F)),$(PICTURE_LAYERS))" \
+	  -rd width=$(word 1,$(or $(PICTURE_SIZE_$(*F)),$(PICTURE_SIZE))) \
+	  -rd height=$(word 2,$(or $(PICTURE_SIZE_$(*F)),$(PICTURE_SIZE))) \
+	  -rd png_file=$@ -r flow/picture.py > $(@D)/picture.log 2>&1 \
 	  || { tail -20 $(@D)/picture.log; exit 1; }
+
+# Global-route demand of a level against the free tracks, from the guides
+# that the routing stage writes
+$(foreach l,$(LEVELS),$(eval congestion-$(l): $(BUILD)/$(l)/congestion.png))
+
+$(BUILD)/%/congestion.png: $(BUILD)/%/8_route.odb flow/congestion.py
+	klayout -zz -rd guide_file=$(@D)/reports/global_route.guide -rd def_file=$(@D)/6_detail_place.def \
+	  -rd lefs="$(if $(filter iocb_top,$*),$(PARTITIONS:%=$(BLOCK_VIEWS)/%.lef))" \
+	  -rd adjustment=0 -rd magnify=2 -rd png_file=$@ -r flow/congestion.py > $(@D)/congestion.log 2>&1 \
+	  || { tail -20 $(@D)/congestion.log; exit 1; }
+	@tail -1 $(@D)/congestion.log
 
 # ----------------------------------------------------------------------------
 # Stage views: DEF and netlist

@@ -130,3 +130,28 @@ Exception                              Reason
 
 In ``shift`` the reset synchronizers are bypassed, and both resets get an
 input budget in place of the bound.
+
+6. Clock trunk of the top
+-------------------------
+
+A partition's timing view holds its own clock tree inside its arcs, so its
+registers see the clock about 400 ps after its clock pin at SS (the bank's
+tree reaches its registers 401 to 415 ps after the pin). The top therefore
+reaches the five partition clock pins, which all lie on the west edge of
+the strips, through one buffer at the clock root, and its own registers
+about 400 ps later. Delay buffers go ahead of whichever branch is early
+until the gap is within half a buffer of that figure. The partitions and
+the top's registers then see the clock at nearly the same time, and the
+partition port budgets of section 4 hold as derived.
+
+The figures of the trunk at SS on the placed top are listed below.
+
+===================================  ==========
+Figure                               Value
+===================================  ==========
+Partition clock pins                 218 ps
+Mean arrival at the top's registers  611 ps
+Gap, aim 400 ps                      393 ps
+Skew of the top's tree               24 ps
+===================================  ==========
+

@@ -42,9 +42,11 @@ strips. Their widths and contents are given below. None is wider than
 ===============  ========  =============================================
 Area             Width     Contents
 ===============  ========  =============================================
-North margin     11.51 um  Snoop port slices, snoop data router
+North margin     11.51 um  Snoop port slices, snoop data router,
+                           tag queue of snoop port 0
 South margin     11.51 um  ACE-Lite slices
-East margin      12.00 um  Bank arbiter, AXI write master and its slices
+East margin      12.00 um  Bank arbiter, AXI write master and its slices,
+                           tag queue of snoop port 1
 West margin      10.80 um  APB bridge, register file, reset synchronizers
 Channels (4)     4.32 um   Repeaters, drops of the M7 buses to the pins
 ===============  ========  =============================================
@@ -60,13 +62,37 @@ The north-south buses of the top (write data, snoop data, AC and CR,
 the ACE-Lite relay) run on M7 over the strips and drop to the partition
 pins in the channels.
 
-The units of the top are held to their margins by regions, found by the
-first level of their instance names. The north margin holds ``u_north``
-(snoop port slices and router), the south margin ``u_south`` (ACE-Lite
-slices), and the east margin from y = 105 um to 235 um holds ``u_east``
-(arbiter, commit queues, read merge and AXI master), beside the ingress and
-the inner banks. The APB bridge and the register file need no region, since
-their pins keep them west.
+The partitions' abstracts grow their own shapes by two spacings and leave
+the rest of M2 to M6 open, so the top's wires also cross the strips on the
+tracks that a partition does not use (most of M4 to M6). Blocked whole, the
+strips left the top's horizontal wires 40 um of the die's height, and its
+global route overflowed. Their obstructions are cleared 0.1 um beside each
+signal pin, where the grown wires of neighbouring pins would else reach
+over the pin. The top's own supply straps are kept off the strips.
+
+The units of the top are held to their margins by regions during global
+placement, found by their instance names. A cell joins the unit with the
+longest matching name, and a gate whose grouped neighbours all lie in one
+unit joins that unit too, because synthesis names only registers and clock
+gates after their unit. The regions are listed below. They are removed
+before the repair after placement, so that new buffers stand where their
+paths need them.
+
+==============================  ==================  ============================
+Unit                            Margin              Contents
+==============================  ==================  ============================
+``u_north``                     north               Snoop port slices, router,
+                                                    tag queue of port 0
+``u_north.u_router.u_tags1``    east, 240-326 um    Tag queue of port 1
+``u_south``                     south               ACE-Lite slices
+``u_east``                      east, 105-235 um    Arbiter, commit queues, read
+                                                    merge, W buffer, AXI slices
+==============================  ==================  ============================
+
+The north margin cannot hold both tag queues beside the slices and the
+router, so the queue of port 1 stands at the north end of the east margin,
+where only bank0's read bus runs. The APB bridge and the register file need
+no region, since their pins keep them west.
 
 3. Partition outlines
 ---------------------
@@ -184,8 +210,12 @@ M8 to M9 at 0.114 um, which the deck's via spacing needs.
 --------------
 
 Every flop is swapped for its SDFH twin after the floorplan and stitched by
-placed location after global placement, in bands of four rows that snake
-west to east and back. The chains are listed below.
+placed location after global placement. In a partition the chains snake
+west to east and back in bands of four rows. At the top, where the flops
+stand in the margins around the strips, a chain follows the ring of
+margins instead (the west margin northwards, the north margin eastwards,
+the east margin southwards and the south margin westwards), so that no
+link crosses a strip. The chains are listed below.
 
 ==========  ======  =============  ============================
 Level       Chains  Ports          Clock

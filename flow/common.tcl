@@ -62,6 +62,14 @@ proc open_stage {name {corners {SS}}} {
   regexp {^([0-9]+)_} $name -> number
   read_constraints [expr {$number >= 7}]
   set_dont_use $::dont_use
+  source_repair_settings
+}
+
+# Settings of the layout tool's own, kept with the tool
+proc source_repair_settings {} {
+  if {[info exists ::env(REPAIR_SETTINGS)] && $::env(REPAIR_SETTINGS) ne ""} {
+    source $::env(REPAIR_SETTINGS)
+  }
 }
 
 proc save_stage {name} {

@@ -9,6 +9,17 @@ open_stage 5_scan_stitch
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
+# The units' regions have steered global placement. They go before the
+# repair, which would else move every new buffer out of a margin that a
+# region holds, and legalize registers far from their paths.
+foreach group [[ord::get_db_block] getGroups] {
+  set region [$group getRegion]
+  odb::dbGroup_destroy $group
+  if {$region ne "NULL"} {
+    odb::dbRegion_destroy $region
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
@@ -20,6 +31,26 @@ foreach vt {R L} {
 }
 repair_design
 repair_timing -setup -setup_margin 0
+
+# Reset inputs get a chain of buffers of their own that no repair takes
+# out: their hold is timed only in shift mode, where the synchronizers are
+# bypassed, so the flow's hold repair never sees them.
+if {[info exists reset_port_buffers]} {
+  foreach {port count} $reset_port_buffers {
+    for {set stage 0} {$stage < $count} {incr stage} {
+      set net [[[ord::get_db_block] findBTerm $port] getNet]
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+      insert_buffer -buffer_cell $reset_buffer -net [$net getName] -load_pins $loads \
+        -buffer_name ${port}_buffer_$stage -net_name ${port}_buffered_$stage
+    }
+  }
+  set_dont_touch [get_cells [lmap {port count} $reset_port_buffers { string cat $port _buffer_* }]]
+}
 
 # ----------------------------------------------------------------------------
 # Legalization

@@ -16,6 +16,7 @@ read_verilog $::env(NETLIST)
 link_design $level
 read_constraints
 set_dont_use $dont_use
+source_repair_settings
 
 # ----------------------------------------------------------------------------
 # Outline and rows
@@ -112,7 +113,8 @@ switch $macro_style {
     }
 
     # Each unit of the top keeps to its margin: a region per unit, found by
-    # the instance names' first level
+    # its instance name. A cell joins the unit with the longest matching
+    # name, so that part of a unit can stand in a margin of its own.
     set strips_box [list 1e9 1e9 0 0]
     foreach entry $order {
       set box [[lindex $entry 1] getBBox]
@@ -123,6 +125,7 @@ switch $macro_style {
     lassign $strips_box llx lly urx ury
     set halo [expr {round($macro_halo * $dbu)}]
     set core [$block getCoreArea]
+    set groups {}
     foreach {unit margin} $unit_regions {
       lassign [split $margin :] side stretch
       switch $side {
@@ -141,14 +144,51 @@ switch $macro_style {
       set region [odb::dbRegion_create $block $unit]
       $region setRegionType INCLUSIVE
       odb::dbBox_create $region {*}$box
-      set group [odb::dbGroup_create $region $unit]
-      set members 0
-      foreach inst [$block getInsts] {
-        if {[string match "$unit.*" [$inst getName]]} {
-          $group addInst $inst
-          incr members
+      dict set groups $unit [odb::dbGroup_create $region $unit]
+    }
+
+    foreach inst [$block getInsts] {
+      set best ""
+      foreach unit [dict keys $groups] {
+        if {[string match "$unit.*" [$inst getName]] && [string length $unit] > [string length $best]} {
+          set best $unit
         }
       }
+      if {$best ne ""} {
+        [dict get $groups $best] addInst $inst
+      }
+    }
+
+    # Synthesis names only registers and clock gates after their unit. A
+    # gate whose every grouped neighbour lies in one unit joins that unit,
+    # in rounds, so that a unit's multiplexers and decoders stand beside its
+    # registers. Nets of more than max_group_fanout pins (clock, resets,
+    # scan enable) are passed over.
+    for {set round 0} {$round < $group_rounds} {incr round} {
+      set joined {}
+      foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+        set near {}
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} continue
+          if {[llength [$net getITerms]] > $max_group_fanout} continue
+          foreach other [$net getITerms] {
+            set group [[$other getInst] getGroup]
+            if {$group ne "NULL"} { dict set near [$group getName] $group }
+          }
+        }
+        if {[dict size $near] == 1} {
+          lappend joined [list $inst [lindex [dict values $near] 0]]
+        }
+      }
+      foreach entry $joined {
+        [lindex $entry 1] addInst [lindex $entry 0]
+      }
+    }
+
+    foreach {unit margin} $unit_regions {
+      set members [llength [[dict get $groups $unit] getInsts]]
       puts "floorplan: $unit, $members cells, in the $margin margin"
     }
   }

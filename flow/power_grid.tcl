@@ -59,7 +59,25 @@ switch $macro_style {
   }
 }
 
+# The partitions' abstracts leave free tracks over the strips to the top's
+# signals. Their own grid stands there, so the top's straps are kept off
+# the strips while the grid is built.
+set keep_off {}
+if {$macro_style eq "partitions"} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach layer {M5 M6} {
+      lappend keep_off [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
 pdngen
+foreach obstruction $keep_off {
+  odb::dbObstruction_destroy $obstruction
+}
 check_power_grid -net VDD
 check_power_grid -net VSS
 save_stage 2_power_grid

@@ -13,6 +13,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set_global_routing_layer_adjustment [lindex [split $signal_layers -] 0]-[lindex [split $signal_layers -] 1] $route_adjustment
 global_route -congestion_report_file $build_dir/reports/congestion.rpt -congestion_iterations 100
+write_guides $build_dir/reports/global_route.guide
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0
 add_macro_hold_margin $macro_hold_margin

@@ -36,6 +36,30 @@ proc order_by_location {flops band} {
   return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
 }
 
+# At the top the flops stand in the margins around the partitions. There a
+# chain runs round the ring of margins (west side north, north side east,
+# east side south, south side west), because bands of rows would cross the
+# partitions at every height where both side margins hold flops.
+proc order_by_ring {flops} {
+  set die [[ord::get_db_block] getDieArea]
+  set width  [$die dx]
+  set height [$die dy]
+  set keyed {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set distances [list [list west $x] [list north [expr {$height - $y}]] \
+                        [list east [expr {$width - $x}]] [list south $y]]
+    switch [lindex [lsort -integer -index 1 $distances] 0 0] {
+      west  { set position $y }
+      north { set position [expr {$height + $x}] }
+      east  { set position [expr {2 * $height + $width - $y}] }
+      south { set position [expr {2 * $height + 2 * $width - $x}] }
+    }
+    lappend keyed [list $position $inst]
+  }
+  return [lmap entry [lsort -integer -index 0 $keyed] { lindex $entry 1 }]
+}
+
 # A synchronizer's first stage goes right before its second, so that it
 # feeds nothing but that flop in shift mode too
 proc keep_synchronizers_whole {ordered} {
@@ -123,7 +147,12 @@ proc remove_dead_drivers {net} {
 set band [expr {round(4 * $row_height * [[ord::get_db_tech] getDbUnitsPerMicron])}]
 set chain $scan_first_chain
 foreach {clock_name chains} $scan_groups {
-  set ordered [keep_synchronizers_whole [order_by_location [scan_flops $clock_name] $band]]
+  if {$macro_style eq "partitions"} {
+    set ordered [order_by_ring [scan_flops $clock_name]]
+  } else {
+    set ordered [order_by_location [scan_flops $clock_name] $band]
+  }
+  set ordered [keep_synchronizers_whole $ordered]
   set count [llength $ordered]
   for {set part 0} {$part < $chains} {incr part} {
     set first [expr {$count * $part / $chains}]

@@ -31,6 +31,10 @@ if {[regexp {^[0-9]+_(route|fill)} $stage]} {
 }
 write_timing_model -library_name ${level}_$view -cell_name $level $view_dir/$level.$view.lib
 
+# Shapes grow by two spacings and merge, so the abstract leaves the top the
+# tracks that the partition does not use: most of M4 to M6 over the strips.
+# Blocked whole, the strips left the top's horizontal wires 40 um of the
+# die's height.
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
+  write_abstract_lef -bloat_factor 2 $view_dir/$level.lef
 }

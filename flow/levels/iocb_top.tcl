@@ -32,13 +32,22 @@ set partition_stack {
 }
 
 # Units of the top and the margin that holds each; a stretch of a margin is
-# given in um along it. The APB bridge and the register file need no
-# region: their pins and the clock and scan buffers keep them west.
+# given in um along it. The north margin cannot hold both snoop tag queues
+# beside the port slices and the router, so the queue of port 1 stands at
+# the north end of the east margin, where only bank0's read bus runs. The
+# APB bridge and the register file need no region: their pins and the clock
+# and scan buffers keep them west.
 set unit_regions {
-  u_north      north
-  u_south      south
-  u_east       east:105-235
+  u_north                   north
+  u_north.u_router.u_tags1  east:240-326
+  u_south                   south
+  u_east                    east:105-235
 }
+
+# Gates join the unit of their neighbours in this many rounds, over nets of
+# at most this many pins
+set group_rounds      4
+set max_group_fanout  24
 
 # Pin sides by interface; the AXI master's pins stand beside the ingress
 # and the arbiter
@@ -77,6 +86,13 @@ set scan_groups        {clk 3 pclk 1}
 # tag queues' broadcast wires of the north margin missed by 200 ps
 set place_density      0.80
 
+# No repair buffers nets against crosstalk, for which no limit asks
+set crosstalk_repair   0
+
+# Buffers between each reset pin and its synchronizer, for shift-mode hold
+set reset_buffer       BUFx2_ASAP7_75t_R
+set reset_port_buffers {rst_n 2 presetn 2}
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -88,6 +104,14 @@ set clock_max_skew     30
 # Small leaf clusters suit the thin margins: they cut the median register
 # latency at SS from 850 to 689 ps
 set clock_cluster_size 12
+
+# The partitions' registers see the clock about 400 ps after their pin at
+# SS (bank 401 to 415 ps), so the top's registers wait that long behind the
+# partition trunk
+set partition_clock_buffer  BUFx12_ASAP7_75t_R
+set trunk_delay_buffer      BUFx4_ASAP7_75t_R
+set partition_clock_latency 400
+
 set hold_margin        10
 set macro_hold_margin  40
 
