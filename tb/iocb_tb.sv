@@ -680,7 +680,7 @@ module iocb_tb;
     base = 40'h02_0000_0000;
     writes = 480;
     window = 600;
-    watchdog_cycles = 6000;
+    watchdog_cycles = 20000;
     u_cluster0.round_trip = 150;
     u_cluster1.round_trip = 150;
     u_cluster0.dirty_percent = 20;
@@ -704,6 +704,59 @@ module iocb_tb;
     if (4 * accepted < window - 4)
       bench_error($sformatf("small writes: %0d writes in %0d cycles, fewer than one every four cycles", accepted, window));
     finish_test();
+    narrow_bursts(40'h02_1000_0000);
+    finish_test();
+  endtask
+
+  // Narrow bursts of sizes 0 to 3 from every start offset. INCR bursts end
+  // on the last byte of the line, and one beat longer they cross it. WRAP
+  // bursts of every length start on aligned offsets spread over the line.
+  task automatic narrow_bursts(input logic [39:0] base);
+    aw_t aw;
+    int  bytes;
+    int  aligned;
+    int  beats;
+    int  index;
+    int  lens[4];
+    lens = '{1, 3, 7, 15};
+    index = 0;
+    for (int size = 0; size < 4; size++) begin
+      bytes = 1 << size;
+      for (int offset = 0; offset < 64; offset++) begin
+        aligned = offset & ~(bytes - 1);
+        beats = (64 - aligned) / bytes;
+
+        // INCR to the line end and past it
+        for (int extra = 0; extra < 2; extra++)
+          if (beats + extra <= 16) begin
+            aw = make_aw(8'(index), base + 40'(index) * 64 + 40'(offset), 8'(beats + extra - 1), 3'(size),
+                         BURST_INCR, 3'b000);
+            u_master.push(with_attributes(aw), index % 3 == 0 ? STROBE_FULL : STROBE_PARTIAL, index % 3);
+            index++;
+          end
+
+        // Short INCR inside the line
+        if (beats > 1) begin
+          aw = make_aw(8'(index), base + 40'(index) * 64 + 40'(offset), 8'((offset + size) % (beats > 4 ? 4 : beats)),
+                       3'(size), BURST_INCR, 3'b000);
+          u_master.push(with_attributes(aw), STROBE_FULL, index % 3);
+          index++;
+        end
+
+        // WRAP of every legal length
+        if (offset % bytes == 0 && (offset / bytes + size) % 3 == 0)
+          foreach (lens[position])
+            if (bytes * (lens[position] + 1) <= 64) begin
+              aw = make_aw(8'(index), base + 40'(index) * 64 + 40'(offset), 8'(lens[position]), 3'(size),
+                           BURST_WRAP, 3'b000);
+              u_master.push(with_attributes(aw), index % 2 == 0 ? STROBE_FULL : STROBE_PARTIAL, index % 3);
+              index++;
+            end
+        while (u_master.pending() > 8)
+          @(posedge clk);
+      end
+    end
+    $display("narrow bursts: %0d writes of sizes 0 to 3", index);
   endtask
 
   task automatic test_random();
@@ -782,7 +835,7 @@ module iocb_tb;
     logic [39:0] illegal_base;
     logic [39:0] directed;
     logic [31:0] data;
-    watchdog_cycles = 12000;
+    watchdog_cycles = 30000;
     base = 40'h06_0000_0000;
     illegal_base = 40'h07_0000_0000;
     u_cluster0.round_trip = 30;
@@ -823,6 +876,10 @@ module iocb_tb;
     end
     finish_test();
     case_slot_reuse();
+    for (int parity = 0; parity < 2; parity++)
+      tracker_slot_run(parity, illegal_base + 40'h20_0000 + 40'(parity) * 40'h1_0000);
+    for (int round = 0; round < 4; round++)
+      snoop_answers_every_tag(round / 2, round % 2);
 
     // ERRORS counts and clears
     reg_expect(REG_ERRORS, 32'(u_scoreboard.error_responses));
@@ -865,7 +922,7 @@ module iocb_tb;
     u_master.bready_percent = 0;
     for (int index = 0; index < 6; index++)
       push_line(base + 40'h3000 + 40'(index) * 64, 1);
-    while (u_scoreboard.accepted < ILLEGAL_CLASSES * 2 + 12 + 16 + 6)
+    while (u_scoreboard.outstanding < 6)
       @(posedge clk);
     wait_cycles(200);
     reg_read(REG_OUTSTANDING, data);
@@ -935,6 +992,117 @@ module iocb_tb;
     void'(u_cache.held_lines.pop_front());
     wait_quiet(2000);
     $display("slot reuse: B of the second write returned first, both answered in AW order");
+  endtask
+
+  // Every accepted line has its downstream B
+  function automatic logic lines_complete();
+    foreach (u_scoreboard.live[position])
+      if (!u_scoreboard.w_ds_b_done[u_scoreboard.slot(u_scoreboard.live[position])])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // One pass over all 128 write tracker slots with B held. Illegal writes
+  // take the slots of one parity, so a slot and every slot one bit away from
+  // it never both hold an illegal write. Slots s and s ^ 64 always end with
+  // different responses. The first half of the pass is complete before the
+  // second half is accepted. Three barriers ahead of the pass fill the B
+  // register and the south B slice, so every slot of the pass waits in the
+  // tracker.
+  task automatic tracker_slot_run(input int parity, input logic [39:0] base);
+    int          slot;
+    int          pass_start;
+    logic [1:0]  resp;
+    logic [39:0] addr;
+    wait_quiet(2000);
+
+    // Fillers up to the barriers, the pass half way round from the last one
+    pass_start = parity == 0 ? 0 : 64;
+    while (u_master.pushed % 128 != (pass_start + 125) % 128) begin
+      push_line(base + 40'h8000 + 40'(u_master.pushed % 128) * 64, 1);
+      while (u_master.pending() > 8)
+        @(posedge clk);
+    end
+    wait_quiet(2000);
+    u_master.bready_percent = 0;
+    for (int index = 0; index < 3; index++)
+      u_master.push(make_barrier(8'hF0 + 8'(index), 2'b01), STROBE_FULL, W_AFTER_AW);
+
+    for (int index = 0; index < 128; index++) begin
+      slot = u_master.pushed % 128;
+      addr = base + 40'(index) * 64;
+      if ($countones(slot) % 2 == parity) begin
+        u_master.push(illegal_write(index % ILLEGAL_CLASSES, addr, 8'(slot)), STROBE_FULL, index % 3);
+      end else if (slot % 8 == 3) begin
+        u_master.push(make_barrier(8'(slot), 2'b01), STROBE_FULL, W_AFTER_AW);
+      end else begin
+        resp = slot % 3 == 0 ? RESP_OKAY : RESP_DECERR;
+        push_line({4'hD, 2'b00, resp, addr[31:0]}, slot % 2, index % 3);
+      end
+      while (u_master.pending() > 8)
+        @(posedge clk);
+      if (index % 64 == 63) begin
+        while (!(u_master.idle() && lines_complete()))
+          @(posedge clk);
+        wait_cycles(20);
+      end
+    end
+    wait_cycles(100);
+    u_master.bready_percent = 100;
+    wait_quiet(3000);
+  endtask
+
+  // Every line of every bank in flight while one port holds its CRs, so the
+  // early port's answers wait in the ingress response table until the late
+  // port lets go. The early port gives Error on alternate entries and dirty
+  // data on the others, and the late port gives Error on some lines of its own.
+  task automatic snoop_answers_every_tag(input int early, input int variant);
+    logic [31:0] config_value;
+    int          lines;
+    int          late_snoops;
+    int          early_responses;
+    logic [1:0]  error;
+    logic [1:0]  resp;
+    logic [39:0] addr;
+    reg_read(REG_CONFIG, config_value);
+    lines = int'(config_value[7:0]);
+    wait_quiet(2000);
+
+    u_cluster0.dirty_percent = early == 0 ? 100 : 0;
+    u_cluster1.dirty_percent = early == 1 ? 100 : 0;
+    u_cluster0.clean_data_percent = early == 0 ? 0 : 20;
+    u_cluster1.clean_data_percent = early == 1 ? 0 : 20;
+    u_cluster0.hold_cr = early == 1;
+    u_cluster1.hold_cr = early == 0;
+    late_snoops = early == 0 ? u_cluster1.snoops : u_cluster0.snoops;
+    early_responses = early == 0 ? u_cluster0.responses : u_cluster1.responses;
+
+    // Banks start empty, so entry k of a bank takes its k-th line
+    for (int entry = 0; entry < lines; entry++)
+      for (int bank = 0; bank < 4; bank++) begin
+        error[early] = (entry + variant) % 2 == 0;
+        error[1 - early] = (entry + bank + variant) % 4 == 1;
+        resp = (entry + bank) % 7 == 3 ? RESP_DECERR : RESP_OKAY;
+        addr = {4'hD, error[0], error[1], resp, 32'h0300_0000 + 32'(2 * early + variant) * 32'h1_0000
+                + 32'(entry) * 32'h1000 + 32'(early) * 32'h100 + 32'(bank) * 64};
+        push_line(addr, (entry + bank) % 2, (entry + bank) % 3);
+      end
+
+    // Release the late port once the early one has answered every line
+    while ((early == 0 ? u_cluster1.snoops : u_cluster0.snoops) < late_snoops + 4 * lines
+           || (early == 0 ? u_cluster0.responses : u_cluster1.responses) < early_responses + 4 * lines)
+      @(posedge clk);
+    wait_cycles(20);
+    if (u_scoreboard.outstanding != 4 * lines)
+      bench_error($sformatf("every tag: %0d of %0d lines open while port %0d holds its CRs",
+                            u_scoreboard.outstanding, 4 * lines, 1 - early));
+    u_cluster0.hold_cr = 1'b0;
+    u_cluster1.hold_cr = 1'b0;
+    wait_quiet(3000);
+    u_cluster0.dirty_percent = 30;
+    u_cluster1.dirty_percent = 30;
+    u_cluster0.clean_data_percent = 10;
+    u_cluster1.clean_data_percent = 10;
   endtask
 
   // Back-to-back APB accesses, reads right after writes and after an error
