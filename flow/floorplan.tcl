@@ -226,6 +226,10 @@ dict for {side names} $sides {
   set_io_pin_constraint -region $region -pin_names $names
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers
-place_pins -hor_layers {M4 M6} -ver_layers M5 -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks
+if {[info exists ::env(FROZEN_PINS_DEF)]} {
+  source flow/frozen_pins.tcl
+} else {
+  place_pins -hor_layers {M4 M6} -ver_layers M5 -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks
+}
 
 save_stage 1_floorplan
