@@ -149,9 +149,9 @@ The figures of the trunk at SS on the placed top are listed below.
 ===================================  ==========
 Figure                               Value
 ===================================  ==========
-Partition clock pins                 218 ps
-Mean arrival at the top's registers  611 ps
-Gap, aim 400 ps                      393 ps
-Skew of the top's tree               24 ps
+Partition clock pins                 294 ps
+Mean arrival at the top's registers  699 ps
+Gap, aim 400 ps                      405 ps
+Skew of the top's tree               22 ps
 ===================================  ==========
 

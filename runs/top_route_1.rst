@@ -71,6 +71,7 @@ Same, abstracts with free tracks (shapes grown by two)     -138.8 ps    5 % over
 Same, tag queue 1 in the east margin, gates grouped        -403.9 ps    595 edges full
 Same, regions removed before the repair (kept)             +113.8 ps    5 edges full
 With the pin clearance, the tree and its hold buffers      +101.1 ps    4 edges full
+Same, reset pins on buffer chains (final)                  +101.1 ps    4 edges full
 =========================================================  ===========  ==============
 
 "Edges full" are gcell edges over the capacity left after the 0.25
@@ -85,14 +86,16 @@ Figure                          Before              After
 ==============================  ==================  ==================
 Global route                    51 % of die over    no overflow
 Detailed route markers          not reached         0
-Setup WNS, TNS (extracted)      not reached         +53.4 ps, 0
-Hold (extracted)                not reached         +10.1 ps
-Run, synthesis to fill          fails at route      1 min 30 s
+Setup WNS, TNS (extracted)      not reached         +25.3 ps, 0
+Hold (extracted)                not reached         +7.9 ps
+Run, synthesis to fill          fails at route      4 min 24 s
 ==============================  ==================  ==================
 
-``doc/images/iocb_top_congestion.png`` shows the guides of the routing
-stage's global route against the tracks that the abstracts leave free
-(``make congestion-iocb_top``): worst 0.98, no gcell over.
+The first route with the pin clearance, before the reset chains of
+``top_signoff_1.rst``, ended at +53.4 ps and +10.1 ps in 1 min 30 s.
+``doc/images/iocb_top_congestion.png`` shows the guides of the final
+routing stage's global route against the tracks that the abstracts leave
+free (``make congestion-iocb_top``): worst 0.96, no gcell over.
 
 4. Not checked
 --------------
