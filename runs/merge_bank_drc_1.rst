@@ -51,7 +51,7 @@ a macro's LEF), and sign-off checks them as black boxes: their pins are
 compared, and the routed wires that reach them stay in the GDS. Note that
 the empty cell also takes the abstract's stripes out of the deck's view, so
 the conflict between pin and stripe is no longer checked. It is a fault of
-the kit's view, and it is listed in ``signoff/pending`` as a note.
+the kit's view, and it is listed as open in the README.
 
 4. Confirmation
 ---------------
