@@ -83,3 +83,25 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and stitched after the floorplan"
+
+# ----------------------------------------------------------------------------
+# Listed structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["m_awaddr[0]", "m_awaddr[1]", "m_awaddr[2]", "m_awaddr[3]", "m_awaddr[4]", "m_awaddr[5]",
+          "m_awlen", "m_awsize", "m_awburst", "m_awlock"]
+reason = "every downstream write is one aligned line of four 16-byte INCR beats, never exclusive"
+
+[[allow]]
+what   = "constant_output"
+names  = ["snp0_acaddr[0]", "snp0_acaddr[1]", "snp0_acaddr[2]", "snp0_acaddr[3]", "snp0_acaddr[4]", "snp0_acaddr[5]",
+          "snp1_acaddr[0]", "snp1_acaddr[1]", "snp1_acaddr[2]", "snp1_acaddr[3]", "snp1_acaddr[4]", "snp1_acaddr[5]",
+          "snp0_acsnoop[0]", "snp0_acsnoop[1]", "snp0_acsnoop[3]", "snp1_acsnoop[0]", "snp1_acsnoop[1]", "snp1_acsnoop[3]"]
+reason = "snoops address whole lines, and CleanInvalid and MakeInvalid differ in ACSNOOP[2] alone"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_penable", "apb_pprot"]
+reason = "an access starts from its setup phase, and protection does not change register access"
