@@ -105,3 +105,27 @@ reason = "snoops address whole lines, and CleanInvalid and MakeInvalid differ in
 what   = "unread_input"
 names  = ["apb_penable", "apb_pprot"]
 reason = "an access starts from its setup phase, and protection does not change register access"
+
+# ----------------------------------------------------------------------------
+# Crossings between the APB and core clocks
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.req", "u_registers.ack"]
+reason = "four-phase request and acknowledge of the register access, two flops each way"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+reason = "the core reset, seen on the APB side through a two-flop synchronizer, ends accesses during a core reset"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.req_addr", "u_apb.req_wdata", "u_apb.req_wstrb", "u_apb.req_write"]
+reason = "held stable from before the request rises until the acknowledge is seen, and read only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_registers.ack_rdata", "u_registers.ack_err"]
+reason = "held stable while the acknowledge is high, and read only after the synchronized acknowledge"
