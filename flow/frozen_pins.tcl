@@ -4,7 +4,8 @@
 # ============================================================================
 
 # A later revision keeps the pins of the frozen one, so each signal pin takes
-# the layer, shape and place that the frozen DEF gives it.
+# the layer, shape and place that the frozen DEF gives it, in database units
+# so that no rounding moves it.
 set dbu [$block getDbUnitsPerMicron]
 set frozen [open $::env(FROZEN_PINS_DEF)]
 set in_pins 0
@@ -22,13 +23,20 @@ while {[gets $frozen line] >= 0} {
     set shape [list $layer $x1 $y1 $x2 $y2]
     continue
   }
-  if {$name ne "" && [regexp {\+ PLACED \( (-?\d+) (-?\d+) \)} $line -> px py]} {
+  if {$name ne "" && [regexp {\+ PLACED \( (-?\d+) (-?\d+) \) (\S+)} $line -> px py orient]} {
+    if {$orient ne "N"} {
+      error "frozen_pins: $name is placed $orient, only N is read"
+    }
     lassign $shape layer x1 y1 x2 y2
-    set width  [expr {double($x2 - $x1) / $dbu}]
-    set height [expr {double($y2 - $y1) / $dbu}]
-    set x [expr {double($px + ($x1 + $x2) / 2) / $dbu}]
-    set y [expr {double($py + ($y1 + $y2) / 2) / $dbu}]
-    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "frozen_pins: $name is not a port of this design"
+    }
+    foreach old_pin [$bterm getBPins] { odb::dbBPin_destroy $old_pin }
+    set bpin [odb::dbBPin_create $bterm]
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    odb::dbBox_create $bpin $tech_layer [expr {$px + $x1}] [expr {$py + $y1}] [expr {$px + $x2}] [expr {$py + $y2}]
+    $bpin setPlacementStatus PLACED
     incr copied
     set name ""
   }

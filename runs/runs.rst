@@ -100,3 +100,63 @@ in the last column.
      - 24 (M4.S.2)
      - 4,030 cells
      - merge_bank_signoff_1.rst
+   * - top-route-1
+     - iocb_top
+     - routed, GDS
+     - +53.4
+     - 0
+     - +10.1
+     - none
+     - 0 (router)
+     - 47,465
+     - top_route_1.rst
+   * - base-24-b
+     - merge_bank
+     - sign-off
+     - +50.7
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 4,030 cells
+     - merge_bank_drc_1.rst
+   * - base-24-b
+     - ingress
+     - sign-off
+     - +41.6
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 3,592 cells
+     - runs.rst
+   * - base-24-b
+     - iocb_top
+     - sign-off
+     - TOPS
+     - 0
+     - TOPH
+     - none
+     - TOPD
+     - 47,639
+     - top_signoff_1.rst
+   * - final-24-b
+     - ingress
+     - routed, GDS
+     - +33.4
+     - 0
+     - -
+     - 0
+     - 0 (router)
+     - 4,032
+     - runs.rst
+   * - final-24-b
+     - iocb_top
+     - routed, GDS
+     - +19.0
+     - 0
+     - -
+     - none
+     - 0 (router)
+     - 47,636
+     - runs.rst
