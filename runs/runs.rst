@@ -133,11 +133,11 @@ in the last column.
    * - base-24-b
      - iocb_top
      - sign-off
-     - TOPS
+     - met
      - 0
-     - TOPH
+     - +7.5
      - none
-     - TOPD
+     - LVS 17 shorts
      - 47,639
      - top_signoff_1.rst
    * - final-24-b
@@ -160,3 +160,21 @@ in the last column.
      - 0 (router)
      - 47,636
      - runs.rst
+
+2. Latest runs
+--------------
+
+Runs base-24-b rebuilt every level of the base revision from commit
+``fcc4be9`` and ran the whole sign-off command on each. The bank failed only
+mutants (19 of 30) and the record, the ingress only the record. The top
+passed timing, placement, grid, macros, equivalence and power, and failed
+LVS (17 shorts between signal nets), the crossing check of ``presetn``, and
+structure, whose listed constants were added to its configuration after the
+run and passed a run of ``--only crossings,structure``. The checks after
+power were still running when this table was written.
+
+Runs final-24-b laid out the final ingress from the patched RTL with its pins
+copied from the base layout, and the final top on it. ``--only
+frozen,placement,slack`` on the final ingress passed placement and slack
+(setup +48.1 ps, hold +10.5 ps) and pin order, and found 34 of 785 pins on
+the west edge 1 nm wider than in the base.
