@@ -828,6 +828,399 @@ module iocb_tb;
       end
     join
     finish_test(6000);
+    bank_order_cases(base + 40'h10_0000_0000);
+    finish_test(6000);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Bank 0 order cases
+  // ---------------------------------------------------------------------------
+  function automatic logic [39:0] bank_line(logic [39:0] base, int index);
+    return base + 40'(index) * 40'h100;
+  endfunction
+
+  task automatic hold_line(input logic [39:0] addr);
+    u_cache.held_lines.push_back(addr[39:6]);
+  endtask
+
+  task automatic release_line(input logic [39:0] addr);
+    foreach (u_cache.held_lines[index])
+      if (u_cache.held_lines[index] == addr[39:6]) begin
+        u_cache.held_lines.delete(index);
+        return;
+      end
+  endtask
+
+  task automatic wait_writes(input int count, input int limit);
+    int waited;
+    waited = 0;
+    while (u_cache.writes < count && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= limit)
+      bench_error($sformatf("bank order: %0d of %0d downstream writes after %0d cycles", u_cache.writes, count, limit));
+  endtask
+
+  task automatic steady_traffic();
+    u_master.aw_gap_percent = 0;
+    u_master.w_gap_percent = 0;
+    u_master.bready_percent = 100;
+    u_cluster0.round_trip = 8;
+    u_cluster1.round_trip = 8;
+    u_cluster0.round_trip_jitter = 0;
+    u_cluster1.round_trip_jitter = 0;
+    u_cluster0.acready_percent = 100;
+    u_cluster1.acready_percent = 100;
+    u_cluster0.cd_gap_percent = 0;
+    u_cluster1.cd_gap_percent = 0;
+    u_cluster0.error_percent = 0;
+    u_cluster1.error_percent = 0;
+    u_cluster0.cd_before_cr_percent = 0;
+    u_cluster1.cd_before_cr_percent = 0;
+    u_cluster0.dirty_percent = 0;
+    u_cluster1.dirty_percent = 0;
+    u_cluster0.clean_data_percent = 0;
+    u_cluster1.clean_data_percent = 0;
+    u_cache.awready_percent = 100;
+    u_cache.wready_percent = 100;
+    u_cache.latency = 30;
+    u_cache.latency_jitter = 0;
+    u_cache.slverr_percent = 0;
+    u_cache.decerr_percent = 0;
+  endtask
+
+  // Heads take trackers 0 up to heads - 1 one at a time and keep them with
+  // their B held. Entries 0 to 23 then fill in order, entry k with a write to
+  // the line of head pattern[k].
+  task automatic chain_fill(input logic [39:0] base, input int heads, input int pattern[24]);
+    int start;
+    start = u_cache.writes;
+    for (int head = 0; head < heads; head++) begin
+      hold_line(bank_line(base, head));
+      push_line(bank_line(base, head), 1);
+      wait_writes(start + head + 1, 400);
+    end
+    wait_cycles(40);
+    for (int k = 0; k < 24; k++)
+      push_line(bank_line(base, pattern[k]), k % 3);
+    wait_cycles(150);
+  endtask
+
+  task automatic chain_release(input logic [39:0] base, input int head, input int gap);
+    release_line(bank_line(base, head));
+    wait_cycles(gap);
+  endtask
+
+  // Entries 19 and 23 have their youngest older write of the line in entries
+  // 8 and 11, behind heads 3 and 4.
+  task automatic chain_pass_late_entries(input logic [39:0] base);
+    int pattern[24];
+    for (int k = 0; k < 24; k++)
+      pattern[k] = k % 3;
+    pattern[8] = 3;
+    pattern[19] = 3;
+    pattern[11] = 4;
+    pattern[23] = 4;
+    chain_fill(base, 5, pattern);
+    chain_release(base, 3, 120);
+    chain_release(base, 4, 120);
+    for (int head = 0; head < 3; head++)
+      chain_release(base, head, 3);
+    wait_quiet(4000);
+  endtask
+
+  // Entry 18 waits only on tracker 7, whose B comes last
+  task automatic chain_pass_last_tracker(input logic [39:0] base);
+    int pattern[24];
+    for (int k = 0; k < 24; k++)
+      pattern[k] = k % 7;
+    pattern[18] = 7;
+    chain_fill(base, 8, pattern);
+    for (int head = 0; head < 7; head++)
+      chain_release(base, head, 3);
+    wait_cycles(700);
+    chain_release(base, 7, 0);
+    wait_quiet(4000);
+  endtask
+
+  // Entry 16 is taken again by a write that follows the one in entry 18,
+  // which commits afterwards.
+  task automatic chain_pass_moved(input logic [39:0] base);
+    int pattern[24];
+    int others[6];
+    others = '{0, 1, 2, 3, 4, 7};
+    for (int k = 0; k < 24; k++)
+      pattern[k] = others[k % 6];
+    pattern[16] = 5;
+    pattern[18] = 6;
+    chain_fill(base, 8, pattern);
+    chain_release(base, 5, 150);
+    push_line(bank_line(base, 6), 0);
+    wait_cycles(100);
+    chain_release(base, 6, 200);
+    foreach (others[index])
+      chain_release(base, others[index], 3);
+    wait_quiet(4000);
+  endtask
+
+  // A write is allocated around the cycle in which an older write of its
+  // line commits after the B of the one before. The offset of the new AW
+  // against the B release moves by one cycle per step.
+  task automatic fresh_commit_sweep(input logic [39:0] base);
+    logic [39:0] blocker;
+    logic [39:0] spare;
+    logic [39:0] staged;
+    logic [39:0] filler;
+    logic [39:0] target;
+    int start;
+
+    // Trackers 0 and 1 held, entries 0 to 6 blocked behind tracker 0
+    blocker = bank_line(base, 0);
+    spare = bank_line(base, 1);
+    start = u_cache.writes;
+    hold_line(blocker);
+    hold_line(spare);
+    push_line(blocker, 1);
+    wait_writes(start + 1, 400);
+    push_line(spare, 1);
+    wait_writes(start + 2, 400);
+    wait_cycles(40);
+    for (int k = 0; k < 7; k++)
+      push_line(blocker, k % 3);
+    wait_cycles(100);
+
+    for (int offset = -8; offset <= 10; offset++) begin
+      staged = bank_line(base, 4 * offset + 40);
+      target = bank_line(base, 4 * offset + 41);
+      filler = bank_line(base, 4 * offset + 42);
+
+      // Tracker 2 held by the staged line, tracker 3 by the first target write
+      start = u_cache.writes;
+      hold_line(staged);
+      hold_line(target);
+      push_line(staged, 1);
+      wait_writes(start + 1, 400);
+      push_line(target, 1);
+      wait_writes(start + 2, 400);
+      wait_cycles(40);
+
+      // Filler in entry 7 leaves, second target write waits in entry 8
+      push_line(filler, 1);
+      push_line(target, 2);
+      wait_writes(start + 3, 400);
+      release_line(staged);
+      wait_cycles(120);
+
+      // Third target write against the commit of the second
+      if (offset < 0) begin
+        push_line(target, 0);
+        wait_cycles(-offset);
+        release_line(target);
+      end else begin
+        release_line(target);
+        wait_cycles(offset);
+        push_line(target, 0);
+      end
+      wait_writes(start + 5, 800);
+      wait_cycles(40);
+    end
+
+    release_line(blocker);
+    release_line(spare);
+    wait_quiet(4000);
+  endtask
+
+  // Bank 0 under load: a few hot lines, B held and released at random, and a
+  // slow port 1 so that port 0 answers newer lines first.
+  task automatic bank_storm(input logic [39:0] base, input int writes);
+    logic [39:0] hot[$];
+    int          done;
+    u_cluster0.round_trip = 6;
+    u_cluster0.round_trip_jitter = 6;
+    u_cluster1.round_trip = 14;
+    u_cluster1.round_trip_jitter = 40;
+    u_cluster0.dirty_percent = 15;
+    u_cluster1.dirty_percent = 15;
+    u_cluster0.acready_percent = 90;
+    u_cluster1.acready_percent = 90;
+    u_cache.latency = 10;
+    u_cache.latency_jitter = 150;
+    u_cache.awready_percent = 85;
+    u_cache.wready_percent = 90;
+    u_master.aw_gap_percent = 5;
+    u_master.w_gap_percent = 5;
+    done = 0;
+    fork
+      begin
+        for (int index = 0; index < writes; index++) begin
+          logic [39:0] line_addr;
+          line_addr = chance(55) ? bank_line(base, int'(random32() % 4)) : bank_line(base, 4 + int'(random32() % 60));
+          if (chance(50))
+            push_line(line_addr, int'(random32() % 3));
+          else
+            u_master.push(random_unique(line_addr, 8'(random32() % 8)), int'(random32() % 3), W_WITH_AW);
+          while (u_master.pending() > 28)
+            @(posedge clk);
+        end
+        done = 1;
+      end
+      begin
+        while (!done) begin
+          wait_cycles(20 + int'(random32() % 60));
+          if (hot.size() < 2 && chance(60)) begin
+            hot.push_back(bank_line(base, int'(random32() % 4)));
+            hold_line(hot[$]);
+          end else if (hot.size() > 0) begin
+            release_line(hot[0]);
+            void'(hot.pop_front());
+          end
+        end
+        while (hot.size() > 0) begin
+          release_line(hot[0]);
+          void'(hot.pop_front());
+        end
+      end
+    join
+    wait_quiet(8000);
+  endtask
+
+  task automatic wait_responses(input int count, input int limit);
+    int waited;
+    waited = 0;
+    while (u_cache.responses < count && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= limit)
+      bench_error($sformatf("bank order: %0d of %0d downstream B after %0d cycles", u_cache.responses, count, limit));
+  endtask
+
+  // As the sweep above, with the committing write taking each tracker in
+  // turn. Pads hold the trackers below it.
+  task automatic fresh_commit_trackers(input logic [39:0] base);
+    logic [39:0] staged;
+    logic [39:0] filler;
+    logic [39:0] target;
+    int pads;
+    int start;
+    int line_index;
+
+    line_index = 0;
+    for (int tracker = 0; tracker < 8; tracker++) begin
+      pads = tracker < 7 ? tracker : 6;
+      start = u_cache.writes;
+      for (int pad = 0; pad < pads; pad++) begin
+        hold_line(bank_line(base + 40'h8_0000, pad));
+        push_line(bank_line(base + 40'h8_0000, pad), 1);
+        wait_writes(start + pad + 1, 400);
+      end
+
+      for (int offset = -4; offset <= 4; offset++) begin
+        staged = bank_line(base, line_index);
+        target = bank_line(base, line_index + 1);
+        filler = bank_line(base, line_index + 2);
+        line_index += 3;
+
+        // Staged line on the chosen tracker, first target write beside it
+        start = u_cache.writes;
+        hold_line(staged);
+        hold_line(target);
+        if (tracker < 7) begin
+          push_line(staged, 1);
+          wait_writes(start + 1, 400);
+          push_line(target, 1);
+        end else begin
+          push_line(target, 1);
+          wait_writes(start + 1, 400);
+          push_line(staged, 1);
+        end
+        wait_writes(start + 2, 400);
+        wait_cycles(40);
+
+        // The filler may need the staged line's tracker
+        push_line(filler, 1);
+        push_line(target, 2);
+        release_line(staged);
+        wait_writes(start + 3, 400);
+        wait_cycles(120);
+
+        if (offset < 0) begin
+          push_line(target, 0);
+          wait_cycles(-offset);
+          release_line(target);
+        end else begin
+          release_line(target);
+          wait_cycles(offset);
+          push_line(target, 0);
+        end
+        wait_writes(start + 5, 800);
+        wait_cycles(40);
+      end
+
+      for (int pad = 0; pad < pads; pad++)
+        release_line(bank_line(base + 40'h8_0000, pad));
+      wait_quiet(4000);
+    end
+  endtask
+
+  // Two new lines wait for one tracker, the older of them in the higher
+  // entry. Every tracker is held by a head. The younger entry is first
+  // filled behind head 1, and is taken again once that write has left.
+  task automatic age_pair(input logic [39:0] base, input int older, input int younger);
+    int start;
+    start = u_cache.writes;
+    for (int head = 0; head < 8; head++) begin
+      hold_line(bank_line(base, head));
+      push_line(bank_line(base, head), 1);
+      wait_writes(start + head + 1, 400);
+    end
+    wait_cycles(40);
+    hold_line(bank_line(base, 8));
+    hold_line(bank_line(base, 9));
+    for (int k = 0; k < 24; k++)
+      push_line(bank_line(base, k == younger ? 1 : k == older ? 8 : 0), k % 3);
+    wait_cycles(150);
+
+    // Younger entry leaves on the tracker of head 1 and keeps it
+    start = u_cache.responses;
+    release_line(bank_line(base, 1));
+    wait_responses(start + 1, 400);
+    hold_line(bank_line(base, 1));
+    wait_cycles(60);
+    push_line(bank_line(base, 9), 1);
+    wait_cycles(80);
+
+    // One tracker, then another
+    release_line(bank_line(base, 2));
+    wait_cycles(60);
+    release_line(bank_line(base, 3));
+    wait_cycles(60);
+
+    for (int line = 0; line < 10; line++)
+      release_line(bank_line(base, line));
+    wait_quiet(6000);
+  endtask
+
+  // Entry pairs spread over the table
+  task automatic age_pairs(input logic [39:0] base);
+    int pairs[8][2];
+    pairs = '{'{14, 4}, '{15, 2}, '{23, 0}, '{12, 11}, '{20, 7}, '{9, 1}, '{22, 16}, '{17, 3}};
+    foreach (pairs[index])
+      age_pair(base + 40'(index) * 40'h1000, pairs[index][0], pairs[index][1]);
+  endtask
+
+  task automatic bank_order_cases(input logic [39:0] base);
+    watchdog_cycles = cycles + 150000;
+    steady_traffic();
+    chain_pass_late_entries(base);
+    chain_pass_last_tracker(base + 40'h1_0000);
+    chain_pass_moved(base + 40'h2_0000);
+    fresh_commit_sweep(base + 40'h3_0000);
+    fresh_commit_trackers(base + 40'h5_0000);
+    age_pairs(base + 40'h6_0000);
+    bank_storm(base + 40'h4_0000, 500);
+    steady_traffic();
   endtask
 
   task automatic test_errors();

@@ -148,6 +148,7 @@ module iocb_tb_scoreboard
   int   latency_dirty;
   int   latency_early_cd;
   int   latency_stalled;
+  int   order_checked;
 
   int   window_start_edge;
   int   window_min_outstanding;
@@ -167,6 +168,7 @@ module iocb_tb_scoreboard
     latency_dirty = 0;
     latency_early_cd = 0;
     latency_stalled = 0;
+    order_checked = 0;
     port_disabled_edge[0] = -1;
     port_disabled_edge[1] = -1;
     last_activity_edge = 0;
@@ -515,6 +517,79 @@ module iocb_tb_scoreboard
   endtask
 
   // ---------------------------------------------------------------------------
+  // Commit order within a bank
+  // ---------------------------------------------------------------------------
+  // Edge of the last CR from which the line is sure to be commit-ready, with
+  // its W beats and the B of every older write of its line far enough back
+  // for the latency conditions, or -1 while that is not yet known.
+  function automatic int ready_edge(int seq);
+    int   index;
+    int   ready;
+    int   bank;
+    int   other;
+    logic clean;
+    index = slot(seq);
+    ready = -1;
+    for (int port = 0; port < 2; port++) begin
+      if (w_snoop_state[index][port] != SNOOP_DONE)
+        return -1;
+      if (w_cr_edge[index][port] > ready)
+        ready = w_cr_edge[index][port];
+    end
+    if (w_beats_in[index] != w_beats[index])
+      return -1;
+    foreach (live[position])
+      if (live[position] < seq && line_of(live[position]) == line_of(seq) && !w_ds_b_done[slot(live[position])])
+        return -1;
+    if (w_last_beat_edge[index] + 12 > ready)
+      ready = w_last_beat_edge[index] + 12;
+    if (line_last_b_edge.exists(line_of(seq)) && line_last_b_edge[line_of(seq)] + 6 > ready)
+      ready = line_last_b_edge[line_of(seq)] + 6;
+
+    // Dirty CD beats of the bank push the edge on
+    bank = int'(w_aw[index].addr[7:6]);
+    do begin
+      clean = 1'b1;
+      for (int edge_index = ready - 12; edge_index <= ready && clean; edge_index++)
+        for (int port = 0; port < 2; port++) begin
+          other = edge_index >= 0 && edge_index < dirty_cd_at[port].size() ? dirty_cd_at[port][edge_index] : -1;
+          if (other >= 0 && other % 4 == bank && other / 4 != seq) begin
+            ready = edge_index + 13;
+            clean = 1'b0;
+          end
+        end
+    end while (!clean && ready < edge_count);
+    return clean && ready < edge_count ? ready : -1;
+  endfunction
+
+  // An older line of the bank that was sure to be commit-ready before this
+  // line's last CR must have its AW first.
+  task automatic check_commit_order(int seq);
+    int index;
+    int earliest;
+    int ready;
+    int bank;
+    index = slot(seq);
+    bank = int'(w_aw[index].addr[7:6]);
+    earliest = w_accept_edge[index];
+    for (int port = 0; port < 2; port++)
+      if (w_snoop_state[index][port] == SNOOP_DONE && w_cr_edge[index][port] > earliest)
+        earliest = w_cr_edge[index][port];
+    foreach (live[position]) begin
+      int other;
+      other = live[position];
+      if (other < seq && !w_ds_aw_done[slot(other)] && int'(w_aw[slot(other)].addr[7:6]) == bank
+          && line_of(other) != line_of(seq)) begin
+        ready = ready_edge(other);
+        order_checked++;
+        if (ready >= 0 && ready < earliest)
+          bench_error($sformatf("downstream AW for %s (last CR at edge %0d) ahead of older %s of bank %0d, commit-ready from edge %0d",
+                                describe(seq), earliest, describe(other), bank, ready));
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Downstream AW, W and B
   // ---------------------------------------------------------------------------
   task automatic open_downstream();
@@ -527,6 +602,7 @@ module iocb_tb_scoreboard
       return;
     end
     check_latency(seq, edge_count);
+    check_commit_order(seq);
   endtask
 
   task automatic accept_downstream();
