@@ -170,8 +170,10 @@ mutants (19 of 30) and the record, the ingress only the record. The top
 passed timing, placement, grid, macros, equivalence and power, and failed
 LVS (17 shorts between signal nets), the crossing check of ``presetn``, and
 structure, whose listed constants were added to its configuration after the
-run and passed a run of ``--only crossings,structure``. The checks after
-power were still running when this table was written.
+run and passed a run of ``--only crossings,structure``. Bench, coverage,
+gatesim, power and IR passed. The router's own checker (routing rules) did
+not finish one tile in 30 minutes, which counts as a failure. DRC, mutants,
+levels and the record had not ended when this table was written.
 
 Runs final-24-b laid out the final ingress from the patched RTL with its pins
 copied from the base layout, and the final top on it. ``--only
