@@ -5,6 +5,9 @@
 
 THREADS        ?= 8
 
+# Synthesis and layout results depend on the thread count, so it is pinned
+FLOW_THREADS   := 8
+
 # ----------------------------------------------------------------------------
 # Programs
 # ----------------------------------------------------------------------------
@@ -19,10 +22,10 @@ SIM_TOOL       := poppy
 # ----------------------------------------------------------------------------
 
 # $(SYNTHESIZE) LEVEL OUT_DIR SOURCES..
-SYNTHESIZE     = THREADS=$(THREADS) $(SYNTH_TOOL) tools/synth.tcl
+SYNTHESIZE     = THREADS=$(FLOW_THREADS) $(SYNTH_TOOL) tools/synth.tcl
 
 # $(LAYOUT) SCRIPT, with LEVEL and BUILD_DIR in the environment
-LAYOUT         = $(LAYOUT_TOOL) -threads $(THREADS) -exit
+LAYOUT         = $(LAYOUT_TOOL) -threads $(FLOW_THREADS) -exit
 
 # Repair on extracted parasitics after routing, sourced by flow/route.tcl
 export ROUTED_REPAIR := tools/hooks/routed_repair.tcl
