@@ -11,6 +11,8 @@ module iocb_reset_sync (
 );
 
   logic synced_n;
+  logic bypass_n;
+  logic func_mode;
 
   // Both edges of the pin reset are synchronized, because no scan flop has
   // an asynchronous reset.
@@ -23,7 +25,26 @@ module iocb_reset_sync (
     .data_out (synced_n)
   );
 
-  // Scan control takes the pin directly
-  assign rst_n_out = test_mode ? rst_n_in : synced_n;
+  // Scan control takes the pin directly. The selection is built from kit
+  // cells so that synthesis cannot merge the pin into the logic that the
+  // reset drives: with test_mode held low, the pin then reaches only the
+  // synchronizer.
+  AND2x2_ASAP7_75t_R u_bypass (
+    .A (test_mode),
+    .B (rst_n_in),
+    .Y (bypass_n)
+  );
+
+  INVx1_ASAP7_75t_R u_mode (
+    .A (test_mode),
+    .Y (func_mode)
+  );
+
+  AO21x1_ASAP7_75t_R u_select (
+    .A1 (synced_n),
+    .A2 (func_mode),
+    .B  (bypass_n),
+    .Y  (rst_n_out)
+  );
 
 endmodule
