@@ -107,11 +107,12 @@ PIN_CLEARANCE  := 0.1
 
 # $(call view_rule,CORNER,VIEW)
 define view_rule
-$(BLOCK_VIEWS)/%.$(2).lib: $(BUILD)/%/$(VIEW_STAGE).odb flow/views.tcl flow/abstract_pins.py constraints/%.sdc constraints/partition.sdc
+$(BLOCK_VIEWS)/%.$(2).lib: $(BUILD)/%/$(VIEW_STAGE).odb $(BUILD)/%/$(VIEW_STAGE).def flow/views.tcl flow/abstract_pins.py constraints/%.sdc constraints/partition.sdc
 	@mkdir -p $(BLOCK_VIEWS)
 	LEVEL=$$* BUILD_DIR=$(BUILD)/$$* STAGE=$(VIEW_STAGE) VIEW_CORNER=$(1) $$(LAYOUT) flow/views.tcl \
 	  > $(BUILD)/$$*/views_$(1).log 2>&1 || { tail -20 $(BUILD)/$$*/views_$(1).log; exit 1; }
-	$(if $(filter SS,$(1)),klayout -zz -rd lef=$(BLOCK_VIEWS)/$$*.lef -rd clearance=$(PIN_CLEARANCE) -r flow/abstract_pins.py \
+	$(if $(filter SS,$(1)),klayout -zz -rd lef=$(BLOCK_VIEWS)/$$*.lef -rd clearance=$(PIN_CLEARANCE) \
+	  -rd def_file=$(BUILD)/$$*/$(VIEW_STAGE).def -rd tech=$$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$$(GDS_LEFS)" -r flow/abstract_pins.py \
 	  >> $(BUILD)/$$*/views_$(1).log 2>&1 || { tail -20 $(BUILD)/$$*/views_$(1).log; exit 1; })
 endef
 $(eval $(call view_rule,SS,slow))

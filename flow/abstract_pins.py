@@ -1,6 +1,6 @@
 # ============================================================================
 # abstract_pins.py
-# Clear a partition abstract's obstructions beside its pins
+# Partition abstract obstructions: pin clearance and routed shapes
 # ============================================================================
 
 import re
@@ -13,8 +13,9 @@ import pya
 clear = int(round(float(clearance) * 1000))
 text = open(lef).read()
 
-# Signal pins by layer, in nm
+# Signal pins by layer and by net, in nm
 pins = {}
+pin_boxes = {}
 for name, body in re.findall(r"\n  PIN (\S+)\n(.*?)\n  END \1", text, re.S):
     if "USE POWER" in body or "USE GROUND" in body:
         continue
@@ -27,7 +28,9 @@ for name, body in re.findall(r"\n  PIN (\S+)\n(.*?)\n  END \1", text, re.S):
         found = re.match(r"\s*RECT\s+([\d.\-]+) ([\d.\-]+) ([\d.\-]+) ([\d.\-]+)", line)
         if found and layer:
             x1, y1, x2, y2 = [int(round(float(value) * 1000)) for value in found.groups()]
-            pins.setdefault(layer, pya.Region()).insert(pya.Box(x1, y1, x2, y2).enlarged(clear, clear))
+            box = pya.Box(x1, y1, x2, y2).enlarged(clear, clear)
+            pins.setdefault(layer, pya.Region()).insert(box)
+            pin_boxes.setdefault((name, layer), pya.Region()).insert(box)
 
 # Obstructions by layer, in their order
 start = text.index("\n  OBS\n")
@@ -47,18 +50,74 @@ for line in text[start:end].split("\n"):
         x1, y1, x2, y2 = [int(round(float(value) * 1000)) for value in found.groups()]
         shapes[layer].insert(pya.Box(x1, y1, x2, y2))
 
+# ----------------------------------------------------------------------------
+# Routed shapes
+# ----------------------------------------------------------------------------
+
+# The abstract writer leaves out the router's patches and the metal of vias
+# next to the pins, and the top's router then ran wires through them (17
+# shorts at the bank edges). Every routed signal shape of the partition is
+# obstructed as drawn. Only a pin's own net is left open inside its
+# clearance, so that the top can land on the pin.
+technology = pya.Technology()
+technology.load(tech)
+options = technology.load_layout_options
+options.lefdef_config.lef_files = lefs.split()
+options.lefdef_config.macro_resolution_mode = 2
+options.lefdef_config.produce_net_names = True
+options.lefdef_config.net_property_name = "NET"
+options.lefdef_config.produce_special_routing = False
+options.lefdef_config.produce_placement_blockages = False
+options.lefdef_config.produce_regions = False
+options.lefdef_config.produce_obstructions = False
+options.lefdef_config.produce_blockages = False
+options.lefdef_config.produce_fills = False
+layout = pya.Layout()
+layout.read(def_file, options)
+top = layout.top_cell()
+scale = layout.dbu * 1000.0
+
+routed = {}
+for layer_index in layout.layer_indexes():
+    info = layout.get_info(layer_index)
+    if info.datatype != 0 or info.name not in shapes:
+        continue
+    region = routed.setdefault(info.name, pya.Region())
+    iterator = top.begin_shapes_rec(layer_index)
+    while not iterator.at_end():
+        path = iterator.path()
+        cell_name = layout.cell(path[-1].cell_inst().cell_index).name if path else ""
+        if path and (re.search(r"_ASAP7_|^fake", cell_name) or len(path) > 1):
+            iterator.next()
+            continue
+        net = path[0].inst().property("NET") if path else iterator.shape().property("NET")
+        box = iterator.shape().bbox().transformed(iterator.trans())
+        box = pya.Box(int(round(box.left * scale)), int(round(box.bottom * scale)),
+                      int(round(box.right * scale)), int(round(box.top * scale)))
+        piece = pya.Region(box)
+        if (net, info.name) in pin_boxes:
+            piece -= pin_boxes[(net, info.name)]
+        region.insert(piece)
+        iterator.next()
+
 lines = ["\n  OBS"]
 cleared = 0
+added = 0
 for layer in layers:
     region = shapes[layer].merged()
     if layer in pins:
         before = region.area()
         region = region - pins[layer]
         cleared += before - region.area()
+    if layer in routed:
+        before = region.area()
+        region = (region + routed[layer]).merged()
+        added += region.area() - before
     lines.append("    LAYER %s ;" % layer)
     for box in region.decompose_trapezoids():
         box = box.bbox()
         lines.append("     RECT  %.3f %.3f %.3f %.3f ;" % (box.left / 1000.0, box.bottom / 1000.0,
                                                         box.right / 1000.0, box.top / 1000.0))
 open(lef, "w").write(text[:start] + "\n".join(lines) + text[end:])
-print("abstract_pins: %s, %.2f um2 cleared beside %d pin layers" % (lef, cleared / 1e6, len(pins)))
+print("abstract_pins: %s, %.2f um2 cleared beside %d pin layers, %.2f um2 of routed shapes added"
+      % (lef, cleared / 1e6, len(pins), added / 1e6))
