@@ -21,11 +21,11 @@ from north to south.
 =============  ==========  ===========  ========  ==========
 Instance       Master      Orientation  Height    Lower y
 =============  ==========  ===========  ========  ==========
-``u_bank0``    merge_bank  R0           61.56 um  264.774 um
-``u_bank1``    merge_bank  R0           61.56 um  198.894 um
-``u_ingress``  ingress     R0           51.30 um  143.274 um
-``u_bank2``    merge_bank  MX           61.56 um  77.394 um
-``u_bank3``    merge_bank  MX           61.56 um  11.514 um
+``u_bank0``    merge_bank  R0           61.56 um  265.152 um
+``u_bank1``    merge_bank  R0           61.56 um  199.296 um
+``u_ingress``  ingress     R0           51.84 um  143.040 um
+``u_bank2``    merge_bank  MX           61.56 um  77.088 um
+``u_bank3``    merge_bank  MX           61.56 um  11.232 um
 =============  ==========  ===========  ========  ==========
 
 The floorplan script finds the partitions by their master and takes the
@@ -42,9 +42,9 @@ strips. Their widths and contents are given below. None is wider than
 ===============  ========  =============================================
 Area             Width     Contents
 ===============  ========  =============================================
-North margin     11.51 um  Snoop port slices, snoop data router,
+North margin     11.24 um  Snoop port slices, snoop data router,
                            tag queue of snoop port 0
-South margin     11.51 um  ACE-Lite slices
+South margin     11.24 um  ACE-Lite slices
 East margin      12.00 um  Bank arbiter, AXI write master and its slices,
                            tag queue of snoop port 1
 West margin      10.80 um  APB bridge, register file, reset synchronizers
@@ -53,7 +53,7 @@ Channels (4)     4.32 um   Repeaters, drops of the M7 buses to the pins
 
 The partition width is the die width less both side margins,
 168.924 - 10.80 - 12.00 = 146.124 um. The height of the die is then
-4 x 61.56 + 51.30 + 4 x 4.32 + 2 x 11.514 = 337.848 um, exactly twice the
+4 x 61.56 + 51.84 + 4 x 4.32 + 2 x 11.244 = 337.848 um, exactly twice the
 width. The width is the one for which the partitions' core areas of section
 3, stacked with these margins and channels, give a 2:1 die. The east margin
 is the widest, because the commit and read data of all four banks meet the
@@ -100,28 +100,35 @@ no region, since their pins keep them west.
 Each outline is sized from the placed area after scan, clock tree, hold
 repair and routing repair, not from the synthesized area. The banks hold 24
 lines (``LINES_PER_BANK``), so their register files are two
-``fakeregfile_128x64``. The figures that size the outlines are listed below.
+``fakeregfile_128x64``. The figures that size the outlines, from runs
+base-24-c and final-24-c, are listed below.
 
 ================================  ============  ============
 Figure                            merge_bank    ingress
 ================================  ============  ============
 Synthesized cells                 18,980        19,284
 Synthesized area                  3,626 um2     2,837 um2
-Placed cells with scan and taps   3,699 um2     3,352 um2
-Routed cells with taps            4,073 um2     3,594 um2
+Placed cells with scan and taps   3,699 um2     3,360 um2
+Routed cells with taps            4,073 um2     3,615 um2
+Routed cells, final revision      as base       4,056 um2
 Register files (2 macros)         562 um2       none
-Core (143.964 um wide)            8,707 um2     7,230 um2
+Core (143.964 um wide)            8,707 um2     7,308 um2
 Utilization target                54 %          50 % (58 % final)
-Routed utilization                53.2 %        49.7 %
+Routed utilization                53.2 %        49.5 % (55.5 % final)
 Outline (1.08 um and 0.54 um      146.124 x     146.124 x
-core insets)                      61.56 um      51.30 um
+core insets)                      61.56 um      51.84 um
 ================================  ============  ============
 
 The clock tree, hold buffers and repair add 7 to 10 % to the placed cell
 area. The bank's core was sized for about 53.5 % routed, under the target,
 to leave room for the hold buffers that the top may add at its inputs.
-The ingress outline holds the final revision, whose regulator adds about
-16 % to the cells, at 58 %, and the base revision at about 50 %.
+The ingress core must hold the base revision at 50 % and the final one at
+58 %. The regulator adds 12 % to the routed cells, less than the 16 % by
+which the targets differ, so the base revision sets the core: 3,615 um2 at
+50 % needs 7,230 um2, or 50.22 um of core height, which the earlier outline
+of 51.30 um met with no margin left (50.03 % routed). The core is two rows
+higher (50.76 um), which leaves half a point for the repairs of a later
+layout. The two rows come from the north and south margins.
 
 4. Register files in the bank
 -----------------------------

@@ -9,7 +9,7 @@
 
 # Outline and core inset (um); the outline holds the final revision at 58 %
 set die_width        146.124
-set die_height        51.300
+set die_height        51.840
 set core_inset_x       1.080
 set core_inset_y       0.540
 set target_util       50.0

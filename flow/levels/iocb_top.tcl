@@ -16,7 +16,7 @@ set macro_style      partitions
 
 # Margins and channels around the strips (um)
 set margin_west       10.800
-set margin_south      11.514
+set margin_south      11.244
 set channel            4.320
 set macro_halo         0.540
 
