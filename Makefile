@@ -85,6 +85,7 @@ $(BUILD)/%/$(1).odb: $(BUILD)/%/$(PREVIOUS_$(1)).odb $(SCRIPT_$(1)) $(FLOW_COMMO
 	  || { tail -20 $$(@D)/$(1).log; exit 1; }
 endef
 $(foreach s,$(wordlist 2,99,$(PLACE_STAGES)) $(LATER_STAGES),$(eval $(call stage_rule,$(s))))
+$(BUILD)/iocb_top/7_clock_tree.odb: flow/clock_trunk.tcl
 
 $(foreach l,$(LEVELS),$(eval place-$(l): $(BUILD)/$(l)/6_detail_place.odb))
 $(foreach l,$(LEVELS),$(eval route-$(l): $(BUILD)/$(l)/final.def))
@@ -175,6 +176,53 @@ $(BUILD)/%/congestion.png: $(BUILD)/%/8_route.odb flow/congestion.py
 $(BUILD)/%.def $(BUILD)/%.v: $(BUILD)/%.odb flow/write_def.tcl
 	LEVEL=$(word 1,$(subst /, ,$*)) BUILD_DIR=$(@D) STAGE=$(notdir $*) DEF=$(BUILD)/$*.def \
 	  $(LAYOUT) flow/write_def.tcl > $(BUILD)/$*.def.log 2>&1 || { tail -20 $(BUILD)/$*.def.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# The bridge as chip integration takes it: GDS, abstract, timing views at
+# each corner, the netlist and parasitics of every level, and the
+# constraints of both modes. The final revision's are made with
+# BUILD=build/final.
+HANDOFF        := $(BUILD)/handoff
+HANDOFF_VIEWS  := iocb_top.gds iocb_top.lef $(foreach v,slow fast typical,iocb_top.$(v).lib) iocb_top.v \
+                  $(LEVELS:%=%.spef) iocb_top.func.sdc iocb_top.shift.sdc
+HANDOFF_INPUTS := $(BUILD)/iocb_top/9_fill.odb flow/handoff.tcl constraints/iocb_top.sdc \
+                  $(foreach p,$(PARTITIONS),$(foreach v,slow fast typical,$(BLOCK_VIEWS)/$(p).$(v).lib))
+.PHONY: handoff
+handoff: $(HANDOFF_VIEWS:%=$(HANDOFF)/%)
+
+$(HANDOFF)/iocb_top.gds: $(BUILD)/iocb_top/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Every level's netlist in one file, partitions first
+$(HANDOFF)/iocb_top.v: $(LEVELS:%=$(BUILD)/%/final.def)
+	@mkdir -p $(@D)
+	cat $(LEVELS:%=$(BUILD)/%/final.v) > $@
+
+$(HANDOFF)/%.spef: $(BUILD)/%/9_fill.odb scripts/extract.tcl
+	@mkdir -p $(@D)
+	DATABASE=$< SPEF=$@ $(LAYOUT) scripts/extract.tcl > $(HANDOFF)/extract_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF)/extract_$*.log; exit 1; }
+
+# $(call handoff_rule,CORNER,VIEW)
+define handoff_rule
+$(HANDOFF)/iocb_top.$(2).lib: $(HANDOFF_INPUTS)
+	@mkdir -p $$(@D)
+	LEVEL=iocb_top BUILD_DIR=$(BUILD)/iocb_top VIEW_CORNER=$(1) SIGNOFF_MODE=func HANDOFF_DIR=$(HANDOFF) \
+	  $$(LAYOUT) flow/handoff.tcl > $(HANDOFF)/handoff_$(1).log 2>&1 || { tail -20 $(HANDOFF)/handoff_$(1).log; exit 1; }
+endef
+$(eval $(call handoff_rule,SS,slow))
+$(eval $(call handoff_rule,FF,fast))
+$(eval $(call handoff_rule,TT,typical))
+$(HANDOFF)/iocb_top.lef $(HANDOFF)/iocb_top.func.sdc: $(HANDOFF)/iocb_top.slow.lib ;
+
+$(HANDOFF)/iocb_top.shift.sdc: $(HANDOFF_INPUTS)
+	@mkdir -p $(@D)
+	LEVEL=iocb_top BUILD_DIR=$(BUILD)/iocb_top VIEW_CORNER=SS SIGNOFF_MODE=shift HANDOFF_DIR=$(HANDOFF) \
+	  $(LAYOUT) flow/handoff.tcl > $(HANDOFF)/handoff_shift.log 2>&1 || { tail -20 $(HANDOFF)/handoff_shift.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Early sign-off input

@@ -29,6 +29,62 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A root clock gate opens on valids straight from the ports, and the tree
+# clocks it ahead of its registers by its own subtree, some 340 ps, which
+# left its enable 4 to 37 ps short of the port budget. A gate with more than
+# root_gate_max_loads loads is copied, each copy taking the loads of one
+# stretch of its margin, so that each subtree is shallower and the copies
+# are clocked later. The copies share the gate's clock, enable and test
+# enable.
+if {[info exists root_gate_max_loads]} {
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if {![string match $root_gate_pattern [$inst getName]]} continue
+    set gated_net [[$inst findITerm GCLK] getNet]
+    set loads {}
+    foreach iterm [$gated_net getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    set copies [expr {int(ceil(double([llength $loads]) / $root_gate_max_loads))}]
+    if {$copies < 2} continue
+
+    # Loads in order along the longer side of their box
+    set box [$gated_net getTermBBox]
+    set axis [expr {[$box getDX] >= [$box getDY] ? 0 : 1}]
+    set keyed {}
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      lappend keyed [list [expr {$axis == 0 ? $x : $y}] $iterm $x $y]
+    }
+    set keyed [lsort -integer -index 0 $keyed]
+    set share [expr {int(ceil(double([llength $keyed]) / $copies))}]
+
+    for {set copy 1} {$copy < $copies} {incr copy} {
+      set group [lrange $keyed [expr {$copy * $share}] [expr {($copy + 1) * $share - 1}]]
+      set name "[$inst getName]_copy$copy"
+      set clone [odb::dbInst_create $block [$inst getMaster] $name]
+      foreach pin {CLK ENA SE} {
+        [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block $name]
+      [$clone findITerm GCLK] connect $net
+      set sum_x 0
+      set sum_y 0
+      foreach entry $group {
+        lassign $entry key iterm x y
+        $iterm disconnect
+        $iterm connect $net
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $clone setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $clone setPlacementStatus PLACED
+    }
+    puts "clock_tree: [$inst getName] shared by $copies copies, [llength $loads] loads"
+  }
+  detailed_placement
+}
+
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size
 

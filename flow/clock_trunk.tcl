@@ -60,6 +60,7 @@ proc insert_trunk_delay {net loads name} {
 proc balance_trunk {pins corner} {
   global block partition_clock_latency
   set step 25.0
+  set last_side 0
   for {set stage 0} {$stage < 24} {incr stage} {
     estimate_parasitics -placement
     set pin_arrival 0.0
@@ -71,6 +72,14 @@ proc balance_trunk {pins corner} {
     set gap  [expr {$mean - $pin_arrival}]
     puts [format "clock_trunk: partition pins %.1f ps, mean register arrival %.1f ps" $pin_arrival $mean]
     if {abs($gap - $partition_clock_latency) <= $step / 2} break
+
+    # A buffer moves the gap by more than the step, so once the gap has
+    # crossed the aim the next buffer would only cross it back. Without this
+    # stop both branches took four buffers in turn (230 ps) and the top's
+    # registers lost that much against the early root clock gates.
+    set side [expr {$gap > $partition_clock_latency ? 1 : -1}]
+    if {$last_side != 0 && $side != $last_side} break
+    set last_side $side
 
     # The late branch keeps its driver; the early one gets a buffer
     set port_net [[$block findBTerm clk] getNet]

@@ -112,6 +112,11 @@ set partition_clock_buffer  BUFx12_ASAP7_75t_R
 set trunk_delay_buffer      BUFx4_ASAP7_75t_R
 set partition_clock_latency 400
 
+# Root clock gates whose enables come from the ports are copied beyond this
+# many loads
+set root_gate_pattern       u_*.u_root_gate.u_icg
+set root_gate_max_loads     150
+
 set hold_margin        10
 set macro_hold_margin  40
 
