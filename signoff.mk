@@ -7,8 +7,8 @@ SIGNOFF        ?= signoff
 SIMULATE       := tools/hooks/simulate.sh
 OWN_THREADS    := 4
 SIGNOFF_LEVELS := merge_bank ingress iocb_top
-SIGNOFF_BUILDS ?= gds-merge_bank gds-ingress $(PARTITIONS:%=views-%) gds-iocb_top
 REVISION       ?= base
+SIGNOFF_BUILDS ?= $(if $(filter final,$(REVISION)),final-handoff,gds-merge_bank gds-ingress $(PARTITIONS:%=views-%) gds-iocb_top handoff)
 OWN            := $(BUILD)/own$(if $(filter final,$(REVISION)),/final)
 
 .PHONY: signoff own-checks own-cases

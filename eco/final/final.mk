@@ -29,9 +29,11 @@ $(FINAL_SOURCES): $(FINAL_PATCHES) $(shell find rtl tb -type f)
 
 # The final ingress is laid out from its patched RTL in the base outline, with
 # every signal pin copied from the base layout. A base layout newer than the
-# final floorplan starts the final one again.
+# final floorplan starts the final one again: its checkpoints and results are
+# removed, since make does not remake a missing checkpoint on its own.
 final-ingress: $(FINAL_SOURCES) $(BUILD)/ingress/final.def
-	if [ $(BUILD)/ingress/final.def -nt $(FINAL_DIR)/ingress/1_floorplan.odb ]; then rm -f $(FINAL_DIR)/ingress/1_floorplan.odb; fi
+	if [ $(BUILD)/ingress/final.def -nt $(FINAL_DIR)/ingress/1_floorplan.odb ]; then \
+	  rm -f $(FINAL_DIR)/ingress/*.odb $(FINAL_DIR)/ingress/*.def $(FINAL_DIR)/ingress/final.* $(FINAL_DIR)/views/ingress.*; fi
 	FROZEN_PINS_DEF=$(abspath $(BUILD)/ingress/final.def) $(MAKE) gds-ingress views-ingress RTL_DIR=$(FINAL_DIR)/rtl BUILD=$(FINAL_DIR)
 
 .PHONY: final-top
@@ -40,5 +42,15 @@ final-ingress: $(FINAL_SOURCES) $(BUILD)/ingress/final.def
 # final revision does not change, in the base outline with the base top's pins.
 final-top: final-ingress $(BUILD)/iocb_top/final.def $(BUILD)/merge_bank/final.gds
 	ln -sfn $(abspath $(BUILD)/merge_bank) $(FINAL_DIR)/merge_bank
-	if [ $(BUILD)/iocb_top/final.def -nt $(FINAL_DIR)/iocb_top/1_floorplan.odb ]; then rm -f $(FINAL_DIR)/iocb_top/1_floorplan.odb; fi
+	if [ $(BUILD)/iocb_top/final.def -nt $(FINAL_DIR)/iocb_top/1_floorplan.odb ]; then \
+	  rm -f $(FINAL_DIR)/iocb_top/*.odb $(FINAL_DIR)/iocb_top/*.def $(FINAL_DIR)/iocb_top/final.*; fi
 	FROZEN_PINS_DEF=$(abspath $(BUILD)/iocb_top/final.def) $(MAKE) gds-iocb_top RTL_DIR=$(FINAL_DIR)/rtl BUILD=$(FINAL_DIR)
+
+# ----------------------------------------------------------------------------
+# Final revision hand-off views
+# ----------------------------------------------------------------------------
+
+.PHONY: final-handoff
+
+final-handoff: final-top
+	$(MAKE) handoff RTL_DIR=$(FINAL_DIR)/rtl BUILD=$(FINAL_DIR)
