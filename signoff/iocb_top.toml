@@ -6,6 +6,9 @@
 include = ["signoff/iocb_top.limits.toml", "signoff/iocb_top.$rev.toml"]
 name    = "iocb_top-$rev"
 
+# The router's rule check took over 30 minutes on one tile of the top
+patience = 3
+
 [vars]
 rev = "base"
 
