@@ -1,0 +1,32 @@
+name,figure,value
+merge_bank,bench_cycles,2590
+merge_bank,bench_dirty_streams_cycles_per_line,11.73
+merge_bank,bench_downstream_lines,352
+merge_bank,bench_idle_end_ns,2949.4
+merge_bank,bench_idle_start_ns,949.4
+merge_bank,bench_register_write_cycles,56
+merge_bank,bench_reset_cut_writes_landed_after_reset,0
+merge_bank,bench_reset_cut_writes_refused,22
+merge_bank,bench_small_write_cycles_per_write,4
+merge_bank,bench_snoop_to_aw_cd_before_cr_lines,48
+merge_bank,bench_snoop_to_aw_dirty_lines,49
+merge_bank,bench_snoop_to_aw_lines,282
+merge_bank,bench_snoop_to_aw_max_cycles,4
+merge_bank,bench_snoop_to_aw_pairs,14
+merge_bank,bench_snoop_to_aw_stalled_lines,71
+merge_bank,bench_sustained_beats_per_cycle,1
+merge_bank,bench_sustained_downstream_beats_per_cycle,1
+merge_bank,bench_sustained_end_ns,2306.9
+merge_bank,bench_sustained_start_ns,1346.9
+merge_bank,cell_area_um2,4030.32
+merge_bank,core_area_um2,8706.94
+merge_bank,die_area_um2,8995.39
+merge_bank,excepted_endpoints,0
+merge_bank,exceptions,4
+merge_bank,hold_slack_ns,0.009646
+merge_bank,period_ns,1.25
+merge_bank,power_mw,8.00628
+merge_bank,setup_slack_ns,0.050697
+merge_bank,synth_cells,18978
+merge_bank,timed_endpoints,24585
+merge_bank,wire_length_um,144897
