@@ -66,7 +66,7 @@ if {[info exists root_gate_max_loads]} {
       foreach pin {CLK ENA SE} {
         [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
       }
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_clock]
       [$clone findITerm GCLK] connect $net
       set sum_x 0
       set sum_y 0
