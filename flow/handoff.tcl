@@ -19,7 +19,9 @@ open_stage 9_fill $corner
 # Constraints of the mode
 # ----------------------------------------------------------------------------
 
-write_sdc $out_dir/$level.$mode.sdc
+if {$corner eq "SS"} {
+  write_sdc $out_dir/$level.$mode.sdc
+}
 if {$mode ne "func"} {
   exit
 }
