@@ -18,8 +18,8 @@ SoC must provide around the block.
 The block comes in two revisions with one outline and one set of pins. The base
 revision goes to engineering samples. The final revision adds a write bandwidth
 regulator and goes to production. The outline is a portrait rectangle of
-168.924 um by 337.848 um (2:1), which is fixed at RTL freeze. RTL freeze has not
-yet been declared. The top routes on M1 to M7, and its supply enters through
+168.924 um by 337.848 um (2:1, 57,070.6 um2), fixed at RTL freeze, which is
+declared at commit ``ef3a754``. The top routes on M1 to M7, and its supply enters through
 its M9 straps.
 
 Clocks

@@ -801,8 +801,17 @@ The floorplan, partition outlines, pins, macro placement, power grid and scan
 chains are described in the document *Floorplan*, and the clocks, port budgets,
 channel delays and partition budgets are derived in the document *Timing
 budgets*. The die is 168.924 um wide and 337.848 um high, a 2:1 portrait
-rectangle of 57,071 um2, and is fixed at RTL freeze. The static IR drop of 3%
-per rail is shared as 1% for the top's grid and 2% inside a partition, with
-2.5 mW for each register file macro.
+rectangle of 57,070.6 um2 (die_area_um2), fixed at RTL freeze. The partition
+outlines are 146.124 um by 61.56 um for ``merge_bank`` and 146.124 um by
+51.84 um for ``ingress``. The static IR drop of 3% per rail is shared as 1%
+for the top's grid and 2% inside a partition, with 2.5 mW for each register
+file macro.
 
-RTL freeze has not yet been declared.
+RTL freeze is declared at commit ``ef3a754``, whose change built the reset
+synchronizers' test-mode bypass from kit cells after the crossing check
+found the pin reset merged into the APB logic. The outline above is derived
+in the document *Floorplan* from the placed area after scan, clock tree,
+hold and repair, with the ingress sized on the final revision's content.
+A later change to the base RTL needs a reason from a sign-off report, a
+review item or a failing test. The final revision changes the RTL only
+through its patch.
