@@ -1,4 +1,35 @@
 name,figure,value
+ingress-base,bench_cycles,2590
+ingress-base,bench_dirty_streams_cycles_per_line,11.73
+ingress-base,bench_downstream_lines,352
+ingress-base,bench_idle_end_ns,2949.4
+ingress-base,bench_idle_start_ns,949.4
+ingress-base,bench_register_write_cycles,56
+ingress-base,bench_reset_cut_writes_landed_after_reset,0
+ingress-base,bench_reset_cut_writes_refused,22
+ingress-base,bench_small_write_cycles_per_write,4
+ingress-base,bench_snoop_to_aw_cd_before_cr_lines,48
+ingress-base,bench_snoop_to_aw_dirty_lines,49
+ingress-base,bench_snoop_to_aw_lines,282
+ingress-base,bench_snoop_to_aw_max_cycles,4
+ingress-base,bench_snoop_to_aw_pairs,14
+ingress-base,bench_snoop_to_aw_stalled_lines,71
+ingress-base,bench_sustained_beats_per_cycle,1
+ingress-base,bench_sustained_downstream_beats_per_cycle,1
+ingress-base,bench_sustained_end_ns,2306.9
+ingress-base,bench_sustained_start_ns,1346.9
+ingress-base,cell_area_um2,3590.16
+ingress-base,core_area_um2,7307.61
+ingress-base,die_area_um2,7575.07
+ingress-base,excepted_endpoints,0
+ingress-base,exceptions,4
+ingress-base,hold_slack_ns,0.009028
+ingress-base,period_ns,1.25
+ingress-base,power_mw,4.78116
+ingress-base,setup_slack_ns,0.054748
+ingress-base,synth_cells,19284
+ingress-base,timed_endpoints,21242
+ingress-base,wire_length_um,102663
 merge_bank,bench_cycles,2590
 merge_bank,bench_dirty_streams_cycles_per_line,11.73
 merge_bank,bench_downstream_lines,352
