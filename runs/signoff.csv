@@ -30,6 +30,43 @@ ingress-base,setup_slack_ns,0.054748
 ingress-base,synth_cells,19284
 ingress-base,timed_endpoints,21242
 ingress-base,wire_length_um,102663
+ingress-final,bench_cycles,2590
+ingress-final,bench_dirty_streams_cycles_per_line,11.73
+ingress-final,bench_downstream_lines,352
+ingress-final,bench_idle_end_ns,2949.4
+ingress-final,bench_idle_start_ns,949.4
+ingress-final,bench_register_write_cycles,56
+ingress-final,bench_regulator_green_bytes_per_cycle,0.981
+ingress-final,bench_regulator_group0_green_bytes,4800
+ingress-final,bench_regulator_group1_green_bytes,3584
+ingress-final,bench_regulator_group2_green_bytes,2432
+ingress-final,bench_regulator_group3_green_bytes,1792
+ingress-final,bench_regulator_yellow_bytes_per_cycle,0.491
+ingress-final,bench_reset_cut_writes_landed_after_reset,0
+ingress-final,bench_reset_cut_writes_refused,22
+ingress-final,bench_small_write_cycles_per_write,4
+ingress-final,bench_snoop_to_aw_cd_before_cr_lines,48
+ingress-final,bench_snoop_to_aw_dirty_lines,49
+ingress-final,bench_snoop_to_aw_lines,282
+ingress-final,bench_snoop_to_aw_max_cycles,4
+ingress-final,bench_snoop_to_aw_pairs,14
+ingress-final,bench_snoop_to_aw_stalled_lines,71
+ingress-final,bench_sustained_beats_per_cycle,1
+ingress-final,bench_sustained_downstream_beats_per_cycle,1
+ingress-final,bench_sustained_end_ns,2306.9
+ingress-final,bench_sustained_start_ns,1346.9
+ingress-final,cell_area_um2,4030.93
+ingress-final,core_area_um2,7307.61
+ingress-final,die_area_um2,7575.07
+ingress-final,excepted_endpoints,0
+ingress-final,exceptions,4
+ingress-final,hold_slack_ns,0.010621
+ingress-final,period_ns,1.25
+ingress-final,power_mw,5.11884
+ingress-final,setup_slack_ns,0.031201
+ingress-final,synth_cells,21876
+ingress-final,timed_endpoints,23137
+ingress-final,wire_length_um,123586
 merge_bank,bench_cycles,2590
 merge_bank,bench_dirty_streams_cycles_per_line,11.73
 merge_bank,bench_downstream_lines,352
