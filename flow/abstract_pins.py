@@ -16,6 +16,7 @@ text = open(lef).read()
 # Signal pins by layer and by net, in nm
 pins = {}
 pin_boxes = {}
+pin_shapes = []
 for name, body in re.findall(r"\n  PIN (\S+)\n(.*?)\n  END \1", text, re.S):
     if "USE POWER" in body or "USE GROUND" in body:
         continue
@@ -31,6 +32,7 @@ for name, body in re.findall(r"\n  PIN (\S+)\n(.*?)\n  END \1", text, re.S):
             box = pya.Box(x1, y1, x2, y2).enlarged(clear, clear)
             pins.setdefault(layer, pya.Region()).insert(box)
             pin_boxes.setdefault((name, layer), pya.Region()).insert(box)
+            pin_shapes.append((name, layer, pya.Box(x1, y1, x2, y2), box))
 
 # Obstructions by layer, in their order
 start = text.index("\n  OBS\n")
@@ -58,7 +60,10 @@ for line in text[start:end].split("\n"):
 # next to the pins, and the top's router then ran wires through them (17
 # shorts at the bank edges). Every routed signal shape of the partition is
 # obstructed as drawn. Only a pin's own net is left open inside its
-# clearance, so that the top can land on the pin.
+# clearance, so that the top can land on the pin. Vias come without a net,
+# so a via's metal takes the net of the pin whose own wires or pin shape it
+# touches; left in, it lay over its own pin and the top's landings broke the
+# end-of-line rules at over 2,000 pins.
 technology = pya.Technology()
 technology.load(tech)
 options = technology.load_layout_options
@@ -77,12 +82,17 @@ layout.read(def_file, options)
 top = layout.top_cell()
 scale = layout.dbu * 1000.0
 
-routed = {}
+# Net of each pin, from the DEF's nets
+pin_net = {}
+for net, pin in re.findall(r"\n    - (\S+) \( PIN (\S+) \)", open(def_file).read()):
+    pin_net[pin] = net
+
+# Drawn signal shapes by layer, in nm, with their net where the DEF gives one
+drawn = []
 for layer_index in layout.layer_indexes():
     info = layout.get_info(layer_index)
     if info.datatype != 0 or info.name not in shapes:
         continue
-    region = routed.setdefault(info.name, pya.Region())
     iterator = top.begin_shapes_rec(layer_index)
     while not iterator.at_end():
         path = iterator.path()
@@ -94,11 +104,45 @@ for layer_index in layout.layer_indexes():
         box = iterator.shape().bbox().transformed(iterator.trans())
         box = pya.Box(int(round(box.left * scale)), int(round(box.bottom * scale)),
                       int(round(box.right * scale)), int(round(box.top * scale)))
-        piece = pya.Region(box)
-        if (net, info.name) in pin_boxes:
-            piece -= pin_boxes[(net, info.name)]
-        region.insert(piece)
+        drawn.append((info.name, box, net))
         iterator.next()
+
+# Each pin's clearance, its net, and the net's own metal inside it
+grid_step = 2000
+near = {}
+for index, (pin, layer, pin_box, clear_box) in enumerate(pin_shapes):
+    for gx in range(clear_box.left // grid_step, clear_box.right // grid_step + 1):
+        for gy in range(clear_box.bottom // grid_step, clear_box.top // grid_step + 1):
+            near.setdefault((layer, gx, gy), []).append(index)
+own = [pya.Region(pin_box) for pin, layer, pin_box, clear_box in pin_shapes]
+for layer, box, net in drawn:
+    if net is None:
+        continue
+    for gx in range(box.left // grid_step, box.right // grid_step + 1):
+        for gy in range(box.bottom // grid_step, box.top // grid_step + 1):
+            for index in near.get((layer, gx, gy), []):
+                pin, pin_layer, pin_box, clear_box = pin_shapes[index]
+                if pin_net.get(pin, pin) == net and box.touches(clear_box):
+                    own[index].insert(box)
+
+routed = {}
+for layer, box, net in drawn:
+    piece = pya.Region(box)
+    candidates = set()
+    for gx in range(box.left // grid_step, box.right // grid_step + 1):
+        for gy in range(box.bottom // grid_step, box.top // grid_step + 1):
+            candidates.update(near.get((layer, gx, gy), []))
+    for index in candidates:
+        pin, pin_layer, pin_box, clear_box = pin_shapes[index]
+        if not box.touches(clear_box):
+            continue
+        if net is None:
+            mine = not own[index].interacting(pya.Region(box)).is_empty()
+        else:
+            mine = pin_net.get(pin, pin) == net
+        if mine:
+            piece -= pya.Region(clear_box)
+    routed.setdefault(layer, pya.Region()).insert(piece)
 
 lines = ["\n  OBS"]
 cleared = 0
