@@ -186,9 +186,10 @@ $(BUILD)/%.def $(BUILD)/%.v: $(BUILD)/%.odb flow/write_def.tcl
 # constraints of both modes. The final revision's are made with
 # BUILD=build/final.
 HANDOFF        := $(BUILD)/handoff
+HANDOFF_STAGE  ?= 9_fill
 HANDOFF_VIEWS  := iocb_top.gds iocb_top.lef $(foreach v,slow fast typical,iocb_top.$(v).lib) iocb_top.v \
                   $(LEVELS:%=%.spef) iocb_top.func.sdc iocb_top.shift.sdc
-HANDOFF_INPUTS := $(BUILD)/iocb_top/9_fill.odb flow/handoff.tcl constraints/iocb_top.sdc \
+HANDOFF_INPUTS := $(BUILD)/iocb_top/$(HANDOFF_STAGE).odb flow/handoff.tcl constraints/iocb_top.sdc \
                   $(foreach p,$(PARTITIONS),$(foreach v,slow fast typical,$(BLOCK_VIEWS)/$(p).$(v).lib))
 .PHONY: handoff
 handoff: $(HANDOFF_VIEWS:%=$(HANDOFF)/%)
@@ -202,7 +203,7 @@ $(HANDOFF)/iocb_top.v: $(LEVELS:%=$(BUILD)/%/final.def)
 	@mkdir -p $(@D)
 	cat $(LEVELS:%=$(BUILD)/%/final.v) > $@
 
-$(HANDOFF)/%.spef: $(BUILD)/%/9_fill.odb scripts/extract.tcl
+$(HANDOFF)/%.spef: $(BUILD)/%/$$(if $$(filter iocb_top,$$*),$(HANDOFF_STAGE),9_fill).odb scripts/extract.tcl
 	@mkdir -p $(@D)
 	DATABASE=$< SPEF=$@ $(LAYOUT) scripts/extract.tcl > $(HANDOFF)/extract_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF)/extract_$*.log; exit 1; }
@@ -211,7 +212,7 @@ $(HANDOFF)/%.spef: $(BUILD)/%/9_fill.odb scripts/extract.tcl
 define handoff_rule
 $(HANDOFF)/iocb_top.$(2).lib: $(HANDOFF_INPUTS)
 	@mkdir -p $$(@D)
-	LEVEL=iocb_top BUILD_DIR=$(BUILD)/iocb_top VIEW_CORNER=$(1) SIGNOFF_MODE=func HANDOFF_DIR=$(HANDOFF) \
+	LEVEL=iocb_top BUILD_DIR=$(BUILD)/iocb_top STAGE=$(HANDOFF_STAGE) VIEW_CORNER=$(1) SIGNOFF_MODE=func HANDOFF_DIR=$(HANDOFF) \
 	  $$(LAYOUT) flow/handoff.tcl > $(HANDOFF)/handoff_$(1).log 2>&1 || { tail -20 $(HANDOFF)/handoff_$(1).log; exit 1; }
 endef
 $(eval $(call handoff_rule,SS,slow))
@@ -221,7 +222,7 @@ $(HANDOFF)/iocb_top.lef $(HANDOFF)/iocb_top.func.sdc: $(HANDOFF)/iocb_top.slow.l
 
 $(HANDOFF)/iocb_top.shift.sdc: $(HANDOFF_INPUTS)
 	@mkdir -p $(@D)
-	LEVEL=iocb_top BUILD_DIR=$(BUILD)/iocb_top VIEW_CORNER=SS SIGNOFF_MODE=shift HANDOFF_DIR=$(HANDOFF) \
+	LEVEL=iocb_top BUILD_DIR=$(BUILD)/iocb_top STAGE=$(HANDOFF_STAGE) VIEW_CORNER=SS SIGNOFF_MODE=shift HANDOFF_DIR=$(HANDOFF) \
 	  $(LAYOUT) flow/handoff.tcl > $(HANDOFF)/handoff_shift.log 2>&1 || { tail -20 $(HANDOFF)/handoff_shift.log; exit 1; }
 
 # ----------------------------------------------------------------------------

@@ -13,7 +13,7 @@ set out_dir  $::env(HANDOFF_DIR)
 file mkdir $out_dir
 
 set ::sdc_views 1
-open_stage 9_fill $corner
+open_stage $::env(STAGE) $corner
 
 # ----------------------------------------------------------------------------
 # Constraints of the mode

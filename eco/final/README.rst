@@ -56,3 +56,20 @@ there, so a change of the frozen RTL that moves one of the patched lines is
 found at once. The patch is then remade against the new base with ``diff -ruN``
 between a clean copy and the patched one, with the paths written as
 ``a/rtl/...`` and ``b/rtl/...``.
+
+Routed hold ECO of the top
+==========================
+
+The final top is laid out by the base flow with the base top's pins, and
+then changed by a scripted ECO on its routed database (``flow/eco.tcl``).
+The ECO puts the buffers that ``hold_pins.txt`` lists ahead of their load
+pins, legalizes them, routes the changed nets again, refills and extracts.
+Its DEF and netlist become the final layout's, and the hand-off views of the
+final revision are written from it (``make final-handoff``).
+
+The list holds one entry. In the final top, the first stage of the core
+reset synchronizer is clocked 78 ps after the mean arrival, and its input
+from the ``rst_n`` pin missed hold in shift mode by 35.7 ps at SS and
+21.4 ps at FF in the flat timing of the final revision. The layout flow
+leaves that path without a hold check, because the reset is asynchronous in
+functional mode. Four BUFx2 cells now stand ahead of that pin.
