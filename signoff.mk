@@ -55,7 +55,10 @@ endef
 # after scan stitching while it is not routed yet
 SCAN_STAGES    := 5_scan_stitch 6_detail_place 7_clock_tree 8_route
 latest_stage   = $(lastword $(foreach stage,$(SCAN_STAGES),$(if $(wildcard $(call layout_dir,$(1))/$(stage).odb),$(stage))))
-latest_netlist = $(if $(or $(wildcard $(call layout_dir,$(1))/9_fill.v),$(if $(call latest_stage,$(1)),,none)),$(call layout_dir,$(1))/9_fill.v,$(OWN)/netlists/$(1)/$(call latest_stage,$(1)).v)
+latest_netlist = $(or $(wildcard $(call layout_dir,$(1))/10_eco.v),$(if $(or $(wildcard $(call layout_dir,$(1))/9_fill.v),$(if $(call latest_stage,$(1)),,none)),$(call layout_dir,$(1))/9_fill.v,$(OWN)/netlists/$(1)/$(call latest_stage,$(1)).v))
+
+# The routed database: after the routed ECO where a level has one
+routed_db     = $(or $(wildcard $(call layout_dir,$(1))/10_eco.odb),$(call layout_dir,$(1))/9_fill.odb)
 define write_latest
 	$(if $(filter $(OWN)/%,$(call latest_netlist,$(1))),DATABASE=$(call layout_dir,$(1))/$(call latest_stage,$(1)).odb NETLIST=$(call latest_netlist,$(1)) \
 	  $(LAYOUT) scripts/write_netlist.tcl > $(OWN)/logs/netlist_$(1).log 2>&1;)
@@ -64,8 +67,8 @@ endef
 # Own extraction of a routed level, for flat timing and power while its
 # sign-off run has not written parasitics
 define own_extract
-	if [ -f $(call layout_dir,$(1))/9_fill.odb ] && { [ ! -f $(OWN)/parasitics/$(1).spef ] || [ $(call layout_dir,$(1))/9_fill.odb -nt $(OWN)/parasitics/$(1).spef ]; }; then \
-	  DATABASE=$(call layout_dir,$(1))/9_fill.odb SPEF=$(OWN)/parasitics/$(1).spef $(LAYOUT) scripts/extract.tcl > $(OWN)/logs/extract_$(1).log 2>&1; \
+	if [ -f $(call routed_db,$(1)) ] && { [ ! -f $(OWN)/parasitics/$(1).spef ] || [ $(call routed_db,$(1)) -nt $(OWN)/parasitics/$(1).spef ]; }; then \
+	  DATABASE=$(call routed_db,$(1)) SPEF=$(OWN)/parasitics/$(1).spef $(LAYOUT) scripts/extract.tcl > $(OWN)/logs/extract_$(1).log 2>&1; \
 	fi
 endef
 
@@ -108,7 +111,7 @@ own-flat-timing:
 	  > $(OWN)/results/flat-timing.txt
 
 $(SIGNOFF_LEVELS:%=own-utilization-%): own-utilization-%:
-	$(call own_check,utilization-$*,LEVEL=$* DATABASE=$(call layout_dir,$*)/9_fill.odb REVISION=$(REVISION) \
+	$(call own_check,utilization-$*,LEVEL=$* DATABASE=$(call routed_db,$*) REVISION=$(REVISION) \
 	  $(LAYOUT) scripts/utilization.tcl)
 
 # Latency figure of the testbench's latency and sustained runs on the RTL

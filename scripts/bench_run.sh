@@ -32,6 +32,7 @@ design=${DESIGN:-designs/iocb_top.json}
 netlists=
 for name in $levels; do
   netlist=$(level_dir $name)/9_fill.v
+  [ -f $(level_dir $name)/10_eco.v ] && netlist=$(level_dir $name)/10_eco.v
   [ -f $netlist ] || fail "routed netlist $netlist is missing"
   netlists="$netlists $netlist"
 done

@@ -36,7 +36,9 @@ proc level_dir {variable level default} {
 set levels [expr {$top eq "iocb_top" ? {merge_bank ingress iocb_top} : [list $top]}]
 set sources {}
 foreach level $levels {
+  # The routed ECO's netlist where a level has one
   set netlist [level_dir LAYOUT_DIRS $level build/$level]/9_fill.v
+  if {[file exists [file dirname $netlist]/10_eco.v]} { set netlist [file dirname $netlist]/10_eco.v }
   if {![file exists $netlist]} { fail "routed netlist $netlist is missing" }
 
   # Sign-off's extraction of this layout when a run was made, else the

@@ -34,6 +34,7 @@ set levels [expr {$level eq "iocb_top" ? {merge_bank ingress iocb_top} : [list $
 set scope  [dict get {iocb_top iocb_tb/dut merge_bank iocb_tb/dut/u_bank0 ingress iocb_tb/dut/u_ingress} $level]
 foreach name $levels {
   set netlist [level_dir LAYOUT_DIRS $name build/$name]/9_fill.v
+  if {[file exists [file dirname $netlist]/10_eco.v]} { set netlist [file dirname $netlist]/10_eco.v }
   if {![file exists $netlist]} { fail "routed netlist $netlist is missing" }
   set spef [lindex [glob -nocomplain [level_dir SIGNOFF_RUNS $name build/signoff/$name]/parasitics/TT.spef] 0]
   if {$spef eq "" || [file mtime $spef] < [file mtime $netlist]} {
