@@ -95,6 +95,19 @@ $(BUILD)/%/final.def: $(BUILD)/%/9_fill.odb
 	cp $(BUILD)/$*/9_fill.def $@
 	cp $(BUILD)/$*/9_fill.v $(BUILD)/$*/final.v
 
+# The top's last violations are mended by a scripted ECO on its routed
+# database: hold buffers ahead of listed pins, and listed nets routed again.
+# The final revision has lists of its own (eco/final).
+TOP_ECO_PINS   ?= flow/eco/iocb_top_pins.txt
+TOP_ECO_NETS   ?= flow/eco/iocb_top_nets.txt
+$(BUILD)/iocb_top/10_eco.odb: $(BUILD)/iocb_top/9_fill.odb flow/eco.tcl $(TOP_ECO_PINS) $(TOP_ECO_NETS)
+	LEVEL=iocb_top BUILD_DIR=$(@D) ECO_PINS=$(TOP_ECO_PINS) ECO_NETS=$(TOP_ECO_NETS) $(LAYOUT) flow/eco.tcl \
+	  > $(@D)/10_eco.log 2>&1 || { tail -20 $(@D)/10_eco.log; exit 1; }
+
+$(BUILD)/iocb_top/final.def: $(BUILD)/iocb_top/10_eco.odb
+	cp $(BUILD)/iocb_top/10_eco.def $@
+	cp $(BUILD)/iocb_top/10_eco.v $(BUILD)/iocb_top/final.v
+
 # ----------------------------------------------------------------------------
 # Partition views for the top
 # ----------------------------------------------------------------------------
@@ -186,7 +199,7 @@ $(BUILD)/%.def $(BUILD)/%.v: $(BUILD)/%.odb flow/write_def.tcl
 # constraints of both modes. The final revision's are made with
 # BUILD=build/final.
 HANDOFF        := $(BUILD)/handoff
-HANDOFF_STAGE  ?= 9_fill
+HANDOFF_STAGE  := 10_eco
 HANDOFF_VIEWS  := iocb_top.gds iocb_top.lef $(foreach v,slow fast typical,iocb_top.$(v).lib) iocb_top.v \
                   $(LEVELS:%=%.spef) iocb_top.func.sdc iocb_top.shift.sdc
 HANDOFF_INPUTS := $(BUILD)/iocb_top/$(HANDOFF_STAGE).odb flow/handoff.tcl constraints/iocb_top.sdc \

@@ -4,17 +4,36 @@
 # ============================================================================
 
 source flow/common.tcl
+
+# With nothing listed the routed layout stands as it is
+proc listed_lines {file} {
+  set handle [open $file]
+  set lines [lsearch -all -inline -not -regexp [split [read $handle] "\n"] {^\s*(#|$)}]
+  close $handle
+  return $lines
+}
+if {![llength [listed_lines $::env(ECO_PINS)]] && ![llength [listed_lines $::env(ECO_NETS)]]} {
+  foreach suffix {odb def v} {
+    file copy -force $build_dir/9_fill.$suffix $build_dir/10_eco.$suffix
+  }
+  puts "eco: nothing listed, 10_eco is 9_fill"
+  exit
+}
+
 open_stage 9_fill {SS FF}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# The routes of the listed nets are drawn anew with a seed of their own
+set eco_route_seed 7
+
 # ----------------------------------------------------------------------------
 # Buffers
 # ----------------------------------------------------------------------------
 
-# Each line of the list names a load pin, a buffer cell and how many of them
-# go in a chain ahead of the pin
+# Each line of the pin list names a load pin, a buffer cell and how many of
+# them go in a chain ahead of the pin
 remove_fillers
 global_route -start_incremental
 set touched {}
@@ -46,13 +65,22 @@ check_placement -verbose
 # Routing
 # ----------------------------------------------------------------------------
 
-# The nets whose pins changed lose their wires and are routed again
+# The nets whose pins changed lose their wires and are routed again, and so
+# do the nets of the net list, on which the sign-off's rule check found
+# markers that the router's own check had passed
+set handle [open $::env(ECO_NETS)]
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^\s*(#|$)} $line]} continue
+  if {[$block findNet [lindex $line 0]] eq "NULL"} { error "eco: no net [lindex $line 0]" }
+  lappend touched [lindex $line 0]
+}
+close $handle
 foreach name [lsort -unique $touched] {
   set net [$block findNet $name]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 global_route -end_incremental
-detailed_route -output_drc $build_dir/reports/eco_drc.rpt \
+detailed_route -output_drc $build_dir/reports/eco_drc.rpt -or_seed $eco_route_seed \
   -bottom_routing_layer [lindex [split $signal_layers -] 0] \
   -top_routing_layer [lindex [split $signal_layers -] 1]
 

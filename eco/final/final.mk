@@ -44,23 +44,8 @@ final-top: final-ingress $(BUILD)/iocb_top/final.def $(BUILD)/merge_bank/final.g
 	ln -sfn $(abspath $(BUILD)/merge_bank) $(FINAL_DIR)/merge_bank
 	if [ $(BUILD)/iocb_top/final.def -nt $(FINAL_DIR)/iocb_top/1_floorplan.odb ]; then \
 	  rm -f $(FINAL_DIR)/iocb_top/*.odb $(FINAL_DIR)/iocb_top/*.def $(FINAL_DIR)/iocb_top/final.*; fi
-	FROZEN_PINS_DEF=$(abspath $(BUILD)/iocb_top/final.def) $(MAKE) gds-iocb_top RTL_DIR=$(FINAL_DIR)/rtl BUILD=$(FINAL_DIR)
-	$(MAKE) $(FINAL_DIR)/iocb_top/10_eco.odb
-	$(MAKE) gds-iocb_top RTL_DIR=$(FINAL_DIR)/rtl BUILD=$(FINAL_DIR)
-
-# ----------------------------------------------------------------------------
-# Final top ECO
-# ----------------------------------------------------------------------------
-
-# Hold buffers ahead of the pins in hold_pins.txt, on the routed final top.
-# The ECO's DEF and netlist become the final layout's.
-FINAL_ECO_PINS := eco/final/hold_pins.txt
-
-$(FINAL_DIR)/iocb_top/10_eco.odb: $(FINAL_DIR)/iocb_top/9_fill.odb flow/eco.tcl $(FINAL_ECO_PINS)
-	LEVEL=iocb_top BUILD_DIR=$(FINAL_DIR)/iocb_top BLOCK_VIEWS=$(abspath $(FINAL_DIR))/views ECO_PINS=$(FINAL_ECO_PINS) \
-	  $(LAYOUT) flow/eco.tcl > $(FINAL_DIR)/iocb_top/10_eco.log 2>&1 || { tail -20 $(FINAL_DIR)/iocb_top/10_eco.log; exit 1; }
-	cp $(FINAL_DIR)/iocb_top/10_eco.def $(FINAL_DIR)/iocb_top/final.def
-	cp $(FINAL_DIR)/iocb_top/10_eco.v $(FINAL_DIR)/iocb_top/final.v
+	FROZEN_PINS_DEF=$(abspath $(BUILD)/iocb_top/final.def) $(MAKE) gds-iocb_top RTL_DIR=$(FINAL_DIR)/rtl BUILD=$(FINAL_DIR) \
+	  TOP_ECO_PINS=eco/final/hold_pins.txt TOP_ECO_NETS=eco/final/route_nets.txt
 
 # ----------------------------------------------------------------------------
 # Final revision hand-off views
@@ -69,4 +54,5 @@ $(FINAL_DIR)/iocb_top/10_eco.odb: $(FINAL_DIR)/iocb_top/9_fill.odb flow/eco.tcl 
 .PHONY: final-handoff
 
 final-handoff: final-top
-	$(MAKE) handoff RTL_DIR=$(FINAL_DIR)/rtl BUILD=$(FINAL_DIR) HANDOFF_STAGE=10_eco
+	$(MAKE) handoff RTL_DIR=$(FINAL_DIR)/rtl BUILD=$(FINAL_DIR) \
+	  TOP_ECO_PINS=eco/final/hold_pins.txt TOP_ECO_NETS=eco/final/route_nets.txt

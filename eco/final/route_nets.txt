@@ -1,0 +1,5 @@
+# ============================================================================
+# route_nets.txt
+# Nets of the final top routed again by its ECO
+# ============================================================================
+

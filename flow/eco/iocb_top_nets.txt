@@ -1,0 +1,5 @@
+# ============================================================================
+# iocb_top_nets.txt
+# Nets of the top routed again by its ECO
+# ============================================================================
+
