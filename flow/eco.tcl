@@ -27,6 +27,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 # The routes of the listed nets are drawn anew with a seed of their own
 set eco_route_seed 7
+set seed_args [expr {[llength [listed_lines $::env(ECO_NETS)]] ? [list -or_seed $eco_route_seed] : {}}]
 
 # ----------------------------------------------------------------------------
 # Buffers
@@ -80,7 +81,7 @@ foreach name [lsort -unique $touched] {
   if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 global_route -end_incremental
-detailed_route -output_drc $build_dir/reports/eco_drc.rpt -or_seed $eco_route_seed \
+detailed_route -output_drc $build_dir/reports/eco_drc.rpt {*}$seed_args \
   -bottom_routing_layer [lindex [split $signal_layers -] 0] \
   -top_routing_layer [lindex [split $signal_layers -] 1]
 
