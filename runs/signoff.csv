@@ -67,6 +67,38 @@ ingress-final,setup_slack_ns,0.031201
 ingress-final,synth_cells,21876
 ingress-final,timed_endpoints,23137
 ingress-final,wire_length_um,123586
+iocb_top-base,bench_cycles,2590
+iocb_top-base,bench_dirty_streams_cycles_per_line,11.73
+iocb_top-base,bench_downstream_lines,352
+iocb_top-base,bench_idle_end_ns,2949.4
+iocb_top-base,bench_idle_start_ns,949.4
+iocb_top-base,bench_register_write_cycles,56
+iocb_top-base,bench_reset_cut_writes_landed_after_reset,0
+iocb_top-base,bench_reset_cut_writes_refused,22
+iocb_top-base,bench_small_write_cycles_per_write,4
+iocb_top-base,bench_snoop_to_aw_cd_before_cr_lines,48
+iocb_top-base,bench_snoop_to_aw_dirty_lines,49
+iocb_top-base,bench_snoop_to_aw_lines,282
+iocb_top-base,bench_snoop_to_aw_max_cycles,4
+iocb_top-base,bench_snoop_to_aw_pairs,14
+iocb_top-base,bench_snoop_to_aw_stalled_lines,71
+iocb_top-base,bench_sustained_beats_per_cycle,1
+iocb_top-base,bench_sustained_downstream_beats_per_cycle,1
+iocb_top-base,bench_sustained_end_ns,2306.9
+iocb_top-base,bench_sustained_start_ns,1346.9
+iocb_top-base,cell_area_um2,3811.66
+iocb_top-base,core_area_um2,56143.7
+iocb_top-base,die_area_um2,57070.6
+iocb_top-base,excepted_endpoints,384
+iocb_top-base,exceptions,12
+iocb_top-base,hold_slack_ns,0.007597
+iocb_top-base,max_delays_ns,1.25
+iocb_top-base,period_ns,1.25
+iocb_top-base,power_mw,40.1787
+iocb_top-base,setup_slack_ns,0.047138
+iocb_top-base,synth_cells,13633
+iocb_top-base,timed_endpoints,26374
+iocb_top-base,wire_length_um,337852
 merge_bank,bench_cycles,2590
 merge_bank,bench_dirty_streams_cycles_per_line,11.73
 merge_bank,bench_downstream_lines,352
