@@ -68,7 +68,11 @@ tracks that a partition does not use (most of M4 to M6). Blocked whole, the
 strips left the top's horizontal wires 40 um of the die's height, and its
 global route overflowed. Their obstructions are cleared 0.1 um beside each
 signal pin, where the grown wires of neighbouring pins would else reach
-over the pin. The top's own supply straps are kept off the strips.
+over the pin, and every routed signal shape of the partition is then
+obstructed as drawn, the pin's own net aside within that clearance. The
+abstracts obstruct no cut layer, and the top's vias beside the partitions'
+own vias at the pin edges break the V4 and V5 spacing (an open item of the
+README). The top's own supply straps are kept off the strips.
 
 The units of the top are held to their margins by regions during global
 placement, found by their instance names. A cell joins the unit with the

@@ -74,71 +74,56 @@ set of extraction rules, so maximum and minimum RC are the same file.
 3. Results on the current design
 --------------------------------
 
-The checks were run on the layout of the base revision as it stood while
-the top was being placed and routed. The bank and the ingress partition were
-routed, and the top had reached its clock tree. The results are listed
-below.
+The checks were run on the layouts of runs base-24-c and final-24-c, with
+the parasitics of their sign-off runs (the base ingress's from the own
+extraction of the same layout). The results of the base revision are
+listed below.
 
 =======================  ======  ================================================================
 Check                    Result  Figure
 =======================  ======  ================================================================
-scan, ``merge_bank``     PASS    4 chains of 1458 to 1459 flops, 1715 cycles each (``9_fill.v``)
-scan, ``ingress``        PASS    4 chains of 1275 to 1276 flops, 1532 cycles each (``9_fill.v``)
-scan, ``iocb_top``       PASS    24 chains of 91 to 1737 flops, 1993 cycles each, on a netlist
-                                 written from the top's ``7_clock_tree.odb`` with the
-                                 partitions' ``9_fill.v``
+scan, ``merge_bank``     PASS    4 chains of 1458 to 1459 flops, 1715 cycles each
+scan, ``ingress``        PASS    4 chains of 1275 to 1276 flops, 1532 cycles each
+scan, ``iocb_top``       PASS    24 chains of 91 to 1737 flops, 1993 cycles each
 reset from X             PASS    0 unknown control samples
-flat timing              FAIL    ``build/iocb_top/9_fill.v`` is missing
-utilization, bank        PASS    53.2 %, SLVT 0.0 % of 24627 cells
-utilization, ingress     FAIL    50.03 % against 50 %, SLVT 0.0 % of 23343 cells
-utilization, top         FAIL    ``build/iocb_top/9_fill.odb`` is missing
-latency                  PASS    worst 4 cycles over 474 lines
-idle power               FAIL    ``build/iocb_top/9_fill.v`` is missing
-IR drop sum              FAIL    ``signoff/merge_bank.toml`` adds no 2.5 mW per register file
+flat timing, func SS     PASS    setup +59.2 ps, hold +29.6 ps
+flat timing, func FF     PASS    setup +298.2 ps, hold +1.5 ps
+flat timing, shift SS    PASS    setup +725.5 ps, hold +13.1 ps
+flat timing, shift FF    PASS    setup +993.8 ps, hold +1.5 ps
+utilization, bank        PASS    53.23 %, SLVT 0.0 % of 24627 cells
+utilization, ingress     PASS    49.47 %, SLVT 0.0 % of 23463 cells
+utilization, top         PASS    widest margin 12.00 um (east of ``u_bank0``), SLVT 0.0 %
+latency                  PASS    worst 4 cycles over 487 lines of 2 runs
+idle power               PASS    0.900 mW against 21.600 mW, 4.2 %
+IR drop sum              PASS    VDD 1.18 % (top 0.91 + partition 0.27), VSS 1.21 % (0.83 + 0.38)
 =======================  ======  ================================================================
 
-The ingress partition's previous layout, with 22984 cells, measured 49.7 %
-here, and a whole sign-off run of that layout gave a ``utilisation_pct`` of
-49.71. The current layout added 359 cells and crossed the limit.
-
-The partitions were also timed and measured alone, with the same scripts
-and their own constraints, as a preview of the flat run. Their figures are
-listed below.
-
-==============  =====  ======  ==============  =============  ==========
-Level           Mode   Corner  Setup WNS (ps)  Hold WNS (ps)  Idle power
-==============  =====  ======  ==============  =============  ==========
-``merge_bank``  func   SS      46.7            24.1           5.8 %
-``merge_bank``  func   FF      183.6           9.5
-``merge_bank``  shift  SS      8796.7          24.1
-``merge_bank``  shift  FF      8933.6          9.5
-``ingress``     func   SS      33.6            36.8           2.5 %
-``ingress``     func   FF      172.9           10.3
-``ingress``     shift  SS      8783.6          36.8
-``ingress``     shift  FF      8922.9          10.3
-==============  =====  ======  ==============  =============  ==========
-
-Total negative slack was 0 in every row.
-
-The bank's idle power is 0.130 mW against 2.230 mW sustained, and the
-ingress partition's 0.181 mW against 7.190 mW. The register files are left
-out of both. On the previous ingress layout the sign-off run gave a setup
-slack of 42.7 ps and a hold slack of 7.0 ps, against 37.8 ps and 7.7 ps
-here, with the project's own extraction.
-
-The checks that can run on the final revision were run with
-``REVISION=final``, on its routed ingress partition and its patched RTL.
-Their results are listed below.
+Total negative slack was 0 in every flat timing row. The partitions alone
+gave 0.130 mW against 2.230 mW (5.8 %) in the bank and 0.181 mW against
+7.190 mW (2.5 %) in the ingress. The results of the final revision, whose
+top carries the routed hold ECO of ``eco/final``, are listed below.
 
 =======================  ======  ================================================================
 Check                    Result  Figure
 =======================  ======  ================================================================
 scan, ``ingress``        PASS    4 chains of 1389 to 1390 flops, 1646 cycles each
-utilization, ingress     PASS    55.77 % against 58 %, SLVT 0.0 % of 25969 cells
+scan, ``iocb_top``       PASS    24 chains of 91 to 1737 flops, 1993 cycles each (``10_eco.v``)
 reset from X             PASS    0 unknown control samples
-latency                  PASS    worst 4 cycles over 474 lines
-idle power, ingress      PASS    0.247 mW against 7.570 mW, 3.3 %
+flat timing, func SS     PASS    setup +36.4 ps, hold +16.0 ps
+flat timing, func FF     PASS    setup +296.5 ps, hold +6.6 ps
+flat timing, shift SS    PASS    setup +855.6 ps, hold +16.0 ps
+flat timing, shift FF    PASS    setup +1058.1 ps, hold +6.6 ps
+utilization, ingress     PASS    55.50 % against 58 %, SLVT 0.0 % of 26260 cells
+utilization, top         PASS    widest margin 12.00 um, SLVT 0.0 %
+latency                  PASS    worst 4 cycles over 487 lines of 2 runs
+idle power               PASS    0.980 mW against 22.600 mW, 4.3 %
+IR drop sum              PASS    VDD 1.19 % (top 0.91 + partition 0.27), VSS 1.21 % (0.83 + 0.38)
 =======================  ======  ================================================================
+
+Before the ECO, the final top's flat timing failed hold in shift mode by
+35.7 ps at SS and 21.4 ps at FF, from ``rst_n`` to the first stage of the
+core reset synchronizer. The layout flow gives that asynchronous input no
+hold check, so no repair saw it.
 
 4. Bad inputs
 -------------

@@ -160,23 +160,68 @@ in the last column.
      - 0 (router)
      - 47,636
      - runs.rst
+   * - base-24-c
+     - merge_bank
+     - sign-off
+     - +50.7
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 4,030 cells
+     - signoff_2.rst
+   * - base-24-c
+     - ingress
+     - sign-off
+     - +54.7
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 3,590 cells
+     - signoff_2.rst
+   * - base-24-c
+     - iocb_top
+     - sign-off
+     - +47.1
+     - 0
+     - +7.6
+     - 1 gcell at 1.01
+     - 68 (5 rules)
+     - 3,812 cells
+     - top_signoff_2.rst
+   * - final-24-c
+     - ingress
+     - sign-off
+     - +31.2
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 4,031 cells
+     - signoff_2.rst
+   * - final-24-c
+     - iocb_top
+     - sign-off without routing rules
+     - F+47.1
+     - 0
+     - F+7.6
+     - -
+     - F68 (5 rules)
+     - 47,807
+     - signoff_2.rst
 
 2. Latest runs
 --------------
 
-Runs base-24-b rebuilt every level of the base revision from commit
-``fcc4be9`` and ran the whole sign-off command on each. The bank failed only
-mutants (19 of 30) and the record, the ingress only the record. The top
-passed timing, placement, grid, macros, equivalence and power, and failed
-LVS (17 shorts between signal nets), the crossing check of ``presetn``, and
-structure, whose listed constants were added to its configuration after the
-run and passed a run of ``--only crossings,structure``. Bench, coverage,
-gatesim, power and IR passed. The router's own checker (routing rules) did
-not finish one tile in 30 minutes, which counts as a failure. DRC, mutants,
-levels and the record had not ended when this table was written.
+Runs base-24-c and final-24-c rebuilt every level with the ingress outline
+of two more rows, the partition abstracts that obstruct every routed shape,
+the reset synchronizer built from kit cells, and the top's root clock gates
+copied (``top_signoff_2.rst``). Synthesis and layout were pinned to eight
+threads. The whole sign-off runs are recorded in ``signoff_2.rst``.
 
-Runs final-24-b laid out the final ingress from the patched RTL with its pins
-copied from the base layout, and the final top on it. ``--only
-frozen,placement,slack`` on the final ingress passed placement and slack
-(setup +48.1 ps, hold +10.5 ps) and pin order, and found 34 of 785 pins on
-the west edge 1 nm wider than in the base.
+The bank, the base ingress and the final ingress gave SIGNOFF PASS. The base
+top passed every check but DRC, which found 68 violations at the partitions'
+edges. The final top, run without the routing rule check, failed DRC in the
+same way and passed every other check. Both tops hold 108,739 (base) and
+111,331 (final) cells over all levels.

@@ -96,7 +96,37 @@ north and south margins, which are now 11.244 um. Routed utilization fell
 from 50.03 % to 49.47 % in the base revision, and is 55.50 % in the final
 revision against 58 %. The derivation is in the document *Floorplan*.
 
-6. Not covered here
--------------------
+6. Routing rules
+----------------
 
-The whole sign-off runs of run base-24-c are listed in ``runs.rst``.
+The first whole run on these layouts, with the abstracts of section 2,
+found 2,396 markers in the router's rule check in the first half of the die
+alone, 2,390 of them end-of-line keep-outs at the top's landings on
+partition pins. The abstract had put the metal of the partitions' vias over
+their own pins, since vias carry no net in the DEF reader. A via's metal now
+takes the net of the pin whose metal it touches.
+
+On the next layout the check tiles the die twice, at 17 um and at 21.3 um.
+The first tiling reported 20 markers on 16 nets of the top's own routing,
+the second 7 on other nets, for example::
+
+   violation type: Lef58EolKeepOut
+        srcs: net:net6006 net:net6044
+        bbox = (65.9830, 1.9440) - (65.9830, 1.9620) on Layer M2
+
+The check passed all six items of the routing group with these reports.
+The routed ECO stage (``flow/eco.tcl``) was also tried on the 16 nets of the
+first tiling, on a copy of the layout: a run of ``--only routing`` on it
+reported none in the first half and 6 in the second on three nets before it
+was stopped. The base revision's ECO list is left empty, so that the layout
+that make builds is the one that had the whole run.
+
+7. Final top
+------------
+
+The final top's flat timing failed hold in shift mode by 35.7 ps from
+``rst_n`` to the core reset synchronizer's first stage, which the tree
+clocks 78 ps after the mean. The flow gives that asynchronous input no hold
+check. The same ECO stage puts four BUFx2 ahead of that pin in the final
+revision (``eco/final/hold_pins.txt``), after which flat timing passes in
+both modes (shift hold +16.0 ps at SS, +6.6 ps at FF).
