@@ -12,6 +12,29 @@ import pya
 # signal pin gets its layer's obstructions cleared within clearance um.
 clear = int(round(float(clearance) * 1000))
 text = open(lef).read()
+width, height = [int(round(float(value) * 1000))
+                 for value in re.search(r"\n\s*SIZE ([\d.]+) BY ([\d.]+)", text).groups()]
+outline = pya.Box(0, 0, width, height)
+
+
+def cleared(box):
+    """A pin's clearance: its sides and the edge that it stands on, but not
+    inwards past its inner end, where the top's wires landed beside the
+    partition's own vias on the pin"""
+    grown = box.enlarged(clear, clear)
+    if box.left == 0:
+        grown.right = box.right
+    elif box.right == width:
+        grown.left = box.left
+    elif box.bottom == 0:
+        grown.top = box.top
+    elif box.top == height:
+        grown.bottom = box.bottom
+    return grown & outline
+
+
+# Metal layers in their order
+metals = ["M%d" % number for number in range(1, 10)]
 
 # Signal pins by layer and by net, in nm
 pins = {}
@@ -29,7 +52,7 @@ for name, body in re.findall(r"\n  PIN (\S+)\n(.*?)\n  END \1", text, re.S):
         found = re.match(r"\s*RECT\s+([\d.\-]+) ([\d.\-]+) ([\d.\-]+) ([\d.\-]+)", line)
         if found and layer:
             x1, y1, x2, y2 = [int(round(float(value) * 1000)) for value in found.groups()]
-            box = pya.Box(x1, y1, x2, y2).enlarged(clear, clear)
+            box = cleared(pya.Box(x1, y1, x2, y2))
             pins.setdefault(layer, pya.Region()).insert(box)
             pin_boxes.setdefault((name, layer), pya.Region()).insert(box)
             pin_shapes.append((name, layer, pya.Box(x1, y1, x2, y2), box))
@@ -144,24 +167,70 @@ for layer, box, net in drawn:
             piece -= pya.Region(clear_box)
     routed.setdefault(layer, pya.Region()).insert(piece)
 
+# ----------------------------------------------------------------------------
+# Landings from the layers next to a pin
+# ----------------------------------------------------------------------------
+
+# The partition's own wire reaches each pin through a via on the pin. A via
+# of the top onto the same pin stood 11 to 30 nm from it, where the deck
+# wants 33 (V4 and V5), and the top's wires beside the pins broke the M3
+# corner and M6 end rules. The metal layers below and above each pin are
+# obstructed over the pin and its clearance, so that the top reaches the
+# pin on the pin's own layer from outside the partition.
+#
+# The pin's own layer is obstructed behind its inner end too: reaching the
+# pin from inside the partition, a wire of the top broke spacing with the
+# partition's wires between the pins.
+def behind(box):
+    if box.left == 0:
+        return pya.Box(box.right, box.bottom, box.right + clear, box.top)
+    if box.right == width:
+        return pya.Box(box.left - clear, box.bottom, box.left, box.top)
+    if box.bottom == 0:
+        return pya.Box(box.left, box.top, box.right, box.top + clear)
+    if box.top == height:
+        return pya.Box(box.left, box.bottom - clear, box.right, box.bottom)
+    return None
+
+
+landing = {}
+for pin, layer, pin_box, clear_box in pin_shapes:
+    if layer not in metals:
+        continue
+    if behind(pin_box) is not None:
+        landing.setdefault(layer, pya.Region()).insert(behind(pin_box))
+    index = metals.index(layer)
+    for neighbour in metals[max(index - 1, 0):index] + metals[index + 1:index + 2]:
+        landing.setdefault(neighbour, pya.Region()).insert(pin_box.enlarged(clear, clear) & outline)
+for layer in metals:
+    if layer in landing and layer not in layers:
+        layers.append(layer)
+        shapes[layer] = pya.Region()
+
 lines = ["\n  OBS"]
-cleared = 0
+cleared_area = 0
 added = 0
+landed = 0
 for layer in layers:
     region = shapes[layer].merged()
     if layer in pins:
         before = region.area()
         region = region - pins[layer]
-        cleared += before - region.area()
+        cleared_area += before - region.area()
     if layer in routed:
         before = region.area()
         region = (region + routed[layer]).merged()
         added += region.area() - before
+    if layer in landing:
+        before = region.area()
+        region = (region + landing[layer]).merged()
+        landed += region.area() - before
     lines.append("    LAYER %s ;" % layer)
     for box in region.decompose_trapezoids():
         box = box.bbox()
         lines.append("     RECT  %.3f %.3f %.3f %.3f ;" % (box.left / 1000.0, box.bottom / 1000.0,
                                                         box.right / 1000.0, box.top / 1000.0))
 open(lef, "w").write(text[:start] + "\n".join(lines) + text[end:])
-print("abstract_pins: %s, %.2f um2 cleared beside %d pin layers, %.2f um2 of routed shapes added"
-      % (lef, cleared / 1e6, len(pins), added / 1e6))
+print("abstract_pins: %s, %.2f um2 cleared beside %d pin layers, %.2f um2 of routed shapes added, "
+      "%.2f um2 obstructed over the pins on the layers next to them"
+      % (lef, cleared_area / 1e6, len(pins), added / 1e6, landed / 1e6))

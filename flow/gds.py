@@ -44,5 +44,9 @@ for cell in layout.top_cells():
     if cell.cell_index() != top_cell.cell_index():
         cell.prune_cell()
 
-layout.write(gds_file)
+# No time stamps, so that the same layout gives the same file, which sign-off
+# identifies by its hash
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(gds_file, options)
 print("gds: wrote " + gds_file)

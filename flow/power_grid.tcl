@@ -78,6 +78,46 @@ pdngen
 foreach obstruction $keep_off {
   odb::dbObstruction_destroy $obstruction
 }
+
+# The register file's LEF brings its M4 supply stripes to 24 nm of its
+# signal pins, and its layout is an empty cell. A grid via on a stripe there
+# put its M4 37 nm from the end of a wire that lands on a pin, where the
+# deck wants 40. Supply vias within pin_via_keepout um of a macro's signal
+# pin are left out; the straps further in feed each stripe.
+proc drop_vias_beside_pins {keepout} {
+  set block [ord::get_db_block]
+  set margin [expr {round($keepout * [$block getDbUnitsPerMicron])}]
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
+      set box [$iterm getBBox]
+      lappend pins [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                         [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+  }
+  set dropped 0
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia]} continue
+        foreach pin $pins {
+          lassign $pin x1 y1 x2 y2
+          if {[$sbox xMax] > $x1 && [$sbox xMin] < $x2 && [$sbox yMax] > $y1 && [$sbox yMin] < $y2} {
+            odb::dbSBox_destroy $sbox
+            incr dropped
+            break
+          }
+        }
+      }
+    }
+  }
+  puts "power_grid: $dropped supply vias left out beside macro signal pins"
+}
+if {$macro_style eq "bank"} {
+  drop_vias_beside_pins $pin_via_keepout
+}
 check_power_grid -net VDD
 check_power_grid -net VSS
 save_stage 2_power_grid

@@ -20,6 +20,8 @@ set macro_style      bank
 set macro_orient     R0
 set macro_pin_halo     4.320
 set macro_halo         1.080
+# Supply vias are kept this far (um) from the register files' signal pins
+set pin_via_keepout    0.200
 set macro_east_space   5.400
 
 # Pin sides by interface (frame of bank0 and bank1; banks 2 and 3 are
