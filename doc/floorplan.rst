@@ -70,9 +70,15 @@ global route overflowed. Their obstructions are cleared 0.1 um beside each
 signal pin, where the grown wires of neighbouring pins would else reach
 over the pin, and every routed signal shape of the partition is then
 obstructed as drawn, the pin's own net aside within that clearance. The
-abstracts obstruct no cut layer, and the top's vias beside the partitions'
-own vias at the pin edges break the V4 and V5 spacing (an open item of the
-README). The top's own supply straps are kept off the strips.
+clearance covers a pin's sides and the edge that it stands on, not the
+partition's side of its inner end. The metal layers below and above each
+pin are obstructed over the pin and its clearance, and the pin's own layer
+behind its inner end, so that the top reaches each pin on the pin's layer
+from outside the partition: a via of the top onto a pin had stood 11 to
+30 nm from the partition's own via on it, against 33 nm, and wires of the
+top between the pins broke the M3 corner and M6 end rules
+(``runs/top_signoff_3.rst``). The top's own supply straps are kept off the
+strips.
 
 The units of the top are held to their margins by regions during global
 placement, found by their instance names. A cell joins the unit with the

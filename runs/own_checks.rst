@@ -74,34 +74,34 @@ set of extraction rules, so maximum and minimum RC are the same file.
 3. Results on the current design
 --------------------------------
 
-The checks were run on the layouts of runs base-24-c and final-24-c, with
-the parasitics of their sign-off runs (the base ingress's from the own
-extraction of the same layout). The results of the base revision are
-listed below.
+The checks were run on the layouts of runs base-24-d and final-24-d, with
+the parasitics of their sign-off runs. The results of the base revision,
+whose top carries the routed hold ECO of ``flow/eco``, are listed below.
 
 =======================  ======  ================================================================
 Check                    Result  Figure
 =======================  ======  ================================================================
 scan, ``merge_bank``     PASS    4 chains of 1458 to 1459 flops, 1715 cycles each
 scan, ``ingress``        PASS    4 chains of 1275 to 1276 flops, 1532 cycles each
-scan, ``iocb_top``       PASS    24 chains of 91 to 1737 flops, 1993 cycles each
+scan, ``iocb_top``       PASS    24 chains of 91 to 1737 flops, 1993 cycles each (``10_eco.v``)
 reset from X             PASS    0 unknown control samples
-flat timing, func SS     PASS    setup +59.2 ps, hold +29.6 ps
-flat timing, func FF     PASS    setup +298.2 ps, hold +1.5 ps
-flat timing, shift SS    PASS    setup +725.5 ps, hold +13.1 ps
-flat timing, shift FF    PASS    setup +993.8 ps, hold +1.5 ps
-utilization, bank        PASS    53.23 %, SLVT 0.0 % of 24627 cells
+flat timing, func SS     PASS    setup +63.0 ps, hold +20.4 ps
+flat timing, func FF     PASS    setup +290.6 ps, hold +2.3 ps
+flat timing, shift SS    PASS    setup +734.1 ps, hold +20.4 ps
+flat timing, shift FF    PASS    setup +1005.0 ps, hold +2.3 ps
+utilization, bank        PASS    53.22 %, SLVT 0.0 % of 24623 cells
 utilization, ingress     PASS    49.47 %, SLVT 0.0 % of 23463 cells
 utilization, top         PASS    widest margin 12.00 um (east of ``u_bank0``), SLVT 0.0 %
 latency                  PASS    worst 4 cycles over 487 lines of 2 runs
-idle power               PASS    0.900 mW against 21.600 mW, 4.2 %
-IR drop sum              PASS    VDD 1.18 % (top 0.91 + partition 0.27), VSS 1.21 % (0.83 + 0.38)
+idle power               PASS    0.890 mW against 21.800 mW, 4.1 %
+IR drop sum              open    not run: the top's sign-off run was stopped before its report
 =======================  ======  ================================================================
 
-Total negative slack was 0 in every flat timing row. The partitions alone
-gave 0.130 mW against 2.230 mW (5.8 %) in the bank and 0.181 mW against
-7.190 mW (2.5 %) in the ingress. The results of the final revision, whose
-top carries the routed hold ECO of ``eco/final``, are listed below.
+Total negative slack was 0 in every flat timing row. Before the base top's
+ECO, flat timing failed hold in shift mode at FF by 1.1 ps, from ``rst_n``
+to the first stage of the core reset synchronizer. The results of the final
+revision, whose top carries the routed hold ECO of ``eco/final``, are
+listed below.
 
 =======================  ======  ================================================================
 Check                    Result  Figure
@@ -109,21 +109,26 @@ Check                    Result  Figure
 scan, ``ingress``        PASS    4 chains of 1389 to 1390 flops, 1646 cycles each
 scan, ``iocb_top``       PASS    24 chains of 91 to 1737 flops, 1993 cycles each (``10_eco.v``)
 reset from X             PASS    0 unknown control samples
-flat timing, func SS     PASS    setup +36.4 ps, hold +16.0 ps
-flat timing, func FF     PASS    setup +296.5 ps, hold +6.6 ps
-flat timing, shift SS    PASS    setup +855.6 ps, hold +16.0 ps
-flat timing, shift FF    PASS    setup +1058.1 ps, hold +6.6 ps
+flat timing, func SS     PASS    setup +36.4 ps, hold +25.2 ps
+flat timing, func FF     FAIL    setup +297.8 ps, hold -0.9 ps, TNS -6.1 ps
+flat timing, shift SS    PASS    setup +837.6 ps, hold +22.7 ps
+flat timing, shift FF    FAIL    setup +1046.8 ps, hold -0.9 ps, TNS -6.1 ps
 utilization, ingress     PASS    55.50 % against 58 %, SLVT 0.0 % of 26260 cells
-utilization, top         PASS    widest margin 12.00 um, SLVT 0.0 %
+utilization, top         PASS    widest margin 12.00 um, SLVT 0.0 % of 27406 cells
 latency                  PASS    worst 4 cycles over 487 lines of 2 runs
-idle power               PASS    0.980 mW against 22.600 mW, 4.3 %
-IR drop sum              PASS    VDD 1.19 % (top 0.91 + partition 0.27), VSS 1.21 % (0.83 + 0.38)
+idle power               PASS    0.970 mW against 22.200 mW, 4.4 %
+IR drop sum              open    not run: the top's sign-off run was stopped before its report
 =======================  ======  ================================================================
 
-Before the ECO, the final top's flat timing failed hold in shift mode by
-35.7 ps at SS and 21.4 ps at FF, from ``rst_n`` to the first stage of the
-core reset synchronizer. The layout flow gives that asynchronous input no
-hold check, so no repair saw it.
+The final top's flat timing misses hold at FF, in both modes, on 16
+registers of ``u_south.u_w_slice.main_data`` by 0.03 to 0.92 ps, on paths
+from the ``s_wdata`` inputs. It is a listed miss of the final revision. A
+routed ECO with one BUFx2 ahead of each of the 38 register inputs that flat
+timing gave less than 2 ps of hold, made on a scratch copy of the final
+top with the ECO stage of the flow and timed on the project's own
+extraction, gave hold +2.1 ps at FF and setup +36.4 ps at SS with the
+router's check clean; it is not in the flow yet, since the final top's
+sign-off run was made on the layout without it.
 
 4. Bad inputs
 -------------
@@ -188,29 +193,14 @@ case was made again by deleting the figure from the latency run's log.
 5. Open items
 -------------
 
-The top was not routed during these runs, so flat timing, the top's
-utilization and margins, and the idle power ratio of exit criterion 3 failed
-for a missing input. The flat run was tried on the top after its clock
-tree, with the partitions' routed netlists and parasitics, to prove the
-linking by instance path; its figures have no meaning without the top's own
-parasitics.
+The final top's flat timing misses hold at FF by up to 0.92 ps (section 3).
 
-The ingress partition is over its utilization limit by 0.03 points.
-
-No sign-off run of every level has passed, so the IR drop sum has no drops
-to read. It also fails because the bank's sign-off configuration does not
-yet add 2.5 mW to each register file (``[power]`` ``macro_mw``), which
-DR-10 asks for. The reading of the drop by rail from the ``ir`` items of
-``report.json`` has been tried only on the case files, because the one
-sign-off run that reached ``ir`` stopped before it (the bench of the
-ingress run could not find the register file's model).
-
-``make signoff`` has not been run whole. The sign-off runs are named as
-their configurations name them (``merge_bank``, ``ingress-base``,
-``iocb_top-base``), because the top's configuration reads the ingress run
-there. With ``REVISION=final`` the partition with a revision is read from
-``build/final``, the ingress limit is 58 %, and the RTL checks read
-``designs/iocb_top_final.json``. The final top is not laid out yet.
+``make signoff`` has not been run whole as one command; its steps were run
+one by one. The sign-off runs are named as their configurations name them
+(``merge_bank``, ``ingress-base``, ``iocb_top-base``), because the top's
+configuration reads the partitions' runs there. With ``REVISION=final`` the
+partition with a revision is read from ``build/final``, the ingress limit is
+58 %, and the RTL checks read ``designs/iocb_top_final.json``.
 
 The RTL's ``no_overflow`` assertion in ``iocb_write_buffer`` fires in the
 first two cycles of a four-state run from X, because its disable condition
@@ -220,5 +210,3 @@ accept such failures only within the first 32 cycles.
 
 The latency figure is read from RTL runs. The idle power comes from a
 zero-delay simulation at the typical corner, so glitches are not counted.
-The top's chains were checked before routing, and a routed top must be
-checked again.

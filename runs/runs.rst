@@ -203,25 +203,74 @@ in the last column.
    * - final-24-c
      - iocb_top
      - sign-off without routing rules
-     - F+47.1
+     - +50.4
      - 0
-     - F+7.6
+     - +9.9
      - -
-     - F68 (5 rules)
+     - 55 (4 rules)
      - 47,807
      - signoff_2.rst
+   * - base-24-d
+     - merge_bank
+     - sign-off
+     - +51.2
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 4,030 cells
+     - top_signoff_3.rst
+   * - base-24-d
+     - ingress
+     - sign-off
+     - +54.7
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 3,590 cells
+     - top_signoff_3.rst
+   * - base-24-d
+     - iocb_top
+     - sign-off, stopped unfinished
+     - +52.8
+     - 0
+     - +9.6
+     - 1 gcell at 1.09
+     - -
+     - -
+     - top_signoff_3.rst
+   * - final-24-d
+     - ingress
+     - sign-off
+     - +31.2
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - -
+     - top_signoff_3.rst
+   * - final-24-d
+     - iocb_top
+     - sign-off, stopped unfinished
+     - +45.9
+     - 0
+     - +6.5
+     - -
+     - -
+     - -
+     - top_signoff_3.rst
 
 2. Latest runs
 --------------
 
-Runs base-24-c and final-24-c rebuilt every level with the ingress outline
-of two more rows, the partition abstracts that obstruct every routed shape,
-the reset synchronizer built from kit cells, and the top's root clock gates
-copied (``top_signoff_2.rst``). Synthesis and layout were pinned to eight
-threads. The whole sign-off runs are recorded in ``signoff_2.rst``.
-
-The bank, the base ingress and the final ingress gave SIGNOFF PASS. The base
-top passed every check but DRC, which found 68 violations at the partitions'
-edges. The final top, run without the routing rule check, failed DRC in the
-same way and passed every other check. Both tops hold 108,739 (base) and
-111,331 (final) cells over all levels.
+Runs base-24-d and final-24-d, from commit ``01b1af7``, rebuilt every level
+with partition abstracts that make the top reach each pin on its own layer
+from outside, a bank grid without supply vias beside the register files'
+pins, GDS files without time stamps, and two hold buffers in the base top's
+routed ECO (``top_signoff_3.rst``). The bank, the base ingress and the
+final ingress gave SIGNOFF PASS. The whole runs of both tops were stopped
+unfinished, after every check that had ended had passed; routing rules and
+DRC had not ended in either. The tops' router left no violation, and the
+own checks pass but for the final top's flat hold at FF (-0.9 ps) and the
+IR drop sum, which needs the tops' reports.
