@@ -130,8 +130,7 @@ bank's DRC ran on 36 of its 105 windows and found nothing.
 
 The whole runs of the top, ``-D rev=base`` and ``-D rev=final`` with
 ``--record``, ran side by side with ``-j 4`` each, and were stopped
-unfinished when the session's time for runs ended: the base after about
-3 h 20 min, the final after about 3 h 35 min. Neither gave a verdict, and
+unfinished when the session's time for runs ended: the base after 3 h 17 min, the final after 3 h 32 min. Neither gave a verdict, and
 neither wrote its report or its record. The checks that had ended by then
 all passed:
 
@@ -144,8 +143,8 @@ all passed:
           rtl, macros, bench, power, exceptions, clocks, constrained, sdc,
           coverage, ir
 
-The routing rule check of each was on its fifth tile, and DRC had run on
-24 (final) and 7 (base) of its 116 windows; the markers written for those
+The routing rule check of each was on its sixth tile, and DRC had run on
+27 (final) and 8 (base) of its 116 windows; the markers written for those
 windows hold none of the five rules above. That is no DRC verdict. The
 worst slacks in the runs' timing reports were:
 
