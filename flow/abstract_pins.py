@@ -81,9 +81,10 @@ for line in text[start:end].split("\n"):
 
 # The abstract writer leaves out the router's patches and the metal of vias
 # next to the pins, and the top's router then ran wires through them (17
-# shorts at the bank edges). Every routed signal shape of the partition is
-# obstructed as drawn. Only a pin's own net is left open inside its
-# clearance, so that the top can land on the pin. Vias come without a net,
+# shorts at the bank edges). Every routed signal and supply shape of the
+# partition is obstructed as drawn. Only a pin's own net is left open within
+# the clearance of the pin, on all its sides, so that the top can land on
+# the pin. Vias come without a net,
 # so a via's metal takes the net of the pin whose own wires or pin shape it
 # touches; left in, it lay over its own pin and the top's landings broke the
 # end-of-line rules at over 2,000 pins.
@@ -94,7 +95,7 @@ options.lefdef_config.lef_files = lefs.split()
 options.lefdef_config.macro_resolution_mode = 2
 options.lefdef_config.produce_net_names = True
 options.lefdef_config.net_property_name = "NET"
-options.lefdef_config.produce_special_routing = False
+options.lefdef_config.produce_special_routing = True
 options.lefdef_config.produce_placement_blockages = False
 options.lefdef_config.produce_regions = False
 options.lefdef_config.produce_obstructions = False
@@ -134,8 +135,9 @@ for layer_index in layout.layer_indexes():
 grid_step = 2000
 near = {}
 for index, (pin, layer, pin_box, clear_box) in enumerate(pin_shapes):
-    for gx in range(clear_box.left // grid_step, clear_box.right // grid_step + 1):
-        for gy in range(clear_box.bottom // grid_step, clear_box.top // grid_step + 1):
+    reach = pin_box.enlarged(clear, clear)
+    for gx in range(reach.left // grid_step, reach.right // grid_step + 1):
+        for gy in range(reach.bottom // grid_step, reach.top // grid_step + 1):
             near.setdefault((layer, gx, gy), []).append(index)
 own = [pya.Region(pin_box) for pin, layer, pin_box, clear_box in pin_shapes]
 for layer, box, net in drawn:
@@ -145,7 +147,7 @@ for layer, box, net in drawn:
         for gy in range(box.bottom // grid_step, box.top // grid_step + 1):
             for index in near.get((layer, gx, gy), []):
                 pin, pin_layer, pin_box, clear_box = pin_shapes[index]
-                if pin_net.get(pin, pin) == net and box.touches(clear_box):
+                if pin_net.get(pin, pin) == net and box.touches(pin_box.enlarged(clear, clear)):
                     own[index].insert(box)
 
 routed = {}
@@ -157,14 +159,18 @@ for layer, box, net in drawn:
             candidates.update(near.get((layer, gx, gy), []))
     for index in candidates:
         pin, pin_layer, pin_box, clear_box = pin_shapes[index]
-        if not box.touches(clear_box):
+        if not box.touches(pin_box.enlarged(clear, clear)):
             continue
         if net is None:
             mine = not own[index].interacting(pya.Region(box)).is_empty()
         else:
             mine = pin_net.get(pin, pin) == net
         if mine:
-            piece -= pya.Region(clear_box)
+            # Open on every side of the pin, its inner end too: the net's own
+            # metal that reaches past the inner end (the partition's via on
+            # the pin), left in, stood against the end of every top wire that
+            # lands on the pin, which the router's rule check marks
+            piece -= pya.Region(pin_box.enlarged(clear, clear) & outline)
     routed.setdefault(layer, pya.Region()).insert(piece)
 
 # ----------------------------------------------------------------------------
@@ -180,28 +186,53 @@ for layer, box, net in drawn:
 #
 # The pin's own layer is obstructed behind its inner end too: reaching the
 # pin from inside the partition, a wire of the top broke spacing with the
-# partition's wires between the pins.
+# partition's wires between the pins. That obstruction leaves a notch free
+# beyond the inner end, longer than the layers' end-of-line keep-out
+# (0.048 um forward, 0.024 to 0.032 um to the side, M4 to M7): abutting the
+# pin, it put a keep-out marker at each wire end of the top that lands on a
+# pin, about 1,700 in the router's rule check of the top. The grown shapes
+# of the abstract writer are cut away in the notch too; the partition's own
+# shapes there are obstructed as drawn (routed shapes, above).
+notch_length = 50
+notch_side = 35
+
+
 def behind(box):
+    """The obstruction behind a pin's inner end and the notch left free in it"""
     if box.left == 0:
-        return pya.Box(box.right, box.bottom, box.right + clear, box.top)
-    if box.right == width:
-        return pya.Box(box.left - clear, box.bottom, box.left, box.top)
-    if box.bottom == 0:
-        return pya.Box(box.left, box.top, box.right, box.top + clear)
-    if box.top == height:
-        return pya.Box(box.left, box.bottom - clear, box.right, box.bottom)
-    return None
+        frame = pya.Box(box.right, box.bottom - clear, box.right + notch_length + clear, box.top + clear)
+        notch = pya.Box(box.right, box.bottom - notch_side, box.right + notch_length, box.top + notch_side)
+    elif box.right == width:
+        frame = pya.Box(box.left - notch_length - clear, box.bottom - clear, box.left, box.top + clear)
+        notch = pya.Box(box.left - notch_length, box.bottom - notch_side, box.left, box.top + notch_side)
+    elif box.bottom == 0:
+        frame = pya.Box(box.left - clear, box.top, box.right + clear, box.top + notch_length + clear)
+        notch = pya.Box(box.left - notch_side, box.top, box.right + notch_side, box.top + notch_length)
+    elif box.top == height:
+        frame = pya.Box(box.left - clear, box.bottom - notch_length - clear, box.right + clear, box.bottom)
+        notch = pya.Box(box.left - notch_side, box.bottom - notch_length, box.right + notch_side, box.bottom)
+    else:
+        return None
+    return frame & outline, notch & outline
 
 
 landing = {}
+frames = {}
+notches = {}
 for pin, layer, pin_box, clear_box in pin_shapes:
     if layer not in metals:
         continue
     if behind(pin_box) is not None:
-        landing.setdefault(layer, pya.Region()).insert(behind(pin_box))
+        frame, notch = behind(pin_box)
+        frames.setdefault(layer, pya.Region()).insert(frame)
+        notches.setdefault(layer, pya.Region()).insert(notch)
+        notches[layer].insert(pin_box.enlarged(notch_side, notch_side) & outline)
     index = metals.index(layer)
     for neighbour in metals[max(index - 1, 0):index] + metals[index + 1:index + 2]:
         landing.setdefault(neighbour, pya.Region()).insert(pin_box.enlarged(clear, clear) & outline)
+# No pin's notch, nor a pin and its sides, lies under a neighbour's frame
+for layer in frames:
+    landing.setdefault(layer, pya.Region()).insert(frames[layer] - notches[layer])
 for layer in metals:
     if layer in landing and layer not in layers:
         layers.append(layer)
@@ -216,6 +247,8 @@ for layer in layers:
     if layer in pins:
         before = region.area()
         region = region - pins[layer]
+        if layer in notches:
+            region = region - notches[layer]
         cleared_area += before - region.area()
     if layer in routed:
         before = region.area()
