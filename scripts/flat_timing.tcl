@@ -85,8 +85,9 @@ if {[catch read_design message]} { fail $message }
 # Slack
 # ----------------------------------------------------------------------------
 
+# Read to 0.001 ps, so that a slack that rounds to -0.0 still fails
 proc figure {command} {
-  with_output_to_variable text { {*}$command -digits 1 }
+  with_output_to_variable text { {*}$command -digits 3 }
   if {![regexp {(-?[0-9.]+(e[-+]?[0-9]+)?)\s*$} [string trim $text] -> value]} {
     fail "cannot read '$text' from $command"
   }
@@ -106,9 +107,9 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
 # A few drivers of unused outputs carry no parasitics; more means a lost SPEF
 if {$unannotated > 100} { fail "$unannotated drivers without parasitics" }
 
-set figures "setup WNS $setup_wns ps TNS $setup_tns ps, hold WNS $hold_wns ps TNS $hold_tns ps, $unannotated drivers without parasitics ([llength $levels] levels, parasitics from [join [lsort -unique [lmap {name files} $sources { expr {[string match build/signoff/* [lindex $files 1]] ? "sign-off" : "own extraction"} }]] { and }])"
+set figures "setup WNS [format %.1f $setup_wns] ps TNS [format %.1f $setup_tns] ps, hold WNS [format %.3f $hold_wns] ps TNS [format %.3f $hold_tns] ps, $unannotated drivers without parasitics ([llength $levels] levels, parasitics from [join [lsort -unique [lmap {name files} $sources { expr {[string match build/signoff/* [lindex $files 1]] ? "sign-off" : "own extraction"} }]] { and }])"
 if {$setup_wns < 0 || $hold_wns < 0} {
-  report_checks -path_delay [expr {$setup_wns < 0 ? "max" : "min"}] -digits 1
+  report_checks -path_delay [expr {$setup_wns < 0 ? "max" : "min"}] -digits 3 -group_path_count 20 -endpoint_path_count 1
   fail $figures
 }
 puts "$tag: PASS $figures"
