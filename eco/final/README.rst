@@ -67,9 +67,26 @@ pins, legalizes them, routes the changed nets again, refills and extracts.
 Its DEF and netlist become the final layout's, and the hand-off views of the
 final revision are written from it (``make final-handoff``).
 
-The list holds one entry. In the final top, the first stage of the core
-reset synchronizer is clocked 78 ps after the mean arrival, and its input
-from the ``rst_n`` pin missed hold in shift mode by 35.7 ps at SS and
-21.4 ps at FF in the flat timing of the final revision. The layout flow
-leaves that path without a hold check, because the reset is asynchronous in
-functional mode. Four BUFx2 cells now stand ahead of that pin.
+The list holds three groups of entries:
+
+- In the final top, the first stage of the core reset synchronizer is
+  clocked 78 ps after the mean arrival, and its input from the ``rst_n``
+  pin missed hold in shift mode by 35.7 ps at SS and 21.4 ps at FF in the
+  flat timing of the final revision. The layout flow leaves that path
+  without a hold check, because the reset is asynchronous in functional
+  mode. Four BUFx2 cells stand ahead of that pin.
+- The final top of run final-24-d missed flat hold at FF by 0.9 ps at 16
+  registers of the south write slice, fed from the ``s_wdata`` inputs. One
+  BUFx2 stands ahead of each register input of that layout that had less
+  than 2 ps of flat hold slack at FF: 37 of the write slice's data register
+  and one of the south AW length register.
+- Laid out again on the abstracts of run 24-e, the final top with those
+  entries missed flat hold at FF by 0.047 ps at the write slice's skid
+  register. One BUFx2 more stands ahead of each of the 10 register inputs
+  with less than 2 ps there: nine of the write slice's skid register and one
+  of the AW slice's. Flat hold at FF is then +2.0 ps (own check flat_timing,
+  run final-24-e).
+
+Each group was read from the own flat timing check of the layout named, with
+every partition's routed netlist and parasitics; the ECO stage then
+legalized and routed the buffers with no router violation.
