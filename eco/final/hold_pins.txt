@@ -68,3 +68,26 @@ u_south.u_w_slice.skid_data[48]$_DFF_P_/D   BUFx2_ASAP7_75t_R   1
 u_south.u_w_slice.skid_data[52]$_DFF_P_/D   BUFx2_ASAP7_75t_R   1
 u_south.u_w_slice.skid_data[71]$_DFF_P_/D   BUFx2_ASAP7_75t_R   1
 u_south.u_w_slice.skid_data[95]$_DFF_P_/D   BUFx2_ASAP7_75t_R   1
+#
+# The final top's sign-off extraction read these input paths about 2.5 ps
+# shorter than the flow's own: with it, flat hold at FF was -0.607 ps at the
+# write slice's skid register. One BUFx2 more ahead of each register input
+# with less than 3 ps on those parasitics: 17 pins, 12 of the AW slice's
+# skid register and 5 of the write slice's.
+u_south.u_aw_slice.skid_data[11]$_DFF_P_/D   BUFx2_ASAP7_75t_R   1
+u_south.u_aw_slice.skid_data[15]$_DFF_P_/D   BUFx2_ASAP7_75t_R   1
+u_south.u_aw_slice.skid_data[47]$_DFF_P_/D   BUFx2_ASAP7_75t_R   1
+u_south.u_aw_slice.skid_data[49]$_DFF_P_/D   BUFx2_ASAP7_75t_R   1
+u_south.u_aw_slice.skid_data[51]$_DFF_P_/D   BUFx2_ASAP7_75t_R   1
+u_south.u_aw_slice.skid_data[55]$_DFF_P_/D   BUFx2_ASAP7_75t_R   1
+u_south.u_aw_slice.skid_data[58]$_DFF_P_/D   BUFx2_ASAP7_75t_R   1
+u_south.u_aw_slice.skid_data[59]$_DFF_P_/D   BUFx2_ASAP7_75t_R   1
+u_south.u_aw_slice.skid_data[67]$_DFF_P_/D   BUFx2_ASAP7_75t_R   1
+u_south.u_aw_slice.skid_data[71]$_DFF_P_/D   BUFx2_ASAP7_75t_R   1
+u_south.u_aw_slice.skid_data[72]$_DFF_P_/D   BUFx2_ASAP7_75t_R   1
+u_south.u_aw_slice.skid_data[75]$_DFF_P_/D   BUFx2_ASAP7_75t_R   1
+u_south.u_w_slice.skid_data[0]$_DFF_P_/D   BUFx2_ASAP7_75t_R   1
+u_south.u_w_slice.skid_data[37]$_DFF_P_/D   BUFx2_ASAP7_75t_R   1
+u_south.u_w_slice.skid_data[38]$_DFF_P_/D   BUFx2_ASAP7_75t_R   1
+u_south.u_w_slice.skid_data[39]$_DFF_P_/D   BUFx2_ASAP7_75t_R   1
+u_south.u_w_slice.skid_data[6]$_DFF_P_/D   BUFx2_ASAP7_75t_R   1
