@@ -316,7 +316,8 @@ any access while the core is in reset  ends in its first access cycle, ``apb_psl
 Unmapped addresses are 0x014 to 0x0FC, 0x108 to 0x1FC apart from the meters of
 the final revision, and 0x200 to 0xFFC. An access may have wait states while it
 crosses into the core domain. While the core is out of reset, every access ends
-within 16 ``pclk`` cycles of its setup phase.
+within 16 ``pclk`` cycles of its setup phase. ``apb_prdata`` changes only in the
+cycle in which ``apb_pready`` is high, and holds its value between transfers.
 
 Where Requests Meet
 ===================

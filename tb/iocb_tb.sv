@@ -234,6 +234,23 @@ module iocb_tb;
     .pwdata(apb_pwdata), .pstrb(apb_pstrb), .pprot(apb_pprot),
     .prdata(apb_prdata), .pready(apb_pready), .pslverr(apb_pslverr));
 
+  // apb_prdata changes only in a cycle with apb_pready high, and holds its
+  // value between transfers (interface notes, APB slave)
+  logic [31:0] prdata_seen;
+  logic        prdata_known = 1'b0;
+
+  always @(posedge pclk) begin
+    if (!presetn) begin
+      prdata_known <= 1'b0;
+    end else begin
+      if (prdata_known && !apb_pready && apb_prdata !== prdata_seen)
+        bench_error($sformatf("apb_prdata changed from %h to %h in a cycle without apb_pready",
+                              prdata_seen, apb_prdata));
+      prdata_seen  <= apb_prdata;
+      prdata_known <= 1'b1;
+    end
+  end
+
   iocb_tb_scoreboard u_scoreboard (
     .clk(clk), .rst_n(rst_n), .port_enable_shadow(port_enable_shadow), .drain_shadow(drain_shadow),
     .s_awvalid(s_awvalid), .s_awready(s_awready), .s_aw(s_aw),
