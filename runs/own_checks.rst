@@ -74,9 +74,12 @@ set of extraction rules, so maximum and minimum RC are the same file.
 3. Results on the current design
 --------------------------------
 
-The checks were run on the layouts of runs base-24-d and final-24-d, with
-the parasitics of their sign-off runs. The results of the base revision,
-whose top carries the routed hold ECO of ``flow/eco``, are listed below.
+The checks were run on the layouts of runs base-24-e and final-24-e
+(``top_signoff_4.rst``), with the parasitics of their sign-off runs. The
+flat timing check reads its slacks to 0.001 ps since this pass; before, it
+compared the figure rounded to 0.1 ps, and a hold slack of -0.047 ps passed
+as -0.0. The results of the base revision, whose top carries the routed
+hold ECO of ``flow/eco``, are listed below.
 
 =======================  ======  ================================================================
 Check                    Result  Figure
@@ -85,50 +88,23 @@ scan, ``merge_bank``     PASS    4 chains of 1458 to 1459 flops, 1715 cycles eac
 scan, ``ingress``        PASS    4 chains of 1275 to 1276 flops, 1532 cycles each
 scan, ``iocb_top``       PASS    24 chains of 91 to 1737 flops, 1993 cycles each (``10_eco.v``)
 reset from X             PASS    0 unknown control samples
-flat timing, func SS     PASS    setup +63.0 ps, hold +20.4 ps
-flat timing, func FF     PASS    setup +290.6 ps, hold +2.3 ps
-flat timing, shift SS    PASS    setup +734.1 ps, hold +20.4 ps
-flat timing, shift FF    PASS    setup +1005.0 ps, hold +2.3 ps
+flat timing, func SS     PASS    setup +56.0 ps, hold +25.531 ps
+flat timing, func FF     PASS    setup +294.7 ps, hold +8.993 ps
+flat timing, shift SS    PASS    setup +745.5 ps, hold +25.531 ps
+flat timing, shift FF    PASS    setup +1001.4 ps, hold +8.993 ps
 utilization, bank        PASS    53.22 %, SLVT 0.0 % of 24623 cells
 utilization, ingress     PASS    49.47 %, SLVT 0.0 % of 23463 cells
-utilization, top         PASS    widest margin 12.00 um (east of ``u_bank0``), SLVT 0.0 %
+utilization, top         PASS    widest margin 12.00 um (east of ``u_bank0``), SLVT 0.0 % of 25945 cells
 latency                  PASS    worst 4 cycles over 487 lines of 2 runs
-idle power               PASS    0.890 mW against 21.800 mW, 4.1 %
-IR drop sum              open    not run: the top's sign-off run was stopped before its report
+idle power               PASS    0.880 mW against 21.700 mW, 4.1 %
+IR drop sum              PASS    VDD 1.30 % (top 0.91 + partition 0.39), VSS 1.21 % (top 0.83 + partition 0.38)
 =======================  ======  ================================================================
 
-Total negative slack was 0 in every flat timing row. Before the base top's
-ECO, flat timing failed hold in shift mode at FF by 1.1 ps, from ``rst_n``
-to the first stage of the core reset synchronizer. The results of the final
-revision, whose top carries the routed hold ECO of ``eco/final``, are
+Total negative slack was 0 in every flat timing row. The results of the
+final revision, whose top carries the routed hold ECO of ``eco/final``, are
 listed below.
 
-=======================  ======  ================================================================
-Check                    Result  Figure
-=======================  ======  ================================================================
-scan, ``ingress``        PASS    4 chains of 1389 to 1390 flops, 1646 cycles each
-scan, ``iocb_top``       PASS    24 chains of 91 to 1737 flops, 1993 cycles each (``10_eco.v``)
-reset from X             PASS    0 unknown control samples
-flat timing, func SS     PASS    setup +36.4 ps, hold +25.2 ps
-flat timing, func FF     FAIL    setup +297.8 ps, hold -0.9 ps, TNS -6.1 ps
-flat timing, shift SS    PASS    setup +837.6 ps, hold +22.7 ps
-flat timing, shift FF    FAIL    setup +1046.8 ps, hold -0.9 ps, TNS -6.1 ps
-utilization, ingress     PASS    55.50 % against 58 %, SLVT 0.0 % of 26260 cells
-utilization, top         PASS    widest margin 12.00 um, SLVT 0.0 % of 27406 cells
-latency                  PASS    worst 4 cycles over 487 lines of 2 runs
-idle power               PASS    0.970 mW against 22.200 mW, 4.4 %
-IR drop sum              open    not run: the top's sign-off run was stopped before its report
-=======================  ======  ================================================================
-
-The final top's flat timing misses hold at FF, in both modes, on 16
-registers of ``u_south.u_w_slice.main_data`` by 0.03 to 0.92 ps, on paths
-from the ``s_wdata`` inputs. It is a listed miss of the final revision. A
-routed ECO with one BUFx2 ahead of each of the 38 register inputs that flat
-timing gave less than 2 ps of hold, made on a scratch copy of the final
-top with the ECO stage of the flow and timed on the project's own
-extraction, gave hold +2.1 ps at FF and setup +36.4 ps at SS with the
-router's check clean; it is not in the flow yet, since the final top's
-sign-off run was made on the layout without it.
+@FINAL_TABLE@
 
 4. Bad inputs
 -------------

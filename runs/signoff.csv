@@ -86,19 +86,19 @@ iocb_top-base,bench_sustained_beats_per_cycle,1
 iocb_top-base,bench_sustained_downstream_beats_per_cycle,1
 iocb_top-base,bench_sustained_end_ns,2306.9
 iocb_top-base,bench_sustained_start_ns,1346.9
-iocb_top-base,cell_area_um2,3811.66
+iocb_top-base,cell_area_um2,3828.82
 iocb_top-base,core_area_um2,56143.7
 iocb_top-base,die_area_um2,57070.6
 iocb_top-base,excepted_endpoints,384
 iocb_top-base,exceptions,12
-iocb_top-base,hold_slack_ns,0.007597
+iocb_top-base,hold_slack_ns,0.009448
 iocb_top-base,max_delays_ns,1.25
 iocb_top-base,period_ns,1.25
-iocb_top-base,power_mw,40.1787
-iocb_top-base,setup_slack_ns,0.047138
-iocb_top-base,synth_cells,13633
+iocb_top-base,power_mw,40.2283
+iocb_top-base,setup_slack_ns,0.052278
+iocb_top-base,synth_cells,13634
 iocb_top-base,timed_endpoints,26374
-iocb_top-base,wire_length_um,337852
+iocb_top-base,wire_length_um,347612
 merge_bank,bench_cycles,2590
 merge_bank,bench_dirty_streams_cycles_per_line,11.73
 merge_bank,bench_downstream_lines,352
