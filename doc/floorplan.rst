@@ -68,16 +68,19 @@ tracks that a partition does not use (most of M4 to M6). Blocked whole, the
 strips left the top's horizontal wires 40 um of the die's height, and its
 global route overflowed. Their obstructions are cleared 0.1 um beside each
 signal pin, where the grown wires of neighbouring pins would else reach
-over the pin, and every routed signal shape of the partition is then
-obstructed as drawn, the pin's own net aside within that clearance. The
-clearance covers a pin's sides and the edge that it stands on, not the
+over the pin, and every routed signal and supply shape of the partition is
+then obstructed as drawn, the pin's own net aside within 0.1 um of the pin.
+The clearance covers a pin's sides and the edge that it stands on, not the
 partition's side of its inner end. The metal layers below and above each
 pin are obstructed over the pin and its clearance, and the pin's own layer
-behind its inner end, so that the top reaches each pin on the pin's layer
-from outside the partition: a via of the top onto a pin had stood 11 to
-30 nm from the partition's own via on it, against 33 nm, and wires of the
-top between the pins broke the M3 corner and M6 end rules
-(``runs/top_signoff_3.rst``). The top's own supply straps are kept off the
+round a notch behind its inner end, so that the top reaches each pin on
+the pin's layer from outside the partition: a via of the top onto a pin had
+stood 11 to 30 nm from the partition's own via on it, against 33 nm, and
+wires of the top between the pins broke the M3 corner and M6 end rules
+(``runs/top_signoff_3.rst``). The notch, 0.05 um deep and 0.035 um wider
+than the pin on each side, is free of the grown shapes, so that no
+obstruction stands within the end-of-line keep-out of a top wire that ends
+on the pin (``runs/top_signoff_4.rst``). The top's own supply straps are kept off the
 strips.
 
 The units of the top are held to their margins by regions during global

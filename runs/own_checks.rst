@@ -104,7 +104,31 @@ Total negative slack was 0 in every flat timing row. The results of the
 final revision, whose top carries the routed hold ECO of ``eco/final``, are
 listed below.
 
-@FINAL_TABLE@
+=======================  ======  ================================================================
+Check                    Result  Figure
+=======================  ======  ================================================================
+scan, ``ingress``        PASS    4 chains of 1389 to 1390 flops, 1646 cycles each
+scan, ``iocb_top``       PASS    24 chains of 91 to 1737 flops, 1993 cycles each (``10_eco.v``)
+reset from X             PASS    0 unknown control samples
+flat timing, func SS     PASS    setup +20.3 ps, hold +26.129 ps
+flat timing, func FF     PASS    setup +287.9 ps, hold +1.755 ps
+flat timing, shift SS    PASS    setup +765.7 ps, hold +19.985 ps
+flat timing, shift FF    PASS    setup +1014.5 ps, hold +1.755 ps
+utilization, ingress     PASS    55.50 % against 58 %, SLVT 0.0 % of 26260 cells
+utilization, top         PASS    widest margin 12.00 um, SLVT 0.0 % of 28371 cells
+latency                  PASS    worst 4 cycles over 487 lines of 2 runs
+idle power               PASS    0.970 mW against 22.300 mW, 4.3 %
+IR drop sum              PASS    VDD 1.30 % (top 0.91 + partition 0.39), VSS 1.21 % (top 0.83 + partition 0.38)
+=======================  ======  ================================================================
+
+Total negative slack was 0 in every flat timing row. The final top's flat
+hold at FF took three rounds of the routed hold ECO (``eco/final``): -0.9 ps
+on run final-24-d, -0.047 ps on the first layout of this pass, and
+-0.607 ps on the second once timed on the sign-off run's parasitics, which
+read the south slices' input paths about 2.5 ps shorter than the flow's
+own extraction. The table is of the third layout, timed on its sign-off
+run's parasitics. Its hold margin at FF, 1.8 ps, is the smallest of the
+design.
 
 4. Bad inputs
 -------------

@@ -260,17 +260,34 @@ in the last column.
      - -
      - -
      - top_signoff_3.rst
+   * - base-24-e
+     - iocb_top
+     - sign-off
+     - +52.3
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 3,829 cells
+     - top_signoff_4.rst
+   * - final-24-e
+     - iocb_top
+     - sign-off
+     - +18.2
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - -
+     - top_signoff_4.rst
 
 2. Latest runs
 --------------
 
-Runs base-24-d and final-24-d, from commit ``01b1af7``, rebuilt every level
-with partition abstracts that make the top reach each pin on its own layer
-from outside, a bank grid without supply vias beside the register files'
-pins, GDS files without time stamps, and two hold buffers in the base top's
-routed ECO (``top_signoff_3.rst``). The bank, the base ingress and the
-final ingress gave SIGNOFF PASS. The whole runs of both tops were stopped
-unfinished, after every check that had ended had passed; routing rules and
-DRC had not ended in either. The tops' router left no violation, and the
-own checks pass but for the final top's flat hold at FF (-0.9 ps) and the
-IR drop sum, which needs the tops' reports.
+Runs base-24-e and final-24-e, from commit ``0fe237d``, laid out both tops
+again on partition abstracts that leave a notch free behind each pin, with
+65 register inputs more in the final top's routed hold ECO
+(``top_signoff_4.rst``). The partitions are those of runs 24-d, whose
+sign-off runs gave SIGNOFF PASS for the bank and both ingress revisions.
+The whole runs of both tops gave SIGNOFF PASS, and the own checks of both
+revisions pass.

@@ -99,6 +99,44 @@ iocb_top-base,setup_slack_ns,0.052278
 iocb_top-base,synth_cells,13634
 iocb_top-base,timed_endpoints,26374
 iocb_top-base,wire_length_um,347612
+iocb_top-final,bench_cycles,2590
+iocb_top-final,bench_dirty_streams_cycles_per_line,11.73
+iocb_top-final,bench_downstream_lines,352
+iocb_top-final,bench_idle_end_ns,2949.4
+iocb_top-final,bench_idle_start_ns,949.4
+iocb_top-final,bench_register_write_cycles,56
+iocb_top-final,bench_regulator_green_bytes_per_cycle,0.981
+iocb_top-final,bench_regulator_group0_green_bytes,4800
+iocb_top-final,bench_regulator_group1_green_bytes,3584
+iocb_top-final,bench_regulator_group2_green_bytes,2432
+iocb_top-final,bench_regulator_group3_green_bytes,1792
+iocb_top-final,bench_regulator_yellow_bytes_per_cycle,0.491
+iocb_top-final,bench_reset_cut_writes_landed_after_reset,0
+iocb_top-final,bench_reset_cut_writes_refused,22
+iocb_top-final,bench_small_write_cycles_per_write,4
+iocb_top-final,bench_snoop_to_aw_cd_before_cr_lines,48
+iocb_top-final,bench_snoop_to_aw_dirty_lines,49
+iocb_top-final,bench_snoop_to_aw_lines,282
+iocb_top-final,bench_snoop_to_aw_max_cycles,4
+iocb_top-final,bench_snoop_to_aw_pairs,14
+iocb_top-final,bench_snoop_to_aw_stalled_lines,71
+iocb_top-final,bench_sustained_beats_per_cycle,1
+iocb_top-final,bench_sustained_downstream_beats_per_cycle,1
+iocb_top-final,bench_sustained_end_ns,2306.9
+iocb_top-final,bench_sustained_start_ns,1346.9
+iocb_top-final,cell_area_um2,3993.35
+iocb_top-final,core_area_um2,56143.7
+iocb_top-final,die_area_um2,57070.6
+iocb_top-final,excepted_endpoints,384
+iocb_top-final,exceptions,12
+iocb_top-final,hold_slack_ns,0.004649
+iocb_top-final,max_delays_ns,1.25
+iocb_top-final,period_ns,1.25
+iocb_top-final,power_mw,40.6057
+iocb_top-final,setup_slack_ns,0.018161
+iocb_top-final,synth_cells,13643
+iocb_top-final,timed_endpoints,26416
+iocb_top-final,wire_length_um,339898
 merge_bank,bench_cycles,2590
 merge_bank,bench_dirty_streams_cycles_per_line,11.73
 merge_bank,bench_downstream_lines,352

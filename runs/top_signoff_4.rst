@@ -128,7 +128,7 @@ Figure                       base-24-e      final-24-e
 ===========================  =============  =============
 router violations, top       0              0
 setup after fill, top        +49.8 ps       +11.4 ps
-flat hold at FF (own check)  +9.0 ps        see section 6
+flat hold at FF (own check)  +8.993 ps      +1.755 ps
 ECO buffers                  2              69
 global route                 no overflow    no overflow
 ===========================  =============  =============
@@ -136,6 +136,44 @@ global route                 no overflow    no overflow
 The final top's worst setup path after fill runs from ``u_bank1``'s
 ``cm_valid`` to the east commit queue, through eight hold buffers that the
 flow's hold repair put there at FF.
+
+6. Sign-off
+-----------
+
+Both tops were signed off by whole runs with ``--record``, the base with
+``-j 12`` and the final with ``-j 8``, side by side:
+
+.. code-block:: text
+
+   SIGNOFF PASS iocb_top-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS iocb_top-final: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The base run took 2 h 25 min, the final run 2 h 22 min; the routing rule
+check was most of each (8,693 s in the base run). It ran two of its three
+tilings on each half of the die: the first reported 16 and 23 markers on
+the base top and 10 and 22 on the final top, the second none and 26 on the base top and
+none and 7 on the final top, none in common with the first, and the check
+passed its six items without a third tiling. DRC ran on 116 of the die's
+578 windows and found no violation beyond the rules that stock blocks
+break. The partitions' runs of run 24-d stand for this pass, since their
+layouts and GDS did not change; the top's levels check read them.
+
+========================  ===============  ===============
+Figure                    base-24-e        final-24-e
+========================  ===============  ===============
+setup, func SS            +52.3 ps         +18.2 ps
+hold, func FF             +9.4 ps          +7.5 ps
+hold, shift FF            +9.4 ps          +4.6 ps
+IR drop, top (VDD)        0.91 %           0.91 %
+DRC violations            0                0
+router violations         0                0
+wire length, top          347,612 um       339,898 um
+cells, all levels         108,740          111,341
+mutants (all, control)    93 %, 85 %       93 %, 85 %
+========================  ===============  ===============
+
+The own checks of both revisions pass (``own_checks.rst``), the IR drop
+sum at 1.30 % (VDD) and 1.21 % (VSS) in each.
 
 7. Surviving mutants
 --------------------
@@ -222,3 +260,13 @@ netlists. The mutant check of the continuous integration on commit ``5072d9b``
 left the other four of the base top. The check came after the whole runs
 of this pass, whose bench, coverage, gate and mutant checks ran without it;
 the other survivors remain open.
+
+8. Open
+-------
+
+- Better tests for the surviving mutants merge_bank 0 and ingress 108, and
+  a proof or a test for the others of section 7.
+- The whole runs of every level on the bench with the ``apb_prdata`` check:
+  the runs of this pass predate it.
+- The final top's flat hold margin at FF of 1.8 ps, and its setup of
+  +18.2 ps, are the smallest of the design.

@@ -87,6 +87,13 @@ The list holds three groups of entries:
   of the AW slice's. Flat hold at FF is then +2.0 ps (own check flat_timing,
   run final-24-e).
 
+- The sign-off extraction of that layout read the south slices' input
+  paths about 2.5 ps shorter than the flow's own, and flat hold at FF on it
+  was -0.607 ps at the write slice's skid register. One BUFx2 more stands
+  ahead of each of the 17 register inputs with less than 3 ps on those
+  parasitics: 12 of the AW slice's skid register and 5 of the write
+  slice's.
+
 Each group was read from the own flat timing check of the layout named, with
 every partition's routed netlist and parasitics; the ECO stage then
 legalized and routed the buffers with no router violation.
