@@ -88,6 +88,7 @@
       "+test=latency",
       "+test=port_disable",
       "+test=resets",
+      "+test=ac_backpressure",
       "+test=small_writes",
       "+test=regulator"
     ]

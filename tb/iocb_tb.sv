@@ -725,6 +725,25 @@ module iocb_tb;
     finish_test();
   endtask
 
+  // Snoop address back-pressure: cluster 1 takes one AC address in about
+  // twenty cycles, so its snoop queue in the ingress stays full while lines
+  // keep coming, with its pointers passing every entry. The scoreboard's
+  // checks of each snoop against its waiting write, and of each line
+  // written downstream, must hold, and every write must end with its B.
+  task automatic test_ac_backpressure();
+    logic [39:0] base;
+    watchdog_cycles = 12000;
+    base = 40'h0A_0000_0000;
+    u_cluster0.round_trip = 20;
+    u_cluster1.round_trip = 20;
+    start_bridge();
+    u_cluster1.acready_percent = 5;
+    for (int index = 0; index < 48; index++)
+      push_line(base + 40'(index) * 64, index % 3);
+    finish_test(8000);
+    u_cluster1.acready_percent = 100;
+  endtask
+
   // Narrow bursts of sizes 0 to 3 from every start offset. INCR bursts end
   // on the last byte of the line, and one beat longer they cross it. WRAP
   // bursts of every length start on aligned offsets spread over the line.
@@ -1955,6 +1974,7 @@ module iocb_tb;
     $display("test %s seed %0d clk period %0.3f ns", test_name, seed, clk_period);
 
     case (test_name)
+      "ac_backpressure": test_ac_backpressure();
       "idle":          test_idle();
       "sustained":     test_sustained();
       "small_writes":  test_small_writes();
