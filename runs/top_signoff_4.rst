@@ -217,8 +217,8 @@ found.
      - 108: ``ingress_ac_queue.sv:67``, ``push`` stuck at 1 in entry 2's
        clock gate enable
      - rewrites entry 2 while the write pointer stands on it, which loses
-       data only when the queue is full; a test that fills the snoop
-       address queue under AC back-pressure is needed
+       data only when the queue is full; answered by the bench's new test
+       ``ac_backpressure`` (below)
    * - iocb_top, both
      - 8: ``ingress.sv:429``, ``d_legal`` stuck at 1 in ``!d_legal``
      - the error response stored at acceptance is overwritten by the
@@ -261,12 +261,22 @@ left the other four of the base top. The check came after the whole runs
 of this pass, whose bench, coverage, gate and mutant checks ran without it;
 the other survivors remain open.
 
+For ingress 108, the new test ``ac_backpressure`` holds cluster 1's
+``acready`` high in 5 % of cycles while 48 lines are written, so that its
+snoop address queue stays full while its pointers pass every entry. With
+the mutation made by hand on a copy of the RTL (entry 2's clock gate enable
+without ``push``, in both queues), it failed (``snoop port 1: AC for line
+0a00000580 with no accepted write waiting for it``), where ``random`` and
+``sustained`` passed. It passes on the RTL of both revisions, on the base
+revision's routed netlists, and in the command's bench check of the base
+top (15 of 15 items). It too came after the whole runs.
+
 8. Open
 -------
 
-- Better tests for the surviving mutants merge_bank 0 and ingress 108, and
-  a proof or a test for the others of section 7.
-- The whole runs of every level on the bench with the ``apb_prdata`` check:
-  the runs of this pass predate it.
+- A better test for the surviving mutant merge_bank 0, and a proof or a
+  test for the others of section 7 that no test answers.
+- The whole runs of every level on the bench with the ``apb_prdata`` check
+  and the ``ac_backpressure`` test: the runs of this pass predate both.
 - The final top's flat hold margin at FF of 1.8 ps, and its setup of
   +18.2 ps, are the smallest of the design.
