@@ -156,15 +156,15 @@ merge_bank,bench_sustained_beats_per_cycle,1
 merge_bank,bench_sustained_downstream_beats_per_cycle,1
 merge_bank,bench_sustained_end_ns,2306.9
 merge_bank,bench_sustained_start_ns,1346.9
-merge_bank,cell_area_um2,4030.32
+merge_bank,cell_area_um2,4029.66
 merge_bank,core_area_um2,8706.94
 merge_bank,die_area_um2,8995.39
 merge_bank,excepted_endpoints,0
 merge_bank,exceptions,4
-merge_bank,hold_slack_ns,0.009646
+merge_bank,hold_slack_ns,0.008943
 merge_bank,period_ns,1.25
-merge_bank,power_mw,8.00628
-merge_bank,setup_slack_ns,0.050697
+merge_bank,power_mw,8.00668
+merge_bank,setup_slack_ns,0.051154
 merge_bank,synth_cells,18978
 merge_bank,timed_endpoints,24585
-merge_bank,wire_length_um,144897
+merge_bank,wire_length_um,144900

@@ -271,12 +271,30 @@ without ``push``, in both queues), it failed (``snoop port 1: AC for line
 revision's routed netlists, and in the command's bench check of the base
 top (15 of 15 items). It too came after the whole runs.
 
-8. Open
+8. Partitions on the new bench
+------------------------------
+
+The bank and both ingress revisions were signed off again at commit
+``505f36b``, on their unchanged layouts of runs 24-d and on the bench with
+the ``apb_prdata`` check and the ``ac_backpressure`` test, each by a whole
+run with ``-j 4`` and ``--record``, side by side:
+
+.. code-block:: text
+
+   SIGNOFF PASS merge_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS ingress-base: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS ingress-final: 27 passed; not applicable: macros, antenna, rebuilt, levels, goals, faults, record
+
+The base ingress's mutant 108 is now caught, and its one survivor is 91.
+The bank keeps its five survivors and the final ingress its one. The tops
+were not run again on this bench.
+
+9. Open
 -------
 
 - A better test for the surviving mutant merge_bank 0, and a proof or a
   test for the others of section 7 that no test answers.
-- The whole runs of every level on the bench with the ``apb_prdata`` check
-  and the ``ac_backpressure`` test: the runs of this pass predate both.
+- The whole runs of both tops on the bench with the ``apb_prdata`` check
+  and the ``ac_backpressure`` test: their runs of this pass predate both.
 - The final top's flat hold margin at FF of 1.8 ps, and its setup of
   +18.2 ps, are the smallest of the design.
