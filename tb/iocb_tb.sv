@@ -1238,10 +1238,14 @@ module iocb_tb;
     wait_quiet(6000);
   endtask
 
-  // Entry pairs spread over the table
+  // Entry pairs spread over the table, as {older, younger}. Each pair is
+  // judged both ways: the younger entry's first write, chained behind head
+  // 1, is the older of the two when both take the freed tracker, and its
+  // second, new line is the younger.
   task automatic age_pairs(input logic [39:0] base);
-    int pairs[8][2];
-    pairs = '{'{14, 4}, '{15, 2}, '{23, 0}, '{12, 11}, '{20, 7}, '{9, 1}, '{22, 16}, '{17, 3}};
+    int pairs[11][2];
+    pairs = '{'{14, 4}, '{15, 2}, '{23, 0}, '{12, 11}, '{20, 7}, '{9, 1}, '{22, 16}, '{17, 3},
+              '{9, 4}, '{3, 17}, '{10, 21}};
     foreach (pairs[index])
       age_pair(base + 40'(index) * 40'h1000, pairs[index][0], pairs[index][1]);
   endtask
