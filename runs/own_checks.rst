@@ -75,7 +75,9 @@ set of extraction rules, so maximum and minimum RC are the same file.
 --------------------------------
 
 The checks were run on the layouts of runs base-24-e and final-24-e
-(``top_signoff_4.rst``), with the parasitics of their sign-off runs. The
+(``top_signoff_4.rst``), with the parasitics of their sign-off runs, and
+again by ``make signoff`` of both revisions at commit ``44491da``
+(``top_signoff_5.rst``), which gave the same figures. The
 flat timing check reads its slacks to 0.001 ps since this pass; before, it
 compared the figure rounded to 0.1 ps, and a hold slack of -0.047 ps passed
 as -0.0. The results of the base revision, whose top carries the routed
@@ -193,10 +195,13 @@ case was made again by deleting the figure from the latency run's log.
 5. Open items
 -------------
 
-The final top's flat timing misses hold at FF by up to 0.92 ps (section 3).
+The final top's flat hold margin at FF, 1.755 ps (section 3), is the
+smallest of the design.
 
-``make signoff`` has not been run whole as one command; its steps were run
-one by one. The sign-off runs are named as their configurations name them
+``make signoff`` and ``make signoff REVISION=final`` were each run whole as
+one command at commit ``44491da``, from a clean clone with an empty build
+folder (``top_signoff_5.rst``, section 3): both ended with exit 0 and every
+own check passed with the figures of section 3. The sign-off runs are named as their configurations name them
 (``merge_bank``, ``ingress-base``, ``iocb_top-base``), because the top's
 configuration reads the partitions' runs there. With ``REVISION=final`` the
 partition with a revision is read from ``build/final``, the ingress limit is

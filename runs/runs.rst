@@ -280,6 +280,56 @@ in the last column.
      - 0
      - -
      - top_signoff_4.rst
+   * - base-make
+     - merge_bank
+     - make signoff, clean clone
+     - +51.2
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - -
+     - top_signoff_5.rst
+   * - base-make
+     - ingress
+     - make signoff, clean clone
+     - +54.7
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - -
+     - top_signoff_5.rst
+   * - base-make
+     - iocb_top
+     - make signoff, clean clone
+     - +52.3
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - -
+     - top_signoff_5.rst
+   * - final-make
+     - ingress
+     - make signoff, clean clone
+     - +31.2
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - -
+     - top_signoff_5.rst
+   * - final-make
+     - iocb_top
+     - make signoff, clean clone
+     - +18.2
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - -
+     - top_signoff_5.rst
 
 2. Latest runs
 --------------
@@ -291,3 +341,11 @@ again on partition abstracts that leave a notch free behind each pin, with
 sign-off runs gave SIGNOFF PASS for the bank and both ingress revisions.
 The whole runs of both tops gave SIGNOFF PASS, and the own checks of both
 revisions pass.
+
+Runs base-make and final-make are ``make signoff`` and ``make signoff
+REVISION=final`` at commit ``44491da``, each in a clean clone with an empty
+build folder (``top_signoff_5.rst``). They rebuilt every level, with the
+same figures as runs base-24-e, final-24-e and the partitions' 24-d, and
+gave SIGNOFF PASS at every level and every own check. The bank was
+signed off once more at commit ``7586192``, with the bench's new age-order
+pairs (SIGNOFF PASS, mutant 0 caught).

@@ -194,7 +194,8 @@ found.
      - 0: ``bank_commit_select.sv:140``, ``older[340]`` stuck at 0
      - changes the grant when lines 14 and 4 of a bank are ready for commit
        in one cycle with line 14 the older; a test that orders those two
-       lines so is needed
+       lines so is needed (this reading was wrong: the bit is that of
+       lines 9 and 4, ``top_signoff_5.rst``, section 4)
    * - merge_bank
      - 6: ``merge_bank.sv:106``, ``inputs_active | table_busy`` stuck at 1
      - holds the bank's root clock gate open: power only at the ports
@@ -212,7 +213,8 @@ found.
    * - ingress, base and final
      - 91: ``ingress_snoop_order.sv:57``, ``push`` stuck at 1 for entry 74
      - rewrites an order entry that only 75 snoops in flight reach; no
-       short test reaches it
+       short test reaches it (read again in ``top_signoff_5.rst``,
+       section 5: no output changes)
    * - ingress, base
      - 108: ``ingress_ac_queue.sv:67``, ``push`` stuck at 1 in entry 2's
        clock gate enable
