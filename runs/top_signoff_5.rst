@@ -61,7 +61,7 @@ The record check passed in every run, so each figure lies within 2 % of
 ingress; IR drop 0.91 % on both tops; 108,740 and 111,341 cells over all
 levels. The tops' routing rule checks found no violation, short or open;
 their DRC ran on 116 of the die's 578 windows, as the command draws them
-as in every earlier pass. The tops' mutant checks caught 28 of 30 and
+(section 7 adds other draws). The tops' mutant checks caught 28 of 30 and
 18 of 20 on the bench of commit ``44491da``: mutant 98 is caught now, and 8,
 22 (23 in the final revision), 91 and 102 survive. The ingress's caught 30
 of 30 and 19 of 20 in both revisions; the bank's, 27 of 30 and 18 of 20,
@@ -179,7 +179,34 @@ its bench with 16 of 16 items. Each mutant check caught 28 of 30 (93.3 %)
 and 18 of 20 in control logic (90 %), and left 8, 22 (23 in the final
 revision), 91 and 102; mutant 98 is caught.
 
-7. Open
+7. Other DRC draws
+------------------
+
+The command's DRC checks a draw of 116 of each top's 578 windows of 10 um,
+and ``--seed N`` draws others. Each top's GDS of section 3 was checked again
+with ``--only drc --seed N -j 7`` for seeds 1 to 4, two runs side by side
+(about 15 min each). Every run passed its three items, with no violation
+beyond the rules that stock blocks break:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 890 s     (base, seed 1)
+   PASS  drc          3 of 3 items passed, 931 s     (base, seed 2)
+   PASS  drc          3 of 3 items passed, 871 s     (base, seed 3)
+   PASS  drc          3 of 3 items passed, 857 s     (base, seed 4)
+   PASS  drc          3 of 3 items passed, 907 s     (final, seed 1)
+   PASS  drc          3 of 3 items passed, 947 s     (final, seed 2)
+   PASS  drc          3 of 3 items passed, 848 s     (final, seed 3)
+   PASS  drc          3 of 3 items passed, 882 s     (final, seed 4)
+
+The draws overlap: about half of each is the same from seed to seed.
+``scripts/drc_windows.py``, which names each window file by the centre of
+its shapes on GDS layer 2, counts 272 distinct windows over the five draws
+of the base top and 269 over those of the final top, some 47 % of the die.
+The rest was not checked by the deck; the router's own rule check had
+covered the whole die with no violation.
+
+8. Open
 -------
 
 - The survivors of section 5: no test answers them, and the command's
