@@ -184,9 +184,10 @@ revision), 91 and 102; mutant 98 is caught.
 
 The command's DRC checks a draw of 116 of each top's 578 windows of 10 um,
 and ``--seed N`` draws others. Each top's GDS of section 3 was checked again
-with ``--only drc --seed N -j 7`` for seeds 1 to 4, two runs side by side
-(about 15 min each). Every run passed its three items, with no violation
-beyond the rules that stock blocks break:
+with ``--only drc --seed N`` for seeds 1 to 8: seeds 1 to 4 with ``-j 7``,
+two runs side by side (about 15 min each), seeds 5 to 8 with ``-j 3``, four
+side by side (24 to 28 min each). Every run passed its three items, with no
+violation beyond the rules that stock blocks break:
 
 .. code-block:: text
 
@@ -194,15 +195,24 @@ beyond the rules that stock blocks break:
    PASS  drc          3 of 3 items passed, 931 s     (base, seed 2)
    PASS  drc          3 of 3 items passed, 871 s     (base, seed 3)
    PASS  drc          3 of 3 items passed, 857 s     (base, seed 4)
+   PASS  drc          3 of 3 items passed, 1670 s    (base, seed 5)
+   PASS  drc          3 of 3 items passed, 1630 s    (base, seed 6)
+   PASS  drc          3 of 3 items passed, 1675 s    (base, seed 7)
+   PASS  drc          3 of 3 items passed, 1654 s    (base, seed 8)
    PASS  drc          3 of 3 items passed, 907 s     (final, seed 1)
    PASS  drc          3 of 3 items passed, 947 s     (final, seed 2)
    PASS  drc          3 of 3 items passed, 848 s     (final, seed 3)
    PASS  drc          3 of 3 items passed, 882 s     (final, seed 4)
+   PASS  drc          3 of 3 items passed, 1472 s    (final, seed 5)
+   PASS  drc          3 of 3 items passed, 1443 s    (final, seed 6)
+   PASS  drc          3 of 3 items passed, 1453 s    (final, seed 7)
+   PASS  drc          3 of 3 items passed, 1464 s    (final, seed 8)
 
 The draws overlap: about half of each is the same from seed to seed.
 ``scripts/drc_windows.py``, which names each window file by the centre of
-its shapes on GDS layer 2, counts 272 distinct windows over the five draws
-of the base top and 269 over those of the final top, some 47 % of the die.
+its shapes on GDS layer 2, counts 353 distinct windows over the nine draws
+of the base top and 348 over those of the final top, some 60 % of the die
+(272 and 269 after the first five).
 The rest was not checked by the deck; the router's own rule check had
 covered the whole die with no violation.
 
