@@ -67,9 +67,18 @@ foreach box $boxes {
 read_rtl -top $level -include rtl/common {*}$blackbox_args {*}$sources
 
 # Registers keep their names and stay one to one with the RTL, so that
-# sign-off's register check can pair them.
-set_register_policy keep
-set_keep_registers
+# sign-off's register check can pair them. REGISTER_POLICY=free lets
+# synthesis drop and join registers, for area studies only, because
+# sign-off cannot pair the registers of such a netlist.
+set register_policy [expr {[info exists env(REGISTER_POLICY)] ? $env(REGISTER_POLICY) : "keep"}]
+if {$register_policy eq "keep"} {
+  set_register_policy keep
+  set_keep_registers
+} elseif {$register_policy eq "free"} {
+  set_register_policy free
+} else {
+  error "REGISTER_POLICY is $register_policy, not keep or free"
+}
 set_design_rules -same_polarity
 
 # ----------------------------------------------------------------------------
