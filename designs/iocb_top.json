@@ -87,7 +87,7 @@
       "+test=latency",
       "+test=port_disable",
       "+test=resets",
-      "+test=ac_backpressure",
+      "+test=full_queues",
       "+test=small_writes"
     ]
   },

@@ -271,6 +271,7 @@ module iocb_tb;
   string       test_name = "random";
   int          seed = 1;
   int          watchdog_cycles = 20000;
+  int          bridge_lines = 96;
   logic [31:0] random_state = 32'h2545_F491;
 
   function automatic logic [31:0] random32();
@@ -496,6 +497,7 @@ module iocb_tb;
     if (data[15:8] != 8'd4 || data[23:16] != 8'd8 || data[31:24] != 8'd0 || data[7:0] < 12 || data[7:0] > 24)
       bench_error($sformatf("CONFIG reads %h", data));
     $display("CONFIG reads %h: %0d lines per bank", data, data[7:0]);
+    bridge_lines = 4 * int'(data[7:0]);
     reg_expect(REG_CTRL, 32'h1);
     reg_expect(REG_SNOOP_EN, 32'h3);
     reg_expect(REG_OUTSTANDING, 32'h0);
@@ -725,23 +727,114 @@ module iocb_tb;
     finish_test();
   endtask
 
-  // Snoop address back-pressure: cluster 1 takes one AC address in about
-  // twenty cycles, so its snoop queue in the ingress stays full while lines
-  // keep coming, with its pointers passing every entry. The scoreboard's
-  // checks of each snoop against its waiting write, and of each line
-  // written downstream, must hold, and every write must end with its B.
-  task automatic test_ac_backpressure();
+  // ---------------------------------------------------------------------------
+  // Queues filled to their depth
+  // ---------------------------------------------------------------------------
+  function automatic int snoops_waiting(input int port);
+    return port == 0 ? u_cluster0.response_queue.size() : u_cluster1.response_queue.size();
+  endfunction
+
+  task automatic set_hold_cr(input int port, input logic hold);
+    if (port == 0)
+      u_cluster0.hold_cr = hold;
+    else
+      u_cluster1.hold_cr = hold;
+  endtask
+
+  // Snoop address back-pressure: the cluster takes one AC address in about
+  // twenty cycles, so the port's snoop queue in the ingress stays full while
+  // lines keep coming, with its pointers passing every entry.
+  task automatic ac_backpressure(input int port, input logic [39:0] base);
+    if (port == 0)
+      u_cluster0.acready_percent = 5;
+    else
+      u_cluster1.acready_percent = 5;
+    for (int index = 0; index < 48; index++)
+      push_line(base + 40'(index) * 64, index % 3);
+    finish_test(8000);
+    u_cluster0.acready_percent = 100;
+    u_cluster1.acready_percent = 100;
+  endtask
+
+  // The cluster holds every CR while writes keep coming, until each line of
+  // the bridge waits on its port. The order store of the port then holds a
+  // snoop for every line, with its pointers wrapping, and the ingress must
+  // take no further AW. The held answers then come back in AC order.
+  task automatic order_store_full(input int port, input logic [39:0] base);
+    logic [31:0] status;
+    int          accepted;
+    int          waited;
+    set_hold_cr(port, 1'b1);
+    for (int index = 0; index < bridge_lines + 40; index++)
+      push_line(base + 40'(index) * 64, index % 3, chance(50) ? W_WITH_AW : W_AHEAD);
+
+    waited = 0;
+    while (snoops_waiting(port) < bridge_lines && waited < 3000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (snoops_waiting(port) != bridge_lines)
+      bench_error($sformatf("full queues: %0d snoops wait on port %0d, expected %0d",
+                            snoops_waiting(port), port, bridge_lines));
+
+    // Held at full
+    accepted = u_scoreboard.accepted;
+    wait_cycles(200);
+    if (u_scoreboard.accepted != accepted || snoops_waiting(port) != bridge_lines)
+      bench_error($sformatf("full queues: %0d AWs taken and %0d snoops waiting on port %0d while every line was held",
+                            u_scoreboard.accepted - accepted, snoops_waiting(port), port));
+    reg_expect(REG_OUTSTANDING, 32'(bridge_lines));
+    status_read(status);
+    if (status[1 + port] || status[0])
+      bench_error($sformatf("full queues: STATUS reads %h with every line waiting on port %0d", status, port));
+
+    set_hold_cr(port, 1'b0);
+    finish_test(8000);
+  endtask
+
+  // The downstream W channel stops for long stretches and lets a few beats
+  // through between them, so that a line read is started with five beats
+  // still in the W buffer and the buffer reaches its nine places.
+  task automatic w_buffer_full(input logic [39:0] base);
+    for (int index = 0; index < 64; index++)
+      push_line(base + 40'(index) * 64, index % 3);
+    for (int burst = 0; burst < 48; burst++) begin
+      u_cache.wready_percent = 0;
+      wait_cycles(24);
+      u_cache.wready_percent = 100;
+      wait_cycles(1 + burst % 4);
+    end
+    u_cache.wready_percent = 100;
+    finish_test(8000);
+  endtask
+
+  // Answers released together after both clusters held them, so that CR
+  // and CD come back to back on both ports
+  task automatic cr_burst(input logic [39:0] base);
+    u_cluster0.hold_cr = 1'b1;
+    u_cluster1.hold_cr = 1'b1;
+    for (int index = 0; index < 32; index++)
+      push_line(base + 40'(index) * 64, index % 3);
+    wait_cycles(400);
+    u_cluster0.hold_cr = 1'b0;
+    u_cluster1.hold_cr = 1'b0;
+    finish_test(8000);
+  endtask
+
+  task automatic test_full_queues();
     logic [39:0] base;
-    watchdog_cycles = 12000;
+    watchdog_cycles = 40000;
     base = 40'h0A_0000_0000;
     u_cluster0.round_trip = 20;
     u_cluster1.round_trip = 20;
     start_bridge();
-    u_cluster1.acready_percent = 5;
-    for (int index = 0; index < 48; index++)
-      push_line(base + 40'(index) * 64, index % 3);
-    finish_test(8000);
-    u_cluster1.acready_percent = 100;
+
+    ac_backpressure(1, base);
+    ac_backpressure(0, base + 40'h1_0000);
+    order_store_full(1, base + 40'h2_0000);
+    order_store_full(0, base + 40'h3_0000);
+    w_buffer_full(base + 40'h4_0000);
+    cr_burst(base + 40'h5_0000);
   endtask
 
   // Narrow bursts of sizes 0 to 3 from every start offset. INCR bursts end
@@ -1978,7 +2071,7 @@ module iocb_tb;
     $display("test %s seed %0d clk period %0.3f ns", test_name, seed, clk_period);
 
     case (test_name)
-      "ac_backpressure": test_ac_backpressure();
+      "full_queues":   test_full_queues();
       "idle":          test_idle();
       "sustained":     test_sustained();
       "small_writes":  test_small_writes();

@@ -1,0 +1,144 @@
+=====================================
+I/O Coherency Bridge Testbench
+=====================================
+
+.. sectnum::
+
+Testbench
+=========
+
+The testbench ``iocb_tb`` holds one ``iocb_top`` as ``dut`` and drives every
+port of it from models of its peers. It checks the bridge at its pins only,
+and the same bench runs on the RTL and on the routed netlists of either
+revision. Each run selects one test with ``+test=NAME`` and may set a seed
+with ``+seed=N``. A run passes when its last line is ``BENCH PASS``. A
+watchdog ends a run that exceeds the cycle budget of its test.
+
+The peers and checkers are listed in the following table.
+
+==============================  ============================================================
+Instance                        Function
+==============================  ============================================================
+``u_master``                    ACE-Lite write master, W beats with or ahead of their AW, random gaps and ``s_bready``
+``u_cluster0``, ``u_cluster1``  snoop clusters, CR after a set round trip, dirty, clean and error answers, CD before or after CR, ``hold_cr``
+``u_cache``                     AXI4 system cache with a memory image, set latency and response, held lines
+``u_apb``                       APB master on ``pclk``
+``u_scoreboard``                reference model of the bridge: snoops against waiting writes, merged lines, B order and response, latency
+==============================  ============================================================
+
+The clock runs at the period given by ``+period_ns``, and ``pclk`` at
+10.03 ns so that the two clocks drift against each other. The core reset is
+applied at its minimum length of 32 cycles in every test.
+
+Runs
+====
+
+The sign-off takes at most twelve runs, and all runs together must finish
+within 40 seconds. The base revision has the eleven runs below, and the final
+revision adds the run ``test=regulator`` for the bandwidth regulator. The
+times are processor times in the sign-off command's simulator on the base
+revision, about 9.3 s for all runs together, and the time of ``random`` is
+the mean of its two seeds.
+
+======================  ============================================================  =======
+Run                     Function                                                      Time
+======================  ============================================================  =======
+``test=sustained``      352 line writes at a snoop round trip of 366 cycles and a     0.17 s
+                        system cache latency of 64 cycles, a quarter of the snoops
+                        dirty, one W beat per cycle in the measured window
+``test=idle``           no traffic for 1,600 cycles after reset, then single lines    0.26 s
+                        after long gaps that meet stopped root clocks
+``test=random``         random legal and illegal writes, random peer timing and       2.8 s
+``+seed=1`` and ``2``   errors, narrow and WRAP bursts, same-line chains and age
+                        order cases in bank 0
+``test=errors``         every illegal AW class, snoop and downstream errors in every  0.57 s
+                        write tracker slot, entry reuse before the old B, every tag
+                        answered with one port late
+``test=dirty_streams``  dirty snoop data on every line, CD before and after CR        0.11 s
+``test=latency``        CR to downstream AW latency of clean and dirty lines          0.27 s
+``test=port_disable``   cluster power-down and power-up sequences under traffic,      0.24 s
+                        both ports disabled
+``test=resets``         core and APB resets during traffic, drain and reset           1.4 s
+                        sequences, accesses in the first cycles after reset
+``test=full_queues``    each snoop port's AC queue held full by a slow ``acready``,   0.30 s
+                        each port's CR held until every line waits on it, the
+                        downstream W channel stopped in long stretches
+``test=small_writes``   single and two-beat writes at one write every four cycles,    0.45 s
+                        then narrow bursts from every start offset
+======================  ============================================================  =======
+
+Queues
+======
+
+A queue that no run fills to its depth leaves its full state and the wrap
+of its pointers unchecked. The queues of the design and the runs that fill
+each to its depth are given in the following table. A run fills a queue of
+every bank or port unless the table names one. Depths are those of 24 lines
+per bank.
+
+==============================  =====  ============================================================
+Queue                           Depth  Runs that fill it
+==============================  =====  ============================================================
+ingress AW input FIFO           2      every run but ``idle`` and ``latency``
+ingress W input FIFO            2      every run
+AC queue of a snoop port        4      ``full_queues``
+snoop order store of a port     96     ``sustained``, ``errors``, ``small_writes``, ``full_queues``
+write tracker                   128    ``errors``
+ingress W job queue             8      every run but ``idle`` and ``latency``
+W buffer credits of a bank      4      ``random``, ``errors``, ``resets``, ``small_writes``,
+                                       ``full_queues``
+line free list of a bank        24     ``sustained``, ``errors``, ``small_writes``, ``full_queues``
+                                       (bank 0 also ``random`` and ``dirty_streams``)
+snoop tag queue of a port       96     ``sustained``, ``errors``, ``small_writes``, ``full_queues``
+commit queue of a bank          2      ``errors``, ``port_disable``, ``small_writes``, ``full_queues``
+arbiter W job queue             8      ``sustained``, ``errors``, ``port_disable``, ``small_writes``,
+                                       ``full_queues``
+W buffer                        9      ``full_queues``
+W beat buffer of a bank         4      ``resets`` (some banks also ``random``, ``errors``,
+                                       ``dirty_streams``, ``port_disable``, ``small_writes``)
+completion trackers of a bank   8      ``errors``, ``port_disable``, ``small_writes``, ``full_queues``
+                                       (bank 0 also ``random`` and ``dirty_streams``)
+south AW and W slices           2      every run but ``idle`` and ``latency`` (W slice every run)
+south B slice                   2      ``random``, ``errors``
+north AC slice of a port        2      ``random``, ``full_queues``
+north CD slice of a port        2      every run but ``idle`` and ``port_disable`` (port 0 not in
+                                       ``sustained``)
+east AW slice                   2      ``random``
+north CR slice of a port        2      none, see below
+==============================  =====  ============================================================
+
+The snoop order store of a port counts its store, its next stage and its head
+stage together. A line waits on a port at most once, so these hold at most
+96 tags, of which the store itself holds 94 while both stages are loaded.
+
+The north CR slices are never full. The ingress holds ``snpN_crready`` high
+whenever the head of the port's order store holds a snoop, and a snoop's tag
+reaches the head at least one cycle before its CR can reach the ingress. The
+slice therefore passes every CR on in the cycle after it is taken.
+
+Full Queues Run
+===============
+
+The run ``test=full_queues`` has the following phases, each of which ends
+with every write answered and the bridge quiet.
+
+=====  ============================================================
+Phase  Function
+=====  ============================================================
+1      cluster 1 takes an AC address in about 5% of cycles while 48 lines are written
+2      the same on cluster 0
+3      cluster 1 holds its CRs while 40 lines more than the bridge holds are written. Once every line of
+       the bridge waits on port 1, the run checks for 200 cycles that no AW is
+       taken and no further AC is issued, that ``OUTSTANDING`` reads the number
+       of lines and that ``STATUS`` shows port 1 and the bridge busy. The CRs
+       are then released, and the scoreboard checks each answer against its
+       line and each line downstream.
+4      the same on cluster 0
+5      64 lines with the downstream W channel stopped for 24 cycles at a time
+       and opened for one to four cycles between stops
+6      both clusters hold their CRs for 32 lines and release them together
+=====  ============================================================
+
+The number of lines is read from ``CONFIG``, so the run holds at any built
+value of ``LINES_PER_BANK``. Phases 3 and 4 start from pointers that earlier
+phases have left inside the order store, so both stores wrap while full.
