@@ -427,6 +427,23 @@ enable. The commit reader waits for a line's merges before it reads it, so a row
 is never read and written in the same cycle. The project writes its own model of
 both macros. They have no GDS and are black boxes in the physical checks.
 
+The low macro takes strobes 0 to 7 and the high macro strobes 8 to 15. In
+functional mode, after the bank's reset, the wrapper drives the pins of each
+macro as given in the following table.
+
+============  ================================================================
+Pin           Rule
+============  ================================================================
+``wen_in``    high only in a cycle in which at least one strobe of the macro's half is set
+``wmask_in``  while ``wen_in`` is high, the strobes of that half with each bit repeated eight times, so never all zero
+``wclk``      an edge only at the end of a cycle with ``wen_in`` high
+``rclk``      an edge only at the end of a cycle with ``ren_in`` high
+============  ================================================================
+
+A write whose strobes cover one half alone leaves the other macro unclocked.
+While ``test_mode`` is high or the bank's retimed reset is asserted, both clock
+gates of each macro are open.
+
 Clocks and Modes
 ================
 
@@ -461,8 +478,48 @@ units, and data registers load under a gate enabled by their input's valid.
 The top's port slices and register file are gated in the same way, because its
 own flops, about 5,300 in synthesis at 24 lines, would otherwise break the idle
 budget. The SRAM
-wrapper opens each macro clock only for a read or a write. The ``pclk`` side has
-no clock gate.
+wrapper opens each macro clock only for a read or a write. On the ``pclk`` side
+the APB bridge has two gates, which load the held request and the read data.
+
+The bridge is idle when every write accepted on AW has been answered on B, no
+snoop is outstanding on either snoop port, no write issued on the AXI master
+waits for its B, and no APB transfer is in progress. A snoop is counted from its
+AC handshake until its CR, or until its fourth CD beat when the CR has
+DataTransfer set. An idle interval starts with the first ``clk`` cycle in which
+this holds and none of ``s_awvalid``, ``s_wvalid``, ``snpN_crvalid``,
+``snpN_cdvalid``, ``m_bvalid`` and ``apb_psel`` is high. It ends with the first
+cycle in which one of them is high or a reset is asserted.
+
+In functional mode, with ``test_mode`` low and both resets ended, the enable and
+the test enable of every gate are low in every cycle of an idle interval, from
+its first cycle on. The closing time is therefore zero cycles, and no gated
+clock has an edge after the ``clk`` edge that completes the last handshake.
+This holds because each enable is formed from the valid signals and busy flags
+of the unit it feeds. The APB bridge withdraws its request at the ``pclk`` edge
+that raises ``apb_pready``, and the register file is at rest within three
+``clk`` cycles, before the access ends at the next ``pclk`` edge. The rule applies
+to the gate classes given in the following table.
+
+==================  ========================================================  ====================
+Class               Gates                                                     Closed from
+==================  ========================================================  ====================
+root gates          ``u_root_gate`` of each bank, the ingress, the north,     first idle cycle
+                    south and east ports and the register file
+unit gates          every other gate of the core domain, the four macro       first idle cycle
+                    clock gates of each ``bank_line_ram`` included
+APB gates           ``u_hold_gate`` and ``u_read_gate`` of the APB bridge,    first idle cycle
+                    clocked by ``pclk``
+bandwidth meter     ``u_meter.u_clock_gate``, final revision only             first idle cycle with
+                                                                              every bucket full
+==================  ========================================================  ====================
+
+The core reset ends at the third ``clk`` edge after ``rst_n`` is released, which
+covers the two-flop synchronizer and the retiming flop of each partition. The
+APB reset ends at the second ``pclk`` edge after ``presetn`` is released. An idle
+interval that follows a reset starts no earlier than these edges. The project's
+unit rules check runs every test of the testbench with a checker bound to each
+gate and to the macro pins, and judges the rules of this section and of
+*Memories* in every cycle.
 
 Idle standard-cell power must be at most 15% of the power at full load. It is
 measured from the testbench's idle run (after reset, no traffic) and its
@@ -474,9 +531,13 @@ synchronous reset. ``test_mode`` forces every gate open for scan.
 
 In the final revision the bandwidth meters are kept clocked independently of the
 ingress root gate until every bucket with a nonzero rate is full, and are then
-gated. Every bucket starts full after reset. A meter gated with a bucket that is
-not full would otherwise stop refilling while the ingress is idle, and the first
-writes after a long idle gap would wait or be demoted without cause.
+gated. Every bucket starts full after reset. A meter gated with a bucket that
+is not full would otherwise stop refilling while the ingress is idle, and the
+first writes after a long idle gap would wait or be demoted without cause. A
+bucket is full when its level equals its burst size, and only the buckets of
+enabled groups count. In an idle interval the meter gate is open in every cycle
+in which such a bucket is below its burst size, and closed from the first cycle
+in which none is.
 
 Resets
 ======
@@ -527,8 +588,10 @@ minimum ``rst_n`` low, with two cycles of margin           32
 The three ``pclk`` edges are one edge that may be lost to metastability and the
 two flops of the APB side's synchronizer, at 10 ns each. The minimum length of
 ``presetn`` is 4 ``pclk`` cycles: one edge that the assertion may miss, the two
-flops of its synchronizer and one edge that resets the APB side. The APB side
-has no clock gate, so no latch cycle is added.
+flops of its synchronizer and one edge that resets the APB side. The reset
+forces the APB bridge's two clock gates open, and because the release is
+synchronized too, they stay open for two ``pclk`` edges after ``presetn``
+rises, so no latch cycle is added.
 
 Drain and Snoop Port Enable Sequences
 =====================================

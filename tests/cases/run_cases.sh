@@ -107,6 +107,26 @@ echo "case power_gates_open: shown only"
 echo "  $(LAYOUT_DIRS=merge_bank:$bad/merge_bank SIGNOFF_RUNS=merge_bank:$bad PARASITICS=$bad/parasitics LEVEL=merge_bank RUNS_DIR=$bad/runs $LAYOUT scripts/idle_power.tcl 2>&1 | tail -1)"
 
 # ----------------------------------------------------------------------------
+# Clock gate and line RAM rules
+# ----------------------------------------------------------------------------
+
+# Each edit is one surviving power mutant of the RTL, applied to a copy
+for edit in rules_bank_root_enable:merge_bank/merge_bank.sv \
+            rules_bank_inputs_active:merge_bank/bank_input_stage.sv \
+            rules_commit_candidate:merge_bank/bank_entry_table.sv \
+            rules_table_enable_bank3:merge_bank/bank_entry_table.sv \
+            rules_root_test_enable:common/iocb_clock_gate.sv \
+            rules_ram_high_empty_mask:merge_bank/bank_line_ram.sv; do
+  name=${edit%%:*}
+  file=${edit#*:}
+  rm -rf "$cases/$name"
+  mkdir -p "$cases/$name"
+  cp -r rtl "$cases/$name/rtl"
+  sed -f tests/cases/$name.sed rtl/$file > "$cases/$name/rtl/$file"
+  expect_fail $name scripts/unit_rules.sh "$cases/$name/rtl" designs/iocb_top.json "$cases/$name/run"
+done
+
+# ----------------------------------------------------------------------------
 # IR drop sum
 # ----------------------------------------------------------------------------
 
