@@ -6,18 +6,27 @@
 SIGNOFF        ?= signoff
 CI_OUT         := $(BUILD)/signoff
 
-.PHONY: ci-function ci-early ci-docs
+.PHONY: ci-function ci-rules ci-early ci-docs
 
 # ----------------------------------------------------------------------------
-# Function: lock, design, bench and mutants
+# Function: lock, design, bench, coverage and mutants
 # ----------------------------------------------------------------------------
 
 # The partitions are tested where they stand, by the top's bench, so the
-# top's run draws mutants over every level's RTL.
-ci-function:
-	$(SIGNOFF) run signoff/iocb_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/ci-iocb_top
+# top's run draws mutants over every level's RTL. The final revision's bench
+# runs on its patched copy, so that a change to the base RTL or bench that
+# breaks the final revision fails here.
+ci-function: final-sources
+	$(SIGNOFF) run signoff/iocb_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci-iocb_top
+	$(SIGNOFF) run signoff/iocb_top.toml -D rev=final --only lock,design,bench --out $(CI_OUT)/ci-iocb_top-final
 	$(SIGNOFF) run signoff/merge_bank.toml --only lock,design --out $(CI_OUT)/ci-merge_bank
 	$(SIGNOFF) run signoff/ingress.toml --only lock,design --out $(CI_OUT)/ci-ingress
+	$(SIGNOFF) run signoff/ingress.toml -D rev=final --only lock,design --out $(CI_OUT)/ci-ingress-final
+
+# Clock gate and line RAM rules of both revisions
+ci-rules: final-sources
+	SIMULATE=$(SIMULATE) scripts/unit_rules.sh rtl designs/iocb_top.json $(BUILD)/ci/unit_rules
+	SIMULATE=$(SIMULATE) scripts/unit_rules.sh $(FINAL_DIR)/rtl designs/iocb_top_final.json $(BUILD)/ci/unit_rules_final
 
 # ----------------------------------------------------------------------------
 # Early sign-off of every level
@@ -42,4 +51,4 @@ ci-docs:
 	  python3 -m docutils --halt=warning --report=warning $$file $(BUILD)/docs/$$(basename $$file .rst).html || exit 1; \
 	done
 
-CI_TARGETS += ci-docs ci-function ci-early
+CI_TARGETS += ci-docs ci-function ci-rules ci-early

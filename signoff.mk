@@ -6,9 +6,9 @@
 SIGNOFF        ?= signoff
 SIMULATE       := tools/hooks/simulate.sh
 OWN_THREADS    := 4
+SIGNOFF_THREADS := 7
 SIGNOFF_LEVELS := merge_bank ingress iocb_top
 REVISION       ?= base
-SIGNOFF_BUILDS ?= $(if $(filter final,$(REVISION)),final-handoff,gds-merge_bank gds-ingress $(PARTITIONS:%=views-%) gds-iocb_top handoff)
 OWN            := $(BUILD)/own$(if $(filter final,$(REVISION)),/final)
 
 .PHONY: signoff own-checks own-cases
@@ -76,7 +76,7 @@ endef
 # Own checks
 # ----------------------------------------------------------------------------
 
-OWN_CHECKS := $(SIGNOFF_LEVELS:%=own-scan-%) own-reset-x own-flat-timing \
+OWN_CHECKS := $(SIGNOFF_LEVELS:%=own-scan-%) own-reset-x own-unit-rules own-flat-timing \
               $(SIGNOFF_LEVELS:%=own-utilization-%) own-latency own-idle-power own-ir-sum
 .PHONY: $(OWN_CHECKS) $(SIGNOFF_LEVELS:%=own-idle-power-%)
 $(OWN_CHECKS) $(SIGNOFF_LEVELS:%=own-idle-power-%): THREADS = $(OWN_THREADS)
@@ -99,6 +99,12 @@ own-reset-x:
 	$(call own_check,reset-x,SIMULATE=$(SIMULATE) scripts/reset_x.sh $(OWN)/reset_x \
 	  $(filter %/iocb_pkg.sv,$(DESIGN_RTL)) $(wildcard $(dir $(filter %/iocb_pkg.sv,$(DESIGN_RTL)))../macros/*.sv) \
 	  $(filter-out %/iocb_pkg.sv,$(DESIGN_RTL)))
+
+# Clock gate and line RAM rules in every cycle of every test of the
+# revision's bench, by a checker bound into the RTL
+UNIT_RULES_RTL  = $(if $(filter final,$(REVISION)),$(FINAL_DIR)/rtl,rtl)
+own-unit-rules: $(if $(filter final,$(REVISION)),$(FINAL_SOURCES))
+	$(call own_check,unit-rules,SIMULATE=$(SIMULATE) scripts/unit_rules.sh $(UNIT_RULES_RTL) $(DESIGN) $(OWN)/unit_rules)
 
 # Flat timing of the top with every partition, both modes at both corners
 own-flat-timing:
@@ -147,20 +153,73 @@ own-cases:
 # Whole sign-off
 # ----------------------------------------------------------------------------
 
-# Every level is rebuilt to GDS, then judged whole, one run at a time and
-# partitions first, since the top's levels check reads their runs. Each step
-# runs whatever the one before gave, and the target fails at the end. The
-# sign-off runs stand on lines of their own, so that make -n only lists them.
-SIGNOFF_FAILED := $(OWN)/signoff.failed
+# Both revisions are rebuilt to GDS and judged whole, the final one on the
+# base's frozen layout. Each step leaves a file with its verdict, so that
+# make orders the steps and runs two at a time: the final revision is laid
+# out while the bank is judged, and the two tops are judged side by side. A
+# step that fails is recorded and the others go on; the summary at the end
+# fails unless every level of both revisions gave SIGNOFF PASS and every own
+# check passed.
+STEPS          := $(BUILD)/signoff-steps
+STEP_JOBS      := 2
+BASE_BUILDS    := gds-merge_bank gds-ingress $(PARTITIONS:%=views-%) gds-iocb_top handoff
+SIGNOFF_RUNS_ALL := merge_bank ingress-base iocb_top-base ingress-final iocb_top-final
+STEP_ORDER     := build-base build-final $(SIGNOFF_RUNS_ALL:%=run-%) own-base own-final
 
-signoff: THREADS = $(OWN_THREADS)
+# A step's own make runs one job at a time. It is named through a variable
+# so that make -n lists the steps without running them.
+STEP_MAKE       = $(MAKE) -j1
+
+# $(call step,NAME,COMMAND,VERDICT) runs COMMAND with its output in the
+# step's log, and writes the verdict line: VERDICT's output where given,
+# else PASS or FAIL by the exit status. The recipe itself never fails.
+define step
+	@mkdir -p $(STEPS)
+	@echo "$$(date -u +%H:%M) $(1) started"
+	@start=$$(date +%s); ( $(2) ) > $(STEPS)/$(1).log 2>&1; status=$$?; \
+	  minutes=$$(( ($$(date +%s) - start + 30) / 60 )); \
+	  verdict=$(if $(3),"$$($(3))",$$([ $$status -eq 0 ] && echo PASS || echo "FAIL, exit $$status")); \
+	  [ $$status -eq 0 ] || [ "$${verdict#FAIL}" != "$$verdict" ] || verdict="FAIL, exit $$status after: $$verdict"; \
+	  echo "$(1): $$verdict ($$minutes min)" | tee $@
+endef
+
+.PHONY: signoff signoff-steps
+
 signoff:
-	@mkdir -p $(OWN)
-	@rm -f $(SIGNOFF_FAILED)
-	$(MAKE) $(SIGNOFF_BUILDS) || touch $(SIGNOFF_FAILED)
-	$(foreach level,$(SIGNOFF_LEVELS),\
-	  $(SIGNOFF) run signoff/$(level).toml $(call signoff_vars,$(level)) -j $(OWN_THREADS) --out $(call signoff_run,$(level)) \
-	    > $(OWN)/signoff_$(level).log 2>&1 || touch $(SIGNOFF_FAILED); \
-	  echo "$(level): $$(tail -1 $(OWN)/signoff_$(level).log)"$(newline))
-	$(MAKE) own-checks || touch $(SIGNOFF_FAILED)
-	@[ ! -f $(SIGNOFF_FAILED) ] || { echo "signoff: FAIL, see $(OWN)/signoff_*.log and the own checks"; exit 1; }
+	@rm -rf $(STEPS)
+	@$(MAKE) --no-print-directory -j $(STEP_JOBS) signoff-steps
+	@echo "Sign-off of both revisions:"
+	@for name in $(STEP_ORDER); do \
+	  cat $(STEPS)/$$name.txt 2>/dev/null || echo "$$name: FAIL, no verdict"; \
+	done | tee $(STEPS)/summary.txt | sed 's/^/  /'
+	@! grep -v -E '^(build-base|build-final|own-base|own-final): PASS|^run-[^:]*: SIGNOFF PASS' $(STEPS)/summary.txt > /dev/null \
+	  || { echo "signoff: FAIL, see $(STEPS)"; exit 1; }
+	@echo "signoff: PASS, both revisions signed off"
+
+signoff-steps: $(STEPS)/own-base.txt $(STEPS)/own-final.txt
+
+# Layouts, views and hand-off views of each revision
+$(STEPS)/build-base.txt:
+	$(call step,build-base,$(STEP_MAKE) $(BASE_BUILDS))
+
+$(STEPS)/build-final.txt: $(STEPS)/build-base.txt
+	$(call step,build-final,$(STEP_MAKE) final-handoff)
+
+# $(call run_rule,RUN,LEVEL,REVISION,BUILD STEP,EARLIER RUNS): the top's
+# levels check reads its partitions' runs. The base ingress waits for the
+# final layout only so that the two revisions' tops start together.
+define run_rule
+$(STEPS)/run-$(1).txt: $(STEPS)/$(4).txt $(5:%=$(STEPS)/run-%.txt) $(if $(filter ingress-base,$(1)),| $(STEPS)/build-final.txt)
+	$$(call step,run-$(1),\
+	  $(SIGNOFF) run signoff/$(2).toml $(if $(3),-D rev=$(3)) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$(1),\
+	  tail -1 $(STEPS)/run-$(1).log)
+endef
+$(eval $(call run_rule,merge_bank,merge_bank,,build-base,))
+$(eval $(call run_rule,ingress-base,ingress,base,build-base,))
+$(eval $(call run_rule,ingress-final,ingress,final,build-final,))
+$(eval $(call run_rule,iocb_top-base,iocb_top,base,build-base,merge_bank ingress-base))
+$(eval $(call run_rule,iocb_top-final,iocb_top,final,build-final,merge_bank ingress-final))
+
+# Own checks of each revision on its judged layout
+$(STEPS)/own-%.txt: $(STEPS)/run-iocb_top-%.txt
+	$(call step,own-$*,$(STEP_MAKE) own-checks REVISION=$*)

@@ -11,11 +11,13 @@ FINAL_SOURCES  := $(FINAL_DIR)/sources.stamp
 
 final-sources: $(FINAL_SOURCES)
 
-# The copy is made afresh, so a patch that no longer applies stops make here
+# The copy is made afresh, so a patch that no longer applies stops make here.
+# Unpatched files keep their dates, so that the base merge bank, which the
+# final top takes as it is, is not laid out again.
 $(FINAL_SOURCES): $(FINAL_PATCHES) $(shell find rtl tb -type f)
 	rm -rf $(FINAL_DIR)/rtl $(FINAL_DIR)/tb
 	mkdir -p $(FINAL_DIR)
-	cp -r rtl tb $(FINAL_DIR)/
+	cp -rp rtl tb $(FINAL_DIR)/
 	for patch in $(FINAL_PATCHES); do \
 	  patch -p1 -d $(FINAL_DIR) --forward --no-backup-if-mismatch --quiet < $$patch || exit 1; \
 	done
