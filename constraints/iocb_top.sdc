@@ -131,6 +131,18 @@ if {$::sdc_mode eq "flow"} {
   set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
   set_multicycle_path -setup 8 -from [get_ports scan_en]
   set_multicycle_path -hold 7 -from [get_ports scan_en]
+
+  # The flow times the top on the partitions' views, where the port budgets
+  # count from the mean clock arrival of the top's own registers. Over every
+  # register of the flat design that mean lies up to 20 ps earlier at FF, so
+  # inputs reach their registers sooner than the flow sees. The flow's hold
+  # budget of the data inputs, which load the port slices' registers from
+  # the pins, is lowered by the level's port_hold_margin. The handshakes
+  # also reach clock gate enables, whose setup the extra buffers would take.
+  set data_in [get_ports {s_awid* s_awaddr* s_awlen* s_awsize* s_awburst* s_awlock s_awcache* s_awprot* s_awqos* s_awregion*
+                          s_awsnoop* s_awdomain* s_awbar* s_wdata* s_wstrb* s_wlast
+                          snp0_crresp* snp0_cddata* snp0_cdlast snp1_crresp* snp1_cddata* snp1_cdlast m_bid* m_bresp*}]
+  set_input_delay {*}$core -min [expr {-$::port_hold_margin}] [concat $data_in $core_scan_in]
 }
 
 # ----------------------------------------------------------------------------
@@ -150,9 +162,16 @@ if {$::sdc_mode eq "shift"} {
   set_input_delay {*}$core 0 [get_ports rst_n]
   set_input_delay {*}$apb 0 [get_ports presetn]
   set_max_delay -ignore_clock_latency 1250 -from [get_ports rst_n]
-  set_false_path -hold -from [get_ports rst_n]
   set_max_delay -ignore_clock_latency 1250 -from [get_ports presetn]
-  set_false_path -hold -from [get_ports presetn]
+
+  # The flow keeps the hold check of both resets, since shift mode drives
+  # them straight from the pins
+  if {$::sdc_mode eq "func"} {
+    set_false_path -hold -from [get_ports rst_n]
+    set_false_path -hold -from [get_ports presetn]
+  } else {
+    set_input_delay {*}$core -min [expr {-$::port_hold_margin}] [get_ports rst_n]
+  }
 }
 
 # ----------------------------------------------------------------------------

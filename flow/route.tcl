@@ -17,7 +17,7 @@ write_guides $build_dir/reports/global_route.guide
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0
 add_macro_hold_margin $macro_hold_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

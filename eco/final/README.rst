@@ -61,39 +61,15 @@ Routed hold ECO of the top
 ==========================
 
 The final top is laid out by the base flow with the base top's pins, and
-then changed by a scripted ECO on its routed database (``flow/eco.tcl``).
-The ECO puts the buffers that ``hold_pins.txt`` lists ahead of their load
-pins, legalizes them, routes the changed nets again, refills and extracts.
-Its DEF and netlist become the final layout's, and the hand-off views of the
-final revision are written from it (``make final-handoff``).
+then goes through the scripted ECO stage on its routed database
+(``flow/eco.tcl``). The stage puts the buffers that ``hold_pins.txt`` lists
+ahead of their load pins, legalizes them, routes the changed nets again,
+refills and extracts, and with nothing listed it keeps the routed layout as
+it is. Its DEF and netlist become the final layout's, and the hand-off views
+of the final revision are written from it (``make final-handoff``).
 
-The list holds three groups of entries:
-
-- In the final top, the first stage of the core reset synchronizer is
-  clocked 78 ps after the mean arrival, and its input from the ``rst_n``
-  pin missed hold in shift mode by 35.7 ps at SS and 21.4 ps at FF in the
-  flat timing of the final revision. The layout flow leaves that path
-  without a hold check, because the reset is asynchronous in functional
-  mode. Four BUFx2 cells stand ahead of that pin.
-- The final top of run final-24-d missed flat hold at FF by 0.9 ps at 16
-  registers of the south write slice, fed from the ``s_wdata`` inputs. One
-  BUFx2 stands ahead of each register input of that layout that had less
-  than 2 ps of flat hold slack at FF: 37 of the write slice's data register
-  and one of the south AW length register.
-- Laid out again on the abstracts of run 24-e, the final top with those
-  entries missed flat hold at FF by 0.047 ps at the write slice's skid
-  register. One BUFx2 more stands ahead of each of the 10 register inputs
-  with less than 2 ps there: nine of the write slice's skid register and one
-  of the AW slice's. Flat hold at FF is then +2.0 ps (own check flat_timing,
-  run final-24-e).
-
-- The sign-off extraction of that layout read the south slices' input
-  paths about 2.5 ps shorter than the flow's own, and flat hold at FF on it
-  was -0.607 ps at the write slice's skid register. One BUFx2 more stands
-  ahead of each of the 17 register inputs with less than 3 ps on those
-  parasitics: 12 of the AW slice's skid register and 5 of the write
-  slice's.
-
-Each group was read from the own flat timing check of the layout named, with
-every partition's routed netlist and parasitics; the ECO stage then
-legalized and routed the buffers with no router violation.
+The list is empty. The final top used to close flat hold at FF only after
+three rounds of buffers in this list, 69 in all, which left +1.8 ps. The
+top's hold margins are now set from the measured gap between the flow, the
+sign-off extraction and flat timing, and the final top closes hold in one
+pass (``runs/hold_correlation.rst``).

@@ -120,6 +120,18 @@ set root_gate_max_loads     150
 set hold_margin        10
 set macro_hold_margin  40
 
+# Hold margins measured against sign-off and flat timing at FF
+# (runs/hold_correlation.rst). The views put the inputs' budget reference
+# up to 20 ps later than the flat design does, so the data inputs get that
+# much more hold in the flow. The global-route estimate reads the top's
+# register clocks some 50 ps late at FF, so its hold repair keeps 20 ps of
+# setup, where the buffers it adds would otherwise take the final top's
+# last setup slack. The router's extraction reads hold within 3.4 ps of
+# sign-off's, which the routed margin covers.
+set routed_hold_margin 5
+set port_hold_margin   20
+set hold_setup_margin  20
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------

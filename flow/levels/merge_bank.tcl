@@ -63,6 +63,8 @@ set clock_max_skew     30
 set clock_cluster_size 24
 set hold_margin        10
 set macro_hold_margin  40
+set routed_hold_margin 5
+set hold_setup_margin  0
 
 # ----------------------------------------------------------------------------
 # Routing
