@@ -140,3 +140,65 @@ The status of each is set when its fix has been checked in the design.
 |      |          | first writes after a long gap wait   | Every bucket starts full after     |                            |        |
 |      |          | or lose priority.                    | reset.                             |                            |        |
 +------+----------+--------------------------------------+------------------------------------+----------------------------+--------+
+
+Closure Review
+==============
+
+At RTL freeze the surviving mutants, the hold correlation of the tops and the
+registers that synthesis keeps were reviewed once more. The cases are listed
+in the following table with the test or run that covers each.
+
++------+----------+----------------------------------------+----------------------------------------+------------------------------------+
+| ID   | Severity | Failing case                           | Fix or reason for none                 | Test or run                        |
++======+==========+========================================+========================================+====================================+
+| CR-1 | medium   | A clock gate enable held open (a term  | The closing rule of every gate class   | own check unit rules on every test |
+|      |          | of a bank's root gate enable, the      | is stated (Specification, Clock        | of both revisions (make signoff,   |
+|      |          | commit candidate or table enable of a  | Gating): enable and test enable low    | CI); bad inputs rules_* in         |
+|      |          | bank, or a root gate's test enable     | from the first idle cycle. A checker   | tests/cases, one for each          |
+|      |          | tied high) changes no output, so no    | bound to every gate judges it.         | surviving mutant                   |
+|      |          | test at the pins sees it, while the    |                                        |                                    |
+|      |          | idle power target rests on the gates.  |                                        |                                    |
++------+----------+----------------------------------------+----------------------------------------+------------------------------------+
+| CR-2 | low      | A register file half written with an   | The write rule of the line RAM at the  | own check unit rules; bad input    |
+|      |          | all-zero byte mask changes no content, | macro pins is stated (Specification,   | rules_ram_high_empty_mask          |
+|      |          | so no test at the pins sees the extra  | Memories). The checker judges every    |                                    |
+|      |          | write.                                 | macro write.                           |                                    |
++------+----------+----------------------------------------+----------------------------------------+------------------------------------+
+| CR-3 | medium   | No test filled the AC queue of port 0  | A test fills each queue that none      | +test=full_queues; queue table of  |
+|      |          | or the W buffer, and one entry of the  | filled before to its depth and holds   | the Testbench document             |
+|      |          | snoop order store of port 1 is reached | it there, and the testbench plan lists |                                    |
+|      |          | only with 75 snoops in flight, so full | the queues each test fills. The order  |                                    |
+|      |          | states and pointer wraps went          | store entry stays a survivor, because  |                                    |
+|      |          | unchecked.                             | the store itself never holds more than |                                    |
+|      |          |                                        | 94 tags.                               |                                    |
++------+----------+----------------------------------------+----------------------------------------+------------------------------------+
+| CR-4 | low      | The error that the write tracker       | None in the frozen RTL. The logic      | reading of the write tracker;      |
+|      |          | stores at acceptance never reaches B.  | serves no function and is listed as a  | mutant check of the top            |
+|      |          | An illegal write's slot becomes done   | finding. No input sequence can reach   |                                    |
+|      |          | only by the drop of its last W beat,   | it, so its mutant stays a survivor.    |                                    |
+|      |          | which stores SLVERR again, and a       |                                        |                                    |
+|      |          | barrier stores OKAY.                   |                                        |                                    |
++------+----------+----------------------------------------+----------------------------------------+------------------------------------+
+| CR-5 | low      | The reset of a bank's done_up_valid    | None needed. Any core reset of two     | +test=resets at the minimum reset  |
+|      |          | can be lost without effect, because    | cycles or more clears the flag, and    | length                             |
+|      |          | the trackers' gate is forced open      | the minimum core reset is 32 cycles,   |                                    |
+|      |          | during reset and the input register    | so its mutant stays a survivor.        |                                    |
+|      |          | clears the flag at the second edge.    |                                        |                                    |
++------+----------+----------------------------------------+----------------------------------------+------------------------------------+
+| CR-6 | medium   | The final top closed hold at FF only   | The flow lowers the hold budget of the | runs/hold_correlation.rst; own     |
+|      |          | after three rounds of the routed ECO,  | top's data inputs by the measured 20   | check flat_timing; make signoff    |
+|      |          | at +1.8 ps in flat timing. The views   | ps and repairs hold at global route    |                                    |
+|      |          | put the inputs' budget reference 12 to | only past the estimate's measured      |                                    |
+|      |          | 20 ps later than the flat design, and  | error. The layouts close hold in one   |                                    |
+|      |          | the global-route estimate reads the    | pass.                                  |                                    |
+|      |          | top's register clocks late, so hold    |                                        |                                    |
+|      |          | was repaired short at the ports and    |                                        |                                    |
+|      |          | too far elsewhere.                     |                                        |                                    |
++------+----------+----------------------------------------+----------------------------------------+------------------------------------+
+| CR-7 | low      | The keep policy of synthesis holds     | None in the frozen RTL. They are       | runs/registers_kept.rst            |
+|      |          | registers that serve no function: 16   | listed as an area finding and were not |                                    |
+|      |          | constant read data bits and 25         | removed.                               |                                    |
+|      |          | duplicate tag bits in the base ingress |                                        |                                    |
+|      |          | (53 cells), and 34 such bits in 49     |                                        |                                    |
+|      |          | cells of the final ingress.            |                                        |                                    |
++------+----------+----------------------------------------+----------------------------------------+------------------------------------+

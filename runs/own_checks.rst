@@ -47,6 +47,13 @@ Script                          Check                                           
                                 ``m_wlast``, ``apb_pready`` and
                                 ``apb_pslverr`` is sampled once its reset has
                                 acted
+``scripts/unit_rules.sh``       Runs every test of the revision's testbench     no breach, and
+                                on the RTL with ``tb/iocb_tb_rules.sv`` bound   idle intervals and
+                                to each clock gate and register file macro:     RAM writes judged
+                                every gate closed in idle intervals
+                                (Specification, Clock Gating), every macro
+                                write with a nonzero mask and every macro
+                                clock edge with its enable (Memories)
 ``scripts/flat_timing.tcl``     Links the top with every partition's routed     0 ps setup and
                                 netlist, reads each copy's parasitics by        hold slack
                                 instance path, and times ``func`` and
@@ -163,6 +170,18 @@ the scripts printed are listed below.
      - ``idle_power merge_bank: FAIL idle 1.840 mW against sustained 2.200 mW, ratio 83.6 % (limit 15 %)``
    * - ``ir_sum``, drops of 0.9 % at the top and 2.3 % in the bank on VDD
      - ``ir_sum iocb_top: FAIL VDD 3.20 % (top 0.90 + partition 2.30), VSS 2.90 % (top 0.80 + partition 2.10), limit 3.0 %``
+   * - ``rules_bank_root_enable.sed``, a term of the bank's root gate enable held at 1
+     - ``unit-rules: FAIL 11 of 11 tests``, the bank's root gate open in idle cycle 1
+   * - ``rules_bank_inputs_active.sed``, the bank's input activity term held at 1
+     - ``unit-rules: FAIL 11 of 11 tests``
+   * - ``rules_commit_candidate.sed``, the commit candidate term held at 1
+     - ``unit-rules: FAIL 11 of 11 tests``, ``u_table_gate`` open
+   * - ``rules_table_enable_bank3.sed``, ``beat_write`` held at 1 in ``u_bank3`` only
+     - ``unit-rules: FAIL 11 of 11 tests``, only ``u_bank3.u_entry_table.u_table_gate`` open
+   * - ``rules_root_test_enable.sed``, the test enable of ``u_bank1.u_root_gate`` tied high
+     - ``unit-rules: FAIL 11 of 11 tests``
+   * - ``rules_ram_high_empty_mask.sed``, the high macro written with an all-zero mask
+     - ``unit-rules: FAIL 10 of 11 tests``, high macro written with an empty mask (the ``idle`` test writes full lines only)
 
 In the reset case the first unknown output is ``m_wlast``, 40 ns after the
 start, when the core reset has run its 32 cycles:
