@@ -86,19 +86,19 @@ iocb_top-base,bench_sustained_beats_per_cycle,1
 iocb_top-base,bench_sustained_downstream_beats_per_cycle,1
 iocb_top-base,bench_sustained_end_ns,2306.9
 iocb_top-base,bench_sustained_start_ns,1346.9
-iocb_top-base,cell_area_um2,3828.82
+iocb_top-base,cell_area_um2,3887.79
 iocb_top-base,core_area_um2,56143.7
 iocb_top-base,die_area_um2,57070.6
 iocb_top-base,excepted_endpoints,384
 iocb_top-base,exceptions,12
-iocb_top-base,hold_slack_ns,0.009448
+iocb_top-base,hold_slack_ns,0.008407
 iocb_top-base,max_delays_ns,1.25
 iocb_top-base,period_ns,1.25
-iocb_top-base,power_mw,40.2283
-iocb_top-base,setup_slack_ns,0.052278
+iocb_top-base,power_mw,40.2664
+iocb_top-base,setup_slack_ns,0.044852
 iocb_top-base,synth_cells,13634
 iocb_top-base,timed_endpoints,26374
-iocb_top-base,wire_length_um,347612
+iocb_top-base,wire_length_um,339344
 iocb_top-final,bench_cycles,2590
 iocb_top-final,bench_dirty_streams_cycles_per_line,11.73
 iocb_top-final,bench_downstream_lines,352
@@ -124,19 +124,19 @@ iocb_top-final,bench_sustained_beats_per_cycle,1
 iocb_top-final,bench_sustained_downstream_beats_per_cycle,1
 iocb_top-final,bench_sustained_end_ns,2306.9
 iocb_top-final,bench_sustained_start_ns,1346.9
-iocb_top-final,cell_area_um2,3993.35
+iocb_top-final,cell_area_um2,4120.83
 iocb_top-final,core_area_um2,56143.7
 iocb_top-final,die_area_um2,57070.6
 iocb_top-final,excepted_endpoints,384
 iocb_top-final,exceptions,12
-iocb_top-final,hold_slack_ns,0.004649
+iocb_top-final,hold_slack_ns,0.008138
 iocb_top-final,max_delays_ns,1.25
 iocb_top-final,period_ns,1.25
-iocb_top-final,power_mw,40.6057
-iocb_top-final,setup_slack_ns,0.018161
+iocb_top-final,power_mw,40.7509
+iocb_top-final,setup_slack_ns,0.022842
 iocb_top-final,synth_cells,13643
 iocb_top-final,timed_endpoints,26416
-iocb_top-final,wire_length_um,339898
+iocb_top-final,wire_length_um,353642
 merge_bank,bench_cycles,2590
 merge_bank,bench_dirty_streams_cycles_per_line,11.73
 merge_bank,bench_downstream_lines,352
