@@ -218,8 +218,40 @@ those that ``make signoff`` builds from commit ``ff5d49e``.
      - +3.944
      - +8.388
 
-On the new layouts the worst flat hold pins are scan inputs inside the top
-(+8.5 ps base, +8.4 ps final), and the spread between the views and flat
-timing at the ports is 15.3 ps (base) and 18.0 ps (final), inside the
-margin. The figures on the sign-off extraction come from the ``make
-signoff`` run of the closure record.
+The measurement of section 2 was made again on these layouts, with the
+parasitics of their sign-off runs in ``make signoff`` at commit ``ff5d49e``
+(both modes, pins below 15 ps). Its spreads are given in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top
+     - flow less sign-off extraction (ps)
+     - sign-off views less flat (ps)
+     - worst flat hold at FF (ps)
+   * - base
+     - -6.66 to +2.52, mean +0.42
+     - 0 or 14.34
+     - +8.40, ``u_east.u_aw_slice.main_data[16]`` scan input
+   * - final
+     - -0.53 to +3.55, mean +0.59
+     - 0 or 21.90
+     - +4.44, ``u_north.u_router.u_tags0.row[1]`` from ``snp0_cdvalid``
+
+The gap between the views and flat timing moves with each layout, since it
+is the difference of two mean clock arrivals, and on the final top it came
+out 1.9 ps above the margin. The data inputs keep at least +8.1 ps of flat
+hold. The worst pin of the final top is fed from a handshake input, which
+the margin leaves out. It holds +4.4 ps, the smallest hold margin of the
+design.
+
+.. code-block:: text
+
+   Startpoint: snp0_cdvalid (input port clocked by clk)
+   Endpoint: u_north.u_router.u_tags0.row[1]$_DFFE_PP_
+    296.2  296.2   clock network delay (propagated)
+      0.0  296.2 ^ input external delay
+    363.7   data arrival time
+    350.1  350.1   clock network delay (propagated)
+      4.4   slack (MET)

@@ -330,9 +330,196 @@ in the last column.
      - 0
      - -
      - top_signoff_5.rst
+   * - hold-a
+     - iocb_top
+     - routed, flat timing
+     - +13.6
+     - 0
+     - +8.640
+     - -
+     - -
+     - -
+     - hold_correlation.rst
+   * - hold-b
+     - iocb_top
+     - routed, flat timing
+     - +73.0
+     - 0
+     - +8.519
+     - -
+     - -
+     - -
+     - hold_correlation.rst
+   * - hold-b
+     - iocb_top, final
+     - routed, flat timing
+     - +3.5
+     - 0
+     - +8.254
+     - -
+     - -
+     - -
+     - hold_correlation.rst
+   * - hold-c
+     - iocb_top
+     - routed, flat timing
+     - +59.2
+     - 0
+     - +7.586
+     - -
+     - -
+     - -
+     - hold_correlation.rst
+   * - hold-c
+     - iocb_top, final
+     - routed, flat timing
+     - +3.6
+     - 0
+     - +8.900
+     - -
+     - -
+     - -
+     - hold_correlation.rst
+   * - hold-d
+     - iocb_top
+     - routed, flat timing
+     - +73.0
+     - 0
+     - +8.519
+     - -
+     - -
+     - -
+     - hold_correlation.rst
+   * - hold-d
+     - iocb_top, final
+     - routed, flat timing
+     - +3.5
+     - 0
+     - +8.272
+     - -
+     - -
+     - -
+     - hold_correlation.rst
+   * - hold-e
+     - iocb_top
+     - routed, flat timing
+     - +73.7
+     - 0
+     - +0.794
+     - -
+     - -
+     - -
+     - hold_correlation.rst
+   * - hold-e
+     - iocb_top, final
+     - routed, flat timing
+     - +11.9
+     - 0
+     - +3.380
+     - -
+     - -
+     - -
+     - hold_correlation.rst
+   * - hold-f
+     - iocb_top
+     - routed, flat timing
+     - +73.7
+     - 0
+     - +0.794
+     - -
+     - -
+     - -
+     - hold_correlation.rst
+   * - hold-f
+     - iocb_top, final
+     - routed, flat timing
+     - +24.2
+     - 0
+     - -2.200
+     - -
+     - -
+     - -
+     - hold_correlation.rst
+   * - hold-g
+     - iocb_top
+     - routed, flat timing
+     - +73.0
+     - 0
+     - +8.519
+     - -
+     - -
+     - -
+     - hold_correlation.rst
+   * - hold-g
+     - iocb_top, final
+     - routed, flat timing
+     - +24.2
+     - 0
+     - +8.388
+     - -
+     - -
+     - -
+     - hold_correlation.rst
+   * - make-1
+     - merge_bank
+     - make signoff
+     - +51.2
+     - 0
+     - +8.9
+     - -
+     - 0
+     - -
+     - top_signoff_6.rst
+   * - make-1
+     - ingress
+     - make signoff
+     - +54.7
+     - 0
+     - +9.0
+     - -
+     - 0
+     - -
+     - top_signoff_6.rst
+   * - make-1
+     - iocb_top
+     - make signoff, record check failed
+     - +44.9
+     - 0
+     - +8.4
+     - -
+     - 0
+     - -
+     - top_signoff_6.rst
+   * - make-1
+     - ingress, final
+     - make signoff
+     - +31.2
+     - 0
+     - +10.6
+     - -
+     - 0
+     - -
+     - top_signoff_6.rst
+   * - make-1
+     - iocb_top, final
+     - make signoff, record check failed
+     - +22.8
+     - 0
+     - +8.1
+     - -
+     - 0
+     - -
+     - top_signoff_6.rst
 
 2. Latest runs
 --------------
+
+Runs hold-a to hold-g laid out both tops from synthesis with the trial hold
+margins of ``hold_correlation.rst`` and empty ECO lists, and were judged by
+the own flat timing check on the router's extraction. Hold-g became the
+flow. Run make-1 is ``make signoff`` at commit ``ff5d49e``, both revisions
+in one command, in a clean clone: every level passed but the tops' record
+check, which still held the old layouts' figures (``top_signoff_6.rst``).
 
 Runs base-24-e and final-24-e, from commit ``0fe237d``, laid out both tops
 again on partition abstracts that leave a notch free behind each pin, with
