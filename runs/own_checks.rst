@@ -20,10 +20,10 @@ with ``PASS`` or ``FAIL`` and its figure, and exits non-zero on a miss. A
 missing input, report section or tool fails the script.
 
 ``make own-checks`` runs them all and fails at the end if any failed.
-``make signoff`` rebuilds every level to GDS, runs the sign-off command on
-``merge_bank``, ``ingress`` and ``iocb_top`` in turn, each into
-``build/signoff/LEVEL``, and then runs the own checks. ``make own-cases``
-runs each script on its bad inputs. The checks use 4 threads.
+``make signoff`` rebuilds every level of both revisions to GDS, runs the
+sign-off command on each level of each revision, each into
+``build/signoff/RUN``, and then the own checks of each revision, the final
+revision's into ``build/own/final``. ``make own-cases`` runs each script on its bad inputs. The checks use 4 threads.
 
 2. Checks
 ---------
@@ -81,14 +81,11 @@ set of extraction rules, so maximum and minimum RC are the same file.
 3. Results on the current design
 --------------------------------
 
-The checks were run on the layouts of runs base-24-e and final-24-e
-(``top_signoff_4.rst``), with the parasitics of their sign-off runs, and
-again by ``make signoff`` of both revisions at commit ``44491da``
-(``top_signoff_5.rst``), which gave the same figures. The
-flat timing check reads its slacks to 0.001 ps since this pass; before, it
-compared the figure rounded to 0.1 ps, and a hold slack of -0.047 ps passed
-as -0.0. The results of the base revision, whose top carries the routed
-hold ECO of ``flow/eco``, are listed below.
+The checks were run by ``make signoff`` at commit ``9e0b613``, on the
+layouts that it built, with the parasitics of its sign-off runs
+(``top_signoff_6.rst``). Neither top carries an ECO buffer. The flat timing
+check reads its slacks to 0.001 ps. The results of the base revision are
+listed below.
 
 =======================  ======  ================================================================
 Check                    Result  Figure
@@ -97,21 +94,21 @@ scan, ``merge_bank``     PASS    4 chains of 1458 to 1459 flops, 1715 cycles eac
 scan, ``ingress``        PASS    4 chains of 1275 to 1276 flops, 1532 cycles each
 scan, ``iocb_top``       PASS    24 chains of 91 to 1737 flops, 1993 cycles each (``10_eco.v``)
 reset from X             PASS    0 unknown control samples
-flat timing, func SS     PASS    setup +56.0 ps, hold +25.531 ps
-flat timing, func FF     PASS    setup +294.7 ps, hold +8.993 ps
-flat timing, shift SS    PASS    setup +745.5 ps, hold +25.531 ps
-flat timing, shift FF    PASS    setup +1001.4 ps, hold +8.993 ps
+unit rules               PASS    11 tests, 450 idle intervals and 56,240 RAM writes judged, every gate closed from the first idle cycle
+flat timing, func SS     PASS    setup +66.4 ps, hold +26.034 ps
+flat timing, func FF     PASS    setup +290.4 ps, hold +8.405 ps
+flat timing, shift SS    PASS    setup +759.8 ps, hold +26.034 ps
+flat timing, shift FF    PASS    setup +1012.2 ps, hold +8.405 ps
 utilization, bank        PASS    53.22 %, SLVT 0.0 % of 24623 cells
 utilization, ingress     PASS    49.47 %, SLVT 0.0 % of 23463 cells
-utilization, top         PASS    widest margin 12.00 um (east of ``u_bank0``), SLVT 0.0 % of 25945 cells
+utilization, top         PASS    widest margin 12.00 um (east of ``u_bank0``), SLVT 0.0 % of 27002 cells
 latency                  PASS    worst 4 cycles over 487 lines of 2 runs
 idle power               PASS    0.880 mW against 21.700 mW, 4.1 %
 IR drop sum              PASS    VDD 1.30 % (top 0.91 + partition 0.39), VSS 1.21 % (top 0.83 + partition 0.38)
 =======================  ======  ================================================================
 
 Total negative slack was 0 in every flat timing row. The results of the
-final revision, whose top carries the routed hold ECO of ``eco/final``, are
-listed below.
+final revision are listed below.
 
 =======================  ======  ================================================================
 Check                    Result  Figure
@@ -119,25 +116,23 @@ Check                    Result  Figure
 scan, ``ingress``        PASS    4 chains of 1389 to 1390 flops, 1646 cycles each
 scan, ``iocb_top``       PASS    24 chains of 91 to 1737 flops, 1993 cycles each (``10_eco.v``)
 reset from X             PASS    0 unknown control samples
-flat timing, func SS     PASS    setup +20.3 ps, hold +26.129 ps
-flat timing, func FF     PASS    setup +287.9 ps, hold +1.755 ps
-flat timing, shift SS    PASS    setup +765.7 ps, hold +19.985 ps
-flat timing, shift FF    PASS    setup +1014.5 ps, hold +1.755 ps
+unit rules               PASS    12 tests, 543 idle intervals and 60,876 RAM writes judged, every gate closed from the first idle cycle, the meter gate while its buckets are full
+flat timing, func SS     PASS    setup +36.4 ps, hold +26.129 ps
+flat timing, func FF     PASS    setup +293.4 ps, hold +4.443 ps
+flat timing, shift SS    PASS    setup +757.3 ps, hold +26.129 ps
+flat timing, shift FF    PASS    setup +1011.0 ps, hold +4.443 ps
 utilization, ingress     PASS    55.50 % against 58 %, SLVT 0.0 % of 26260 cells
-utilization, top         PASS    widest margin 12.00 um, SLVT 0.0 % of 28371 cells
+utilization, top         PASS    widest margin 12.00 um, SLVT 0.0 % of 29771 cells
 latency                  PASS    worst 4 cycles over 487 lines of 2 runs
-idle power               PASS    0.970 mW against 22.300 mW, 4.3 %
+idle power               PASS    0.980 mW against 22.500 mW, 4.4 %
 IR drop sum              PASS    VDD 1.30 % (top 0.91 + partition 0.39), VSS 1.21 % (top 0.83 + partition 0.38)
 =======================  ======  ================================================================
 
 Total negative slack was 0 in every flat timing row. The final top's flat
-hold at FF took three rounds of the routed hold ECO (``eco/final``): -0.9 ps
-on run final-24-d, -0.047 ps on the first layout of this pass, and
--0.607 ps on the second once timed on the sign-off run's parasitics, which
-read the south slices' input paths about 2.5 ps shorter than the flow's
-own extraction. The table is of the third layout, timed on its sign-off
-run's parasitics. Its hold margin at FF, 1.8 ps, is the smallest of the
-design.
+hold at FF, +4.443 ps at a register fed from ``snp0_cdvalid``, is the
+smallest hold margin of the design (``hold_correlation.rst``, section 5).
+Before this pass it was +1.755 ps, reached after three rounds of the routed
+hold ECO.
 
 4. Bad inputs
 -------------
@@ -214,23 +209,5 @@ case was made again by deleting the figure from the latency run's log.
 5. Open items
 -------------
 
-The final top's flat hold margin at FF, 1.755 ps (section 3), is the
+The final top's flat hold margin at FF, +4.443 ps (section 3), is the
 smallest of the design.
-
-``make signoff`` and ``make signoff REVISION=final`` were each run whole as
-one command at commit ``44491da``, from a clean clone with an empty build
-folder (``top_signoff_5.rst``, section 3): both ended with exit 0 and every
-own check passed with the figures of section 3. The sign-off runs are named as their configurations name them
-(``merge_bank``, ``ingress-base``, ``iocb_top-base``), because the top's
-configuration reads the partitions' runs there. With ``REVISION=final`` the
-partition with a revision is read from ``build/final``, the ingress limit is
-58 %, and the RTL checks read ``designs/iocb_top_final.json``.
-
-The RTL's ``no_overflow`` assertion in ``iocb_write_buffer`` fires in the
-first two cycles of a four-state run from X, because its disable condition
-is unknown until the reset synchronizer fills. The reset bench turns the
-assertions on once the reset has acted, and the testbench runs for power
-accept such failures only within the first 32 cycles.
-
-The latency figure is read from RTL runs. The idle power comes from a
-zero-delay simulation at the typical corner, so glitches are not counted.

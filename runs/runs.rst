@@ -511,6 +511,57 @@ in the last column.
      - -
      - top_signoff_6.rst
 
+   * - make-2
+     - merge_bank
+     - make signoff, clean clone
+     - +51.2
+     - 0
+     - +8.9
+     - -
+     - 0
+     - -
+     - top_signoff_6.rst
+   * - make-2
+     - ingress
+     - make signoff, clean clone
+     - +54.7
+     - 0
+     - +9.0
+     - -
+     - 0
+     - -
+     - top_signoff_6.rst
+   * - make-2
+     - iocb_top
+     - make signoff, clean clone
+     - +44.9
+     - 0
+     - +8.4
+     - -
+     - 0
+     - -
+     - top_signoff_6.rst
+   * - make-2
+     - ingress, final
+     - make signoff, clean clone
+     - +31.2
+     - 0
+     - +10.6
+     - -
+     - 0
+     - -
+     - top_signoff_6.rst
+   * - make-2
+     - iocb_top, final
+     - make signoff, clean clone
+     - +22.8
+     - 0
+     - +8.1
+     - -
+     - 0
+     - -
+     - top_signoff_6.rst
+
 2. Latest runs
 --------------
 
@@ -520,6 +571,9 @@ the own flat timing check on the router's extraction. Hold-g became the
 flow. Run make-1 is ``make signoff`` at commit ``ff5d49e``, both revisions
 in one command, in a clean clone: every level passed but the tops' record
 check, which still held the old layouts' figures (``top_signoff_6.rst``).
+Run make-2 is the same command at commit ``9e0b613``, with the record
+updated: SIGNOFF PASS at every level of both revisions and every own check
+passing, in 86 minutes.
 
 Runs base-24-e and final-24-e, from commit ``0fe237d``, laid out both tops
 again on partition abstracts that leave a notch free behind each pin, with

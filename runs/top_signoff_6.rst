@@ -220,5 +220,40 @@ listed as area findings (review CR-7) and none removed.
 8. Second whole run
 -------------------
 
-The second whole run of ``make signoff``, at commit ``9e0b613``, is
-recorded below.
+``make signoff`` ran whole once more at commit ``9e0b613``, in a new clean
+clone with the locked limits beside it, and passed in 86 minutes:
+
+.. code-block:: text
+
+   build-base: PASS (5 min)
+   build-final: PASS (4 min)
+   run-merge_bank: SIGNOFF PASS merge_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults (10 min)
+   run-ingress-base: SIGNOFF PASS ingress-base: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults (9 min)
+   run-iocb_top-base: SIGNOFF PASS iocb_top-base: 30 passed; not applicable: frozen, antenna, rebuilt, faults (59 min)
+   run-ingress-final: SIGNOFF PASS ingress-final: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults (10 min)
+   run-iocb_top-final: SIGNOFF PASS iocb_top-final: 31 passed; not applicable: antenna, rebuilt, faults (58 min)
+   own-base: PASS (4 min)
+   own-final: PASS (4 min)
+   signoff: PASS, both revisions signed off
+
+The lock, goals and record checks passed at every level, and the frozen
+check of the final revision. Every routed DEF came out identical, byte for
+byte, to the first run's, and so did every figure, the mutant draws and
+their survivors included. The own checks' figures are those of
+``own_checks.rst``, section 3.
+
+9. CI
+-----
+
+``.ci/run`` passed on a clean clone with an empty HOME at commit
+``9e0b613``, in 883 s, while ``make signoff`` ran beside it at a lower
+priority. It ran again alone at commit ``8a9baeb``, as given in the README.
+
+10. Not checked
+---------------
+
+DRC ran on the 116 windows of each top that a whole run draws. The eight
+other draws of ``top_signoff_5.rst`` were made on the earlier layouts and
+were not repeated on these. The sign-off command's mutant check counts six
+survivors that the unit rules catch, because its testbench may not look
+inside the design; no proof settled the three that no input reaches.
