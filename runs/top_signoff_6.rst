@@ -247,13 +247,20 @@ their survivors included. The own checks' figures are those of
 
 ``.ci/run`` passed on a clean clone with an empty HOME at commit
 ``9e0b613``, in 883 s, while ``make signoff`` ran beside it at a lower
-priority. It ran again alone at commit ``8a9baeb``, as given in the README.
+priority, and again alone at commit ``8a9baeb`` in 731 s (12.2 min), within
+the 20-minute aim. It now runs the top's coverage and mutant checks, the
+final revision's lock, design and bench on its patched copy, and the unit
+rules of both revisions.
 
 10. Not checked
 ---------------
 
-DRC ran on the 116 windows of each top that a whole run draws. The eight
-other draws of ``top_signoff_5.rst`` were made on the earlier layouts and
-were not repeated on these. The sign-off command's mutant check counts six
+DRC ran on the 116 windows of each top that a whole run draws. Two other
+draws were run on the layouts of ``9e0b613`` (``--only drc --seed 1`` and
+``--seed 2``, each top), and all passed. Counted by
+``scripts/drc_windows.py`` over the whole run and both draws, 213 of the
+base top's 578 windows and 208 of the final top's were checked, about 37 %.
+The rest of the current layouts was not checked by the deck. The eight
+draws of ``top_signoff_5.rst`` were made on the earlier layouts. The sign-off command's mutant check counts six
 survivors that the unit rules catch, because its testbench may not look
 inside the design; no proof settled the three that no input reaches.
