@@ -1,6 +1,6 @@
 --- a/tb/iocb_tb.sv
 +++ b/tb/iocb_tb.sv
-@@ -1532,6 +1532,251 @@
+@@ -2058,6 +2058,275 @@
    endtask
  
    // ---------------------------------------------------------------------------
@@ -18,6 +18,8 @@
 +  // ENABLE last, so the group starts with full buckets of the new sizes
 +  task automatic meter_set(input int group, input int committed_rate, input int committed_burst,
 +                           input int excess_rate, input int excess_burst, input logic [3:0] yellow_qos);
++    u_scoreboard.meter_setting(group, committed_rate, committed_burst < 64 ? 64 : committed_burst, excess_rate,
++                               excess_burst < 64 ? 64 : excess_burst);
 +    meter_write(group, METER_CBS, 32'(committed_burst));
 +    meter_write(group, METER_EBS, 32'(excess_burst));
 +    meter_write(group, METER_EIR, 32'(excess_rate));
@@ -118,6 +120,7 @@
 +      bench_error("regulator: the red write was answered");
 +
 +    // Writing the committed burst fills the bucket, and the held lines leave green
++    u_scoreboard.meter_setting(1, 0, 128, 0, 256);
 +    meter_write(1, METER_CBS, 32'd128);
 +    wait_quiet(2000);
 +    expect_bytes("refilled burst", 1, 384, 192);
@@ -177,44 +180,65 @@
 +    wait_quiet(2000);
 +    group_rates(base + 40'h10000);
 +    excess_refill(base + 40'h20000);
++    $display("FIGURE regulator_over_rate_bytes %0.1f", u_scoreboard.over_rate_bytes);
 +    finish_test();
 +  endtask
 +
-+  // Committed rate of each group in turn, from drained buckets and with a
-+  // write always waiting. Rates differ between groups. The committed burst is
-+  // kept above one line, so refills are never cut by the cap.
++  // Committed and excess rates of each group in turn, from drained buckets
++  // and with a write always waiting. The rates differ between groups and
++  // between the two buckets of a group. Both bursts are kept above one line,
++  // so refills are never cut by the cap.
 +  task automatic group_rates(input logic [39:0] base);
-+    int rates[4];
-+    int rate;
++    int committed_rates[4];
++    int excess_rates[4];
 +    int window;
 +    int lines;
 +    int green_start;
++    int yellow_start;
 +    int green;
-+    int expected;
-+    int margin;
-+    rates = '{32'h0400, 32'h0300, 32'h0200, 32'h0180};
++    int yellow;
++    committed_rates = '{32'h0400, 32'h0300, 32'h0200, 32'h0180};
++    excess_rates = '{32'h0100, 32'h0180, 32'h0200, 32'h0280};
 +    window = 1200;
++    $display("FIGURE regulator_rate_window_cycles %0d", window);
 +    for (int group = 0; group < 4; group++) begin
-+      rate = rates[group];
-+      meter_set(group, rate, 256, 0, 64, 4'h3);
-+      lines = rate * (window + 300) * 3 / 2 / 256 / 64 + 8;
++      meter_set(group, committed_rates[group], 256, excess_rates[group], 256, 4'h3);
++      lines = (committed_rates[group] + excess_rates[group]) * (window + 200) * 11 / 10 / 256 / 64 + 8;
 +      for (int index = 0; index < lines; index++)
-+        push_group_line(group, base + 40'(group) * 40'h1000 + 40'(index) * 64, 4'hF);
++        push_group_line(group, base + 40'(group) * 40'h4000 + 40'(index) * 64, 4'hF);
 +      wait_cycles(200);
 +      green_start = u_scoreboard.green_bytes[group];
++      yellow_start = u_scoreboard.yellow_bytes[group];
 +      wait_cycles(window);
 +      green = u_scoreboard.green_bytes[group] - green_start;
-+      expected = rate * window / 256;
-+      margin = 64 + 8 * rate / 256;
++      yellow = u_scoreboard.yellow_bytes[group] - yellow_start;
 +      $display("FIGURE regulator_group%0d_green_bytes %0d", group, green);
++      $display("FIGURE regulator_group%0d_committed_rate %0.4f", group, real'(committed_rates[group]) / 256.0);
++      $display("FIGURE regulator_group%0d_green_bytes_per_cycle %0.4f", group, real'(green) / real'(window));
++      $display("FIGURE regulator_group%0d_excess_rate %0.4f", group, real'(excess_rates[group]) / 256.0);
++      $display("FIGURE regulator_group%0d_yellow_bytes_per_cycle %0.4f", group, real'(yellow) / real'(window));
 +      if (u_master.pending() == 0)
 +        bench_error($sformatf("regulator: group %0d ran out of writes inside the rate window", group));
-+      if (green < expected - margin || green > expected + margin)
-+        bench_error($sformatf("regulator: group %0d sent %0d green bytes in %0d cycles, expected %0d within %0d",
-+                              group, green, window, expected, margin));
-+      meter_off(group);
++      check_rate("green", group, green, committed_rates[group], window);
++      check_rate("yellow", group, yellow, excess_rates[group], window);
++
++      // The last lines leave metered, since a yellow line still in the bridge
++      // keeps its lowered QoS after the group is disabled
 +      wait_quiet(3000);
++      meter_off(group);
 +    end
++  endtask
++
++  // Bytes of one color against a rate in U5.8 bytes per cycle, from drained
++  // buckets: within one line and eight cycles of the rate
++  task automatic check_rate(input string color, input int group, input int bytes, input int rate, input int window);
++    int expected;
++    int margin;
++    expected = rate * window / 256;
++    margin = 64 + 8 * rate / 256;
++    if (bytes < expected - margin || bytes > expected + margin)
++      bench_error($sformatf("regulator: group %0d sent %0d %s bytes in %0d cycles, expected %0d within %0d",
++                            group, bytes, color, window, expected, margin));
 +  endtask
 +
 +  // An excess bucket emptied by yellow writes refills over an idle gap with
@@ -252,7 +276,7 @@
    // Main
    // ---------------------------------------------------------------------------
    initial begin
-@@ -1554,6 +1799,7 @@
+@@ -2081,6 +2350,7 @@
        "latency":       test_latency();
        "port_disable":  test_port_disable();
        "resets":        test_resets();
@@ -277,7 +301,7 @@
  
 --- a/tb/iocb_tb_scoreboard.sv
 +++ b/tb/iocb_tb_scoreboard.sv
-@@ -109,6 +109,12 @@
+@@ -109,6 +109,23 @@
    int bank_b_edges[4][$];
    int line_last_b_edge[logic [33:0]];
    int port_disabled_edge[2];
@@ -287,10 +311,21 @@
 +  logic [3:0][3:0] meter_yellow_qos = '0;
 +  int              green_bytes[4] = '{0, 0, 0, 0};
 +  int              yellow_bytes[4] = '{0, 0, 0, 0};
++
++  // Token bounds of each group since its last setting: its burst, and its
++  // rate over the edges since then plus one refill turn of four cycles
++  int              setting_edge[4];
++  int              setting_green[4];
++  int              setting_yellow[4];
++  int              committed_rate[4];
++  int              committed_burst[4];
++  int              excess_rate[4];
++  int              excess_burst[4];
++  real             over_rate_bytes = -1.0e9;
    int early_beats[2];
    logic w_cd_early [DEPTH];
  
-@@ -543,10 +549,10 @@
+@@ -619,10 +636,10 @@
      if (m_awaddr != {line, 6'd0} || m_awlen != 8'd3 || m_awsize != 3'd4 || m_awburst != BURST_INCR || m_awlock != 1'b0)
        bench_error($sformatf("downstream AW addr %h len %0d size %0d burst %0d lock %b for %s",
                              m_awaddr, m_awlen, m_awsize, m_awburst, m_awlock, describe(seq)));
@@ -305,7 +340,7 @@
      if (m_awid[4:3] != line[1:0])
        bench_error($sformatf("downstream AWID %h does not carry bank %0d", m_awid, line[1:0]));
      if (w_beats_in[index] != w_beats[index])
-@@ -579,6 +585,29 @@
+@@ -655,6 +672,62 @@
      match_downstream_beats();
    endtask
  
@@ -329,7 +364,40 @@
 +        yellow_bytes[group] += bytes;
 +      else
 +        green_bytes[group] += bytes;
++      check_tokens(group);
 +    end
++  endtask
++
++  // A write reaches the downstream AW after its acceptance, so the bytes seen
++  // here by an edge never exceed those accepted by it. No bucket can give
++  // more than its burst and its refills since the group's setting.
++  task automatic meter_setting(int group, int cir, int cbs, int eir, int ebs);
++    setting_edge[group] = edge_count;
++    setting_green[group] = green_bytes[group];
++    setting_yellow[group] = yellow_bytes[group];
++    committed_rate[group] = cir;
++    committed_burst[group] = cbs;
++    excess_rate[group] = eir;
++    excess_burst[group] = ebs;
++  endtask
++
++  task automatic check_tokens(int group);
++    real cycles;
++    real green_over;
++    real yellow_over;
++    cycles = real'(edge_count - setting_edge[group] + 4);
++    green_over = real'(green_bytes[group] - setting_green[group])
++                 - (real'(committed_burst[group]) + real'(committed_rate[group]) * cycles / 256.0);
++    yellow_over = real'(yellow_bytes[group] - setting_yellow[group])
++                  - (real'(excess_burst[group]) + real'(excess_rate[group]) * cycles / 256.0);
++    if (green_over > over_rate_bytes)
++      over_rate_bytes = green_over;
++    if (yellow_over > over_rate_bytes)
++      over_rate_bytes = yellow_over;
++    if (green_over > 0.0 || yellow_over > 0.0)
++      bench_error($sformatf("regulator: group %0d sent %0d green and %0d yellow bytes in %0d cycles since its setting, over its tokens",
++                            group, green_bytes[group] - setting_green[group], yellow_bytes[group] - setting_yellow[group],
++                            edge_count - setting_edge[group]));
 +  endtask
 +
    // AXI lets a W beat reach the pin before its AW, so such beats wait here
