@@ -185,10 +185,33 @@ While a group always has a write waiting, and from buckets that are already
 drained, the green bytes over a window of T cycles differ from CIR × T by less
 than 64 bytes plus eight cycles of the rate (64 + 8 × CIR), and the yellow
 bytes differ from EIR × T by less than 64 + 8 × EIR. From full buckets,
-the green bytes are at most CBS + CIR × T and the yellow bytes at most
-EBS + EIR × T. A bucket that has been emptied and then receives no charge is
+the green bytes are at most CBS + CIR × (T + 4) and the yellow bytes at most
+EBS + EIR × (T + 4), the four cycles being one refill turn that can come in
+the first cycle. No write is therefore accepted over both rates before its
+tokens have refilled. A bucket that has been emptied and then receives no charge is
 full again after at most size / rate + 4 cycles, for example 32,772 cycles
 (41 us) for 4096 bytes at 0.125 byte per cycle.
+
+The final revision's sign-off holds the testbench's regulator run to these
+bounds. Each group runs alone from drained buckets, with bursts of 256 bytes
+and a write always waiting, over a window of 1,200 cycles. The rates and the
+bounds on the bytes per cycle of each color, (64 + 8 × rate) / 1200, are
+given in the following table.
+
+=====  ======  ======  =================  ==================
+Group  CIR     EIR     Green bound        Yellow bound
+=====  ======  ======  =================  ==================
+0      4.0     1.0     4.0 ± 0.0800       1.0 ± 0.0600
+1      3.0     1.5     3.0 ± 0.0734       1.5 ± 0.0634
+2      2.0     2.0     2.0 ± 0.0667       2.0 ± 0.0667
+3      1.5     2.5     1.5 ± 0.0634       2.5 ± 0.0700
+=====  ======  ======  =================  ==================
+
+Over the whole run, the bytes of each color that a group sends after each of
+its settings must stay within its burst and its refills since that setting,
+with the refill turn of four cycles. The testbench counts them at the
+downstream AW, which follows the acceptance, so the count never runs ahead of
+the meter.
 
 Clocking
 ========
