@@ -103,7 +103,7 @@ own-reset-x:
 # Clock gate and line RAM rules in every cycle of every test of the
 # revision's bench, by a checker bound into the RTL
 UNIT_RULES_RTL  = $(if $(filter final,$(REVISION)),$(FINAL_DIR)/rtl,rtl)
-own-unit-rules: $(if $(filter final,$(REVISION)),$(FINAL_SOURCES))
+own-unit-rules: $(if $(filter final,$(REVISION)),$(BUILD)/final/sources.stamp)
 	$(call own_check,unit-rules,SIMULATE=$(SIMULATE) scripts/unit_rules.sh $(UNIT_RULES_RTL) $(DESIGN) $(OWN)/unit_rules)
 
 # Flat timing of the top with every partition, both modes at both corners
@@ -146,7 +146,7 @@ own-ir-sum:
 # ----------------------------------------------------------------------------
 
 own-cases: THREADS = $(OWN_THREADS)
-own-cases:
+own-cases: $(BUILD)/final/sources.stamp
 	SIMULATE=$(SIMULATE) LAYOUT="$(LAYOUT)" OWN=$(BUILD)/own tests/cases/run_cases.sh
 
 # ----------------------------------------------------------------------------

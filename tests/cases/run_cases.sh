@@ -127,6 +127,28 @@ for edit in rules_bank_root_enable:merge_bank/merge_bank.sv \
 done
 
 # ----------------------------------------------------------------------------
+# Regulator rates
+# ----------------------------------------------------------------------------
+
+# Each edit misapplies a rate in the final revision's meters, whose patched
+# sources make builds under build/final/rtl. An edit that no longer changes
+# the file is a missed case, not a pass.
+final_rtl=build/final/rtl
+for name in regulator_rates_swapped regulator_excess_doubled regulator_rate_of_next_group; do
+  file=ingress/ingress_meter.sv
+  rm -rf "$cases/$name"
+  mkdir -p "$cases/$name"
+  cp -r $final_rtl "$cases/$name/rtl"
+  sed -f tests/cases/$name.sed $final_rtl/$file > "$cases/$name/rtl/$file"
+  if cmp -s $final_rtl/$file "$cases/$name/rtl/$file"; then
+    echo "case $name: MISSED, the edit does not apply to $final_rtl/$file"
+    missed=1
+    continue
+  fi
+  expect_fail $name scripts/unit_rules.sh "$cases/$name/rtl" designs/iocb_top_final.json "$cases/$name/run"
+done
+
+# ----------------------------------------------------------------------------
 # IR drop sum
 # ----------------------------------------------------------------------------
 
