@@ -159,7 +159,8 @@ own-cases: $(BUILD)/final/sources.stamp
 # out while the bank is judged, and the two tops are judged side by side. A
 # step that fails is recorded and the others go on; the summary at the end
 # fails unless every level of both revisions gave SIGNOFF PASS and every own
-# check passed.
+# check passed. With RELEASE=1 every level is judged at the release bars,
+# where an open item fails.
 STEPS          := $(BUILD)/signoff-steps
 STEP_JOBS      := 2
 BASE_BUILDS    := gds-merge_bank gds-ingress $(PARTITIONS:%=views-%) gds-iocb_top handoff
@@ -211,7 +212,7 @@ $(STEPS)/build-final.txt: $(STEPS)/build-base.txt
 define run_rule
 $(STEPS)/run-$(1).txt: $(STEPS)/$(4).txt $(5:%=$(STEPS)/run-%.txt) $(if $(filter ingress-base,$(1)),| $(STEPS)/build-final.txt)
 	$$(call step,run-$(1),\
-	  $(SIGNOFF) run signoff/$(2).toml $(if $(3),-D rev=$(3)) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$(1),\
+	  $(SIGNOFF) run signoff/$(2).toml $(if $(3),-D rev=$(3)) $(if $(RELEASE),--release) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$(1),\
 	  tail -1 $(STEPS)/run-$(1).log)
 endef
 $(eval $(call run_rule,merge_bank,merge_bank,,build-base,))
