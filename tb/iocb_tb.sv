@@ -204,6 +204,17 @@ module iocb_tb;
   logic [1:0] port_enable_shadow = 2'b11;
   logic       drain_shadow = 1'b1;
 
+  // Fills of the clusters through the interconnect, and their changes
+  logic [1:0]        fill_valid;
+  logic [1:0][33:0]  fill_line;
+  logic [1:0]        fill_done;
+  logic [1:0][33:0]  fill_done_line;
+  logic [1:0][511:0] fill_data;
+  logic [1:0]        modify_valid;
+  logic [1:0][33:0]  modify_line;
+  logic [1:0][63:0]  modify_mask;
+  logic [1:0][511:0] modify_data;
+
   iocb_tb_ace_master u_master (
     .clk(clk), .reset_n(peer_rst_n),
     .s_awvalid(s_awvalid), .s_awready(s_awready), .s_aw(s_aw),
@@ -214,19 +225,30 @@ module iocb_tb;
     .clk(clk), .reset_n(peer_rst_n),
     .acvalid(acvalid[0]), .acready(acready[0]), .acaddr(acaddr[0]), .acsnoop(acsnoop[0]), .acprot(acprot[0]),
     .crvalid(crvalid[0]), .crready(crready[0]), .crresp(crresp[0]),
-    .cdvalid(cdvalid[0]), .cdready(cdready[0]), .cddata(cddata[0]), .cdlast(cdlast[0]));
+    .cdvalid(cdvalid[0]), .cdready(cdready[0]), .cddata(cddata[0]), .cdlast(cdlast[0]),
+    .fill_valid(fill_valid[0]), .fill_line(fill_line[0]),
+    .fill_done(fill_done[0]), .fill_done_line(fill_done_line[0]), .fill_data(fill_data[0]),
+    .modify_valid(modify_valid[0]), .modify_line(modify_line[0]), .modify_mask(modify_mask[0]),
+    .modify_data(modify_data[0]));
 
   iocb_tb_snoop_cluster #(.PORT(1)) u_cluster1 (
     .clk(clk), .reset_n(peer_rst_n),
     .acvalid(acvalid[1]), .acready(acready[1]), .acaddr(acaddr[1]), .acsnoop(acsnoop[1]), .acprot(acprot[1]),
     .crvalid(crvalid[1]), .crready(crready[1]), .crresp(crresp[1]),
-    .cdvalid(cdvalid[1]), .cdready(cdready[1]), .cddata(cddata[1]), .cdlast(cdlast[1]));
+    .cdvalid(cdvalid[1]), .cdready(cdready[1]), .cddata(cddata[1]), .cdlast(cdlast[1]),
+    .fill_valid(fill_valid[1]), .fill_line(fill_line[1]),
+    .fill_done(fill_done[1]), .fill_done_line(fill_done_line[1]), .fill_data(fill_data[1]),
+    .modify_valid(modify_valid[1]), .modify_line(modify_line[1]), .modify_mask(modify_mask[1]),
+    .modify_data(modify_data[1]));
 
   iocb_tb_system_cache u_cache (
     .clk(clk), .reset_n(peer_rst_n),
     .m_awvalid(m_awvalid), .m_awready(m_awready), .m_awid(m_awid), .m_awaddr(m_awaddr),
     .m_wvalid(m_wvalid), .m_wready(m_wready), .m_wdata(m_wdata), .m_wstrb(m_wstrb), .m_wlast(m_wlast),
-    .m_bvalid(m_bvalid), .m_bready(m_bready), .m_bid(m_bid), .m_bresp(m_bresp));
+    .m_bvalid(m_bvalid), .m_bready(m_bready), .m_bid(m_bid), .m_bresp(m_bresp),
+    .acvalid(acvalid), .acready(acready), .acaddr(acaddr),
+    .fill_valid(fill_valid), .fill_line(fill_line),
+    .fill_done(fill_done), .fill_done_line(fill_done_line), .fill_data(fill_data));
 
   iocb_tb_apb_master u_apb (
     .pclk(pclk), .presetn(presetn),

@@ -1,5 +1,5 @@
 // =============================================================================
-// iocb_tb_system_cache.sv : AXI4 write slave with memory image
+// iocb_tb_system_cache.sv : system cache with memory image and fill hold
 // =============================================================================
 
 `timescale 1ns/1ps
@@ -24,7 +24,17 @@ module iocb_tb_system_cache
   output logic         m_bvalid,
   input  logic         m_bready,
   output logic [4:0]   m_bid,
-  output logic [1:0]   m_bresp
+  output logic [1:0]   m_bresp,
+
+  input  logic [1:0]        acvalid,
+  input  logic [1:0]        acready,
+  input  logic [1:0][39:0]  acaddr,
+
+  input  logic [1:0]        fill_valid,
+  input  logic [1:0][33:0]  fill_line,
+  output logic [1:0]        fill_done,
+  output logic [1:0][33:0]  fill_done_line,
+  output logic [1:0][511:0] fill_data
 );
 
   // ---------------------------------------------------------------------------
@@ -36,6 +46,8 @@ module iocb_tb_system_cache
   int latency_jitter  = 0;
   int slverr_percent  = 0;
   int decerr_percent  = 0;
+  int fill_latency    = 6;
+  int fill_jitter     = 10;
   logic [31:0] random_state = 32'hCAFE_F00D;
 
   function automatic logic [31:0] random32();
@@ -47,6 +59,15 @@ module iocb_tb_system_cache
 
   function automatic logic chance(int percent);
     return (random32() % 100) < percent;
+  endfunction
+
+  logic [31:0] fill_state = 32'h0F11_CAFE;
+
+  function automatic logic [31:0] fill_random32();
+    fill_state ^= fill_state << 13;
+    fill_state ^= fill_state >> 17;
+    fill_state ^= fill_state << 5;
+    return fill_state;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -81,6 +102,25 @@ module iocb_tb_system_cache
   int           responses;
   logic [33:0]  held_lines[$];
 
+  // Fill hold of the interconnect, kept from the pins. A line is snooped
+  // once per write on each enabled port, so the larger AC count of the two
+  // ports against the count of downstream B gives the writes of the line
+  // that are inside their hold window.
+  typedef struct packed {
+    logic [33:0] line;
+    logic [31:0] due;
+    logic [31:0] asked;
+    logic        held;
+  } fill_t;
+
+  int           snooped[2][logic [33:0]];
+  int           answered[logic [33:0]];
+  logic [33:0]  id_line[32];
+  fill_t        fill_queue[2][$];
+  int           fills;
+  int           fills_held;
+  int           fill_hold_worst;
+
   initial begin
     current = '0;
     beat = 0;
@@ -88,10 +128,38 @@ module iocb_tb_system_cache
     selected = -1;
     writes = 0;
     responses = 0;
+    fills = 0;
+    fills_held = 0;
+    fill_hold_worst = 0;
   end
 
   function automatic logic idle();
-    return address_queue.size() == 0 && line_queue.size() == 0 && response_list.size() == 0 && !m_bvalid;
+    return address_queue.size() == 0 && line_queue.size() == 0 && response_list.size() == 0 && !m_bvalid
+           && fill_queue[0].size() == 0 && fill_queue[1].size() == 0 && fill_done == 2'b00;
+  endfunction
+
+  function automatic int count_of(logic [33:0] line, int port);
+    if (snooped[port].exists(line))
+      return snooped[port][line];
+    return 0;
+  endfunction
+
+  function automatic int answered_of(logic [33:0] line);
+    if (answered.exists(line))
+      return answered[line];
+    return 0;
+  endfunction
+
+  function automatic logic in_window(logic [33:0] line);
+    int writes_snooped;
+    writes_snooped = count_of(line, 0) > count_of(line, 1) ? count_of(line, 0) : count_of(line, 1);
+    return writes_snooped > answered_of(line);
+  endfunction
+
+  function automatic logic [511:0] line_data(logic [33:0] line);
+    if (memory.exists(line))
+      return memory[line];
+    return '0;
   endfunction
 
   task automatic complete(input address_t address, input line_t line);
@@ -160,6 +228,14 @@ module iocb_tb_system_cache
       current = '0;
       beat = 0;
       selected = -1;
+      fill_done <= '0;
+      fill_done_line <= '0;
+      fill_data <= '0;
+      for (int port = 0; port < 2; port++) begin
+        snooped[port].delete();
+        fill_queue[port].delete();
+      end
+      answered.delete();
     end else begin
       address_t address;
       edge_count++;
@@ -169,6 +245,7 @@ module iocb_tb_system_cache
         address.id = m_awid;
         address.addr = m_awaddr;
         address_queue.push_back(address);
+        id_line[m_awid] = m_awaddr[39:6];
       end
       if (m_wvalid && m_wready) begin
         current.data[128*beat +: 128] = m_wdata;
@@ -190,6 +267,7 @@ module iocb_tb_system_cache
         response_list.delete(selected);
         selected = -1;
         responses++;
+        answered[id_line[m_bid]] = answered_of(id_line[m_bid]) + 1;
       end
       if (selected < 0) begin
         selected = pick_response();
@@ -199,6 +277,45 @@ module iocb_tb_system_cache
           m_bresp <= response_list[selected].resp;
         end else begin
           m_bvalid <= 1'b0;
+        end
+      end
+
+      // Fills. A window opens at the AC handshake and closes at the B of
+      // this edge, and a fill leaves only while its line is outside it.
+      for (int port = 0; port < 2; port++)
+        if (acvalid[port] && acready[port])
+          snooped[port][acaddr[port][39:6]] = count_of(acaddr[port][39:6], port) + 1;
+      for (int port = 0; port < 2; port++) begin
+        fill_t fill;
+        int    chosen;
+        if (fill_valid[port]) begin
+          fill.line = fill_line[port];
+          fill.asked = 32'(edge_count);
+          fill.due = 32'(edge_count + fill_latency) + fill_random32() % 32'(fill_jitter + 1);
+          fill.held = 1'b0;
+          fill_queue[port].push_back(fill);
+        end
+        chosen = -1;
+        for (int index = 0; index < fill_queue[port].size() && chosen < 0; index++)
+          if (int'(fill_queue[port][index].due) <= edge_count) begin
+            if (in_window(fill_queue[port][index].line)) begin
+              fill_queue[port][index].due = 32'(edge_count + 1);
+              fill_queue[port][index].held = 1'b1;
+            end else
+              chosen = index;
+          end
+        fill_done[port] <= chosen >= 0;
+        if (chosen >= 0) begin
+          fill = fill_queue[port][chosen];
+          fill_done_line[port] <= fill.line;
+          fill_data[port] <= line_data(fill.line);
+          fills++;
+          if (fill.held) begin
+            fills_held++;
+            if (edge_count - int'(fill.asked) > fill_hold_worst)
+              fill_hold_worst = edge_count - int'(fill.asked);
+          end
+          fill_queue[port].delete(chosen);
         end
       end
     end
