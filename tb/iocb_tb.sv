@@ -285,7 +285,10 @@ module iocb_tb;
     .m_awsize(m_awsize), .m_awburst(m_awburst), .m_awlock(m_awlock), .m_awcache(m_awcache),
     .m_awprot(m_awprot), .m_awqos(m_awqos), .m_awregion(m_awregion),
     .m_wvalid(m_wvalid), .m_wready(m_wready), .m_wdata(m_wdata), .m_wstrb(m_wstrb), .m_wlast(m_wlast),
-    .m_bvalid(m_bvalid), .m_bready(m_bready), .m_bid(m_bid), .m_bresp(m_bresp));
+    .m_bvalid(m_bvalid), .m_bready(m_bready), .m_bid(m_bid), .m_bresp(m_bresp),
+    .fill_done(fill_done), .fill_done_line(fill_done_line), .fill_data(fill_data),
+    .modify_valid(modify_valid), .modify_line(modify_line), .modify_mask(modify_mask),
+    .modify_data(modify_data));
 
   // ---------------------------------------------------------------------------
   // Run control
@@ -646,6 +649,34 @@ module iocb_tb;
     check_quiet_registers();
     if (u_scoreboard.b_order.size() != 0 || u_scoreboard.live.size() != 0)
       bench_error("writes left without a B at the end of the test");
+    check_system_cache();
+  endtask
+
+  // Every line of the system cache against the reference image
+  task automatic check_system_cache();
+    int mismatches;
+    mismatches = 0;
+    foreach (u_cache.memory[line])
+      if (!u_scoreboard.image.exists(line)) begin
+        bench_error($sformatf("system cache: line %h written, but not in the reference", {line, 6'd0}));
+        mismatches++;
+      end else if (u_cache.memory[line] !== u_scoreboard.image[line]) begin
+        for (int position = 0; position < 64; position++)
+          if (u_cache.memory[line][8*position +: 8] !== u_scoreboard.image[line][8*position +: 8]) begin
+            bench_error($sformatf("system cache: line %h byte %0d is %h, the reference holds %h", {line, 6'd0},
+                                  position, u_cache.memory[line][8*position +: 8],
+                                  u_scoreboard.image[line][8*position +: 8]));
+            break;
+          end
+        mismatches++;
+      end
+    foreach (u_scoreboard.image[line])
+      if (!u_cache.memory.exists(line)) begin
+        bench_error($sformatf("system cache: line %h of the reference never written", {line, 6'd0}));
+        mismatches++;
+      end
+    if (mismatches == 0)
+      $display("system cache: %0d lines equal to the reference", u_scoreboard.image.size());
   endtask
 
   // ---------------------------------------------------------------------------

@@ -58,7 +58,15 @@ module iocb_tb_scoreboard
   input logic              m_bvalid,
   input logic              m_bready,
   input logic [4:0]        m_bid,
-  input logic [1:0]        m_bresp
+  input logic [1:0]        m_bresp,
+
+  input logic [1:0]        fill_done,
+  input logic [1:0][33:0]  fill_done_line,
+  input logic [1:0][511:0] fill_data,
+  input logic [1:0]        modify_valid,
+  input logic [1:0][33:0]  modify_line,
+  input logic [1:0][63:0]  modify_mask,
+  input logic [1:0][511:0] modify_data
 );
 
   localparam int DEPTH         = 1024;
@@ -154,6 +162,31 @@ module iocb_tb_scoreboard
   int   window_min_outstanding;
   int   window_max_outstanding;
   int   window_min_port_busy[2];
+
+  // Reference image and filled lines
+  typedef struct packed {
+    int           base_seq;
+    logic [511:0] base;
+    logic [511:0] fill;
+    logic [63:0]  mask;
+    logic [511:0] mods;
+  } copy_t;
+
+  logic [511:0] image[logic [33:0]];
+  copy_t        copies[2][logic [33:0]];
+  int           w_first_ac_edge[DEPTH];
+  logic [511:0] w_after        [DEPTH];
+  logic         w_after_done   [DEPTH];
+  logic [511:0] w_ds_line      [DEPTH];
+  logic [63:0]  w_ds_strobe    [DEPTH];
+  copy_t        w_copy         [DEPTH][2];
+  logic         w_copy_held    [DEPTH][2];
+  int           w_copy_port    [DEPTH];
+  logic [511:0] w_copy_expected[DEPTH];
+  int           fills_checked;
+  int           copies_merged;
+  int           image_lines;
+
   initial begin
     edge_count = 0;
     reset_edges = 0;
@@ -169,6 +202,9 @@ module iocb_tb_scoreboard
     latency_early_cd = 0;
     latency_stalled = 0;
     order_checked = 0;
+    fills_checked = 0;
+    copies_merged = 0;
+    image_lines = 0;
     port_disabled_edge[0] = -1;
     port_disabled_edge[1] = -1;
     last_activity_edge = 0;
@@ -203,6 +239,8 @@ module iocb_tb_scoreboard
       ds_id_seq[id] = -1;
     ds_id_busy = '0;
     ds_beat = 0;
+    copies[0].delete();
+    copies[1].delete();
     next_seq = 0;
     outstanding = 0;
     error_responses = 0;
@@ -270,6 +308,116 @@ module iocb_tb_scoreboard
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Reference image of the system cache and the clusters' filled lines
+  // ---------------------------------------------------------------------------
+  // A fill is ordered after every write of its line whose first AC handshake
+  // came before the edge at which the cluster installs it, and before every
+  // other. Its expected contents are the line after the newest such write,
+  // which is known only once that write has left, and the cluster's own
+  // changes are laid over them.
+  function automatic logic [511:0] image_of(logic [33:0] line);
+    if (image.exists(line))
+      return image[line];
+    return '0;
+  endfunction
+
+  function automatic void check_fill(int port, logic [33:0] line, copy_t copy);
+    fills_checked++;
+    for (int position = 0; position < 64; position++)
+      if (copy.fill[8*position +: 8] !== copy.base[8*position +: 8]) begin
+        bench_error($sformatf("refill: cluster %0d filled line %h with byte %0d as %h, the reference holds %h",
+                              port, {line, 6'd0}, position, copy.fill[8*position +: 8], copy.base[8*position +: 8]));
+        return;
+      end
+  endfunction
+
+  // Base taken from the write it waits for, once that write has left
+  function automatic logic resolve_copy(int port, logic [33:0] line, inout copy_t copy);
+    if (copy.base_seq >= 0) begin
+      if (!w_after_done[slot(copy.base_seq)])
+        return 1'b0;
+      copy.base = w_after[slot(copy.base_seq)];
+      copy.base_seq = -1;
+      check_fill(port, line, copy);
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void install_copy(int port, logic [33:0] line, logic [511:0] data);
+    copy_t copy;
+    int    newest;
+    if (copies[port].exists(line))
+      bench_error($sformatf("testbench: cluster %0d filled line %h, which it holds", port, {line, 6'd0}));
+    newest = -1;
+    foreach (live[position])
+      if (line_of(live[position]) == line && w_first_ac_edge[slot(live[position])] >= 0)
+        newest = live[position];
+    copy.fill = data;
+    copy.mask = '0;
+    copy.mods = '0;
+    copy.base = image_of(line);
+    copy.base_seq = newest >= 0 && !w_after_done[slot(newest)] ? newest : -1;
+    if (copy.base_seq < 0)
+      check_fill(port, line, copy);
+    copies[port][line] = copy;
+  endfunction
+
+  function automatic void change_copy(int port, logic [33:0] line, logic [63:0] mask, logic [511:0] data);
+    if (!copies[port].exists(line)) begin
+      bench_error($sformatf("testbench: cluster %0d changed line %h, which it does not hold", port, {line, 6'd0}));
+      return;
+    end
+    for (int position = 0; position < 64; position++)
+      if (mask[position])
+        copies[port][line].mods[8*position +: 8] = data[8*position +: 8];
+    copies[port][line].mask |= mask;
+  endfunction
+
+  // Expected dirty line of a write whose snoop took a filled line
+  function automatic void expect_copy(int seq);
+    int    index;
+    int    port;
+    copy_t copy;
+    index = slot(seq);
+    port = w_copy_port[index];
+    copy = w_copy[index][port];
+    if (!resolve_copy(port, line_of(seq), copy))
+      bench_error($sformatf("refill: %s merges a line filled after %s, which has not left",
+                            describe(seq), describe(copy.base_seq)));
+    for (int position = 0; position < 64; position++)
+      w_copy_expected[index][8*position +: 8] = copy.mask[position] ? copy.mods[8*position +: 8]
+                                                                    : copy.base[8*position +: 8];
+    copies_merged++;
+  endfunction
+
+  // The line as the system cache must hold it once the write has left
+  function automatic void write_image(int seq);
+    int          index;
+    logic [33:0] line;
+    logic [511:0] after;
+    index = slot(seq);
+    line = line_of(seq);
+    after = image_of(line);
+    for (int position = 0; position < 64; position++)
+      if (w_ds_strobe[index][position])
+        after[8*position +: 8] = w_ds_line[index][8*position +: 8];
+    if (!image.exists(line))
+      image_lines++;
+    image[line] = after;
+    w_after[index] = after;
+    w_after_done[index] = 1'b1;
+    for (int port = 0; port < 2; port++)
+      if (copies[port].exists(line)) begin
+        copy_t copy;
+        copy = copies[port][line];
+        if (copy.base_seq == seq) begin
+          void'(resolve_copy(port, line, copy));
+          copies[port][line] = copy;
+        end
+      end
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // Accepted write, W beat, snoop and downstream events
   // ---------------------------------------------------------------------------
   task automatic accept_write();
@@ -298,6 +446,13 @@ module iocb_tb_scoreboard
     w_dirty_data[index] = '0;
     w_dirty_beats[index] = 0;
     w_cd_early[index] = 1'b0;
+    w_first_ac_edge[index] = -1;
+    w_after_done[index] = 1'b0;
+    w_ds_line[index] = '0;
+    w_ds_strobe[index] = '0;
+    w_copy_held[index][0] = 1'b0;
+    w_copy_held[index][1] = 1'b0;
+    w_copy_port[index] = -1;
     w_ds_aw_done[index] = 1'b0;
     w_ds_b_done[index] = 1'b0;
     w_ds_resp[index] = RESP_OKAY;
@@ -358,6 +513,13 @@ module iocb_tb_scoreboard
     if (acprot[port] !== w_aw[slot(seq)].prot)
       bench_error($sformatf("snoop port %0d: ACPROT %b, AWPROT was %b", port, acprot[port], w_aw[slot(seq)].prot));
     w_snoop_state[slot(seq)][port] = SNOOP_WAIT_CR;
+    if (w_first_ac_edge[slot(seq)] < 0)
+      w_first_ac_edge[slot(seq)] = edge_count;
+    if (copies[port].exists(line)) begin
+      w_copy[slot(seq)][port] = copies[port][line];
+      w_copy_held[slot(seq)][port] = 1'b1;
+      copies[port].delete(line);
+    end
     snoop_wait[port].push_back(seq);
     port_busy[port]++;
   endtask
@@ -381,6 +543,8 @@ module iocb_tb_scoreboard
           bench_error($sformatf("testbench: dirty data from both clusters for %s", describe(seq)));
         w_dirty[index] = 1'b1;
         dirty_lines++;
+        if (w_copy_held[index][port])
+          w_copy_port[index] = port;
       end
       if (cd_offered[port])
         w_cd_early[index] = 1'b1;
@@ -678,12 +842,17 @@ module iocb_tb_scoreboard
     logic [127:0] data;
     seq = ds_jobs[0];
     index = slot(seq);
+    if (ds_beat == 0 && w_copy_port[index] >= 0)
+      expect_copy(seq);
     for (int lane = 0; lane < 16; lane++) begin
       byte_index = 16 * ds_beat + lane;
       strobe[lane] = w_dirty[index] | w_mask[index][byte_index];
       data[8*lane +: 8] = w_mask[index][byte_index] ? w_data[index][8*byte_index +: 8]
-                                                     : w_dirty_data[index][8*byte_index +: 8];
+                        : w_copy_port[index] >= 0 ? w_copy_expected[index][8*byte_index +: 8]
+                                                  : w_dirty_data[index][8*byte_index +: 8];
     end
+    w_ds_strobe[index][16*ds_beat +: 16] = strobe;
+    w_ds_line[index][128*ds_beat +: 128] = data;
     if (w_dirty[index] && w_dirty_beats[index] <= ds_beat)
       bench_error($sformatf("downstream W beat %0d of %s sent before its dirty snoop data arrived", ds_beat, describe(seq)));
     if (wstrb !== strobe)
@@ -692,13 +861,15 @@ module iocb_tb_scoreboard
       if (strobe[lane] && wdata[8*lane +: 8] !== data[8*lane +: 8]) begin
         bench_error($sformatf("downstream W beat %0d of %s: byte %0d is %h, expected %h (%s)", ds_beat, describe(seq),
                               16 * ds_beat + lane, wdata[8*lane +: 8], data[8*lane +: 8],
-                              w_mask[index][16*ds_beat + lane] ? "written" : "dirty"));
+                              w_mask[index][16*ds_beat + lane] ? "written"
+                              : w_copy_port[index] >= 0 ? "dirty, filled copy" : "dirty"));
         break;
       end
     if (wlast !== (ds_beat == 3))
       bench_error($sformatf("downstream W beat %0d of %s: WLAST %b", ds_beat, describe(seq), wlast));
     ds_beat++;
     if (ds_beat == 4) begin
+      write_image(seq);
       void'(ds_jobs.pop_front());
       ds_beat = 0;
     end
@@ -808,6 +979,14 @@ module iocb_tb_scoreboard
           accept_beat();
         if (s_awvalid && s_awready)
           accept_write();
+
+        // Fills and changes of the clusters, ahead of the snoops of the edge
+        for (int port = 0; port < 2; port++) begin
+          if (modify_valid[port])
+            change_copy(port, modify_line[port], modify_mask[port], modify_data[port]);
+          if (fill_done[port])
+            install_copy(port, fill_done_line[port], fill_data[port]);
+        end
 
         // A CD beat is judged before the CR of its edge, so a beat taken with
         // its CR waits for it as an early beat does.
