@@ -71,7 +71,7 @@
       "+test=sustained",
       "+test=idle",
       "+test=random +seed=1",
-      "+test=random +seed=2",
+      "+test=refills +seed=2",
       "+test=errors",
       "+test=dirty_streams",
       "+test=latency",

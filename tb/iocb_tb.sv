@@ -310,6 +310,17 @@ module iocb_tb;
     return (random32() % 100) < percent;
   endfunction
 
+  task automatic seed_models();
+    random_state = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
+    u_master.random_state = 32'h1234_5678 ^ (32'(seed) << 3);
+    u_cluster0.random_state = 32'h0BAD_5EED ^ (32'(seed) << 5);
+    u_cluster1.random_state = 32'h5EED_0BAD ^ (32'(seed) << 7);
+    u_cache.random_state = 32'hCAFE_F00D ^ (32'(seed) << 9);
+    u_cluster0.refill_state = 32'h0F11_0F11 ^ (32'(seed) << 11);
+    u_cluster1.refill_state = 32'h0F11_1F11 ^ (32'(seed) << 13);
+    u_cache.fill_state = 32'h0F11_CAFE ^ (32'(seed) << 15);
+  endtask
+
   always @(posedge clk)
     if (cycles > watchdog_cycles) begin
       bench_error($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
@@ -949,7 +960,7 @@ module iocb_tb;
     base = 40'h03_0000_0000 + 40'(seed) * 40'h1_0000;
     illegal_base = 40'h05_0000_0000;
     writes = 260;
-    watchdog_cycles = 12000;
+    watchdog_cycles = cycles + 12000;
     u_master.aw_gap_percent = 20;
     u_master.w_gap_percent = 20;
     u_master.bready_percent = 70;
@@ -1407,6 +1418,182 @@ module iocb_tb;
     age_pairs(base + 40'h6_0000);
     bank_storm(base + 40'h4_0000, 500);
     steady_traffic();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Refills
+  // ---------------------------------------------------------------------------
+  function automatic void cluster_fill(int port, logic [39:0] addr);
+    if (port == 0)
+      u_cluster0.request_fill(addr);
+    else
+      u_cluster1.request_fill(addr);
+  endfunction
+
+  function automatic logic cluster_holds(int port, logic [39:0] addr);
+    return port == 0 ? u_cluster0.holds(addr) : u_cluster1.holds(addr);
+  endfunction
+
+  function automatic int passed_copies();
+    return u_cluster0.dirty_from_copy + u_cluster1.dirty_from_copy;
+  endfunction
+
+  // Line of the directed cases that cluster owner may hold dirty
+  function automatic logic [39:0] refill_line(int index, int owner);
+    logic [39:0] addr;
+    addr = 40'h0E_0000_0000 + 40'(index) * 40'h1000 + 40'(index % 4) * 64;
+    return dirty_owner(addr) == owner ? addr : addr | 40'h100;
+  endfunction
+
+  task automatic wait_window(input logic [39:0] addr);
+    int waited;
+    waited = 0;
+    while (!u_cache.in_window(addr[39:6]) && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!u_cache.in_window(addr[39:6]))
+      bench_error($sformatf("refills: no snoop of line %h within 200 cycles", addr));
+  endtask
+
+  task automatic wait_filled(input int port, input logic [39:0] addr);
+    int waited;
+    waited = 0;
+    while (!cluster_holds(port, addr) && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!cluster_holds(port, addr))
+      bench_error($sformatf("refills: cluster %0d has no copy of line %h 400 cycles after the B", port, addr));
+  endtask
+
+  // A partial write to a line that a cluster has filled and changed, so
+  // that its dirty copy is merged under the inverse of the write's mask
+  task automatic write_over_copy(input logic [39:0] addr, input int variant);
+    if (variant % 2 == 0)
+      push_line(addr, 0);
+    else
+      u_master.push(random_unique(addr, 8'(variant)), STROBE_PARTIAL, W_WITH_AW);
+  endtask
+
+  // Fills asked inside the window of a full-line write, by cluster port
+  // (or both when port is 2), held until the B and then changed by the
+  // owner. With overlap, a second write of the line follows at once and
+  // the fills wait for its B as well.
+  task automatic refill_case(input logic [39:0] addr, input int port, input logic overlap, input int variant);
+    int passed;
+    int start;
+    passed = passed_copies();
+    start = u_cache.responses;
+    hold_line(addr);
+    push_line(addr, 1);
+    if (overlap)
+      push_line(addr, 1);
+    wait_window(addr);
+    wait_cycles(2);
+    for (int cluster = 0; cluster < 2; cluster++)
+      if (port == 2 || port == cluster)
+        cluster_fill(cluster, addr);
+    wait_cycles(120);
+    release_line(addr);
+    if (overlap) begin
+      wait_responses(start + 1, 400);
+      hold_line(addr);
+      wait_cycles(120);
+      release_line(addr);
+    end
+    for (int cluster = 0; cluster < 2; cluster++)
+      if (port == 2 || port == cluster)
+        wait_filled(cluster, addr);
+    wait_cycles(12);
+    write_over_copy(addr, variant);
+    wait_quiet(2000);
+    if (passed_copies() != passed + 1)
+      bench_error($sformatf("refills: %0d changed copies of line %h passed as dirty, expected 1",
+                            passed_copies() - passed, addr));
+  endtask
+
+  // A fill of a quiet line returns at once, and the change goes out with
+  // the next write
+  task automatic refill_quiet_line(input logic [39:0] addr, input int port, input int variant);
+    int held;
+    int passed;
+    held = u_cache.fills_held;
+    passed = passed_copies();
+    cluster_fill(port, addr);
+    wait_cycles(u_cache.fill_latency + u_cache.fill_jitter + 3);
+    if (!cluster_holds(port, addr) || u_cache.fills_held != held)
+      bench_error($sformatf("refills: fill of quiet line %h by cluster %0d not returned at once", addr, port));
+    wait_cycles(12);
+    write_over_copy(addr, variant);
+    wait_quiet(2000);
+    if (passed_copies() != passed + 1)
+      bench_error($sformatf("refills: the changed copy of line %h was not passed as dirty", addr));
+  endtask
+
+  task automatic refill_directed();
+    int held;
+    watchdog_cycles = cycles + 8000;
+    u_cluster0.round_trip = 20;
+    u_cluster1.round_trip = 24;
+    for (int port = 0; port < 2; port++) begin
+      if (port == 0) begin
+        u_cluster0.modify_percent = 100;
+        u_cluster0.modify_delay = 4;
+      end else begin
+        u_cluster1.modify_percent = 100;
+        u_cluster1.modify_delay = 4;
+      end
+    end
+    u_cache.latency = 40;
+    held = u_cache.fills_held;
+
+    // One port, then the other, then both at once
+    refill_case(refill_line(0, 0), 0, 1'b0, 0);
+    refill_case(refill_line(1, 1), 1, 1'b0, 1);
+    refill_case(refill_line(2, 0), 2, 1'b0, 2);
+    refill_case(refill_line(3, 1), 2, 1'b0, 3);
+
+    // Two overlapping writes of one line
+    refill_case(refill_line(4, 0), 2, 1'b1, 4);
+    refill_case(refill_line(5, 1), 1, 1'b1, 5);
+
+    // Outside any window, on a written line and on a fresh one
+    refill_quiet_line(refill_line(0, 0), 0, 6);
+    refill_quiet_line(refill_line(6, 1), 1, 7);
+    if (u_cache.fills_held - held != 9)
+      bench_error($sformatf("refills: %0d fills held in the directed cases, expected 9", u_cache.fills_held - held));
+    finish_test();
+  endtask
+
+  // The directed cases, then the traffic of test random with this seed,
+  // with every snooped line filled again at random by both clusters
+  task automatic test_refills();
+    watchdog_cycles = 8000;
+    start_bridge();
+    refill_directed();
+    $display("refills: directed cases done at cycle %0d, %0d fills, %0d held", cycles, u_cache.fills,
+             u_cache.fills_held);
+
+    seed_models();
+    for (int port = 0; port < 2; port++) begin
+      if (port == 0) begin
+        u_cluster0.refill_percent = 50;
+        u_cluster0.refill_delay = 150;
+        u_cluster0.modify_percent = 60;
+        u_cluster0.modify_delay = 30;
+      end else begin
+        u_cluster1.refill_percent = 50;
+        u_cluster1.refill_delay = 150;
+        u_cluster1.modify_percent = 60;
+        u_cluster1.modify_delay = 30;
+      end
+    end
+    test_random();
+    $display("refills: %0d fills, %0d held (longest %0d cycles), %0d and %0d lines changed, %0d changed copies merged",
+             u_cache.fills, u_cache.fills_held, u_cache.fill_hold_worst, u_cluster0.modified_lines,
+             u_cluster1.modified_lines, u_scoreboard.copies_merged);
+    $display("refills: %0d fills checked against the reference", u_scoreboard.fills_checked);
   endtask
 
   task automatic test_errors();
@@ -2116,11 +2303,7 @@ module iocb_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
-    random_state = random_state ^ (32'(seed) * 32'h9E37_79B9);
-    u_master.random_state = 32'h1234_5678 ^ (32'(seed) << 3);
-    u_cluster0.random_state = 32'h0BAD_5EED ^ (32'(seed) << 5);
-    u_cluster1.random_state = 32'h5EED_0BAD ^ (32'(seed) << 7);
-    u_cache.random_state = 32'hCAFE_F00D ^ (32'(seed) << 9);
+    seed_models();
     $display("test %s seed %0d clk period %0.3f ns", test_name, seed, clk_period);
 
     case (test_name)
@@ -2128,6 +2311,7 @@ module iocb_tb;
       "idle":          test_idle();
       "sustained":     test_sustained();
       "small_writes":  test_small_writes();
+      "refills":       test_refills();
       "random":        test_random();
       "errors":        test_errors();
       "dirty_streams": test_dirty_streams();
