@@ -194,49 +194,67 @@ $(BUILD)/%.def $(BUILD)/%.v: $(BUILD)/%.odb flow/write_def.tcl
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# The bridge as chip integration takes it: GDS, abstract, timing views at
-# each corner, the netlist and parasitics of every level, and the
-# constraints of both modes. The final revision's are made with
-# BUILD=build/final.
+# The bridge as chip integration takes it: for every level the GDS, the
+# abstract, timing views at each corner, the routed netlist, its parasitics
+# and the constraints of both modes. The partitions' abstracts and timing
+# views are the ones that the top was laid out and signed off with. The
+# final revision's are made with BUILD=build/final, whose merge bank is the
+# base one.
 HANDOFF        := $(BUILD)/handoff
 HANDOFF_STAGE  := 10_eco
-HANDOFF_VIEWS  := iocb_top.gds iocb_top.lef $(foreach v,slow fast typical,iocb_top.$(v).lib) iocb_top.v \
-                  $(LEVELS:%=%.spef) iocb_top.func.sdc iocb_top.shift.sdc
-HANDOFF_INPUTS := $(BUILD)/iocb_top/$(HANDOFF_STAGE).odb flow/handoff.tcl constraints/iocb_top.sdc \
-                  $(foreach p,$(PARTITIONS),$(foreach v,slow fast typical,$(BLOCK_VIEWS)/$(p).$(v).lib))
+VIEW_NAMES     := slow fast typical
+level_views     = $(1).gds $(1).lef $(VIEW_NAMES:%=$(1).%.lib) $(1).v $(1).spef $(1).func.sdc $(1).shift.sdc
+HANDOFF_VIEWS  := $(foreach level,$(LEVELS),$(call level_views,$(level)))
+routed_stage    = $(if $(filter iocb_top,$(1)),$(HANDOFF_STAGE),9_fill)
 .PHONY: handoff
 handoff: $(HANDOFF_VIEWS:%=$(HANDOFF)/%)
 
-$(HANDOFF)/iocb_top.gds: $(BUILD)/iocb_top/final.gds
+$(LEVELS:%=$(HANDOFF)/%.gds): $(HANDOFF)/%.gds: $(BUILD)/%/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Every level's netlist in one file, partitions first
-$(HANDOFF)/iocb_top.v: $(LEVELS:%=$(BUILD)/%/final.def)
+$(PARTITIONS:%=$(HANDOFF)/%.lef): $(HANDOFF)/%.lef: $(BLOCK_VIEWS)/%.lef
 	@mkdir -p $(@D)
-	cat $(LEVELS:%=$(BUILD)/%/final.v) > $@
+	cp $< $@
 
-$(HANDOFF)/%.spef: $(BUILD)/%/$$(if $$(filter iocb_top,$$*),$(HANDOFF_STAGE),9_fill).odb scripts/extract.tcl
+$(foreach p,$(PARTITIONS),$(VIEW_NAMES:%=$(HANDOFF)/$(p).%.lib)): $(HANDOFF)/%.lib: $(BLOCK_VIEWS)/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/%.spef: $(BUILD)/%/$$(call routed_stage,$$*).odb scripts/extract.tcl
 	@mkdir -p $(@D)
 	DATABASE=$< SPEF=$@ $(LAYOUT) scripts/extract.tcl > $(HANDOFF)/extract_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF)/extract_$*.log; exit 1; }
 
-# $(call handoff_rule,CORNER,VIEW)
-define handoff_rule
-$(HANDOFF)/iocb_top.$(2).lib: $(HANDOFF_INPUTS)
-	@mkdir -p $$(@D)
-	LEVEL=iocb_top BUILD_DIR=$(BUILD)/iocb_top STAGE=$(HANDOFF_STAGE) VIEW_CORNER=$(1) SIGNOFF_MODE=func HANDOFF_DIR=$(HANDOFF) \
-	  $$(LAYOUT) flow/handoff.tcl > $(HANDOFF)/handoff_$(1).log 2>&1 || { tail -20 $(HANDOFF)/handoff_$(1).log; exit 1; }
+# $(call handoff_session,LEVEL,CORNER,MODE) runs flow/handoff.tcl on the
+# level's routed database
+define handoff_session
+	@mkdir -p $(HANDOFF)
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) STAGE=$(call routed_stage,$(1)) VIEW_CORNER=$(2) SIGNOFF_MODE=$(3) HANDOFF_DIR=$(HANDOFF) \
+	  $(LAYOUT) flow/handoff.tcl > $(HANDOFF)/handoff_$(1)_$(3)_$(2).log 2>&1 \
+	  || { tail -20 $(HANDOFF)/handoff_$(1)_$(3)_$(2).log; exit 1; }
 endef
-$(eval $(call handoff_rule,SS,slow))
-$(eval $(call handoff_rule,FF,fast))
-$(eval $(call handoff_rule,TT,typical))
-$(HANDOFF)/iocb_top.lef $(HANDOFF)/iocb_top.func.sdc: $(HANDOFF)/iocb_top.slow.lib ;
 
-$(HANDOFF)/iocb_top.shift.sdc: $(HANDOFF_INPUTS)
-	@mkdir -p $(@D)
-	LEVEL=iocb_top BUILD_DIR=$(BUILD)/iocb_top STAGE=$(HANDOFF_STAGE) VIEW_CORNER=SS SIGNOFF_MODE=shift HANDOFF_DIR=$(HANDOFF) \
-	  $(LAYOUT) flow/handoff.tcl > $(HANDOFF)/handoff_shift.log 2>&1 || { tail -20 $(HANDOFF)/handoff_shift.log; exit 1; }
+# Partitions: constraints of each mode, and the netlist with the functional ones
+$(PARTITIONS:%=$(HANDOFF)/%.func.sdc): $(HANDOFF)/%.func.sdc: $(BUILD)/%/9_fill.odb flow/handoff.tcl constraints/%.sdc constraints/partition.sdc
+	$(call handoff_session,$*,SS,func)
+$(PARTITIONS:%=$(HANDOFF)/%.shift.sdc): $(HANDOFF)/%.shift.sdc: $(BUILD)/%/9_fill.odb flow/handoff.tcl constraints/%.sdc constraints/partition.sdc
+	$(call handoff_session,$*,SS,shift)
+$(PARTITIONS:%=$(HANDOFF)/%.v): $(HANDOFF)/%.v: $(HANDOFF)/%.func.sdc ;
+
+# Top: a timing view at each corner on the handed-off parasitics, and with
+# the slow one the abstract, the netlist and the functional constraints
+TOP_HANDOFF_INPUTS := $(BUILD)/iocb_top/$(HANDOFF_STAGE).odb flow/handoff.tcl constraints/iocb_top.sdc \
+                      $(foreach p,$(PARTITIONS),$(VIEW_NAMES:%=$(BLOCK_VIEWS)/$(p).%.lib))
+$(HANDOFF)/iocb_top.slow.lib: $(TOP_HANDOFF_INPUTS) $(HANDOFF)/iocb_top.spef
+	$(call handoff_session,iocb_top,SS,func)
+$(HANDOFF)/iocb_top.fast.lib: $(TOP_HANDOFF_INPUTS) $(HANDOFF)/iocb_top.spef
+	$(call handoff_session,iocb_top,FF,func)
+$(HANDOFF)/iocb_top.typical.lib: $(TOP_HANDOFF_INPUTS) $(HANDOFF)/iocb_top.spef
+	$(call handoff_session,iocb_top,TT,func)
+$(HANDOFF)/iocb_top.lef $(HANDOFF)/iocb_top.func.sdc $(HANDOFF)/iocb_top.v: $(HANDOFF)/iocb_top.slow.lib ;
+$(HANDOFF)/iocb_top.shift.sdc: $(TOP_HANDOFF_INPUTS)
+	$(call handoff_session,iocb_top,SS,shift)
 
 # ----------------------------------------------------------------------------
 # Early sign-off input

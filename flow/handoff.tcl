@@ -1,6 +1,6 @@
 # ============================================================================
 # handoff.tcl
-# Hand-off views of the routed bridge, one corner and mode a session
+# Hand-off views of a routed level, one corner and mode a session
 # ============================================================================
 
 source flow/common.tcl
@@ -12,26 +12,32 @@ set view     [dict get {SS slow FF fast TT typical} $corner]
 set out_dir  $::env(HANDOFF_DIR)
 file mkdir $out_dir
 
-set ::sdc_views 1
 open_stage $::env(STAGE) $corner
 
 # ----------------------------------------------------------------------------
-# Constraints of the mode
+# Constraints and netlist
 # ----------------------------------------------------------------------------
 
+# The written constraints hold plain numbers and reference pins, so they
+# need neither the sign-off helper nor the repository's own files.
 if {$corner eq "SS"} {
   write_sdc $out_dir/$level.$mode.sdc
+  if {$mode eq "func"} {
+    write_verilog $out_dir/$level.v
+  }
 }
-if {$mode ne "func"} {
+
+# The partitions' abstracts and timing views are those the top was laid
+# out with, and are copied by make
+if {$mode ne "func" || $level ne "iocb_top"} {
   exit
 }
 
 # ----------------------------------------------------------------------------
-# Timing view on extracted parasitics
+# Timing view on the handed-off parasitics
 # ----------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+read_spef $out_dir/$level.spef
 write_timing_model -library_name ${level}_$view -cell_name $level $out_dir/$level.$view.lib
 
 # ----------------------------------------------------------------------------
