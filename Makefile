@@ -257,6 +257,36 @@ $(HANDOFF)/iocb_top.shift.sdc: $(TOP_HANDOFF_INPUTS)
 	$(call handoff_session,iocb_top,SS,shift)
 
 # ----------------------------------------------------------------------------
+# Hand-off check
+# ----------------------------------------------------------------------------
+
+# Each level's hand-off views are read alone, in a fresh timing session for
+# each mode and corner, with the kit's Liberty and none of the flow's files.
+# The check builds nothing: a view that is missing fails it.
+HANDOFF_CHECK   = $(HANDOFF)-check
+CHECK_CORNERS  := SS FF
+.PHONY: handoff-check
+handoff-check:
+	@rm -rf $(HANDOFF_CHECK)
+	@mkdir -p $(HANDOFF_CHECK)
+	@for level in $(LEVELS); do for mode in func shift; do for corner in $(CHECK_CORNERS); do \
+	  name="$$level $$mode $$corner"; log=$(HANDOFF_CHECK)/$$level.$$mode.$$corner.log; \
+	  LEVEL=$$level MODE=$$mode CORNER=$$corner HANDOFF_DIR=$(HANDOFF) $(LAYOUT) scripts/handoff_check.tcl > $$log 2>&1; status=$$?; \
+	  line=$$(grep -E '^handoff_check .*: (PASS|FAIL)' $$log | tail -1); \
+	  [ -n "$$line" ] || line="handoff_check $$name: FAIL no verdict, exit $$status"; \
+	  if [ "$${line#*: PASS}" != "$$line" ] && { [ $$status -ne 0 ] || grep -q 'ERROR' $$log; }; then \
+	    line="handoff_check $$name: FAIL exit $$status or an error in $$log after: $${line#*: }"; fi; \
+	  echo "$$line" | tee -a $(HANDOFF_CHECK)/summary.txt; \
+	done; done; done
+	@! grep -q ': FAIL' $(HANDOFF_CHECK)/summary.txt || { echo "handoff_check: FAIL, see $(HANDOFF_CHECK)"; exit 1; }
+	@echo "handoff_check: PASS, $$(wc -l < $(HANDOFF_CHECK)/summary.txt) sessions on $(HANDOFF)"
+
+# Bad copies of a built hand-off folder, each of which the check must fail
+.PHONY: handoff-cases
+handoff-cases:
+	scripts/handoff_cases.sh $(HANDOFF) $(HANDOFF)-cases
+
+# ----------------------------------------------------------------------------
 # Early sign-off input
 # ----------------------------------------------------------------------------
 

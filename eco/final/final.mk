@@ -53,10 +53,13 @@ final-top: final-ingress $(BUILD)/iocb_top/final.def $(BUILD)/merge_bank/final.g
 # Final revision hand-off views
 # ----------------------------------------------------------------------------
 
-.PHONY: final-handoff
+.PHONY: final-handoff final-handoff-check
 
 # Every level's views into build/final/handoff, the merge bank's from the
 # base layout
 final-handoff: final-top
 	$(MAKE) handoff RTL_DIR=$(FINAL_DIR)/rtl BUILD=$(FINAL_DIR) \
 	  TOP_ECO_PINS=eco/final/hold_pins.txt TOP_ECO_NETS=eco/final/route_nets.txt
+
+final-handoff-check:
+	$(MAKE) handoff-check BUILD=$(FINAL_DIR)
