@@ -192,6 +192,22 @@ proc figure {command} {
 set setup [figure {report_worst_slack -max}]
 set hold  [figure {report_worst_slack -min}]
 set figures "setup [format %+.3f $setup] ps, hold [format %+.3f $hold] ps, $found objects of the SDC found, $unannotated unloaded drivers without parasitics"
+
+# Paths to and from the register files are timed on their typical view,
+# derated, so their slack is given apart
+set register_files [get_cells -quiet -filter "ref_name =~ fakeregfile_*" *]
+if {[llength $register_files]} {
+  set slacks {}
+  foreach {side pins} [list to [get_pins -of_objects $register_files -filter "direction == input"] \
+                            from [get_pins -of_objects $register_files -filter "direction == output"]] {
+    set way [expr {$side eq "to" ? "-to" : "-through"}]
+    foreach check {max min} {
+      set path [find_timing_paths -path_delay $check $way $pins]
+      lappend slacks [format %+.3f [expr {[llength $path] ? [get_property $path slack] : "inf"}]]
+    }
+  }
+  append figures ", register files setup and hold [join [lrange $slacks 0 1] /] ps to them, [join [lrange $slacks 2 3] /] ps from them"
+}
 if {$setup < 0 || $hold < 0} {
   report_checks -path_delay [expr {$setup < 0 ? "max" : "min"}] -digits 3
   fail $figures
