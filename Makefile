@@ -256,6 +256,12 @@ $(HANDOFF)/iocb_top.lef $(HANDOFF)/iocb_top.func.sdc $(HANDOFF)/iocb_top.v: $(HA
 $(HANDOFF)/iocb_top.shift.sdc: $(TOP_HANDOFF_INPUTS)
 	$(call handoff_session,iocb_top,SS,shift)
 
+# Pin table of the integration notes, from the routed DEF of both tops,
+# which must hold the same pins
+.PHONY: pin-table
+pin-table:
+	python3 scripts/pin_table.py $(BUILD)/iocb_top/final.def $(BUILD)/final/iocb_top/final.def doc/pins.inc
+
 # ----------------------------------------------------------------------------
 # Hand-off check
 # ----------------------------------------------------------------------------
