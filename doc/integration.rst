@@ -1,3 +1,9 @@
+..
+   ============================================================================
+   integration.rst
+   Integration notes and hand-off views for the SoC
+   ============================================================================
+
 ===========================================
 I/O Coherency Bridge Integration Notes
 ===========================================
