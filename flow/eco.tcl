@@ -13,8 +13,11 @@ proc listed_lines {file} {
   return $lines
 }
 if {![llength [listed_lines $::env(ECO_PINS)]] && ![llength [listed_lines $::env(ECO_NETS)]]} {
+  # The copy keeps the source's time in whole seconds, which would leave it
+  # older than 9_fill for make, so it is given the current time
   foreach suffix {odb def v} {
     file copy -force $build_dir/9_fill.$suffix $build_dir/10_eco.$suffix
+    exec touch $build_dir/10_eco.$suffix
   }
   puts "eco: nothing listed, 10_eco is 9_fill"
   exit
