@@ -20,15 +20,20 @@ The peers and checkers are listed in the following table.
 Instance                        Function
 ==============================  ============================================================
 ``u_master``                    ACE-Lite write master, W beats with or ahead of their AW, random gaps and ``s_bready``
-``u_cluster0``, ``u_cluster1``  snoop clusters, CR after a set round trip, dirty, clean and error answers, CD before or after CR, ``hold_cr``
-``u_cache``                     AXI4 system cache with a memory image, set latency and response, held lines
+``u_cluster0``, ``u_cluster1``  snoop clusters, CR after a set round trip, dirty, clean and error answers, CD before or after CR, ``hold_cr``, fills of snooped lines and changes of filled lines
+``u_cache``                     AXI4 system cache with a memory image, set latency and response, held lines, fills held as the interconnect must hold them
 ``u_apb``                       APB master on ``pclk``
-``u_scoreboard``                reference model of the bridge: snoops against waiting writes, merged lines, B order and response, latency
+``u_scoreboard``                reference model of the bridge: snoops against waiting writes, merged lines, B order and response, latency, image of the system cache
 ==============================  ============================================================
 
 The clock runs at the period given by ``+period_ns``, and ``pclk`` at
 10.03 ns so that the two clocks drift against each other. The core reset is
 applied at its minimum length of 32 cycles in every test.
+
+The scoreboard keeps an image of the system cache. Each downstream line is
+written into it with the strobes and data that the scoreboard expects, once
+its fourth W beat has been checked. At the end of every test phase the whole
+memory of ``u_cache`` is compared with the image, line by line.
 
 Runs
 ====
@@ -37,8 +42,10 @@ The sign-off takes at most twelve runs, and all runs together must finish
 within 40 seconds. The base revision has the eleven runs below, and the final
 revision adds the run ``test=regulator`` for the bandwidth regulator. The
 times are processor times in the sign-off command's simulator on the base
-revision, about 9.3 s for all runs together, and the time of ``random`` is
-the mean of its two seeds.
+revision, about 9.3 s for all runs together. The times of ``random`` and
+``refills`` are the least of three runs of the bench that the bench run
+*refills-bench* built, and all runs together took 8.4 s in that bench run
+(run record *Bench Refills*).
 
 ======================  ============================================================  =======
 Run                     Function                                                      Time
@@ -48,9 +55,13 @@ Run                     Function                                                
                         dirty, one W beat per cycle in the measured window
 ``test=idle``           no traffic for 1,600 cycles after reset, then single lines    0.26 s
                         after long gaps that meet stopped root clocks
-``test=random``         random legal and illegal writes, random peer timing and       2.8 s
-``+seed=1`` and ``2``   errors, narrow and WRAP bursts, same-line chains and age
+``test=random``         random legal and illegal writes, random peer timing and       1.9 s
+``+seed=1``             errors, narrow and WRAP bursts, same-line chains and age
                         order cases in bank 0
+``test=refills``        fills held inside the hold window on each port and on both,   2.0 s
+``+seed=2``             overlapping writes of one line, changed lines merged under
+                        partial writes, then the traffic of ``random`` seed 2 with
+                        refills on in both clusters
 ``test=errors``         every illegal AW class, snoop and downstream errors in every  0.57 s
                         write tracker slot, entry reuse before the old B, every tag
                         answered with one port late
@@ -107,6 +118,10 @@ east AW slice                   2      ``random``
 north CR slice of a port        2      none, see below
 ==============================  =====  ============================================================
 
+The entries for ``random`` were found on both of its seeds. Seed 2 now runs
+inside ``refills``, whose queue levels have not been measured, so a queue
+listed for ``random`` alone may now be filled by seed 1 only.
+
 The snoop order store of a port counts its store, its next stage and its head
 stage together. A line waits on a port at most once, so these hold at most
 96 tags, of which the store itself holds 94 while both stages are loaded.
@@ -142,3 +157,80 @@ Phase  Function
 The number of lines is read from ``CONFIG``, so the run holds at any built
 value of ``LINES_PER_BANK``. Phases 3 and 4 start from pointers that earlier
 phases have left inside the order store, so both stores wrap while full.
+
+Refills Run
+===========
+
+The run ``test=refills +seed=2`` checks the bridge together with the rule of
+the Integration Notes, section *Refill Hold-Off*. Both clusters read lines
+back from the system cache while the bridge writes them, and the cluster that
+may hold a line dirty changes some of its bytes, so that the next snoop of the
+line returns them as dirty data. The models behave as follows.
+
+- A cluster with refills on plans a fill of a snooped line with a chance of
+  50%, 0 to 150 cycles after the AC handshake. After the fill, the cluster
+  that may hold the line dirty changes some of its bytes with a chance of 60%,
+  up to 30 cycles later. A snoop takes the copy away. CleanInvalid returns a
+  changed copy as dirty data, and MakeInvalid drops it, since the write
+  covers the whole line. Lines without a copy are answered as in every other
+  run.
+- ``u_cache`` keeps the hold window of each line from the pins, as an
+  interconnect can. It counts the AC handshakes of the line on each port and
+  the ``m_b`` handshakes of the line, which the ``m_bid`` names through the
+  ``m_awid`` of the line's ``m_aw``. The line is inside its window while the
+  larger of the two AC counts exceeds the B count. A fill is due 6 to 16
+  cycles after its request, waits while its line is inside the window, and
+  then returns the line as the system cache holds it at that edge.
+
+The run has the phases in the following table. A write of phases 1 and 2 is
+a full-line write whose downstream B is held for 120 cycles, and each filled
+line is changed and then written over by a partial write.
+
+=====  ============================================================
+Phase  Function
+=====  ============================================================
+1      fills inside the window, from port 0, from port 1, and from both
+       ports at once on a line of each owner
+2      two overlapping writes of one line, with fills from both ports and
+       from port 1, held through both B of the line
+3      fills of a quiet line that was written before and of one that never
+       was, which return without a hold
+4      power-on, then the traffic of ``test=random`` with seed 2, with
+       refills on in both clusters
+=====  ============================================================
+
+The run checks that the nine fills of phases 1 and 2 were held, that every
+changed copy of phases 1 to 3 was passed as dirty data once, and every byte
+as described below. Phase 4 starts the models from the random states of seed
+2, and the refill choices come from streams of their own. The settings and
+writes of ``random`` seed 2 are therefore drawn again, except where a draw
+depends on timing: the W data, and the storm of the bank order cases, whose
+two branches share one stream. The snoop answers and the timing differ
+wherever a cluster answers from its copy.
+
+The reference assumes the following order of fills, changes and writes.
+
+- A fill is ordered after every write of its line whose first AC handshake,
+  on either port, came before the edge at which the cluster installs the
+  fill, and before every other write of the line. The cluster installs a fill
+  ahead of a snoop of the same edge. The expected contents of the fill are
+  the image of the line after the newest write of the first kind, and the
+  data returned is checked against it once that write has left.
+- A change is ordered at the edge at which the cluster makes it. A snoop
+  takes the copy as it is at the AC handshake, and a cluster never changes a
+  line in the edge of its snoop.
+- The dirty data of a changed copy is not taken from the CD beats. The
+  scoreboard predicts it from the expected fill with the cluster's changes
+  over it, and the downstream bytes outside the write's mask must equal that
+  prediction. An acknowledged I/O byte that a stale copy brings back
+  therefore fails the downstream byte check and the image check.
+- Only the cluster that may hold a line dirty changes it, so at most one
+  snoop answer of a write carries PassDirty, as the Specification assumes
+  in section *Protocol Model Findings*.
+- Dirty data from a cluster that holds no filled copy is taken from the CD
+  beats, as in every other run.
+- The image holds what the system cache must hold. Changes that no snoop has
+  yet taken stay in the cluster and are not part of it.
+- The window kept from the pins is right only while both ports are enabled
+  for every write of the line, and only without a core reset that drops
+  writes which never get their B. The refills run has neither.
