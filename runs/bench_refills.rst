@@ -78,6 +78,12 @@ unit rules                      PASS, 11 tests                       PASS, 11 te
 The top's mutant survivors are the four of the earlier record (8, 22, 91 and
 102), and no mutant was first caught by ``random`` or ``refills``.
 
+With refills off, the new bench repeats the earlier one. In the sign-off
+command's simulator every earlier test ran the same number of cycles on both
+binaries (for example 65,370 for ``random`` seed 1, 66,028 for seed 2 and
+22,249 for ``resets``), and ``random`` seed 2, now outside the sign-off, still
+passes. ``refills`` also passed there with seeds 1 and 3 to 8.
+
 Processor times in the sign-off command's simulator were read from the logs
 of the bench runs. The machine was shared during these runs, with a load
 average of 5 to 10 on 15 cores, so the times of one binary vary by up to a
@@ -142,8 +148,11 @@ miss and the refills run catches.
 -------
 
 - ``refills`` with seed 1, which is not a sign-off run, fails the latency
-  check on the simulator: write #1454 (line ``1300050d00``, bank 0) had its
-  downstream AW in cycle 8 after its last CR, against a bound of 7. A probe
+  check on the team's simulator, though it passes in the sign-off command's.
+  The two simulators order some events of one edge differently, so their
+  traces part (``random`` seed 1 runs 65,884 cycles on the team's simulator
+  and 65,370 on the other). There, write #1454 (line ``1300050d00``, bank 0)
+  had its downstream AW in cycle 8 after its last CR, against a bound of 7. A probe
   inside the design, on a scratch copy only, showed the bank committing two
   older lines of bank 0 (``1300050000`` and ``1300050200``) at edges 63414
   and 63415, after the downstream B of their predecessors in cycles 1 and 2,
