@@ -114,13 +114,15 @@ south B slice                   2      ``random``, ``errors``
 north AC slice of a port        2      ``random``, ``full_queues``
 north CD slice of a port        2      every run but ``idle`` and ``port_disable`` (port 0 not in
                                        ``sustained``)
-east AW slice                   2      ``random``
+east AW slice                   2      ``random``, ``refills``
 north CR slice of a port        2      none, see below
 ==============================  =====  ============================================================
 
-The entries for ``random`` were found on both of its seeds. Seed 2 now runs
-inside ``refills``, whose queue levels have not been measured, so a queue
-listed for ``random`` alone may now be filled by seed 1 only.
+The entries for ``random`` were found on both of its seeds, and seed 2 now
+runs inside ``refills``. Of the queues listed for ``random``, only the east
+AW slice has no other run that fills it, and both ``random`` seed 1 and
+``refills`` fill it (run record *Bench Refills*). The other queue levels of
+``refills`` have not been measured.
 
 The snoop order store of a port counts its store, its next stage and its head
 stage together. A line waits on a port at most once, so these hold at most

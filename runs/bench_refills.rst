@@ -161,8 +161,12 @@ miss and the refills run catches.
   cycles. Either the latency conditions of the Interface document, section
   *Latency*, miss this case, or the bank is slower than they allow. It has
   not been decided.
-- The queue levels of the refills run were not measured, so the queue table
-  of the testbench plan may now overstate what ``random`` alone fills.
+- The queue levels of the refills run were measured for the east AW slice
+  alone, the one queue of the testbench plan that only ``random`` filled. A
+  probe on a scratch copy counted the cycles in which both of its places were
+  loaded: 51 in ``random`` seed 1, 19 in seed 2 and 33 in ``refills`` seed 2,
+  on the team's simulator. Every other queue listed for ``random`` has
+  another run that fills it, and its level in ``refills`` is unknown.
 - The window kept from the pins compares the larger per-port AC count of a
   line with its B count. It undercounts when a port is disabled for some
   writes of a line, and a core-only reset leaves writes counted that never
