@@ -156,6 +156,8 @@ module iocb_tb_system_cache
     return writes_snooped > answered_of(line);
   endfunction
 
+  // A line never written reads as zero. The key is tested apart, because a
+  // read of a missing key can add it with a random start value.
   function automatic logic [511:0] line_data(logic [33:0] line);
     if (memory.exists(line))
       return memory[line];
@@ -167,7 +169,7 @@ module iocb_tb_system_cache
     response_t    response;
     logic [1:0]   resp;
 
-    image = memory.exists(address.addr[39:6]) ? memory[address.addr[39:6]] : '0;
+    image = line_data(address.addr[39:6]);
     for (int index = 0; index < 64; index++)
       if (line.strobe[index])
         image[8*index +: 8] = line.data[8*index +: 8];
