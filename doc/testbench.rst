@@ -44,7 +44,7 @@ revision adds the run ``test=regulator`` for the bandwidth regulator. The
 times are processor times in the sign-off command's simulator on the base
 revision, about 9.3 s for all runs together. The times of ``random`` and
 ``refills`` are the least of three runs of the bench that the bench run
-*refills-bench* built, and all runs together took 8.4 s in that bench run
+*refills-bench2* built, and all runs together took 8.3 s in that bench run
 (run record *Bench Refills*).
 
 ======================  ============================================================  =======
@@ -55,10 +55,10 @@ Run                     Function                                                
                         dirty, one W beat per cycle in the measured window
 ``test=idle``           no traffic for 1,600 cycles after reset, then single lines    0.26 s
                         after long gaps that meet stopped root clocks
-``test=random``         random legal and illegal writes, random peer timing and       1.9 s
+``test=random``         random legal and illegal writes, random peer timing and       2.0 s
 ``+seed=1``             errors, narrow and WRAP bursts, same-line chains and age
                         order cases in bank 0
-``test=refills``        fills held inside the hold window on each port and on both,   2.0 s
+``test=refills``        fills held inside the hold window on each port and on both,   2.2 s
 ``+seed=2``             overlapping writes of one line, changed lines merged under
                         partial writes, then the traffic of ``random`` seed 2 with
                         refills on in both clusters

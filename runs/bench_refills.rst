@@ -21,7 +21,7 @@ dirty snoop data as given and kept no image of the system cache.
 2. Changes
 ----------
 
-The bench was changed in three commits, and the plan in the document *I/O
+The bench was changed in four commits, and the plan in the document *I/O
 Coherency Bridge Testbench*, section *Refills Run*, describes the models and
 what the reference assumes.
 
@@ -41,30 +41,33 @@ what the reference assumes.
 3. Runs
 -------
 
-All runs below were made at commit ``45aa07a`` from the project's root, one
+All runs below were made at commit ``b346c2d`` from the project's root, one
 at a time with three jobs each.
 
 .. code-block:: text
 
-   signoff run signoff/iocb_top.toml --only bench -j 3 --out build/signoff/refills_bench
-   signoff run signoff/iocb_top.toml --only coverage -j 3 --out build/signoff/refills_coverage
-   signoff run signoff/iocb_top.toml --only mutants -j 3 --out build/signoff/refills_mutants
-   signoff run signoff/iocb_top.toml -D rev=final --only bench -j 3 --out build/signoff/refills_bench_final
-   signoff run signoff/merge_bank.toml --only bench,coverage -j 3 --out build/signoff/refills_merge_bank
-   signoff run signoff/ingress.toml --only bench,coverage -j 3 --out build/signoff/refills_ingress
-   SIMULATE=tools/hooks/simulate.sh scripts/unit_rules.sh rtl designs/iocb_top.json /var/cache/iocb/refills_rules
+   signoff run signoff/iocb_top.toml --only bench -j 3 --out build/signoff/refills_bench2
+   signoff run signoff/iocb_top.toml --only gatesim -j 3 --out build/signoff/refills_gatesim2
+   signoff run signoff/iocb_top.toml --only coverage -j 3 --out build/signoff/refills_coverage2
+   signoff run signoff/iocb_top.toml --only mutants -j 3 --out build/signoff/refills_mutants2
+   signoff run signoff/iocb_top.toml -D rev=final --only bench -j 3 --out build/signoff/refills_bench_final2
+   signoff run signoff/merge_bank.toml --only bench,coverage -j 3 --out build/signoff/refills_merge_bank2
+   signoff run signoff/ingress.toml --only bench,coverage -j 3 --out build/signoff/refills_ingress2
+   SIMULATE=tools/hooks/simulate.sh scripts/unit_rules.sh rtl designs/iocb_top.json /var/cache/iocb/refills_rules2
 
 ``make final-sources`` applied the final bench patch to the new bench
 without a change to the patch. The results are given in the following table.
 The earlier bench was run at commit ``1ed25c8`` as *refills-bench-before*
 and *refills-coverage-before*, and its mutant results are those of the run
-record *Closure at RTL Freeze*, section 4.
+record *Closure at RTL Freeze*, section 4. Its gate-level runs were not
+repeated here.
 
 ==============================  ===================================  ===================================
 Check                           Earlier bench                        New bench
 ==============================  ===================================  ===================================
 top bench, base                 PASS, 11 runs                        PASS, 11 runs
 top bench, final                PASS, 12 runs                        PASS, 12 runs
+top gate-level runs             not run                              PASS, 22 items
 top coverage                    100 % of 860 lines, 307 branches     100 % of 860 lines, 307 branches
 top mutants, all modules        28 of 30                             28 of 30
 top mutants, control logic      18 of 20                             18 of 20
@@ -78,6 +81,15 @@ unit rules                      PASS, 11 tests                       PASS, 11 te
 The top's mutant survivors are the four of the earlier record (8, 22, 91 and
 102), and no mutant was first caught by ``random`` or ``refills``.
 
+The first gate-level run, at commit ``45aa07a``, failed every run of both
+netlists at the system cache image, for example ``system cache: line
+0123400040 byte 19 is 6d, the reference holds 00`` in ``sustained``. The same
+fault showed on the RTL with random start values. The system cache model
+read a line before its first write with a conditional expression, and the
+read of the missing key added it with random bytes, which then stayed in
+every byte that the first write did not strobe. Commit ``b346c2d`` tests the
+key apart, and the runs above passed.
+
 With refills off, the new bench repeats the earlier one. In the sign-off
 command's simulator every earlier test ran the same number of cycles on both
 binaries (for example 65,370 for ``random`` seed 1, 66,028 for seed 2 and
@@ -85,21 +97,22 @@ binaries (for example 65,370 for ``random`` seed 1, 66,028 for seed 2 and
 passes. ``refills`` also passed there with seeds 1 and 3 to 8.
 
 Processor times in the sign-off command's simulator were read from the logs
-of the bench runs. The machine was shared during these runs, with a load
-average of 5 to 10 on 15 cores, so the times of one binary vary by up to a
-third from run to run. Three runs of each binary one after another gave the
-least times in the following table.
+of the bench runs. The machine was shared, with a load average of 2 to 10
+on 15 cores, so the times of one binary vary by up to a third from run to
+run. Three runs of each binary one after another gave the least times in
+the following table.
 
 =================================  ================  ================
 Run                                Earlier bench     New bench
 =================================  ================  ================
-``random +seed=1``                 --                1.86 s
-``random +seed=2``                 1.81 s            --
-``refills +seed=2``                --                2.02 s
-all runs, in one bench run         7.8 s             8.4 s
+``random +seed=1``                 1.91 s            1.95 s
+``random +seed=2``                 1.84 s            --
+``refills +seed=2``                --                2.17 s
+all runs, in one bench run         7.8 s             8.3 s
+final revision, in one bench run   --                11.2 s
 =================================  ================  ================
 
-The refills run printed these lines in *refills-bench*.
+The refills run printed these lines in *refills-bench2*.
 
 .. code-block:: text
 
@@ -111,9 +124,9 @@ The refills run printed these lines in *refills-bench*.
 4. Fail once
 ------------
 
-Both bad inputs were made on copies of commit ``45aa07a`` in
-``/var/cache/iocb/refills_scratch``, and run on the simulator with the file
-list that ``scripts/bench_run.sh`` writes.
+Both bad inputs were made on copies of commit ``b346c2d`` in
+``/var/cache/iocb/refills_scratch``, and run on the team's simulator with
+the file list that ``scripts/bench_run.sh`` writes.
 
 .. code-block:: text
 
@@ -140,6 +153,7 @@ the system cache image. ``random`` with seeds 1 and 2 failed as well, with
 .. code-block:: text
 
    downstream W beat 0 of write #0 (id f6 addr 0e00000000 len 3 size 4 burst 1 snoop 0): byte 0 is 6a, expected 67 (written)
+   system cache: line 0e00000000 byte 0 is 6a, the reference holds dd
 
 No mutation of the merge or snoop path was found that the existing tests
 miss and the refills run catches.
