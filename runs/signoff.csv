@@ -37,10 +37,28 @@ ingress-final,bench_idle_end_ns,2949.4
 ingress-final,bench_idle_start_ns,949.4
 ingress-final,bench_register_write_cycles,56
 ingress-final,bench_regulator_green_bytes_per_cycle,0.981
+ingress-final,bench_regulator_group0_committed_rate,4
+ingress-final,bench_regulator_group0_excess_rate,1
 ingress-final,bench_regulator_group0_green_bytes,4800
+ingress-final,bench_regulator_group0_green_bytes_per_cycle,4
+ingress-final,bench_regulator_group0_yellow_bytes_per_cycle,1.0133
+ingress-final,bench_regulator_group1_committed_rate,3
+ingress-final,bench_regulator_group1_excess_rate,1.5
 ingress-final,bench_regulator_group1_green_bytes,3584
-ingress-final,bench_regulator_group2_green_bytes,2432
+ingress-final,bench_regulator_group1_green_bytes_per_cycle,2.9867
+ingress-final,bench_regulator_group1_yellow_bytes_per_cycle,1.4933
+ingress-final,bench_regulator_group2_committed_rate,2
+ingress-final,bench_regulator_group2_excess_rate,2
+ingress-final,bench_regulator_group2_green_bytes,2368
+ingress-final,bench_regulator_group2_green_bytes_per_cycle,1.9733
+ingress-final,bench_regulator_group2_yellow_bytes_per_cycle,2.0267
+ingress-final,bench_regulator_group3_committed_rate,1.5
+ingress-final,bench_regulator_group3_excess_rate,2.5
 ingress-final,bench_regulator_group3_green_bytes,1792
+ingress-final,bench_regulator_group3_green_bytes_per_cycle,1.4933
+ingress-final,bench_regulator_group3_yellow_bytes_per_cycle,2.5067
+ingress-final,bench_regulator_over_rate_bytes,0
+ingress-final,bench_regulator_rate_window_cycles,1200
 ingress-final,bench_regulator_yellow_bytes_per_cycle,0.491
 ingress-final,bench_reset_cut_writes_landed_after_reset,0
 ingress-final,bench_reset_cut_writes_refused,22
@@ -106,10 +124,28 @@ iocb_top-final,bench_idle_end_ns,2949.4
 iocb_top-final,bench_idle_start_ns,949.4
 iocb_top-final,bench_register_write_cycles,56
 iocb_top-final,bench_regulator_green_bytes_per_cycle,0.981
+iocb_top-final,bench_regulator_group0_committed_rate,4
+iocb_top-final,bench_regulator_group0_excess_rate,1
 iocb_top-final,bench_regulator_group0_green_bytes,4800
+iocb_top-final,bench_regulator_group0_green_bytes_per_cycle,4
+iocb_top-final,bench_regulator_group0_yellow_bytes_per_cycle,1.0133
+iocb_top-final,bench_regulator_group1_committed_rate,3
+iocb_top-final,bench_regulator_group1_excess_rate,1.5
 iocb_top-final,bench_regulator_group1_green_bytes,3584
-iocb_top-final,bench_regulator_group2_green_bytes,2432
+iocb_top-final,bench_regulator_group1_green_bytes_per_cycle,2.9867
+iocb_top-final,bench_regulator_group1_yellow_bytes_per_cycle,1.4933
+iocb_top-final,bench_regulator_group2_committed_rate,2
+iocb_top-final,bench_regulator_group2_excess_rate,2
+iocb_top-final,bench_regulator_group2_green_bytes,2368
+iocb_top-final,bench_regulator_group2_green_bytes_per_cycle,1.9733
+iocb_top-final,bench_regulator_group2_yellow_bytes_per_cycle,2.0267
+iocb_top-final,bench_regulator_group3_committed_rate,1.5
+iocb_top-final,bench_regulator_group3_excess_rate,2.5
 iocb_top-final,bench_regulator_group3_green_bytes,1792
+iocb_top-final,bench_regulator_group3_green_bytes_per_cycle,1.4933
+iocb_top-final,bench_regulator_group3_yellow_bytes_per_cycle,2.5067
+iocb_top-final,bench_regulator_over_rate_bytes,0
+iocb_top-final,bench_regulator_rate_window_cycles,1200
 iocb_top-final,bench_regulator_yellow_bytes_per_cycle,0.491
 iocb_top-final,bench_reset_cut_writes_landed_after_reset,0
 iocb_top-final,bench_reset_cut_writes_refused,22
