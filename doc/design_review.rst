@@ -113,11 +113,11 @@ The status of each is set when its fix has been checked in the design.
 |      |          | be credited to the new write.        | with ``done_up_``.                 |                            |        |
 +------+----------+--------------------------------------+------------------------------------+----------------------------+--------+
 | SR-2 | high     | Between the snoop and the downstream | Integration rule: the interconnect | Message model (refill hold | open   |
-|      |          | write, a CPU can read the line back  | holds every fill of the line, by   | variants); SoC integration |        |
-|      |          | from the system cache and keep stale | either cluster, from the first AC  | test of the rule           |        |
-|      |          | data. The bridge has no means to     | handshake of the line on either    |                            |        |
-|      |          | stop it.                             | port until the downstream B. The   |                            |        |
-|      |          |                                      | message model showed that a hold   |                            |        |
+|      |          | write, a CPU can read the line back  | holds every fill of the line, by   | variants); +test=refills   |        |
+|      |          | from the system cache and keep stale | either cluster, from the first AC  | (interconnect model that   |        |
+|      |          | data. The bridge has no means to     | handshake of the line on either    | obeys the rule, every byte |        |
+|      |          | stop it.                             | port until the downstream B. The   | checked); the SoC owner's  |        |
+|      |          |                                      | message model showed that a hold   | confirmation of the rule   |        |
 |      |          |                                      | per port is not enough.            |                            |        |
 +------+----------+--------------------------------------+------------------------------------+----------------------------+--------+
 | SR-3 | high     | A core-only reset returns            | ``DRAIN`` resets to 1. After every | +test=resets (core reset   | closed |
