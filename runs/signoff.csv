@@ -81,6 +81,14 @@ ingress-final,exceptions,4
 ingress-final,hold_slack_ns,0.010621
 ingress-final,period_ns,1.25
 ingress-final,power_mw,5.11884
+ingress-final,regulator_group0_green_rate_error,0
+ingress-final,regulator_group0_yellow_rate_error,0.0133
+ingress-final,regulator_group1_green_rate_error,-0.0133
+ingress-final,regulator_group1_yellow_rate_error,-0.0067
+ingress-final,regulator_group2_green_rate_error,-0.0267
+ingress-final,regulator_group2_yellow_rate_error,0.0267
+ingress-final,regulator_group3_green_rate_error,-0.0067
+ingress-final,regulator_group3_yellow_rate_error,0.0067
 ingress-final,setup_slack_ns,0.031201
 ingress-final,synth_cells,21876
 ingress-final,timed_endpoints,23137
@@ -169,6 +177,14 @@ iocb_top-final,hold_slack_ns,0.008138
 iocb_top-final,max_delays_ns,1.25
 iocb_top-final,period_ns,1.25
 iocb_top-final,power_mw,40.7509
+iocb_top-final,regulator_group0_green_rate_error,0
+iocb_top-final,regulator_group0_yellow_rate_error,0.0133
+iocb_top-final,regulator_group1_green_rate_error,-0.0133
+iocb_top-final,regulator_group1_yellow_rate_error,-0.0067
+iocb_top-final,regulator_group2_green_rate_error,-0.0267
+iocb_top-final,regulator_group2_yellow_rate_error,0.0267
+iocb_top-final,regulator_group3_green_rate_error,-0.0067
+iocb_top-final,regulator_group3_yellow_rate_error,0.0067
 iocb_top-final,setup_slack_ns,0.022842
 iocb_top-final,synth_cells,13643
 iocb_top-final,timed_endpoints,26416
