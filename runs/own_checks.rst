@@ -138,8 +138,12 @@ hold ECO.
 -------------
 
 Each script was seen to fail on a bad input made from the routed bank or
-from the RTL by the files in ``tests/cases``. The cases and the lines that
-the scripts printed are listed below.
+from the RTL by the files in ``tests/cases``. ``make own-cases`` ran every
+case again at commit ``f300b62``, on the layouts of the first release run,
+and each failed as it must (868 s). The cases and the lines that the
+scripts printed are listed below. The three regulator cases edit a copy of
+the final revision's meters, and the unit rules check fails on them because
+the testbench's regulator run fails.
 
 .. list-table::
    :header-rows: 1
@@ -177,6 +181,12 @@ the scripts printed are listed below.
      - ``unit-rules: FAIL 11 of 11 tests``
    * - ``rules_ram_high_empty_mask.sed``, the high macro written with an all-zero mask
      - ``unit-rules: FAIL 10 of 11 tests``, high macro written with an empty mask (the ``idle`` test writes full lines only)
+   * - ``regulator_rates_swapped.sed``, the final meters' committed bucket refilled at the excess rate
+     - ``unit-rules: FAIL 1 of 12 tests``, the regulator run: ``1472 green bytes in 3000 cycles at 1 byte per cycle``
+   * - ``regulator_excess_doubled.sed``, the excess bucket refilled with eight cycles of its rate
+     - ``unit-rules: FAIL 1 of 12 tests``, the regulator run: ``group 3 sent 384 green and 384 yellow bytes in 586 cycles since its setting, over its tokens``
+   * - ``regulator_rate_of_next_group.sed``, the committed refill taking the next group's rate
+     - ``unit-rules: FAIL 1 of 12 tests``, the regulator run: ``0 green bytes in 3000 cycles at 1 byte per cycle``
 
 In the reset case the first unknown output is ``m_wlast``, 40 ns after the
 start, when the core reset has run its 32 cycles:

@@ -57,6 +57,19 @@ found at once. The patch is then remade against the new base with ``diff -ruN``
 between a clean copy and the patched one, with the paths written as
 ``a/rtl/...`` and ``b/rtl/...``.
 
+Testbench patch
+===============
+
+``tb.patch`` adds the regulator run to the testbench of the final revision,
+and make applies it with the RTL patch. The run programs the meter registers
+over APB and judges the color of each metered write by its downstream
+``AWQOS``. It prints the figures that the final revision's sign-off holds to
+its goals: the green and yellow bytes per cycle of each group against its
+committed and excess rates, with the bounds of the regulator document, and
+the bytes sent over a group's burst and refills, which must stay at 0. The
+three cases ``regulator_*.sed`` in ``tests/cases`` misapply a rate in a copy
+of the patched meters, and the run fails on each of them.
+
 Routed hold ECO of the top
 ==========================
 
