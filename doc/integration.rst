@@ -233,8 +233,8 @@ for scan control, and in ``shift`` each is timed as an input with a budget of 4
 ns. The scan flop has an inverting output only, so the chains invert, as the
 Floorplan document describes in section *Scan chains*. The chains are stitched
 in the netlists of the hand-off. The project's own scan check shifted every
-chain of both revisions' routed netlists in ``make signoff`` at commit
-``9e0b613``, with 91 to 1737 flops a chain and 1993 shift cycles (Own sign-off
+chain of both revisions' routed netlists in the release run at commit
+``6243ec9``, with 91 to 1737 flops a chain and 1993 shift cycles (Own sign-off
 checks, section 3).
 
 Pins
@@ -275,7 +275,7 @@ wires and grid reach the block only at its pins.
 The static IR drop budget of the block is 3% of the supply on each rail. It is
 shared as 1% for the top's grid and 2% inside a
 partition (Specification, section *Floorplan, Budgets and Status*). The drops
-measured by the sign-off runs of ``make signoff`` at commit ``9e0b613``, and
+measured by the sign-off runs of the release run at commit ``6243ec9``, and
 their sum by the own check of the IR drop (Own sign-off checks, section 3), are
 given in the following table.
 
@@ -411,8 +411,8 @@ with loads and no parasitics, on an error, and on negative slack. ``make
 handoff-cases`` spoils ten copies of a built folder, one fault each, and passes
 only when the check fails on every copy.
 
-Both folders passed the check at commit ``2e10045``, on the views of the layouts
-of commit ``9e0b613``. The worst slacks are given in the following table, setup
+Both folders passed the check in the release run at commit ``6243ec9``,
+with the same slacks as at commit ``2e10045``. The worst slacks are given in the following table, setup
 at SS and hold at FF.
 
 ==============  ========  ============  ===========  ============  ===========
@@ -429,7 +429,7 @@ The check times each level on the layout tool's own extraction and the
 partitions' views. The sign-off figures come from the sign-off command's own
 extraction, and they differ from these by up to 23 ps: the final top's setup is
 +22.8 ps at sign-off and +45.7 ps here, and the bank's +51.2 ps and +40.7 ps
-(I/O Coherency Bridge, section *Status*). The sign-off figures are the ones that
+(run record *Release 1.0*, section 2). The sign-off figures are the ones that
 the block is released on.
 
 Estimated Figures

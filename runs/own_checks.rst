@@ -81,9 +81,11 @@ set of extraction rules, so maximum and minimum RC are the same file.
 3. Results on the current design
 --------------------------------
 
-The checks were run by ``make signoff`` at commit ``9e0b613``, on the
-layouts that it built, with the parasitics of its sign-off runs
-(``top_signoff_6.rst``). Neither top carries an ECO buffer. The flat timing
+The checks were run by the release run, ``make signoff RELEASE=1`` at
+commit ``6243ec9``, on the layouts that it built, with the parasitics of its
+sign-off runs (``release_1_0.rst``). Every figure equals that of the run at
+commit ``9e0b613`` (``top_signoff_6.rst``) but those of the unit rules,
+whose tests now hold the refills run in place of ``random`` with seed 2. Neither top carries an ECO buffer. The flat timing
 check reads its slacks to 0.001 ps. The results of the base revision are
 listed below.
 
@@ -94,7 +96,7 @@ scan, ``merge_bank``     PASS    4 chains of 1458 to 1459 flops, 1715 cycles eac
 scan, ``ingress``        PASS    4 chains of 1275 to 1276 flops, 1532 cycles each
 scan, ``iocb_top``       PASS    24 chains of 91 to 1737 flops, 1993 cycles each (``10_eco.v``)
 reset from X             PASS    0 unknown control samples
-unit rules               PASS    11 tests, 450 idle intervals and 56,240 RAM writes judged, every gate closed from the first idle cycle
+unit rules               PASS    11 tests, 474 idle intervals and 56,604 RAM writes judged, every gate closed from the first idle cycle
 flat timing, func SS     PASS    setup +66.4 ps, hold +26.034 ps
 flat timing, func FF     PASS    setup +290.4 ps, hold +8.405 ps
 flat timing, shift SS    PASS    setup +759.8 ps, hold +26.034 ps
@@ -116,7 +118,7 @@ Check                    Result  Figure
 scan, ``ingress``        PASS    4 chains of 1389 to 1390 flops, 1646 cycles each
 scan, ``iocb_top``       PASS    24 chains of 91 to 1737 flops, 1993 cycles each (``10_eco.v``)
 reset from X             PASS    0 unknown control samples
-unit rules               PASS    12 tests, 543 idle intervals and 60,876 RAM writes judged, every gate closed from the first idle cycle, the meter gate while its buckets are full
+unit rules               PASS    12 tests, 570 idle intervals and 61,514 RAM writes judged, every gate closed from the first idle cycle, the meter gate while its buckets are full
 flat timing, func SS     PASS    setup +36.4 ps, hold +26.129 ps
 flat timing, func FF     PASS    setup +293.4 ps, hold +4.443 ps
 flat timing, shift SS    PASS    setup +757.3 ps, hold +26.129 ps

@@ -561,9 +561,69 @@ in the last column.
      - 0
      - -
      - top_signoff_6.rst
+   * - release-1.0
+     - merge_bank
+     - make signoff RELEASE=1, clean clone
+     - +51.2
+     - 0
+     - +8.9
+     - -
+     - 0
+     - -
+     - release_1_0.rst
+   * - release-1.0
+     - ingress
+     - make signoff RELEASE=1, clean clone
+     - +54.7
+     - 0
+     - +9.0
+     - -
+     - 0
+     - -
+     - release_1_0.rst
+   * - release-1.0
+     - iocb_top
+     - make signoff RELEASE=1, clean clone
+     - +44.9
+     - 0
+     - +8.4
+     - -
+     - 0
+     - -
+     - release_1_0.rst
+   * - release-1.0
+     - ingress, final
+     - make signoff RELEASE=1, clean clone
+     - +31.2
+     - 0
+     - +10.6
+     - -
+     - 0
+     - -
+     - release_1_0.rst
+   * - release-1.0
+     - iocb_top, final
+     - make signoff RELEASE=1, clean clone
+     - +22.8
+     - 0
+     - +8.1
+     - -
+     - 0
+     - -
+     - release_1_0.rst
 
 2. Latest runs
 --------------
+
+Run release-1.0 is ``make signoff RELEASE=1`` at commit ``6243ec9``, in a
+clean clone with the locked limits beside it: every level of both revisions
+laid out from the RTL and judged at the release bars, with SIGNOFF PASS at
+every level and every own check passing, in 107 minutes. Its DEFs and
+figures equal those of make-2. A first release run at commit ``f300b62``
+was stopped after the final ingress failed its record check on eight goal
+figures not yet recorded (``release_1_0.rst``). The bench runs of the
+refills test, which decided no layout, are recorded in
+``bench_refills.rst``.
 
 Runs hold-a to hold-g laid out both tops from synthesis with the trial hold
 margins of ``hold_correlation.rst`` and empty ECO lists, and were judged by
