@@ -74,8 +74,8 @@ the final; IR sum 1.30 % (VDD) and 1.21 % (VSS); idle power 4.1 % of
 full load on the base revision and 4.3 % on the final.
 
 The clones stand outside the project's usual place, where the sign-off
-command finds no locked limits to compare: its lock check read "there is no
-../shared/lock, so nothing was compared" and was not applicable in these
+command finds no locked limits to compare: its lock check found no locked
+folder beside the clone, compared nothing and was not applicable in these
 runs. The lock was compared in the bank's run of section 4 and in the
 top's run of section 6, which passed it.
 
