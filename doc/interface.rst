@@ -423,6 +423,15 @@ which one of these holds:
   handshake.
 - Eight lines of the same bank are between their ``m_aw`` handshake and the third
   cycle after their ``m_b`` handshake.
+- Two other lines of the same bank had the first cycle of their AW (the first
+  cycle in which ``m_awvalid`` is high for the line) within the three cycles
+  before.
+
+The last condition follows from the two commit queue places of each bank. A
+place is taken when the bank selects a line, and the bank can select into it
+again in the second cycle after that line's AW is first valid. A third line of
+one bank that is ready together with two older ones therefore has its AW four
+cycles after the first of them.
 
 A line with both ports disabled has no cycle 0 and no latency bound.
 

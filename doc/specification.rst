@@ -232,7 +232,10 @@ Cycle  Register                                        Level
 The bank arbiter reaches cycle 4 only because an empty commit queue offers the
 request it is being pushed with in the same cycle. A second line of the same bank
 whose last CR comes one cycle later leaves one cycle later, because the bank
-pushes commit requests against credits and does not wait for a grant. The bound
+pushes commit requests against credits and does not wait for a grant. A third
+line of the bank waits for a credit, which the bank can use again two cycles
+after the first line's AW is valid, so its AW comes four cycles after the
+first line's. The bound
 holds when the line's W beats are in RAM by cycle 2, no older line of the same
 address waits, and the AW path is free. The Interface document, section
 "Latency", states these conditions as they are seen at the pins.

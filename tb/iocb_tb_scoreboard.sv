@@ -126,6 +126,8 @@ module iocb_tb_scoreboard
   // taken on port p at edge n, else -1.
   int           stall_sum[4][$];
   int           stall_detail[4][$];
+  int           queue_sum[4][$];
+  int           bank_aw_edges[4][$];
   int           dirty_cd_at[2][$];
   logic         latency_seen[int];
   logic [127:0] early_cd_data[2][2];
@@ -156,6 +158,7 @@ module iocb_tb_scoreboard
   int   latency_dirty;
   int   latency_early_cd;
   int   latency_stalled;
+  int   latency_queued;
   int   order_checked;
 
   int   window_start_edge;
@@ -201,6 +204,7 @@ module iocb_tb_scoreboard
     latency_dirty = 0;
     latency_early_cd = 0;
     latency_stalled = 0;
+    latency_queued = 0;
     order_checked = 0;
     fills_checked = 0;
     copies_merged = 0;
@@ -234,6 +238,7 @@ module iocb_tb_scoreboard
     for (int bank = 0; bank < 4; bank++) begin
       bank_outstanding[bank] = 0;
       bank_b_edges[bank].delete();
+      bank_aw_edges[bank].delete();
     end
     for (int id = 0; id < 32; id++)
       ds_id_seq[id] = -1;
@@ -605,7 +610,8 @@ module iocb_tb_scoreboard
   // Cycle 0 begins at the edge of the last CR handshake on an enabled port.
   // The line's AW must be valid by cycle 5, plus one cycle for each cycle from
   // cycle 1 until its AW in which another AW is valid, four lines owe their
-  // downstream W beats, or eight lines of the bank hold a completion tracker.
+  // downstream W beats, eight lines of the bank hold a completion tracker, or
+  // two lines of the bank had their AW first valid in the three cycles before.
   task automatic check_latency(int seq, int valid_edge);
     int   index;
     int   last_cr;
@@ -644,6 +650,8 @@ module iocb_tb_scoreboard
     latency_checked++;
     if (stalls > 0)
       latency_stalled++;
+    if (valid_edge - 2 > last_cr && queue_sum[bank][valid_edge - 2] > queue_sum[bank][last_cr])
+      latency_queued++;
     if (latency - stalls > latency_worst)
       latency_worst = latency - stalls;
     if (w_dirty[index])
@@ -655,9 +663,9 @@ module iocb_tb_scoreboard
     latency_seen[4 * last_cr + bank] = 1'b1;
     if (latency > bound) begin
       for (int cycle = 1; cycle <= latency; cycle++)
-        $display("latency: cycle %0d of %s: m_awvalid %0d, lines owing W %0d, lines of bank %0d held %0d", cycle,
-                 describe(seq), stall_detail[bank][last_cr + cycle] / 10000, stall_detail[bank][last_cr + cycle] / 100 % 100,
-                 bank, stall_detail[bank][last_cr + cycle] % 100);
+        $display("latency: cycle %0d of %s: m_awvalid %0d, lines owing W %0d, lines of bank %0d held %0d, bank AWs first valid in the three cycles before %0d",
+                 cycle, describe(seq), stall_detail[bank][last_cr + cycle] / 10000 % 10, stall_detail[bank][last_cr + cycle] / 100 % 100,
+                 bank, stall_detail[bank][last_cr + cycle] % 100, stall_detail[bank][last_cr + cycle] / 100000);
       bench_error($sformatf("latency: %s has its downstream AW in cycle %0d after its last CR, bound %0d (%0d stalled cycles)",
                             describe(seq), latency, bound, stalls));
     end
@@ -666,17 +674,27 @@ module iocb_tb_scoreboard
   // Growth of the bound in the cycle that ended at this edge, before its
   // handshakes are taken. As for cycle 0, the cycle of a handshake is the one
   // that begins with its edge, so a line holds its bank's place through the
-  // cycle that begins three edges after its m_b handshake.
+  // cycle that begins three edges after its m_b handshake. A bank has two
+  // places in the commit queue, and a place comes back three cycles after the
+  // first valid cycle of its line's AW.
   task automatic record_stalls();
-    int held;
-    int previous;
+    int   held;
+    int   previous;
+    int   recent;
+    logic queued;
     for (int bank = 0; bank < 4; bank++) begin
       while (bank_b_edges[bank].size() > 0 && bank_b_edges[bank][0] < edge_count - 4)
         void'(bank_b_edges[bank].pop_front());
       held = bank_outstanding[bank] + bank_b_edges[bank].size();
+      while (bank_aw_edges[bank].size() > 0 && bank_aw_edges[bank][0] < edge_count - 4)
+        void'(bank_aw_edges[bank].pop_front());
+      recent = bank_aw_edges[bank].size();
+      queued = recent >= 2;
       previous = stall_sum[bank].size() > 0 ? stall_sum[bank][$] : 0;
-      stall_sum[bank].push_back(previous + int'(rst_n && (m_awvalid || ds_jobs.size() >= 4 || held >= 8)));
-      stall_detail[bank].push_back(10000 * int'(m_awvalid) + 100 * ds_jobs.size() + held);
+      stall_sum[bank].push_back(previous + int'(rst_n && (m_awvalid || ds_jobs.size() >= 4 || held >= 8 || queued)));
+      stall_detail[bank].push_back(100000 * recent + 10000 * int'(m_awvalid) + 100 * ds_jobs.size() + held);
+      previous = queue_sum[bank].size() > 0 ? queue_sum[bank][$] : 0;
+      queue_sum[bank].push_back(previous + int'(rst_n && queued && !m_awvalid && ds_jobs.size() < 4 && held < 8));
     end
   endtask
 
@@ -761,6 +779,7 @@ module iocb_tb_scoreboard
     seq = find_downstream_target(m_awaddr[39:6]);
     aw_open = 1'b1;
     aw_open_seq = seq;
+    bank_aw_edges[m_awaddr[7:6]].push_back(edge_count - 1);
     if (seq < 0) begin
       bench_error($sformatf("downstream AW for line %h with no accepted write of that line", m_awaddr));
       return;

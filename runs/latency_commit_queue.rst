@@ -1,0 +1,93 @@
+..
+   ============================================================================
+   latency_commit_queue.rst
+   Refills seed 1 latency case traced to the commit queue
+   ============================================================================
+
+Latency Case of Refills Seed 1
+==============================
+
+1. Failure
+----------
+
+``+test=refills +seed=1`` is outside the sign-off runs. On the team's
+simulator, at commit ``9d58b9f``, it failed the bench's latency bound once:
+
+.. code-block:: text
+
+   latency: cycle 4 of write #1454 (id 03 addr 1300050d00 len 3 size 4 burst 1 snoop 0): m_awvalid 1, lines owing W 0, lines of bank 0 held 4
+   latency: cycle 5 of write #1454 (id 03 addr 1300050d00 len 3 size 4 burst 1 snoop 0): m_awvalid 1, lines owing W 1, lines of bank 0 held 4
+   latency: cycle 6 of write #1454 (id 03 addr 1300050d00 len 3 size 4 burst 1 snoop 0): m_awvalid 0, lines owing W 2, lines of bank 0 held 4
+   latency: cycle 7 of write #1454 (id 03 addr 1300050d00 len 3 size 4 burst 1 snoop 0): m_awvalid 0, lines owing W 2, lines of bank 0 held 4
+   ERROR: tb/iocb_tb_pkg.sv:84: latency: write #1454 (id 03 addr 1300050d00 len 3 size 4 burst 1 snoop 0) has its downstream AW in cycle 8 after its last CR, bound 7 (2 stalled cycles)
+
+2. Trace
+--------
+
+The run was repeated with a scratch copy of ``tb/iocb_tb.sv`` that dumps every
+signal from 79,100 ns to 79,350 ns, with the file list that
+``scripts/bench_run.sh rtl refills WORK`` writes:
+
+.. code-block:: text
+
+   SIMULATE=tools/hooks/simulate.sh scripts/bench_run.sh rtl refills WORK
+   tools/hooks/simulate.sh WORK/dump.f iocb_tb 1 +test=refills +seed=1
+
+Cycle 0 begins with the edge at 79,263.125 ns, which completes the CR of the
+line (``1300050d00``, bank 0) on port 1. Two older lines of bank 0,
+``1300050000`` and ``1300050200``, had their snoops done long before and
+waited only for the downstream B of an earlier write of their own address.
+Those two B handshakes come in cycles 0 and 1. The following table gives the
+registers of bank 0 and of the east port in each cycle.
+
+=====  =================  =============  ============  ============  =============  ================  =====================
+Cycle  Pins               Ready entries  ``cm_valid``  ``credit_q``  Queue ``pop``  Queue ``credit``  Reader ``push_ptr_q``
+=====  =================  =============  ============  ============  =============  ================  =====================
+0      ``m_b`` of bank 0  none           0             2             0              0                 2
+1      ``m_b`` of bank 0  none           0             2             0              0                 2
+2                         13, 15         0             2             0              0                 2
+3                         13, 14         1             2             1              0                 2
+4      AW ``1300050000``  13             1             1             1              1                 3
+5      AW ``1300050200``  13             0             0             0              1                 4
+6                         13             0             1             0              0                 4
+7                         0              1             2             1              0                 4
+8      AW ``1300050d00``  none           1             1             1              0                 5
+=====  =================  =============  ============  ============  =============  ================  =====================
+
+Entry 13 holds the traced line, and entries 15 and 14 the two older lines.
+The commit select takes the oldest ready line, so entry 15 is selected in
+cycle 2 and entry 14 in cycle 3. Both commit queue credits of the bank are then
+taken. The first comes back through the queue's ``credit`` register and the
+bank's ``cm_credit_q`` register, and ``credit_q`` shows it in cycle 6, when
+entry 13 is selected. Its request is registered in cycle 7 and its AW is valid
+in cycle 8. The commit reader starts the reads of the first two lines from
+cycle 6 and has no part in the AW path, and the bank arbiter grants each
+request in the cycle that it arrives.
+
+3. Decision
+-----------
+
+The bridge behaves as designed. The plan gives each bank two commit queue
+places pushed against credits (document *I/O Coherency Bridge Specification*,
+section *Snoop response to downstream AW*), and a third line of one bank that
+is ready together with two older ones must wait for the first credit. The
+conditions in the document *I/O Coherency Bridge Interface*, section *Latency*,
+counted the two cycles in which the older lines' AWs were valid, but not the
+two cycles in which the bank had no credit.
+
+The missing condition was added there. The bound grows in each cycle in which
+two other lines of the same bank had their AW first valid within the three
+cycles before, and the bench's bound follows it. The limit of five cycles and
+the design target of four are unchanged. With the condition, the latency of
+the traced line is 8 cycles against a bound of 9, and ``refills`` seed 1
+passes on the team's simulator:
+
+.. code-block:: text
+
+   FIGURE snoop_to_aw_max_cycles 4
+   FIGURE snoop_to_aw_lines 276
+   FIGURE snoop_to_aw_stalled_lines 152
+   BENCH PASS
+
+``snoop_to_aw_max_cycles`` is the latency less the cycles that the conditions
+add, and stays at the design target of four.
