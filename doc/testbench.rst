@@ -66,7 +66,9 @@ Run                     Function                                                
                         write tracker slot, entry reuse before the old B, every tag
                         answered with one port late
 ``test=dirty_streams``  dirty snoop data on every line, CD before and after CR        0.11 s
-``test=latency``        CR to downstream AW latency of clean and dirty lines          0.27 s
+``test=latency``        CR to downstream AW latency of clean and dirty lines, two     0.27 s
+                        lines of one bank on consecutive CRs, and a third line that
+                        waits for a commit queue place behind two older ones
 ``test=port_disable``   cluster power-down and power-up sequences under traffic,      0.24 s
                         both ports disabled
 ``test=resets``         core and APB resets during traffic, drain and reset           1.4 s

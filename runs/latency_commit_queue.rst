@@ -91,3 +91,30 @@ passes on the team's simulator:
 
 ``snoop_to_aw_max_cycles`` is the latency less the cycles that the conditions
 add, and stays at the design target of four.
+
+4. Directed case
+----------------
+
+The run ``test=latency``, which the sign-off bench makes at every level, now
+builds the case from the pins on purpose. For each of ten sets of three lines of
+one bank, the system cache holds the B of a first write to two of the lines,
+and second writes to those lines are snooped and wait for it. The third line is
+written with the CRs of port 1 held, and 40 cycles later the CRs and the two Bs
+are released, the Bs from two cycles before to two cycles after the CRs. The
+run fails unless at least one line meets the latency conditions only through
+the new one, and the bench counts such lines as
+``FIGURE snoop_to_aw_queued_lines``.
+
+On the team's simulator the run passed with 10 such lines and
+``snoop_to_aw_max_cycles`` of 4. A scratch copy of the scoreboard without the
+new condition failed it at four of the ten sets, as the bound of section 1
+did:
+
+.. code-block:: text
+
+   latency: write #60 (id ea addr 0900008200 len 3 size 4 burst 1 snoop 1) has its downstream AW in cycle 8 after its last CR, bound 7 (2 stalled cycles)
+   latency: write #65 (id d9 addr 0900008640 len 3 size 4 burst 1 snoop 0) has its downstream AW in cycle 8 after its last CR, bound 7 (2 stalled cycles)
+   latency: write #85 (id 07 addr 0900009640 len 3 size 4 burst 1 snoop 0) has its downstream AW in cycle 8 after its last CR, bound 7 (2 stalled cycles)
+   latency: write #90 (id 2a addr 0900009a80 len 3 size 4 burst 2 snoop 1) has its downstream AW in cycle 8 after its last CR, bound 7 (2 stalled cycles)
+   latency: no line waited for a place in its bank's commit queue
+   BENCH FAIL (5 errors)

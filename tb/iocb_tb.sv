@@ -335,6 +335,7 @@ module iocb_tb;
     $display("FIGURE snoop_to_aw_dirty_lines %0d", u_scoreboard.latency_dirty);
     $display("FIGURE snoop_to_aw_cd_before_cr_lines %0d", u_scoreboard.latency_early_cd);
     $display("FIGURE snoop_to_aw_stalled_lines %0d", u_scoreboard.latency_stalled);
+    $display("FIGURE snoop_to_aw_queued_lines %0d", u_scoreboard.latency_queued);
     $display("FIGURE downstream_lines %0d", u_scoreboard.downstream_lines);
     if (error_count == 0) begin
       $display("BENCH PASS");
@@ -1982,6 +1983,49 @@ module iocb_tb;
       wait_cycles(100);
     end
 
+    // Two older lines of one bank become commit-ready by their m_b with the
+    // last CR of a younger third line, which then waits for a place in the
+    // bank's commit queue. The m_b release sweeps from two cycles before to
+    // two cycles after the CR release.
+    for (int index = 0; index < 10; index++) begin
+      logic [39:0] line_a;
+      logic [39:0] line_b;
+      logic [39:0] line_x;
+      int          start;
+      int          snoops1;
+      line_a = base + 40'h8000 + 40'(index) * 1024 + 40'(index % 4) * 64;
+      line_b = line_a + 40'h100;
+      line_x = line_a + 40'h200;
+      hold_line(line_a);
+      hold_line(line_b);
+      start = u_cache.writes;
+      push_line(line_a, 1);
+      push_line(line_b, 1);
+      wait_writes(start + 2, 400);
+      push_line(line_a, index % 3);
+      push_line(line_b, (index + 1) % 3);
+      wait_cycles(80);
+
+      snoops1 = u_cluster1.snoops;
+      u_cluster1.hold_cr = 1'b1;
+      push_line(line_x, (index + 2) % 3);
+      while (u_cluster1.snoops < snoops1 + 1)
+        @(posedge clk);
+      wait_cycles(40);
+      fork
+        begin
+          wait_cycles(index % 5);
+          u_cluster1.hold_cr = 1'b0;
+        end
+        begin
+          wait_cycles(2);
+          release_line(line_a);
+          release_line(line_b);
+        end
+      join
+      wait_cycles(100);
+    end
+
     // A stream over every bank, clean and dirty, CD before and after CR
     u_cluster0.dirty_percent = 50;
     u_cluster1.dirty_percent = 50;
@@ -2002,6 +2046,8 @@ module iocb_tb;
                             u_scoreboard.latency_dirty, u_scoreboard.latency_early_cd));
     if (u_scoreboard.latency_pairs < 8)
       bench_error($sformatf("latency: only %0d back-to-back pairs in one bank", u_scoreboard.latency_pairs));
+    if (u_scoreboard.latency_queued < 1)
+      bench_error("latency: no line waited for a place in its bank's commit queue");
     if (u_cluster0.data_ahead_count + u_cluster1.data_ahead_count < 8)
       bench_error("latency: too few snoops with CD before CR");
   endtask
