@@ -202,3 +202,21 @@ in the following table with the test or run that covers each.
 |      |          | (53 cells), and 34 such bits in 49     |                                        |                                    |
 |      |          | cells of the final ingress.            |                                        |                                    |
 +------+----------+----------------------------------------+----------------------------------------+------------------------------------+
+
+Release 1.1 Review
+==================
+
+The functional questions that release 1.0 left open were worked through at
+their cause for release 1.1. The cases are listed in the following table with
+the test or run that covers each.
+
++------+----------+----------------------------------------+----------------------------------------+------------------------------------+
+| ID   | Severity | Failing case                           | Fix or reason for none                 | Test or run                        |
++======+==========+========================================+========================================+====================================+
+| RR-1 | low      | Two older lines of one bank become     | None in the RTL, which has the two     | +test=latency, directed case of    |
+|      |          | commit-ready in the cycle of a third   | commit queue places of the plan. The   | three lines of one bank; +test=    |
+|      |          | line's last CR. The bank has no credit | Interface document's latency bound now | refills +seed=1 on both            |
+|      |          | left for the third line in cycles 4    | grows while two lines of the bank had  | simulators;                        |
+|      |          | and 5, and its AW comes in cycle 8     | their AW first valid within the three  | runs/latency_commit_queue.rst      |
+|      |          | against a bound of 7.                  | cycles before.                         |                                    |
++------+----------+----------------------------------------+----------------------------------------+------------------------------------+

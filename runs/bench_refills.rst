@@ -42,18 +42,19 @@ what the reference assumes.
 -------
 
 All runs below were made at commit ``b346c2d`` from the project's root, one
-at a time with three jobs each.
+at a time with three jobs each. Each wrote into a folder of its own under a
+scratch folder, called ``OUT`` below.
 
 .. code-block:: text
 
-   signoff run signoff/iocb_top.toml --only bench -j 3 --out build/signoff/refills_bench2
-   signoff run signoff/iocb_top.toml --only gatesim -j 3 --out build/signoff/refills_gatesim2
-   signoff run signoff/iocb_top.toml --only coverage -j 3 --out build/signoff/refills_coverage2
-   signoff run signoff/iocb_top.toml --only mutants -j 3 --out build/signoff/refills_mutants2
-   signoff run signoff/iocb_top.toml -D rev=final --only bench -j 3 --out build/signoff/refills_bench_final2
-   signoff run signoff/merge_bank.toml --only bench,coverage -j 3 --out build/signoff/refills_merge_bank2
-   signoff run signoff/ingress.toml --only bench,coverage -j 3 --out build/signoff/refills_ingress2
-   SIMULATE=tools/hooks/simulate.sh scripts/unit_rules.sh rtl designs/iocb_top.json /var/cache/iocb/refills_rules2
+   signoff run signoff/iocb_top.toml --only bench -j 3 --out OUT/refills_bench2
+   signoff run signoff/iocb_top.toml --only gatesim -j 3 --out OUT/refills_gatesim2
+   signoff run signoff/iocb_top.toml --only coverage -j 3 --out OUT/refills_coverage2
+   signoff run signoff/iocb_top.toml --only mutants -j 3 --out OUT/refills_mutants2
+   signoff run signoff/iocb_top.toml -D rev=final --only bench -j 3 --out OUT/refills_bench_final2
+   signoff run signoff/merge_bank.toml --only bench,coverage -j 3 --out OUT/refills_merge_bank2
+   signoff run signoff/ingress.toml --only bench,coverage -j 3 --out OUT/refills_ingress2
+   SIMULATE=tools/hooks/simulate.sh scripts/unit_rules.sh rtl designs/iocb_top.json OUT/refills_rules2
 
 ``make final-sources`` applied the final bench patch to the new bench
 without a change to the patch. The results are given in the following table.
@@ -124,9 +125,9 @@ The refills run printed these lines in *refills-bench2*.
 4. Fail once
 ------------
 
-Both bad inputs were made on copies of commit ``b346c2d`` in
-``/var/cache/iocb/refills_scratch``, and run on the team's simulator with
-the file list that ``scripts/bench_run.sh`` writes.
+Both bad inputs were made on copies of commit ``b346c2d`` in a scratch
+folder, called ``COPY`` below, and run on the team's simulator with the file
+list that ``scripts/bench_run.sh`` writes.
 
 .. code-block:: text
 
