@@ -214,6 +214,11 @@ module iocb_tb;
   logic [1:0][33:0]  modify_line;
   logic [1:0][63:0]  modify_mask;
   logic [1:0][511:0] modify_data;
+  logic [1:0]        evict_valid;
+  logic [1:0]        evict_ready;
+  logic [1:0][33:0]  evict_line;
+  logic [1:0][511:0] evict_data;
+  logic [1:0]        evict_dirty;
 
   iocb_tb_ace_master u_master (
     .clk(clk), .reset_n(peer_rst_n),
@@ -229,7 +234,9 @@ module iocb_tb;
     .fill_valid(fill_valid[0]), .fill_line(fill_line[0]),
     .fill_done(fill_done[0]), .fill_done_line(fill_done_line[0]), .fill_data(fill_data[0]),
     .modify_valid(modify_valid[0]), .modify_line(modify_line[0]), .modify_mask(modify_mask[0]),
-    .modify_data(modify_data[0]));
+    .modify_data(modify_data[0]),
+    .evict_valid(evict_valid[0]), .evict_ready(evict_ready[0]), .evict_line(evict_line[0]),
+    .evict_data(evict_data[0]), .evict_dirty(evict_dirty[0]));
 
   iocb_tb_snoop_cluster #(.PORT(1)) u_cluster1 (
     .clk(clk), .reset_n(peer_rst_n),
@@ -239,16 +246,21 @@ module iocb_tb;
     .fill_valid(fill_valid[1]), .fill_line(fill_line[1]),
     .fill_done(fill_done[1]), .fill_done_line(fill_done_line[1]), .fill_data(fill_data[1]),
     .modify_valid(modify_valid[1]), .modify_line(modify_line[1]), .modify_mask(modify_mask[1]),
-    .modify_data(modify_data[1]));
+    .modify_data(modify_data[1]),
+    .evict_valid(evict_valid[1]), .evict_ready(evict_ready[1]), .evict_line(evict_line[1]),
+    .evict_data(evict_data[1]), .evict_dirty(evict_dirty[1]));
 
   iocb_tb_system_cache u_cache (
-    .clk(clk), .reset_n(peer_rst_n),
+    .clk(clk), .reset_n(peer_rst_n), .core_rst_n(rst_n), .port_enable(port_enable_shadow),
+    .s_awvalid(s_awvalid), .s_awready(s_awready), .s_aw(s_aw),
     .m_awvalid(m_awvalid), .m_awready(m_awready), .m_awid(m_awid), .m_awaddr(m_awaddr),
     .m_wvalid(m_wvalid), .m_wready(m_wready), .m_wdata(m_wdata), .m_wstrb(m_wstrb), .m_wlast(m_wlast),
     .m_bvalid(m_bvalid), .m_bready(m_bready), .m_bid(m_bid), .m_bresp(m_bresp),
     .acvalid(acvalid), .acready(acready), .acaddr(acaddr),
     .fill_valid(fill_valid), .fill_line(fill_line),
-    .fill_done(fill_done), .fill_done_line(fill_done_line), .fill_data(fill_data));
+    .fill_done(fill_done), .fill_done_line(fill_done_line), .fill_data(fill_data),
+    .evict_valid(evict_valid), .evict_ready(evict_ready), .evict_line(evict_line), .evict_data(evict_data),
+    .evict_dirty(evict_dirty));
 
   iocb_tb_apb_master u_apb (
     .pclk(pclk), .presetn(presetn),
@@ -274,7 +286,7 @@ module iocb_tb;
   end
 
   iocb_tb_scoreboard u_scoreboard (
-    .clk(clk), .rst_n(rst_n), .port_enable_shadow(port_enable_shadow), .drain_shadow(drain_shadow),
+    .clk(clk), .rst_n(rst_n), .peer_rst_n(peer_rst_n), .port_enable_shadow(port_enable_shadow), .drain_shadow(drain_shadow),
     .s_awvalid(s_awvalid), .s_awready(s_awready), .s_aw(s_aw),
     .s_wvalid(s_wvalid), .s_wready(s_wready), .s_wdata(s_wdata), .s_wstrb(s_wstrb), .s_wlast(s_wlast),
     .s_bvalid(s_bvalid), .s_bready(s_bready), .s_bid(s_bid), .s_bresp(s_bresp),
@@ -288,7 +300,8 @@ module iocb_tb;
     .m_bvalid(m_bvalid), .m_bready(m_bready), .m_bid(m_bid), .m_bresp(m_bresp),
     .fill_done(fill_done), .fill_done_line(fill_done_line), .fill_data(fill_data),
     .modify_valid(modify_valid), .modify_line(modify_line), .modify_mask(modify_mask),
-    .modify_data(modify_data));
+    .modify_data(modify_data), .evict_valid(evict_valid), .evict_ready(evict_ready), .evict_line(evict_line),
+    .evict_data(evict_data), .evict_dirty(evict_dirty));
 
   // ---------------------------------------------------------------------------
   // Run control
@@ -297,6 +310,7 @@ module iocb_tb;
   int          seed = 1;
   int          watchdog_cycles = 20000;
   int          bridge_lines = 96;
+  logic        refills_on = 1'b0;
   logic [31:0] random_state = 32'h2545_F491;
 
   function automatic logic [31:0] random32();
@@ -657,10 +671,39 @@ module iocb_tb;
 
   task automatic finish_test(input int limit = 4000);
     wait_quiet(limit);
+    write_back_lines();
     check_quiet_registers();
     if (u_scoreboard.b_order.size() != 0 || u_scoreboard.live.size() != 0)
       bench_error("writes left without a B at the end of the test");
     check_system_cache();
+  endtask
+
+  // The clusters give back every line that they changed, as evictions
+  // outside the bridge, so that the image check covers these lines as well.
+  // The system cache model takes each only while no write of its line is
+  // open, and the scoreboard checks it against its own reference.
+  task automatic write_back_lines();
+    int waited;
+    int evicted;
+    evicted = u_scoreboard.lines_evicted;
+    waited = 0;
+    u_cluster0.write_back = 1'b1;
+    u_cluster1.write_back = 1'b1;
+    while ((u_cluster0.changed_lines() > 0 || u_cluster1.changed_lines() > 0 || u_cluster0.evict_valid
+            || u_cluster1.evict_valid) && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    u_cluster0.write_back = 1'b0;
+    u_cluster1.write_back = 1'b0;
+    if (waited >= 2000)
+      bench_error($sformatf("write-back: the clusters still hold %0d and %0d changed lines after 2000 cycles",
+                            u_cluster0.changed_lines(), u_cluster1.changed_lines()));
+    if (u_scoreboard.changed_copies() > 0)
+      bench_error($sformatf("write-back: the reference still has %0d changed lines in the clusters",
+                            u_scoreboard.changed_copies()));
+    $display("write-back: %0d changed lines evicted, %0d in all", u_scoreboard.lines_evicted - evicted,
+             u_scoreboard.lines_evicted);
   endtask
 
   // Every line of the system cache against the reference image
@@ -688,6 +731,8 @@ module iocb_tb;
       end
     if (mismatches == 0)
       $display("system cache: %0d lines equal to the reference", u_scoreboard.image.size());
+    else
+      $display("system cache: %0d of %0d lines differ from the reference", mismatches, u_scoreboard.image.size());
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1434,6 +1479,65 @@ module iocb_tb;
     return port == 0 ? u_cluster0.holds(addr) : u_cluster1.holds(addr);
   endfunction
 
+  // Refills of both clusters at the rates of the traffic phase of test refills
+  task automatic start_refills();
+    u_cluster0.refill_percent = 50;
+    u_cluster0.refill_delay = 150;
+    u_cluster0.modify_percent = 60;
+    u_cluster0.modify_delay = 30;
+    u_cluster1.refill_percent = 50;
+    u_cluster1.refill_delay = 150;
+    u_cluster1.modify_percent = 60;
+    u_cluster1.modify_delay = 30;
+  endtask
+
+  function automatic void report_refills();
+    $display("refills: %0d fills, %0d held (longest %0d cycles), %0d and %0d lines changed, %0d changed copies merged",
+             u_cache.fills, u_cache.fills_held, u_cache.fill_hold_worst, u_cluster0.modified_lines,
+             u_cluster1.modified_lines, u_scoreboard.copies_merged);
+    $display("refills: %0d fills checked against the reference, %0d changed lines evicted, %0d clean lines dropped",
+             u_scoreboard.fills_checked, u_scoreboard.lines_evicted, u_scoreboard.lines_dropped);
+  endfunction
+
+  function automatic logic cluster_empty(int port);
+    return port == 0 ? u_cluster0.empty() : u_cluster1.empty();
+  endfunction
+
+  // Clean and invalidate of a cluster before its port is disabled. The
+  // cluster stops allocating, its fills on their way return, and every line
+  // it holds is given back.
+  task automatic clean_cluster(input int port);
+    int waited;
+    if (!refills_on)
+      return;
+    if (port == 0) begin
+      u_cluster0.allocate = 1'b0;
+      u_cluster0.invalidate = 1'b1;
+    end else begin
+      u_cluster1.allocate = 1'b0;
+      u_cluster1.invalidate = 1'b1;
+    end
+    waited = 0;
+    while (!cluster_empty(port) && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (port == 0)
+      u_cluster0.invalidate = 1'b0;
+    else
+      u_cluster1.invalidate = 1'b0;
+    if (!cluster_empty(port))
+      bench_error($sformatf("refills: cluster %0d not clean 4000 cycles after it stopped allocating", port));
+  endtask
+
+  // Allocation resumes only after the drain of the power-up sequence
+  task automatic allow_allocation(input int port);
+    if (port == 0)
+      u_cluster0.allocate = 1'b1;
+    else
+      u_cluster1.allocate = 1'b1;
+  endtask
+
   function automatic int passed_copies();
     return u_cluster0.dirty_from_copy + u_cluster1.dirty_from_copy;
   endfunction
@@ -1576,24 +1680,9 @@ module iocb_tb;
              u_cache.fills_held);
 
     seed_models();
-    for (int port = 0; port < 2; port++) begin
-      if (port == 0) begin
-        u_cluster0.refill_percent = 50;
-        u_cluster0.refill_delay = 150;
-        u_cluster0.modify_percent = 60;
-        u_cluster0.modify_delay = 30;
-      end else begin
-        u_cluster1.refill_percent = 50;
-        u_cluster1.refill_delay = 150;
-        u_cluster1.modify_percent = 60;
-        u_cluster1.modify_delay = 30;
-      end
-    end
+    start_refills();
     test_random();
-    $display("refills: %0d fills, %0d held (longest %0d cycles), %0d and %0d lines changed, %0d changed copies merged",
-             u_cache.fills, u_cache.fills_held, u_cache.fill_hold_worst, u_cluster0.modified_lines,
-             u_cluster1.modified_lines, u_scoreboard.copies_merged);
-    $display("refills: %0d fills checked against the reference", u_scoreboard.fills_checked);
+    report_refills();
   endtask
 
   task automatic test_errors();
@@ -2010,6 +2099,7 @@ module iocb_tb;
   task automatic cycle_port(input int port);
     int          lines_before;
     logic [31:0] status;
+    clean_cluster(port);
     reg_write(REG_SNOOP_EN, port == 0 ? 32'h2 : 32'h1);
     poll_status(1 + port, 60);
     if (port == 0)
@@ -2030,11 +2120,19 @@ module iocb_tb;
     else
       u_cluster1.powered_down = 1'b0;
     reg_write(REG_SNOOP_EN, 32'h3);
+    if (refills_on) begin
+      reg_write(REG_CTRL, 32'h1);
+      poll_status(0, 100);
+      reg_write(REG_CTRL, 32'h0);
+      allow_allocation(port);
+    end
   endtask
 
   // Both clusters powered down, so every write counts both snoops as clean
   task automatic both_ports_off();
     int lines_before;
+    clean_cluster(0);
+    clean_cluster(1);
     reg_write(REG_SNOOP_EN, 32'h0);
     poll_status(1, 60);
     poll_status(2, 60);
@@ -2051,6 +2149,8 @@ module iocb_tb;
     reg_write(REG_CTRL, 32'h1);
     poll_status(0, 100);
     reg_write(REG_CTRL, 32'h0);
+    allow_allocation(0);
+    allow_allocation(1);
   endtask
 
   task automatic test_port_disable();
@@ -2058,7 +2158,7 @@ module iocb_tb;
     int writes;
     watchdog_cycles = 12000;
     base = 40'h0A_0000_0000;
-    writes = 560;
+    writes = refills_on ? 1000 : 560;
     u_cluster0.round_trip = 60;
     u_cluster1.round_trip = 90;
     u_cluster1.dirty_percent = 0;
@@ -2068,7 +2168,7 @@ module iocb_tb;
     fork
       for (int index = 0; index < writes; index++) begin
         logic [39:0] line_addr;
-        line_addr = base + 40'(index) * 64;
+        line_addr = base + 40'(refills_on ? index % 64 : index) * 64;
         if (chance(50))
           push_line(line_addr, int'(random32() % 3));
         else
@@ -2114,6 +2214,7 @@ module iocb_tb;
   // reset, software rewrites SNOOP_EN and clears DRAIN, and port 1 sees no AC.
   task automatic case_reset_drain_disabled_port(input logic [39:0] addr);
     int accepted_before;
+    clean_cluster(1);
     reg_write(REG_SNOOP_EN, 32'h1);
     poll_status(2, 60);
     u_cluster1.powered_down = 1'b1;
@@ -2139,6 +2240,7 @@ module iocb_tb;
     reg_write(REG_CTRL, 32'h1);
     poll_status(0, 100);
     reg_write(REG_CTRL, 32'h0);
+    allow_allocation(1);
     $display("reset with port 1 disabled: the write waited for DRAIN to clear and port 1 saw no AC");
   endtask
 
@@ -2304,6 +2406,10 @@ module iocb_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     seed_models();
+    if ($test$plusargs("with_refills")) begin
+      refills_on = 1'b1;
+      start_refills();
+    end
     $display("test %s seed %0d clk period %0.3f ns", test_name, seed, clk_period);
 
     case (test_name)
@@ -2322,6 +2428,8 @@ module iocb_tb;
     endcase
     if (test_name != "idle" && u_scoreboard.downstream_lines == 0)
       bench_error("no line reached the system cache");
+    if (refills_on)
+      report_refills();
     finish_run();
   end
 

@@ -9,6 +9,7 @@ module iocb_tb_scoreboard
 (
   input logic              clk,
   input logic              rst_n,
+  input logic              peer_rst_n,
   input logic [1:0]        port_enable_shadow,
   input logic              drain_shadow,
 
@@ -66,7 +67,12 @@ module iocb_tb_scoreboard
   input logic [1:0]        modify_valid,
   input logic [1:0][33:0]  modify_line,
   input logic [1:0][63:0]  modify_mask,
-  input logic [1:0][511:0] modify_data
+  input logic [1:0][511:0] modify_data,
+  input logic [1:0]        evict_valid,
+  input logic [1:0]        evict_ready,
+  input logic [1:0][33:0]  evict_line,
+  input logic [1:0][511:0] evict_data,
+  input logic [1:0]        evict_dirty
 );
 
   localparam int DEPTH         = 1024;
@@ -186,6 +192,8 @@ module iocb_tb_scoreboard
   int           fills_checked;
   int           copies_merged;
   int           image_lines;
+  int           lines_evicted;
+  int           lines_dropped;
 
   initial begin
     edge_count = 0;
@@ -205,6 +213,8 @@ module iocb_tb_scoreboard
     fills_checked = 0;
     copies_merged = 0;
     image_lines = 0;
+    lines_evicted = 0;
+    lines_dropped = 0;
     port_disabled_edge[0] = -1;
     port_disabled_edge[1] = -1;
     last_activity_edge = 0;
@@ -239,8 +249,6 @@ module iocb_tb_scoreboard
       ds_id_seq[id] = -1;
     ds_id_busy = '0;
     ds_beat = 0;
-    copies[0].delete();
-    copies[1].delete();
     next_seq = 0;
     outstanding = 0;
     error_responses = 0;
@@ -415,6 +423,80 @@ module iocb_tb_scoreboard
           copies[port][line] = copy;
         end
       end
+  endfunction
+
+  // A line given back by a cluster must be its expected copy, and a changed
+  // line is written whole into the image
+  function automatic void evict_copy(int port, logic [33:0] line, logic [511:0] data, logic dirty);
+    copy_t        copy;
+    logic [511:0] expected;
+    if (!copies[port].exists(line)) begin
+      bench_error($sformatf("testbench: cluster %0d evicted line %h, which it does not hold", port, {line, 6'd0}));
+      return;
+    end
+    copy = copies[port][line];
+    copies[port].delete(line);
+    foreach (live[position])
+      if (line_of(live[position]) == line && w_accept_edge[slot(live[position])] < edge_count
+          && !w_ds_b_done[slot(live[position])]) begin
+        bench_error($sformatf("write-back: cluster %0d evicted line %h while %s is in flight", port, {line, 6'd0},
+                              describe(live[position])));
+        break;
+      end
+    if (!resolve_copy(port, line, copy))
+      bench_error($sformatf("write-back: cluster %0d evicted line %h filled after %s, which has not left", port,
+                            {line, 6'd0}, describe(copy.base_seq)));
+    for (int position = 0; position < 64; position++)
+      expected[8*position +: 8] = copy.mask[position] ? copy.mods[8*position +: 8] : copy.base[8*position +: 8];
+    if (dirty !== (copy.mask != 0)) begin
+      bench_error($sformatf("write-back: cluster %0d gave back line %h as %s, the reference holds %0d changed bytes",
+                            port, {line, 6'd0}, dirty ? "changed" : "clean", $countones(copy.mask)));
+      return;
+    end
+    if (!dirty) begin
+      lines_dropped++;
+      return;
+    end
+    for (int position = 0; position < 64; position++)
+      if (data[8*position +: 8] !== expected[8*position +: 8]) begin
+        bench_error($sformatf("write-back: cluster %0d evicted line %h with byte %0d as %h, the reference holds %h (%s)",
+                              port, {line, 6'd0}, position, data[8*position +: 8], expected[8*position +: 8],
+                              copy.mask[position] ? "changed" : "filled"));
+        break;
+      end
+    if (!image.exists(line))
+      image_lines++;
+    image[line] = expected;
+    lines_evicted++;
+  endfunction
+
+  function automatic int changed_copies();
+    int    count;
+    copy_t held[logic [33:0]];
+    count = 0;
+    for (int port = 0; port < 2; port++) begin
+      held = copies[port];
+      foreach (held[line])
+        if (held[line].mask != 0)
+          count++;
+    end
+    return count;
+  endfunction
+
+  // The copies stay through a core reset alone, so none may still wait for
+  // a write that the reset has cut
+  function automatic void keep_copies();
+    copy_t held[logic [33:0]];
+    for (int port = 0; port < 2; port++) begin
+      held = copies[port];
+      foreach (held[line])
+        if (held[line].base_seq >= 0) begin
+          bench_error($sformatf("refill: cluster %0d filled line %h after %s, which a core reset cut", port,
+                                {line, 6'd0}, describe(held[line].base_seq)));
+          copies[port][line].base_seq = -1;
+          copies[port][line].base = held[line].fill;
+        end
+    end
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -955,6 +1037,12 @@ module iocb_tb_scoreboard
                          || (acvalid & acready) != 0 || (crvalid & crready) != 0 || (cdvalid & cdready) != 0
                          || m_awvalid && m_awready || m_wvalid && m_wready || m_bvalid && m_bready))
         bench_error("core in reset: a transfer took place at the pins");
+      if (peer_rst_n)
+        keep_copies();
+      else begin
+        copies[0].delete();
+        copies[1].delete();
+      end
       clear_state();
       last_activity_edge = edge_count;
     end else begin
@@ -980,12 +1068,14 @@ module iocb_tb_scoreboard
         if (s_awvalid && s_awready)
           accept_write();
 
-        // Fills and changes of the clusters, ahead of the snoops of the edge
+        // Fills, changes and evictions of the clusters, ahead of the snoops of the edge
         for (int port = 0; port < 2; port++) begin
           if (modify_valid[port])
             change_copy(port, modify_line[port], modify_mask[port], modify_data[port]);
           if (fill_done[port])
             install_copy(port, fill_done_line[port], fill_data[port]);
+          if (evict_valid[port] && evict_ready[port])
+            evict_copy(port, evict_line[port], evict_data[port], evict_dirty[port]);
         end
 
         // A CD beat is judged before the CR of its edge, so a beat taken with

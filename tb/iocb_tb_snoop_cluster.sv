@@ -36,7 +36,13 @@ module iocb_tb_snoop_cluster
   output logic         modify_valid,
   output logic [33:0]  modify_line,
   output logic [63:0]  modify_mask,
-  output logic [511:0] modify_data
+  output logic [511:0] modify_data,
+
+  output logic         evict_valid,
+  input  logic         evict_ready,
+  output logic [33:0]  evict_line,
+  output logic [511:0] evict_data,
+  output logic         evict_dirty
 );
 
   // ---------------------------------------------------------------------------
@@ -60,6 +66,11 @@ module iocb_tb_snoop_cluster
   int   modify_percent       = 60;
   int   modify_delay         = 30;
   logic [31:0] refill_state  = 32'h0F11_0F11;
+
+  // Write-back of changed lines, and the clean and invalidate of a power-down
+  logic allocate             = 1'b1;
+  logic write_back           = 1'b0;
+  logic invalidate           = 1'b0;
 
   function automatic logic [31:0] random32();
     random_state ^= random_state << 13;
@@ -116,6 +127,8 @@ module iocb_tb_snoop_cluster
   plan_t        modify_plan[$];
   int           modified_lines;
   int           dirty_from_copy;
+  int           evicted_lines;
+  int           dropped_lines;
 
   int        edge_count;
   int        snoops;
@@ -133,11 +146,37 @@ module iocb_tb_snoop_cluster
     data_ahead_count = 0;
     modified_lines = 0;
     dirty_from_copy = 0;
+    evicted_lines = 0;
+    dropped_lines = 0;
   end
 
   function automatic logic idle();
     return response_queue.size() == 0 && data_queue.size() == 0 && !crvalid && !cdvalid
-           && fill_plan.size() == 0 && fill_waiting.size() == 0 && modify_plan.size() == 0 && !fill_valid;
+           && fill_plan.size() == 0 && fill_waiting.size() == 0 && modify_plan.size() == 0 && !fill_valid
+           && !evict_valid;
+  endfunction
+
+  function automatic logic empty();
+    return copy_data.size() == 0 && fill_waiting.size() == 0 && fill_plan.size() == 0 && !fill_valid && !evict_valid;
+  endfunction
+
+  function automatic int changed_lines();
+    int count;
+    count = 0;
+    foreach (copy_dirty[line])
+      if (copy_dirty[line])
+        count++;
+    return count;
+  endfunction
+
+  function automatic logic [33:0] next_eviction(output logic found);
+    found = 1'b0;
+    foreach (copy_data[line])
+      if (copy_dirty[line] || invalidate) begin
+        found = 1'b1;
+        return line;
+      end
+    return '0;
   endfunction
 
   function automatic logic holds(logic [39:0] addr);
@@ -154,7 +193,7 @@ module iocb_tb_snoop_cluster
 
   function automatic void plan_refill(logic [33:0] line);
     plan_t plan;
-    if (refill_percent == 0 || !refill_chance(refill_percent))
+    if (refill_percent == 0 || !allocate || !refill_chance(refill_percent))
       return;
     plan.line = line;
     plan.due = 32'(edge_count) + refill_random32() % 32'(refill_delay + 1);
@@ -168,7 +207,7 @@ module iocb_tb_snoop_cluster
     copy_data[line] = data;
     copy_dirty[line] = 1'b0;
     fill_waiting.delete(line);
-    if (dirty_owner({line, 6'd0}) == PORT && refill_chance(modify_percent)) begin
+    if (dirty_owner({line, 6'd0}) == PORT && allocate && refill_chance(modify_percent)) begin
       plan.line = line;
       plan.due = 32'(edge_count) + 1 + refill_random32() % 32'(modify_delay + 1);
       modify_plan.push_back(plan);
@@ -280,6 +319,10 @@ module iocb_tb_snoop_cluster
       modify_line <= '0;
       modify_mask <= '0;
       modify_data <= '0;
+      evict_valid <= 1'b0;
+      evict_line <= '0;
+      evict_data <= '0;
+      evict_dirty <= 1'b0;
       response_queue.delete();
       data_queue.delete();
       copy_data.delete();
@@ -311,6 +354,14 @@ module iocb_tb_snoop_cluster
         if (acvalid && acready)
           answer(acaddr, acsnoop);
         acready <= chance(acready_percent);
+
+        // Fills and changes still planned are dropped when the cluster stops
+        // allocating, and changes also while it writes lines back, so that an
+        // offered line never changes under its eviction.
+        if (!allocate || write_back || invalidate)
+          modify_plan.delete();
+        if (!allocate)
+          fill_plan.delete();
 
         // Change of a held line
         begin
@@ -352,6 +403,34 @@ module iocb_tb_snoop_cluster
             end
             fill_plan.delete(index);
           end
+        end
+
+        // Eviction, one line at a time
+        begin
+          logic        offering;
+          logic        found;
+          logic [33:0] line;
+          offering = evict_valid;
+          if (evict_valid && evict_ready) begin
+            if (evict_dirty)
+              evicted_lines++;
+            else
+              dropped_lines++;
+            copy_data.delete(evict_line);
+            copy_dirty.delete(evict_line);
+            offering = 1'b0;
+          end else if (evict_valid && !copy_data.exists(evict_line)) begin
+            offering = 1'b0;
+          end else if (!evict_valid && (write_back || invalidate)) begin
+            line = next_eviction(found);
+            if (found) begin
+              evict_line <= line;
+              evict_data <= copy_data[line];
+              evict_dirty <= copy_dirty[line];
+              offering = 1'b1;
+            end
+          end
+          evict_valid <= offering;
         end
 
         // CR

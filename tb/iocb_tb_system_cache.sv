@@ -9,6 +9,12 @@ module iocb_tb_system_cache
 (
   input  logic         clk,
   input  logic         reset_n,
+  input  logic         core_rst_n,
+  input  logic [1:0]   port_enable,
+
+  input  logic         s_awvalid,
+  input  logic         s_awready,
+  input  aw_t          s_aw,
 
   input  logic         m_awvalid,
   output logic         m_awready,
@@ -34,7 +40,13 @@ module iocb_tb_system_cache
   input  logic [1:0][33:0]  fill_line,
   output logic [1:0]        fill_done,
   output logic [1:0][33:0]  fill_done_line,
-  output logic [1:0][511:0] fill_data
+  output logic [1:0][511:0] fill_data,
+
+  input  logic [1:0]        evict_valid,
+  output logic [1:0]        evict_ready,
+  input  logic [1:0][33:0]  evict_line,
+  input  logic [1:0][511:0] evict_data,
+  input  logic [1:0]        evict_dirty
 );
 
   // ---------------------------------------------------------------------------
@@ -102,10 +114,17 @@ module iocb_tb_system_cache
   int           responses;
   logic [33:0]  held_lines[$];
 
-  // Fill hold of the interconnect, kept from the pins. A line is snooped
-  // once per write on each enabled port, so the larger AC count of the two
-  // ports against the count of downstream B gives the writes of the line
-  // that are inside their hold window.
+  // Fill hold of the interconnect. Every write of the bridge is followed
+  // from its AW at the ACE-Lite pins to its downstream B, and a line is
+  // inside its window while one of its writes has had an AC and no B.
+  typedef struct packed {
+    logic [33:0] line;
+    logic [31:0] accepted;
+    logic [1:0]  snooped;
+    logic        downstream;
+    logic [4:0]  id;
+  } tracked_t;
+
   typedef struct packed {
     logic [33:0] line;
     logic [31:0] due;
@@ -113,13 +132,13 @@ module iocb_tb_system_cache
     logic        held;
   } fill_t;
 
-  int           snooped[2][logic [33:0]];
-  int           answered[logic [33:0]];
-  logic [33:0]  id_line[32];
+  tracked_t     tracked[$];
+  int           port_disabled_edge[2];
   fill_t        fill_queue[2][$];
   int           fills;
   int           fills_held;
   int           fill_hold_worst;
+  int           evictions;
 
   initial begin
     current = '0;
@@ -131,6 +150,9 @@ module iocb_tb_system_cache
     fills = 0;
     fills_held = 0;
     fill_hold_worst = 0;
+    evictions = 0;
+    port_disabled_edge[0] = -1;
+    port_disabled_edge[1] = -1;
   end
 
   function automatic logic idle();
@@ -138,22 +160,73 @@ module iocb_tb_system_cache
            && fill_queue[0].size() == 0 && fill_queue[1].size() == 0 && fill_done == 2'b00;
   endfunction
 
-  function automatic int count_of(logic [33:0] line, int port);
-    if (snooped[port].exists(line))
-      return snooped[port][line];
-    return 0;
-  endfunction
-
-  function automatic int answered_of(logic [33:0] line);
-    if (answered.exists(line))
-      return answered[line];
-    return 0;
-  endfunction
-
   function automatic logic in_window(logic [33:0] line);
-    int writes_snooped;
-    writes_snooped = count_of(line, 0) > count_of(line, 1) ? count_of(line, 0) : count_of(line, 1);
-    return writes_snooped > answered_of(line);
+    foreach (tracked[index])
+      if (tracked[index].line == line && tracked[index].snooped != 2'b00)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic logic line_busy(logic [33:0] line);
+    foreach (tracked[index])
+      if (tracked[index].line == line)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Writes of the bridge
+  // ---------------------------------------------------------------------------
+  function automatic void track_write();
+    tracked_t write;
+    kind_t    kind;
+    kind = classify(s_aw);
+    if (kind != KIND_UNIQUE && kind != KIND_LINE_UNIQUE)
+      return;
+    write.line = s_aw.addr[39:6];
+    write.accepted = 32'(edge_count);
+    write.snooped = 2'b00;
+    write.downstream = 1'b0;
+    write.id = '0;
+    tracked.push_back(write);
+  endfunction
+
+  // The snoops of one port reach the writes of a line in their order, but a
+  // write may skip a port that was disabled during its life. Such a write
+  // is passed over while a later write of the line still waits on the port,
+  // and otherwise the oldest waiting write takes the AC.
+  function automatic void track_snoop(int port, logic [33:0] line);
+    int oldest;
+    oldest = -1;
+    foreach (tracked[index])
+      if (tracked[index].line == line && !tracked[index].downstream && !tracked[index].snooped[port]) begin
+        if (oldest < 0)
+          oldest = index;
+        if (port_disabled_edge[port] < int'(tracked[index].accepted)) begin
+          tracked[index].snooped[port] = 1'b1;
+          return;
+        end
+      end
+    if (oldest >= 0)
+      tracked[oldest].snooped[port] = 1'b1;
+  endfunction
+
+  // The bridge sends the writes of a line downstream in their order
+  function automatic void track_downstream(logic [4:0] id, logic [33:0] line);
+    foreach (tracked[index])
+      if (tracked[index].line == line && !tracked[index].downstream) begin
+        tracked[index].downstream = 1'b1;
+        tracked[index].id = id;
+        return;
+      end
+  endfunction
+
+  function automatic void track_response(logic [4:0] id);
+    foreach (tracked[index])
+      if (tracked[index].downstream && tracked[index].id == id) begin
+        tracked.delete(index);
+        return;
+      end
   endfunction
 
   // A line never written reads as zero. The key is tested apart, because a
@@ -233,11 +306,10 @@ module iocb_tb_system_cache
       fill_done <= '0;
       fill_done_line <= '0;
       fill_data <= '0;
-      for (int port = 0; port < 2; port++) begin
-        snooped[port].delete();
+      for (int port = 0; port < 2; port++)
         fill_queue[port].delete();
-      end
-      answered.delete();
+      tracked.delete();
+      evict_ready <= '0;
     end else begin
       address_t address;
       edge_count++;
@@ -247,7 +319,6 @@ module iocb_tb_system_cache
         address.id = m_awid;
         address.addr = m_awaddr;
         address_queue.push_back(address);
-        id_line[m_awid] = m_awaddr[39:6];
       end
       if (m_wvalid && m_wready) begin
         current.data[128*beat +: 128] = m_wdata;
@@ -269,7 +340,6 @@ module iocb_tb_system_cache
         response_list.delete(selected);
         selected = -1;
         responses++;
-        answered[id_line[m_bid]] = answered_of(id_line[m_bid]) + 1;
       end
       if (selected < 0) begin
         selected = pick_response();
@@ -282,11 +352,37 @@ module iocb_tb_system_cache
         end
       end
 
-      // Fills. A window opens at the AC handshake and closes at the B of
-      // this edge, and a fill leaves only while its line is outside it.
+      // Writes followed for the window. A core reset alone loses every write
+      // in flight, and none of them will have its B.
+      if (!core_rst_n)
+        tracked.delete();
+      for (int port = 0; port < 2; port++)
+        if (!port_enable[port])
+          port_disabled_edge[port] = edge_count;
+      if (s_awvalid && s_awready)
+        track_write();
       for (int port = 0; port < 2; port++)
         if (acvalid[port] && acready[port])
-          snooped[port][acaddr[port][39:6]] = count_of(acaddr[port][39:6], port) + 1;
+          track_snoop(port, acaddr[port][39:6]);
+      if (m_awvalid && m_awready)
+        track_downstream(m_awid, m_awaddr[39:6]);
+      if (m_bvalid && m_bready)
+        track_response(m_bid);
+
+      // Evictions of the clusters, taken while no write of their line is
+      // open. Ready is given one edge after the line is offered, and never
+      // in the edge after a handshake, so that it always belongs to the
+      // offered line.
+      for (int port = 0; port < 2; port++) begin
+        if (evict_valid[port] && evict_ready[port] && evict_dirty[port]) begin
+          memory[evict_line[port]] = evict_data[port];
+          evictions++;
+        end
+        evict_ready[port] <= evict_valid[port] && !evict_ready[port] && !line_busy(evict_line[port]);
+      end
+
+      // Fills. A window opens at the AC handshake and closes at the B of
+      // this edge, and a fill leaves only while its line is outside it.
       for (int port = 0; port < 2; port++) begin
         fill_t fill;
         int    chosen;
