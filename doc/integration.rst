@@ -165,15 +165,17 @@ the 96 lines of the four banks and their 32 completion trackers. When two
 writes to one line overlap, the line stays held until the B of the later one,
 and the bridge sends their downstream writes in order.
 
-The testbench's ``refills`` run models an interconnect that obeys this rule
-from the pins alone, with both clusters filling and changing the lines that
-the bridge is writing, and every byte of the system cache is checked against
-a reference image. A model that ended the hold at the ``m_aw`` handshake
-instead of the B returned stale lines, and acknowledged I/O bytes were lost
-when the clusters' changed copies came back (run record *Bench Refills*).
-A count of AC handshakes per line matches the writes only while every write of
-the line is snooped on the same ports. With a port disabled for some writes,
-the interconnect must know which ports each write skipped. The rule is review
+The testbench's ``refills`` run models an interconnect that obeys this rule,
+with both clusters filling and changing the lines that the bridge is writing,
+and every byte of the system cache is checked against a reference image. A
+model that ended the hold at the ``m_aw`` handshake instead of the B returned
+stale lines, and acknowledged I/O bytes were lost when the clusters' changed
+copies came back (run record *Bench Refills*). A count of AC handshakes per
+line matches the writes only while every write of the line is snooped on the
+same ports. With a port disabled for some writes, the interconnect must know
+which ports each write skipped. The testbench's model therefore follows each
+write from its ``s_aw`` handshake to its ``m_b``, and a count per port failed
+``port_disable`` with refills on at stale fills. The rule is review
 item SR-2 of the Design Review, and its confirmation by the SoC owner is still
 open.
 

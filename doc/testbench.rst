@@ -20,8 +20,8 @@ The peers and checkers are listed in the following table.
 Instance                        Function
 ==============================  ============================================================
 ``u_master``                    ACE-Lite write master, W beats with or ahead of their AW, random gaps and ``s_bready``
-``u_cluster0``, ``u_cluster1``  snoop clusters, CR after a set round trip, dirty, clean and error answers, CD before or after CR, ``hold_cr``, fills of snooped lines and changes of filled lines
-``u_cache``                     AXI4 system cache with a memory image, set latency and response, held lines, fills held as the interconnect must hold them
+``u_cluster0``, ``u_cluster1``  snoop clusters, CR after a set round trip, dirty, clean and error answers, CD before or after CR, ``hold_cr``, fills of snooped lines, changes of filled lines and their eviction
+``u_cache``                     AXI4 system cache with a memory image, set latency and response, held lines, fills held as the interconnect must hold them, evictions taken while their line is quiet
 ``u_apb``                       APB master on ``pclk``
 ``u_scoreboard``                reference model of the bridge: snoops against waiting writes, merged lines, B order and response, latency, image of the system cache
 ==============================  ============================================================
@@ -32,8 +32,11 @@ applied at its minimum length of 32 cycles in every test.
 
 The scoreboard keeps an image of the system cache. Each downstream line is
 written into it with the strobes and data that the scoreboard expects, once
-its fourth W beat has been checked. At the end of every test phase the whole
-memory of ``u_cache`` is compared with the image, line by line.
+its fourth W beat has been checked. At the end of every test phase, once the
+bridge is quiet, each cluster gives back every line that it holds changed
+(section *Refills Run*), and the whole memory of ``u_cache`` is then compared
+with the image, line by line. Each phase prints the number of lines evicted
+and the number of lines compared.
 
 Runs
 ====
@@ -176,13 +179,20 @@ line returns them as dirty data. The models behave as follows.
   changed copy as dirty data, and MakeInvalid drops it, since the write
   covers the whole line. Lines without a copy are answered as in every other
   run.
-- ``u_cache`` keeps the hold window of each line from the pins, as an
-  interconnect can. It counts the AC handshakes of the line on each port and
-  the ``m_b`` handshakes of the line, which the ``m_bid`` names through the
-  ``m_awid`` of the line's ``m_aw``. The line is inside its window while the
-  larger of the two AC counts exceeds the B count. A fill is due 6 to 16
-  cycles after its request, waits while its line is inside the window, and
-  then returns the line as the system cache holds it at that edge.
+- ``u_cache`` keeps the hold window of each line as an interconnect that
+  carries the I/O master's writes can. It follows every legal write from its
+  ``s_aw`` handshake to its ``m_b`` handshake, which the ``m_bid`` names
+  through the ``m_awid`` of the write's ``m_aw``. A line is inside its window
+  while one of its writes has had an AC handshake and no B.
+- An AC on a port goes to the oldest write of its line that has no ``m_aw``
+  and no AC on that port. A write during whose life the port was disabled
+  (by the bench's record of ``SNOOP_EN``) is passed over while a later write
+  of the line still waits on the port. The ``m_aw`` of a line goes to its
+  oldest write without one. A core reset drops every write followed, since
+  none of them will get its B.
+- A fill is due 6 to 16 cycles after its request, waits while its line is
+  inside the window, and then returns the line as the system cache holds it
+  at that edge.
 
 The run has the phases in the following table. A write of phases 1 and 2 is
 a full-line write whose downstream B is held for 120 cycles, and each filled
@@ -232,7 +242,32 @@ The reference assumes the following order of fills, changes and writes.
 - Dirty data from a cluster that holds no filled copy is taken from the CD
   beats, as in every other run.
 - The image holds what the system cache must hold. Changes that no snoop has
-  yet taken stay in the cluster and are not part of it.
-- The window kept from the pins is right only while both ports are enabled
-  for every write of the line, and only without a core reset that drops
-  writes which never get their B. The refills run has neither.
+  yet taken stay in the cluster until the end of the phase.
+
+At the end of every phase the clusters evict their changed lines, one at a
+time, straight into ``u_cache``. ``u_cache`` takes an eviction only while no
+write of its line is followed, and gives ready one edge after the line is
+offered. The scoreboard fails an eviction of a line with a write in flight,
+predicts the evicted line from the expected fill with the cluster's changes
+over it, checks every byte and writes the line into the image. It also fails
+the phase when a changed line is still held after the write-back. A snoop
+that takes an offered line cancels the eviction.
+
+Refills in Other Tests
+======================
+
+The plusarg ``+with_refills`` turns refills on in both clusters, at the rates
+of phase 4 of ``refills``, in any test. It is not a sign-off run. With it, the
+clusters follow the power sequences of the Integration Notes, section
+*Snoop Port Power Sequences*. Before its port is disabled, a cluster
+stops allocating, waits for its fills on their way and gives back every line
+(changed lines as evictions, clean lines dropped). It allocates again only
+after the drain that follows the enable. ``port_disable`` then writes each of
+64 lines several times, so that the writes of one line meet different port
+settings, where it otherwise writes 560 lines once.
+
+A core reset with the peers resets the clusters, which lose their copies, and
+the scoreboard drops them as well. A core reset alone, which the Interface
+document allows only on a drained bridge, leaves the copies in place on both
+sides.
+
