@@ -726,6 +726,7 @@ module iocb_tb;
     int start_lines;
     int window;
     int beats;
+    int flavour;
     base = 40'h01_2340_0000;
     lines = 352;
     window = 768;
@@ -736,8 +737,10 @@ module iocb_tb;
     u_cluster1.dirty_percent = 25;
     u_cache.latency = 64;
     start_bridge();
-    for (int line = 0; line < lines; line++)
-      push_line(base + 40'(line) * 64, int'(random32() % 3), chance(50) ? W_WITH_AW : W_AHEAD);
+    for (int line = 0; line < lines; line++) begin
+      flavour = int'(random32() % 3);
+      push_line(base + 40'(line) * 64, flavour, chance(50) ? W_WITH_AW : W_AHEAD);
+    end
     while (u_master.w_beats_sent < 512)
       @(posedge clk);
     start_beats = u_master.w_beats_sent;
@@ -776,7 +779,8 @@ module iocb_tb;
         aw = make_aw(8'(index), addr | 40'(random32() % 4) * 16, 8'd0, 3'd4, BURST_INCR, 3'b000);
       else
         aw = make_aw(8'(index), addr | 40'(random32() % 3) * 16, 8'd1, 3'd4, BURST_INCR, 3'b000);
-      u_master.push(with_attributes(aw), chance(50) ? STROBE_FULL : STROBE_PARTIAL, W_WITH_AW);
+      aw = with_attributes(aw);
+      u_master.push(aw, chance(50) ? STROBE_FULL : STROBE_PARTIAL, W_WITH_AW);
     end
     while (u_scoreboard.accepted < 240)
       @(posedge clk);
@@ -992,22 +996,30 @@ module iocb_tb;
       begin
         for (int index = 0; index < writes; index++) begin
           int choice;
+          int flavour;
+          int strobe_mode;
           logic [39:0] line_addr;
           logic [7:0] id;
+          aw_t aw;
           line_addr = base + 40'(random32() % 20) * 64;
-          id = 8'(random32() % 4) << 6 | 8'(random32() % 2);
+          id = 8'(random32() % 4) << 6;
+          id |= 8'(random32() % 2);
           choice = int'(random32() % 100);
-          if (choice < 7)
+          if (choice < 7) begin
             u_master.push(make_barrier(id, chance(50) ? 2'b01 : 2'b11), STROBE_FULL, W_AFTER_AW);
-          else if (choice < 13)
-            u_master.push(illegal_write(int'(random32() % ILLEGAL_CLASSES), illegal_base + 40'(index) * 64, id),
-                          STROBE_FULL, int'(random32() % 3));
-          else if (choice < 28)
+          end else if (choice < 13) begin
+            aw = illegal_write(int'(random32() % ILLEGAL_CLASSES), illegal_base + 40'(index) * 64, id);
+            u_master.push(aw, STROBE_FULL, int'(random32() % 3));
+          end else if (choice < 28) begin
             push_line(line_addr, 2, int'(random32() % 3));
-          else if (choice < 40)
-            push_line(line_addr, int'(random32() % 2), int'(random32() % 3));
-          else
-            u_master.push(random_unique(line_addr, id), int'(random32() % 3), int'(random32() % 3));
+          end else if (choice < 40) begin
+            flavour = int'(random32() % 2);
+            push_line(line_addr, flavour, int'(random32() % 3));
+          end else begin
+            aw = random_unique(line_addr, id);
+            strobe_mode = int'(random32() % 3);
+            u_master.push(aw, strobe_mode, int'(random32() % 3));
+          end
           while (u_master.pending() > 24)
             @(posedge clk);
         end
@@ -1248,11 +1260,14 @@ module iocb_tb;
       begin
         for (int index = 0; index < writes; index++) begin
           logic [39:0] line_addr;
+          aw_t aw;
           line_addr = chance(55) ? bank_line(base, int'(random32() % 4)) : bank_line(base, 4 + int'(random32() % 60));
-          if (chance(50))
+          if (chance(50)) begin
             push_line(line_addr, int'(random32() % 3));
-          else
-            u_master.push(random_unique(line_addr, 8'(random32() % 8)), int'(random32() % 3), W_WITH_AW);
+          end else begin
+            aw = random_unique(line_addr, 8'(random32() % 8));
+            u_master.push(aw, int'(random32() % 3), W_WITH_AW);
+          end
           while (u_master.pending() > 28)
             @(posedge clk);
         end
@@ -2090,12 +2105,19 @@ module iocb_tb;
 
   // Traffic for the reset test, stopped by a reset of the peers
   task automatic reset_traffic(input logic [39:0] base, input int writes);
+    logic [39:0] line_addr;
+    int          flavour;
+    aw_t         aw;
     for (int index = 0; index < writes; index++) begin
-      if (chance(50))
-        push_line(base + 40'(random32() % 32) * 64, int'(random32() % 3), int'(random32() % 3));
-      else
-        u_master.push(random_unique(base + 40'(random32() % 32) * 64, 8'(random32() % 4)),
-                      STROBE_PARTIAL, int'(random32() % 3));
+      if (chance(50)) begin
+        line_addr = base + 40'(random32() % 32) * 64;
+        flavour = int'(random32() % 3);
+        push_line(line_addr, flavour, int'(random32() % 3));
+      end else begin
+        line_addr = base + 40'(random32() % 32) * 64;
+        aw = random_unique(line_addr, 8'(random32() % 4));
+        u_master.push(aw, STROBE_PARTIAL, int'(random32() % 3));
+      end
     end
   endtask
 

@@ -127,8 +127,9 @@ module iocb_tb_ace_master
       aw_accepted = 0;
       beat = 0;
     end else begin
-      logic aw_busy;
-      logic w_busy;
+      logic         aw_busy;
+      logic         w_busy;
+      logic [127:0] data;
 
       // AW
       aw_busy = s_awvalid;
@@ -161,8 +162,10 @@ module iocb_tb_ace_master
       end
       if (!w_busy) begin
         if (w_queue.size() > 0 && w_allowed(w_queue[0], w_serial[0]) && !chance(w_gap_percent)) begin
+          for (int word = 3; word >= 0; word--)
+            data[32*word +: 32] = random32();
           s_wvalid <= 1'b1;
-          s_wdata <= {random32(), random32(), random32(), random32()};
+          s_wdata <= data;
           s_wstrb <= make_strobe(w_queue[0], beat);
           s_wlast <= beat == beat_count(w_queue[0].aw) - 1;
         end else begin

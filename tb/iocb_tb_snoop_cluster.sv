@@ -175,10 +175,22 @@ module iocb_tb_snoop_cluster
     end
   endfunction
 
+  // The upper word is drawn first
+  function automatic logic [63:0] refill_random64();
+    logic [63:0] value;
+    value[63:32] = refill_random32();
+    value[31:0] = refill_random32();
+    return value;
+  endfunction
+
   function automatic logic [63:0] modify_choice();
+    logic [63:0] mask;
     case (refill_random32() % 4)
-      0:       return {refill_random32(), refill_random32()};
-      1:       return {refill_random32(), refill_random32()} & {refill_random32(), refill_random32()};
+      0:       return refill_random64();
+      1:       begin
+        mask = refill_random64();
+        return mask & refill_random64();
+      end
       2:       return 64'hFFFF << (16 * (refill_random32() % 4));
       default: return 64'd1 << (refill_random32() % 64);
     endcase
