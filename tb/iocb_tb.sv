@@ -41,9 +41,6 @@ module iocb_tb;
     end
   end
 
-  always @(posedge clk)
-    cycles++;
-
   // ---------------------------------------------------------------------------
   // Bridge pins
   // ---------------------------------------------------------------------------
@@ -321,11 +318,13 @@ module iocb_tb;
     u_cache.fill_state = 32'h0F11_CAFE ^ (32'(seed) << 15);
   endtask
 
-  always @(posedge clk)
+  always @(posedge clk) begin
+    cycles++;
     if (cycles > watchdog_cycles) begin
       bench_error($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
       finish_run();
     end
+  end
 
   task automatic finish_run();
     $display("FIGURE cycles %0d", cycles);
@@ -344,8 +343,10 @@ module iocb_tb;
     $finish;
   endtask
 
+  // Test steps run on the falling edge of clk. The models act on the rising
+  // edge, and see each step at the next one in either simulator.
   task automatic wait_cycles(int count);
-    repeat (count) @(posedge clk);
+    repeat (count) @(negedge clk);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -555,7 +556,7 @@ module iocb_tb;
     waited = 0;
     while (!(u_master.idle() && u_scoreboard.quiet() && u_cluster0.idle() && u_cluster1.idle() && u_cache.idle())
            && waited < limit) begin
-      @(posedge clk);
+      @(negedge clk);
       waited++;
     end
     if (waited >= limit)
@@ -742,7 +743,7 @@ module iocb_tb;
       push_line(base + 40'(line) * 64, flavour, chance(50) ? W_WITH_AW : W_AHEAD);
     end
     while (u_master.w_beats_sent < 512)
-      @(posedge clk);
+      @(negedge clk);
     start_beats = u_master.w_beats_sent;
     start_lines = u_cache.writes;
     $display("FIGURE sustained_start_ns %0.1f", $realtime);
@@ -783,7 +784,7 @@ module iocb_tb;
       u_master.push(aw, chance(50) ? STROBE_FULL : STROBE_PARTIAL, W_WITH_AW);
     end
     while (u_scoreboard.accepted < 240)
-      @(posedge clk);
+      @(negedge clk);
     start_accepted = u_scoreboard.accepted;
     wait_cycles(window);
     accepted = u_scoreboard.accepted - start_accepted;
@@ -838,7 +839,7 @@ module iocb_tb;
 
     waited = 0;
     while (snoops_waiting(port) < bridge_lines && waited < 3000) begin
-      @(posedge clk);
+      @(negedge clk);
       waited++;
     end
     if (snoops_waiting(port) != bridge_lines)
@@ -950,7 +951,7 @@ module iocb_tb;
               index++;
             end
         while (u_master.pending() > 8)
-          @(posedge clk);
+          @(negedge clk);
       end
     end
     $display("narrow bursts: %0d writes of sizes 0 to 3", index);
@@ -1021,7 +1022,7 @@ module iocb_tb;
             u_master.push(aw, strobe_mode, int'(random32() % 3));
           end
           while (u_master.pending() > 24)
-            @(posedge clk);
+            @(negedge clk);
         end
       end
       begin
@@ -1060,7 +1061,7 @@ module iocb_tb;
     int waited;
     waited = 0;
     while (u_cache.writes < count && waited < limit) begin
-      @(posedge clk);
+      @(negedge clk);
       waited++;
     end
     if (waited >= limit)
@@ -1269,7 +1270,7 @@ module iocb_tb;
             u_master.push(aw, int'(random32() % 3), W_WITH_AW);
           end
           while (u_master.pending() > 28)
-            @(posedge clk);
+            @(negedge clk);
         end
         done = 1;
       end
@@ -1297,7 +1298,7 @@ module iocb_tb;
     int waited;
     waited = 0;
     while (u_cache.responses < count && waited < limit) begin
-      @(posedge clk);
+      @(negedge clk);
       waited++;
     end
     if (waited >= limit)
@@ -1464,7 +1465,7 @@ module iocb_tb;
     int waited;
     waited = 0;
     while (!u_cache.in_window(addr[39:6]) && waited < 200) begin
-      @(posedge clk);
+      @(negedge clk);
       waited++;
     end
     if (!u_cache.in_window(addr[39:6]))
@@ -1475,7 +1476,7 @@ module iocb_tb;
     int waited;
     waited = 0;
     while (!cluster_holds(port, addr) && waited < 400) begin
-      @(posedge clk);
+      @(negedge clk);
       waited++;
     end
     if (!cluster_holds(port, addr))
@@ -1653,7 +1654,7 @@ module iocb_tb;
     for (int index = 0; index < 130; index++) begin
       u_master.push(illegal_write(0, illegal_base + 40'h10_0000 + 40'(index) * 64, 8'(index)), STROBE_FULL, index % 3);
       while (u_master.pending() > 8)
-        @(posedge clk);
+        @(negedge clk);
     end
     finish_test();
     case_slot_reuse();
@@ -1704,7 +1705,7 @@ module iocb_tb;
     for (int index = 0; index < 6; index++)
       push_line(base + 40'h3000 + 40'(index) * 64, 1);
     while (u_scoreboard.outstanding < 6)
-      @(posedge clk);
+      @(negedge clk);
     wait_cycles(200);
     reg_read(REG_OUTSTANDING, data);
     if (data < 1 || data > 6)
@@ -1741,7 +1742,7 @@ module iocb_tb;
       directed = {4'hD, kind, 32'h0100_0000 + 32'(index) * 64};
       push_line(directed, index % 3);
       while (u_master.pending() > 8)
-        @(posedge clk);
+        @(negedge clk);
     end
   endtask
 
@@ -1761,11 +1762,11 @@ module iocb_tb;
     u_cache.held_lines.push_back(first[39:6]);
     u_master.push(with_attributes(make_aw(8'hA1, first, 8'd3, 3'd4, BURST_INCR, 3'b000)), STROBE_PARTIAL, W_WITH_AW);
     while (u_cache.writes < writes_before + 1)
-      @(posedge clk);
+      @(negedge clk);
     wait_cycles(20);
     u_master.push(with_attributes(make_aw(8'hB2, second, 8'd3, 3'd4, BURST_INCR, 3'b000)), STROBE_FULL, W_WITH_AW);
     while (u_cache.responses < responses_before + 1)
-      @(posedge clk);
+      @(negedge clk);
     wait_cycles(100);
     if (u_scoreboard.outstanding != 2)
       bench_error($sformatf("slot reuse: %0d of 2 writes open while the first waits for its downstream B",
@@ -1802,7 +1803,7 @@ module iocb_tb;
     while (u_master.pushed % 128 != (pass_start + 125) % 128) begin
       push_line(base + 40'h8000 + 40'(u_master.pushed % 128) * 64, 1);
       while (u_master.pending() > 8)
-        @(posedge clk);
+        @(negedge clk);
     end
     wait_quiet(2000);
     u_master.bready_percent = 0;
@@ -1821,10 +1822,10 @@ module iocb_tb;
         push_line({4'hD, 2'b00, resp, addr[31:0]}, slot % 2, index % 3);
       end
       while (u_master.pending() > 8)
-        @(posedge clk);
+        @(negedge clk);
       if (index % 64 == 63) begin
         while (!(u_master.idle() && lines_complete()))
-          @(posedge clk);
+          @(negedge clk);
         wait_cycles(20);
       end
     end
@@ -1872,7 +1873,7 @@ module iocb_tb;
     // Release the late port once the early one has answered every line
     while ((early == 0 ? u_cluster1.snoops : u_cluster0.snoops) < late_snoops + 4 * lines
            || (early == 0 ? u_cluster0.responses : u_cluster1.responses) < early_responses + 4 * lines)
-      @(posedge clk);
+      @(negedge clk);
     wait_cycles(20);
     if (u_scoreboard.outstanding != 4 * lines)
       bench_error($sformatf("every tag: %0d of %0d lines open while port %0d holds its CRs",
@@ -1988,11 +1989,11 @@ module iocb_tb;
       push_line(base + 40'h2000 + 40'(index) * 1024 + 40'(bank) * 64, index % 3);
       push_line(base + 40'h2000 + 40'(index) * 1024 + 40'h100 + 40'(bank) * 64, (index + 1) % 3);
       while (u_cluster0.snoops < snoops0 + 2 || u_cluster1.snoops < snoops1 + 2)
-        @(posedge clk);
+        @(negedge clk);
       wait_cycles(40);
       u_cluster0.hold_cr = 1'b0;
       if (index >= 8)
-        @(posedge clk);
+        @(negedge clk);
       u_cluster1.hold_cr = 1'b0;
       wait_cycles(100);
     end
@@ -2089,7 +2090,7 @@ module iocb_tb;
         else
           u_master.push(random_unique(line_addr, 8'(random32() % 8)), STROBE_PARTIAL, W_WITH_AW);
         while (u_master.pending() > 8)
-          @(posedge clk);
+          @(negedge clk);
       end
       begin
         wait_cycles(300);
@@ -2175,7 +2176,7 @@ module iocb_tb;
     beats_before = u_master.w_beats_sent;
     u_master.push(with_attributes(make_aw(8'h6, addr, 8'd1, 3'd4, BURST_INCR, 3'b000)), STROBE_FULL, W_WITH_AW);
     repeat (64) begin
-      @(posedge clk);
+      @(negedge clk);
       if (s_wready !== 1'b0)
         bench_error("drain with AW and W together: s_wready high while the AW is refused");
     end

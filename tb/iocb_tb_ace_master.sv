@@ -57,6 +57,12 @@ module iocb_tb_ace_master
   int             beat;
   int             w_beats_sent;
 
+  // A write pushed in the time step of a rising clk edge is taken at that
+  // edge or the next, as the simulator happens to order the processes.
+  // Whichever of the push and the edge comes second reports it.
+  realtime        push_time = -1.0;
+  realtime        edge_time = -2.0;
+
   initial begin
     pushed = 0;
     aw_presented = 0;
@@ -67,6 +73,9 @@ module iocb_tb_ace_master
 
   task automatic push(input aw_t aw, input int strobe_mode, input int w_mode);
     write_request_t request;
+    push_time = $realtime;
+    if (push_time == edge_time)
+      bench_error($sformatf("testbench: write %h pushed at a rising edge of clk", aw.addr));
     request.aw = aw;
     request.strobe_mode = 2'(strobe_mode);
     request.w_mode = 2'(w_mode);
@@ -130,6 +139,10 @@ module iocb_tb_ace_master
       logic         aw_busy;
       logic         w_busy;
       logic [127:0] data;
+
+      edge_time = $realtime;
+      if (push_time == edge_time)
+        bench_error("testbench: a write was pushed at this rising edge of clk");
 
       // AW
       aw_busy = s_awvalid;
