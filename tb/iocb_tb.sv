@@ -296,6 +296,10 @@ module iocb_tb;
   int          bridge_lines = 96;
   logic [31:0] random_state = 32'h2545_F491;
 
+  // Every draw of the models and tests is a statement of its own, or the only
+  // call in one. The simulators order the calls inside one expression
+  // differently, and the sign-off simulator can evaluate both arms of a
+  // conditional that holds a call.
   function automatic logic [31:0] random32();
     random_state ^= random_state << 13;
     random_state ^= random_state >> 17;
@@ -775,11 +779,12 @@ module iocb_tb;
     start_bridge();
     for (int index = 0; index < writes; index++) begin
       logic [39:0] addr;
+      logic        single;
+      int          offset;
       addr = base + 40'(index) * 64;
-      if (chance(50))
-        aw = make_aw(8'(index), addr | 40'(random32() % 4) * 16, 8'd0, 3'd4, BURST_INCR, 3'b000);
-      else
-        aw = make_aw(8'(index), addr | 40'(random32() % 3) * 16, 8'd1, 3'd4, BURST_INCR, 3'b000);
+      single = chance(50);
+      offset = int'(random32() % (single ? 4 : 3));
+      aw = make_aw(8'(index), addr | 40'(offset) * 16, single ? 8'd0 : 8'd1, 3'd4, BURST_INCR, 3'b000);
       aw = with_attributes(aw);
       u_master.push(aw, chance(50) ? STROBE_FULL : STROBE_PARTIAL, W_WITH_AW);
     end
@@ -1261,8 +1266,12 @@ module iocb_tb;
       begin
         for (int index = 0; index < writes; index++) begin
           logic [39:0] line_addr;
-          aw_t aw;
-          line_addr = chance(55) ? bank_line(base, int'(random32() % 4)) : bank_line(base, 4 + int'(random32() % 60));
+          logic        hot_line;
+          int          line_index;
+          aw_t         aw;
+          hot_line = chance(55);
+          line_index = int'(random32() % (hot_line ? 4 : 60));
+          line_addr = bank_line(base, hot_line ? line_index : 4 + line_index);
           if (chance(50)) begin
             push_line(line_addr, int'(random32() % 3));
           end else begin

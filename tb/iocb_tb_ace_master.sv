@@ -100,10 +100,16 @@ module iocb_tb_ace_master
   // ---------------------------------------------------------------------------
   function automatic logic [15:0] make_strobe(write_request_t request, int index);
     logic [15:0] lanes;
+    logic [31:0] mask;
     lanes = beat_lanes(request.aw, index);
     case (int'(request.strobe_mode))
       STROBE_FULL:    return lanes;
-      STROBE_PARTIAL: return chance(25) ? lanes : lanes & 16'(random32() | random32());
+      STROBE_PARTIAL: begin
+        if (chance(25))
+          return lanes;
+        mask = random32();
+        return lanes & 16'(mask | random32());
+      end
       default:        return lanes & 16'(random32() & random32() & random32());
     endcase
   endfunction

@@ -211,6 +211,8 @@ module iocb_tb_snoop_cluster
     logic       legacy_transfer;
     logic       held;
     logic       pass_copy;
+    logic       data_early;
+    int         data_offset;
 
     resp = {2'(random32()), 3'b000};
     if (directed_snoop_error(addr, PORT) || chance(error_percent)) begin
@@ -249,10 +251,9 @@ module iocb_tb_snoop_cluster
 
     if (legacy_transfer) begin
       data.serial = 32'(snoops);
-      if (chance(cd_before_cr_percent))
-        data.due = 32'(due - 1 - int'(random32() % 6));
-      else
-        data.due = 32'(due + int'(random32() % 3));
+      data_early = chance(cd_before_cr_percent);
+      data_offset = int'(random32() % (data_early ? 6 : 3));
+      data.due = data_early ? 32'(due - 1 - data_offset) : 32'(due + data_offset);
       for (int word = 0; word < 16; word++)
         data.data[32*word +: 32] = random32();
       if (held)
