@@ -10,8 +10,12 @@ module iocb_tb;
   // ---------------------------------------------------------------------------
   // Clocks and resets
   // ---------------------------------------------------------------------------
-  // pclk runs at 10.03 ns so that its phase drifts against clk.
+  // pclk runs at 10.03 ns so that its phase drifts against clk. Its edges
+  // lie 1 ps off the 5 ps grid of clk and of every test step timed from clk,
+  // because a pclk edge in the same time step as one of them is taken in
+  // either order.
   localparam realtime PCLK_PERIOD = 10.03;
+  localparam realtime PCLK_START  = 3.301;
   localparam int      RST_CYCLES  = 32;
   localparam int      PRST_CYCLES = 4;
 
@@ -34,7 +38,7 @@ module iocb_tb;
   end
 
   initial begin
-    #(3.3);
+    #(PCLK_START);
     forever begin
       #(PCLK_PERIOD / 2);
       pclk = ~pclk;
@@ -389,7 +393,9 @@ module iocb_tb;
     peer_rst_n = 1'b1;
   endtask
 
+  // APB reset placed between pclk edges
   task automatic apb_reset();
+    @(posedge pclk);
     #(0.37 * PCLK_PERIOD);
     presetn = 1'b0;
     #(PRST_CYCLES * PCLK_PERIOD);
