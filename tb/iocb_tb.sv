@@ -10,8 +10,12 @@ module iocb_tb;
   // ---------------------------------------------------------------------------
   // Clocks and resets
   // ---------------------------------------------------------------------------
-  // pclk runs at 10.03 ns so that its phase drifts against clk.
+  // pclk runs at 10.03 ns so that its phase drifts against clk. Its edges
+  // lie 1 ps off the 5 ps grid of clk and of every test step timed from clk,
+  // because a pclk edge in the same time step as one of them is taken in
+  // either order.
   localparam realtime PCLK_PERIOD = 10.03;
+  localparam realtime PCLK_START  = 3.301;
   localparam int      RST_CYCLES  = 32;
   localparam int      PRST_CYCLES = 4;
 
@@ -34,15 +38,12 @@ module iocb_tb;
   end
 
   initial begin
-    #(3.3);
+    #(PCLK_START);
     forever begin
       #(PCLK_PERIOD / 2);
       pclk = ~pclk;
     end
   end
-
-  always @(posedge clk)
-    cycles++;
 
   // ---------------------------------------------------------------------------
   // Bridge pins
@@ -313,6 +314,10 @@ module iocb_tb;
   logic        refills_on = 1'b0;
   logic [31:0] random_state = 32'h2545_F491;
 
+  // Every draw of the models and tests is a statement of its own, or the only
+  // call in one. The simulators order the calls inside one expression
+  // differently, and the sign-off simulator can evaluate both arms of a
+  // conditional that holds a call.
   function automatic logic [31:0] random32();
     random_state ^= random_state << 13;
     random_state ^= random_state >> 17;
@@ -335,11 +340,13 @@ module iocb_tb;
     u_cache.fill_state = 32'h0F11_CAFE ^ (32'(seed) << 15);
   endtask
 
-  always @(posedge clk)
+  always @(posedge clk) begin
+    cycles++;
     if (cycles > watchdog_cycles) begin
       bench_error($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
       finish_run();
     end
+  end
 
   task automatic finish_run();
     $display("FIGURE cycles %0d", cycles);
@@ -359,8 +366,10 @@ module iocb_tb;
     $finish;
   endtask
 
+  // Test steps run on the falling edge of clk. The models act on the rising
+  // edge, and see each step at the next one in either simulator.
   task automatic wait_cycles(int count);
-    repeat (count) @(posedge clk);
+    repeat (count) @(negedge clk);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -399,7 +408,9 @@ module iocb_tb;
     peer_rst_n = 1'b1;
   endtask
 
+  // APB reset placed between pclk edges
   task automatic apb_reset();
+    @(posedge pclk);
     #(0.37 * PCLK_PERIOD);
     presetn = 1'b0;
     #(PRST_CYCLES * PCLK_PERIOD);
@@ -570,7 +581,7 @@ module iocb_tb;
     waited = 0;
     while (!(u_master.idle() && u_scoreboard.quiet() && u_cluster0.idle() && u_cluster1.idle() && u_cache.idle())
            && waited < limit) begin
-      @(posedge clk);
+      @(negedge clk);
       waited++;
     end
     if (waited >= limit)
@@ -772,6 +783,7 @@ module iocb_tb;
     int start_lines;
     int window;
     int beats;
+    int flavour;
     base = 40'h01_2340_0000;
     lines = 352;
     window = 768;
@@ -782,10 +794,12 @@ module iocb_tb;
     u_cluster1.dirty_percent = 25;
     u_cache.latency = 64;
     start_bridge();
-    for (int line = 0; line < lines; line++)
-      push_line(base + 40'(line) * 64, int'(random32() % 3), chance(50) ? W_WITH_AW : W_AHEAD);
+    for (int line = 0; line < lines; line++) begin
+      flavour = int'(random32() % 3);
+      push_line(base + 40'(line) * 64, flavour, chance(50) ? W_WITH_AW : W_AHEAD);
+    end
     while (u_master.w_beats_sent < 512)
-      @(posedge clk);
+      @(negedge clk);
     start_beats = u_master.w_beats_sent;
     start_lines = u_cache.writes;
     $display("FIGURE sustained_start_ns %0.1f", $realtime);
@@ -817,15 +831,17 @@ module iocb_tb;
     start_bridge();
     for (int index = 0; index < writes; index++) begin
       logic [39:0] addr;
+      logic        single;
+      int          offset;
       addr = base + 40'(index) * 64;
-      if (chance(50))
-        aw = make_aw(8'(index), addr | 40'(random32() % 4) * 16, 8'd0, 3'd4, BURST_INCR, 3'b000);
-      else
-        aw = make_aw(8'(index), addr | 40'(random32() % 3) * 16, 8'd1, 3'd4, BURST_INCR, 3'b000);
-      u_master.push(with_attributes(aw), chance(50) ? STROBE_FULL : STROBE_PARTIAL, W_WITH_AW);
+      single = chance(50);
+      offset = int'(random32() % (single ? 4 : 3));
+      aw = make_aw(8'(index), addr | 40'(offset) * 16, single ? 8'd0 : 8'd1, 3'd4, BURST_INCR, 3'b000);
+      aw = with_attributes(aw);
+      u_master.push(aw, chance(50) ? STROBE_FULL : STROBE_PARTIAL, W_WITH_AW);
     end
     while (u_scoreboard.accepted < 240)
-      @(posedge clk);
+      @(negedge clk);
     start_accepted = u_scoreboard.accepted;
     wait_cycles(window);
     accepted = u_scoreboard.accepted - start_accepted;
@@ -880,7 +896,7 @@ module iocb_tb;
 
     waited = 0;
     while (snoops_waiting(port) < bridge_lines && waited < 3000) begin
-      @(posedge clk);
+      @(negedge clk);
       waited++;
     end
     if (snoops_waiting(port) != bridge_lines)
@@ -992,7 +1008,7 @@ module iocb_tb;
               index++;
             end
         while (u_master.pending() > 8)
-          @(posedge clk);
+          @(negedge clk);
       end
     end
     $display("narrow bursts: %0d writes of sizes 0 to 3", index);
@@ -1038,24 +1054,32 @@ module iocb_tb;
       begin
         for (int index = 0; index < writes; index++) begin
           int choice;
+          int flavour;
+          int strobe_mode;
           logic [39:0] line_addr;
           logic [7:0] id;
+          aw_t aw;
           line_addr = base + 40'(random32() % 20) * 64;
-          id = 8'(random32() % 4) << 6 | 8'(random32() % 2);
+          id = 8'(random32() % 4) << 6;
+          id |= 8'(random32() % 2);
           choice = int'(random32() % 100);
-          if (choice < 7)
+          if (choice < 7) begin
             u_master.push(make_barrier(id, chance(50) ? 2'b01 : 2'b11), STROBE_FULL, W_AFTER_AW);
-          else if (choice < 13)
-            u_master.push(illegal_write(int'(random32() % ILLEGAL_CLASSES), illegal_base + 40'(index) * 64, id),
-                          STROBE_FULL, int'(random32() % 3));
-          else if (choice < 28)
+          end else if (choice < 13) begin
+            aw = illegal_write(int'(random32() % ILLEGAL_CLASSES), illegal_base + 40'(index) * 64, id);
+            u_master.push(aw, STROBE_FULL, int'(random32() % 3));
+          end else if (choice < 28) begin
             push_line(line_addr, 2, int'(random32() % 3));
-          else if (choice < 40)
-            push_line(line_addr, int'(random32() % 2), int'(random32() % 3));
-          else
-            u_master.push(random_unique(line_addr, id), int'(random32() % 3), int'(random32() % 3));
+          end else if (choice < 40) begin
+            flavour = int'(random32() % 2);
+            push_line(line_addr, flavour, int'(random32() % 3));
+          end else begin
+            aw = random_unique(line_addr, id);
+            strobe_mode = int'(random32() % 3);
+            u_master.push(aw, strobe_mode, int'(random32() % 3));
+          end
           while (u_master.pending() > 24)
-            @(posedge clk);
+            @(negedge clk);
         end
       end
       begin
@@ -1094,7 +1118,7 @@ module iocb_tb;
     int waited;
     waited = 0;
     while (u_cache.writes < count && waited < limit) begin
-      @(posedge clk);
+      @(negedge clk);
       waited++;
     end
     if (waited >= limit)
@@ -1294,13 +1318,20 @@ module iocb_tb;
       begin
         for (int index = 0; index < writes; index++) begin
           logic [39:0] line_addr;
-          line_addr = chance(55) ? bank_line(base, int'(random32() % 4)) : bank_line(base, 4 + int'(random32() % 60));
-          if (chance(50))
+          logic        hot_line;
+          int          line_index;
+          aw_t         aw;
+          hot_line = chance(55);
+          line_index = int'(random32() % (hot_line ? 4 : 60));
+          line_addr = bank_line(base, hot_line ? line_index : 4 + line_index);
+          if (chance(50)) begin
             push_line(line_addr, int'(random32() % 3));
-          else
-            u_master.push(random_unique(line_addr, 8'(random32() % 8)), int'(random32() % 3), W_WITH_AW);
+          end else begin
+            aw = random_unique(line_addr, 8'(random32() % 8));
+            u_master.push(aw, int'(random32() % 3), W_WITH_AW);
+          end
           while (u_master.pending() > 28)
-            @(posedge clk);
+            @(negedge clk);
         end
         done = 1;
       end
@@ -1328,7 +1359,7 @@ module iocb_tb;
     int waited;
     waited = 0;
     while (u_cache.responses < count && waited < limit) begin
-      @(posedge clk);
+      @(negedge clk);
       waited++;
     end
     if (waited >= limit)
@@ -1554,7 +1585,7 @@ module iocb_tb;
     int waited;
     waited = 0;
     while (!u_cache.in_window(addr[39:6]) && waited < 200) begin
-      @(posedge clk);
+      @(negedge clk);
       waited++;
     end
     if (!u_cache.in_window(addr[39:6]))
@@ -1565,7 +1596,7 @@ module iocb_tb;
     int waited;
     waited = 0;
     while (!cluster_holds(port, addr) && waited < 400) begin
-      @(posedge clk);
+      @(negedge clk);
       waited++;
     end
     if (!cluster_holds(port, addr))
@@ -1728,7 +1759,7 @@ module iocb_tb;
     for (int index = 0; index < 130; index++) begin
       u_master.push(illegal_write(0, illegal_base + 40'h10_0000 + 40'(index) * 64, 8'(index)), STROBE_FULL, index % 3);
       while (u_master.pending() > 8)
-        @(posedge clk);
+        @(negedge clk);
     end
     finish_test();
     case_slot_reuse();
@@ -1779,7 +1810,7 @@ module iocb_tb;
     for (int index = 0; index < 6; index++)
       push_line(base + 40'h3000 + 40'(index) * 64, 1);
     while (u_scoreboard.outstanding < 6)
-      @(posedge clk);
+      @(negedge clk);
     wait_cycles(200);
     reg_read(REG_OUTSTANDING, data);
     if (data < 1 || data > 6)
@@ -1816,7 +1847,7 @@ module iocb_tb;
       directed = {4'hD, kind, 32'h0100_0000 + 32'(index) * 64};
       push_line(directed, index % 3);
       while (u_master.pending() > 8)
-        @(posedge clk);
+        @(negedge clk);
     end
   endtask
 
@@ -1836,11 +1867,11 @@ module iocb_tb;
     u_cache.held_lines.push_back(first[39:6]);
     u_master.push(with_attributes(make_aw(8'hA1, first, 8'd3, 3'd4, BURST_INCR, 3'b000)), STROBE_PARTIAL, W_WITH_AW);
     while (u_cache.writes < writes_before + 1)
-      @(posedge clk);
+      @(negedge clk);
     wait_cycles(20);
     u_master.push(with_attributes(make_aw(8'hB2, second, 8'd3, 3'd4, BURST_INCR, 3'b000)), STROBE_FULL, W_WITH_AW);
     while (u_cache.responses < responses_before + 1)
-      @(posedge clk);
+      @(negedge clk);
     wait_cycles(100);
     if (u_scoreboard.outstanding != 2)
       bench_error($sformatf("slot reuse: %0d of 2 writes open while the first waits for its downstream B",
@@ -1877,7 +1908,7 @@ module iocb_tb;
     while (u_master.pushed % 128 != (pass_start + 125) % 128) begin
       push_line(base + 40'h8000 + 40'(u_master.pushed % 128) * 64, 1);
       while (u_master.pending() > 8)
-        @(posedge clk);
+        @(negedge clk);
     end
     wait_quiet(2000);
     u_master.bready_percent = 0;
@@ -1896,10 +1927,10 @@ module iocb_tb;
         push_line({4'hD, 2'b00, resp, addr[31:0]}, slot % 2, index % 3);
       end
       while (u_master.pending() > 8)
-        @(posedge clk);
+        @(negedge clk);
       if (index % 64 == 63) begin
         while (!(u_master.idle() && lines_complete()))
-          @(posedge clk);
+          @(negedge clk);
         wait_cycles(20);
       end
     end
@@ -1947,7 +1978,7 @@ module iocb_tb;
     // Release the late port once the early one has answered every line
     while ((early == 0 ? u_cluster1.snoops : u_cluster0.snoops) < late_snoops + 4 * lines
            || (early == 0 ? u_cluster0.responses : u_cluster1.responses) < early_responses + 4 * lines)
-      @(posedge clk);
+      @(negedge clk);
     wait_cycles(20);
     if (u_scoreboard.outstanding != 4 * lines)
       bench_error($sformatf("every tag: %0d of %0d lines open while port %0d holds its CRs",
@@ -2063,11 +2094,11 @@ module iocb_tb;
       push_line(base + 40'h2000 + 40'(index) * 1024 + 40'(bank) * 64, index % 3);
       push_line(base + 40'h2000 + 40'(index) * 1024 + 40'h100 + 40'(bank) * 64, (index + 1) % 3);
       while (u_cluster0.snoops < snoops0 + 2 || u_cluster1.snoops < snoops1 + 2)
-        @(posedge clk);
+        @(negedge clk);
       wait_cycles(40);
       u_cluster0.hold_cr = 1'b0;
       if (index >= 8)
-        @(posedge clk);
+        @(negedge clk);
       u_cluster1.hold_cr = 1'b0;
       wait_cycles(100);
     end
@@ -2220,7 +2251,7 @@ module iocb_tb;
         else
           u_master.push(random_unique(line_addr, 8'(random32() % 8)), STROBE_PARTIAL, W_WITH_AW);
         while (u_master.pending() > 8)
-          @(posedge clk);
+          @(negedge clk);
       end
       begin
         wait_cycles(300);
@@ -2236,12 +2267,19 @@ module iocb_tb;
 
   // Traffic for the reset test, stopped by a reset of the peers
   task automatic reset_traffic(input logic [39:0] base, input int writes);
+    logic [39:0] line_addr;
+    int          flavour;
+    aw_t         aw;
     for (int index = 0; index < writes; index++) begin
-      if (chance(50))
-        push_line(base + 40'(random32() % 32) * 64, int'(random32() % 3), int'(random32() % 3));
-      else
-        u_master.push(random_unique(base + 40'(random32() % 32) * 64, 8'(random32() % 4)),
-                      STROBE_PARTIAL, int'(random32() % 3));
+      if (chance(50)) begin
+        line_addr = base + 40'(random32() % 32) * 64;
+        flavour = int'(random32() % 3);
+        push_line(line_addr, flavour, int'(random32() % 3));
+      end else begin
+        line_addr = base + 40'(random32() % 32) * 64;
+        aw = random_unique(line_addr, 8'(random32() % 4));
+        u_master.push(aw, STROBE_PARTIAL, int'(random32() % 3));
+      end
     end
   endtask
 
@@ -2301,7 +2339,7 @@ module iocb_tb;
     beats_before = u_master.w_beats_sent;
     u_master.push(with_attributes(make_aw(8'h6, addr, 8'd1, 3'd4, BURST_INCR, 3'b000)), STROBE_FULL, W_WITH_AW);
     repeat (64) begin
-      @(posedge clk);
+      @(negedge clk);
       if (s_wready !== 1'b0)
         bench_error("drain with AW and W together: s_wready high while the AW is refused");
     end

@@ -57,6 +57,12 @@ module iocb_tb_ace_master
   int             beat;
   int             w_beats_sent;
 
+  // A write pushed in the time step of a rising clk edge is taken at that
+  // edge or the next, as the simulator happens to order the processes.
+  // Whichever of the push and the edge comes second reports it.
+  realtime        push_time = -1.0;
+  realtime        edge_time = -2.0;
+
   initial begin
     pushed = 0;
     aw_presented = 0;
@@ -67,6 +73,9 @@ module iocb_tb_ace_master
 
   task automatic push(input aw_t aw, input int strobe_mode, input int w_mode);
     write_request_t request;
+    push_time = $realtime;
+    if (push_time == edge_time)
+      bench_error($sformatf("testbench: write %h pushed at a rising edge of clk", aw.addr));
     request.aw = aw;
     request.strobe_mode = 2'(strobe_mode);
     request.w_mode = 2'(w_mode);
@@ -91,10 +100,16 @@ module iocb_tb_ace_master
   // ---------------------------------------------------------------------------
   function automatic logic [15:0] make_strobe(write_request_t request, int index);
     logic [15:0] lanes;
+    logic [31:0] mask;
     lanes = beat_lanes(request.aw, index);
     case (int'(request.strobe_mode))
       STROBE_FULL:    return lanes;
-      STROBE_PARTIAL: return chance(25) ? lanes : lanes & 16'(random32() | random32());
+      STROBE_PARTIAL: begin
+        if (chance(25))
+          return lanes;
+        mask = random32();
+        return lanes & 16'(mask | random32());
+      end
       default:        return lanes & 16'(random32() & random32() & random32());
     endcase
   endfunction
@@ -127,8 +142,13 @@ module iocb_tb_ace_master
       aw_accepted = 0;
       beat = 0;
     end else begin
-      logic aw_busy;
-      logic w_busy;
+      logic         aw_busy;
+      logic         w_busy;
+      logic [127:0] data;
+
+      edge_time = $realtime;
+      if (push_time == edge_time)
+        bench_error("testbench: a write was pushed at this rising edge of clk");
 
       // AW
       aw_busy = s_awvalid;
@@ -161,8 +181,10 @@ module iocb_tb_ace_master
       end
       if (!w_busy) begin
         if (w_queue.size() > 0 && w_allowed(w_queue[0], w_serial[0]) && !chance(w_gap_percent)) begin
+          for (int word = 3; word >= 0; word--)
+            data[32*word +: 32] = random32();
           s_wvalid <= 1'b1;
-          s_wdata <= {random32(), random32(), random32(), random32()};
+          s_wdata <= data;
           s_wstrb <= make_strobe(w_queue[0], beat);
           s_wlast <= beat == beat_count(w_queue[0].aw) - 1;
         end else begin

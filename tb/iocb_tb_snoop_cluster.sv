@@ -214,10 +214,22 @@ module iocb_tb_snoop_cluster
     end
   endfunction
 
+  // The upper word is drawn first
+  function automatic logic [63:0] refill_random64();
+    logic [63:0] value;
+    value[63:32] = refill_random32();
+    value[31:0] = refill_random32();
+    return value;
+  endfunction
+
   function automatic logic [63:0] modify_choice();
+    logic [63:0] mask;
     case (refill_random32() % 4)
-      0:       return {refill_random32(), refill_random32()};
-      1:       return {refill_random32(), refill_random32()} & {refill_random32(), refill_random32()};
+      0:       return refill_random64();
+      1:       begin
+        mask = refill_random64();
+        return mask & refill_random64();
+      end
       2:       return 64'hFFFF << (16 * (refill_random32() % 4));
       default: return 64'd1 << (refill_random32() % 64);
     endcase
@@ -238,6 +250,8 @@ module iocb_tb_snoop_cluster
     logic       legacy_transfer;
     logic       held;
     logic       pass_copy;
+    logic       data_early;
+    int         data_offset;
 
     resp = {2'(random32()), 3'b000};
     if (directed_snoop_error(addr, PORT) || chance(error_percent)) begin
@@ -276,10 +290,9 @@ module iocb_tb_snoop_cluster
 
     if (legacy_transfer) begin
       data.serial = 32'(snoops);
-      if (chance(cd_before_cr_percent))
-        data.due = 32'(due - 1 - int'(random32() % 6));
-      else
-        data.due = 32'(due + int'(random32() % 3));
+      data_early = chance(cd_before_cr_percent);
+      data_offset = int'(random32() % (data_early ? 6 : 3));
+      data.due = data_early ? 32'(due - 1 - data_offset) : 32'(due + data_offset);
       for (int word = 0; word < 16; word++)
         data.data[32*word +: 32] = random32();
       if (held)
