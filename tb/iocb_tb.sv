@@ -703,7 +703,7 @@ module iocb_tb;
     u_cluster1.write_back = 1'b1;
     while ((u_cluster0.changed_lines() > 0 || u_cluster1.changed_lines() > 0 || u_cluster0.evict_valid
             || u_cluster1.evict_valid) && waited < 2000) begin
-      @(posedge clk);
+      @(negedge clk);
       waited++;
     end
     u_cluster0.write_back = 1'b0;
@@ -1551,7 +1551,7 @@ module iocb_tb;
     end
     waited = 0;
     while (!cluster_empty(port) && waited < 4000) begin
-      @(posedge clk);
+      @(negedge clk);
       waited++;
     end
     if (port == 0)
@@ -2130,7 +2130,7 @@ module iocb_tb;
       u_cluster1.hold_cr = 1'b1;
       push_line(line_x, (index + 2) % 3);
       while (u_cluster1.snoops < snoops1 + 1)
-        @(posedge clk);
+        @(negedge clk);
       wait_cycles(40);
       fork
         begin
