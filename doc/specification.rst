@@ -516,10 +516,13 @@ bandwidth meter     ``u_meter.u_clock_gate``, final revision only             fi
                                                                               every bucket full
 ==================  ========================================================  ====================
 
-The core reset ends at the third ``clk`` edge after ``rst_n`` is released, which
-covers the two-flop synchronizer and the retiming flop of each partition. The
-APB reset ends at the second ``pclk`` edge after ``presetn`` is released. An idle
-interval that follows a reset starts no earlier than these edges. The project's
+For this rule the core reset ends at the fourth ``clk`` edge after ``rst_n`` is
+released. Three edges cover the two-flop synchronizer and the retiming flop of
+each partition. At the fourth the register file arms itself, because it serves
+a request only after it has seen the request line low, and its root gate is
+open until then. The APB reset ends at the second ``pclk`` edge after
+``presetn`` is released. An idle interval that follows a reset starts no
+earlier than these edges. The project's
 unit rules check runs every test of the testbench with a checker bound to each
 gate and to the macro pins, and judges the rules of this section and of
 *Memories* in every cycle.

@@ -10,8 +10,9 @@ package iocb_rules_pkg;
   localparam int CLOSE_CYCLES       = 0;
   localparam int METER_CLOSE_CYCLES = 0;
 
-  // Reset ends at these edges after the pin is released
-  localparam int CORE_RESET_EDGES = 3;
+  // Reset ends at these edges after the pin is released. The core count
+  // includes the edge that arms the register file after its retimed reset.
+  localparam int CORE_RESET_EDGES = 4;
   localparam int APB_RESET_EDGES  = 2;
 
   // Idle state, updated in the middle of every clk cycle before judge fires
