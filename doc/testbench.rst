@@ -43,45 +43,49 @@ Runs
 
 The sign-off takes at most twelve runs, and all runs together must finish
 within 40 seconds. The base revision has the eleven runs below, and the final
-revision adds the run ``test=regulator`` for the bandwidth regulator. The
-times are processor times in the sign-off command's simulator on the base
-revision, about 9.3 s for all runs together. The times of ``random`` and
-``refills`` are the least of three runs of the bench that the bench run
-*refills-bench2* built, and all runs together took 8.3 s in that bench run
-(run record *Bench Refills*).
+revision adds the run ``test=regulator`` for the bandwidth regulator, which
+takes 20,548 cycles. Every run gives the same trace and cycle count on the
+team's simulator and on the sign-off command's simulator, and so do
+``random`` seed 2, ``refills`` seeds 1 and 3 and every run of the final
+revision (run record *Bench Trace on Both Simulators*). Test steps are taken
+on the falling edge of ``clk``, each random draw is a statement of its own and
+outside the arms of a conditional, and the edges of ``pclk`` lie 1 ps off those
+of ``clk``. The times are processor times in the sign-off command's simulator
+on the base revision in bench run *s8-bench-base2*, 7.2 s for all runs
+together.
 
-======================  ============================================================  =======
-Run                     Function                                                      Time
-======================  ============================================================  =======
-``test=sustained``      352 line writes at a snoop round trip of 366 cycles and a     0.17 s
+======================  ============================================================  =======  =======
+Run                     Function                                                      Cycles   Time
+======================  ============================================================  =======  =======
+``test=sustained``      352 line writes at a snoop round trip of 366 cycles and a     2,590    0.16 s
                         system cache latency of 64 cycles, a quarter of the snoops
                         dirty, one W beat per cycle in the measured window
-``test=idle``           no traffic for 1,600 cycles after reset, then single lines    0.26 s
+``test=idle``           no traffic for 1,600 cycles after reset, then single lines    4,500    0.12 s
                         after long gaps that meet stopped root clocks
-``test=random``         random legal and illegal writes, random peer timing and       2.0 s
+``test=random``         random legal and illegal writes, random peer timing and       65,884   2.0 s
 ``+seed=1``             errors, narrow and WRAP bursts, same-line chains and age
                         order cases in bank 0
-``test=refills``        fills held inside the hold window on each port and on both,   2.2 s
+``test=refills``        fills held inside the hold window on each port and on both,   68,989   2.2 s
 ``+seed=2``             overlapping writes of one line, changed lines merged under
                         partial writes, then the traffic of ``random`` seed 2 with
                         refills on in both clusters
-``test=errors``         every illegal AW class, snoop and downstream errors in every  0.57 s
+``test=errors``         every illegal AW class, snoop and downstream errors in every  15,982   0.55 s
                         write tracker slot, entry reuse before the old B, every tag
                         answered with one port late
-``test=dirty_streams``  dirty snoop data on every line, CD before and after CR        0.11 s
-``test=latency``        CR to downstream AW latency of clean and dirty lines, two     0.27 s
+``test=dirty_streams``  dirty snoop data on every line, CD before and after CR        2,053    0.07 s
+``test=latency``        CR to downstream AW latency of clean and dirty lines, two     8,841    0.32 s
                         lines of one bank on consecutive CRs, and a third line that
                         waits for a commit queue place behind two older ones
-``test=port_disable``   cluster power-down and power-up sequences under traffic,      0.24 s
+``test=port_disable``   cluster power-down and power-up sequences under traffic,      3,553    0.17 s
                         both ports disabled
-``test=resets``         core and APB resets during traffic, drain and reset           1.4 s
+``test=resets``         core and APB resets during traffic, drain and reset           22,281   0.96 s
                         sequences, accesses in the first cycles after reset
-``test=full_queues``    each snoop port's AC queue held full by a slow ``acready``,   0.30 s
+``test=full_queues``    each snoop port's AC queue held full by a slow ``acready``,   8,207    0.31 s
                         each port's CR held until every line waits on it, the
                         downstream W channel stopped in long stretches
-``test=small_writes``   single and two-beat writes at one write every four cycles,    0.45 s
+``test=small_writes``   single and two-beat writes at one write every four cycles,    7,589    0.40 s
                         then narrow bursts from every start offset
-======================  ============================================================  =======
+======================  ============================================================  =======  =======
 
 Queues
 ======

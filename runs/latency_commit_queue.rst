@@ -105,16 +105,27 @@ run fails unless at least one line meets the latency conditions only through
 the new one, and the bench counts such lines as
 ``FIGURE snoop_to_aw_queued_lines``.
 
-On the team's simulator the run passed with 10 such lines and
+At commit ``1605c1c``, after the testbench's steps moved to the falling edge
+of ``clk`` (run record *Bench Trace on Both Simulators*), the run passed on
+both simulators in 8,841 cycles with 8 such lines and
 ``snoop_to_aw_max_cycles`` of 4. A scratch copy of the scoreboard without the
-new condition failed it at four of the ten sets, as the bound of section 1
-did:
+new condition failed it at two of the ten sets, as the bound of section 1 did:
 
 .. code-block:: text
 
-   latency: write #60 (id ea addr 0900008200 len 3 size 4 burst 1 snoop 1) has its downstream AW in cycle 8 after its last CR, bound 7 (2 stalled cycles)
    latency: write #65 (id d9 addr 0900008640 len 3 size 4 burst 1 snoop 0) has its downstream AW in cycle 8 after its last CR, bound 7 (2 stalled cycles)
-   latency: write #85 (id 07 addr 0900009640 len 3 size 4 burst 1 snoop 0) has its downstream AW in cycle 8 after its last CR, bound 7 (2 stalled cycles)
    latency: write #90 (id 2a addr 0900009a80 len 3 size 4 burst 2 snoop 1) has its downstream AW in cycle 8 after its last CR, bound 7 (2 stalled cycles)
    latency: no line waited for a place in its bank's commit queue
-   BENCH FAIL (5 errors)
+   BENCH FAIL (3 errors)
+
+Before that change the same copy failed four of the ten sets on the team's
+simulator. The sweep of the B release over five offsets keeps the case from
+resting on one alignment of the models.
+
+5. Refills seed 1 on both simulators
+------------------------------------
+
+With the new timing of the test steps, ``refills`` seed 1 no longer builds the
+case of write #1454, and it passes on both simulators in 69,101 cycles, with 15
+lines that met the conditions only through the new one. The runs are listed in
+the run record *Bench Trace on Both Simulators*, section 3.
