@@ -27,7 +27,7 @@ into the image. The system cache model follows every write from its
 2. Runs
 -------
 
-All runs were made at the bench commit of this record. The team's simulator
+All runs were made at commit ``a3b662a``. The team's simulator
 ran every test of ``designs/iocb_top.json`` with its seed, ``random`` and
 ``refills`` with seeds 1 to 4, and ``port_disable`` and ``resets`` with
 ``+with_refills``:
@@ -60,6 +60,10 @@ Run                             Result  Cycles before  Cycles after  Evicted, co
 before. In the sign-off command's simulator ``refills`` seed 2 ran 68,459
 cycles, evicted 0, 11 and 184 lines and compared 503 at the end, and the
 bench passed on both revisions (15 and 16 items).
+
+The later change of the testbench's step timing changed these counts, and
+``refills`` seed 1 then passed on both simulators (run records *Bench Trace
+on Both Simulators*, section 3, and *Latency Case of Refills Seed 1*).
 
 3. Fail once
 ------------
