@@ -1,23 +1,24 @@
 name,figure,value
 ingress-base,bench_cycles,2590
-ingress-base,bench_dirty_streams_cycles_per_line,11.73
+ingress-base,bench_dirty_streams_cycles_per_line,11.66
 ingress-base,bench_downstream_lines,352
-ingress-base,bench_idle_end_ns,2949.4
-ingress-base,bench_idle_start_ns,949.4
+ingress-base,bench_idle_end_ns,2950
+ingress-base,bench_idle_start_ns,950
 ingress-base,bench_register_write_cycles,56
 ingress-base,bench_reset_cut_writes_landed_after_reset,0
-ingress-base,bench_reset_cut_writes_refused,22
+ingress-base,bench_reset_cut_writes_refused,23
 ingress-base,bench_small_write_cycles_per_write,4
-ingress-base,bench_snoop_to_aw_cd_before_cr_lines,48
-ingress-base,bench_snoop_to_aw_dirty_lines,49
-ingress-base,bench_snoop_to_aw_lines,282
+ingress-base,bench_snoop_to_aw_cd_before_cr_lines,39
+ingress-base,bench_snoop_to_aw_dirty_lines,37
+ingress-base,bench_snoop_to_aw_lines,305
 ingress-base,bench_snoop_to_aw_max_cycles,4
-ingress-base,bench_snoop_to_aw_pairs,14
-ingress-base,bench_snoop_to_aw_stalled_lines,71
+ingress-base,bench_snoop_to_aw_pairs,24
+ingress-base,bench_snoop_to_aw_queued_lines,0
+ingress-base,bench_snoop_to_aw_stalled_lines,74
 ingress-base,bench_sustained_beats_per_cycle,1
 ingress-base,bench_sustained_downstream_beats_per_cycle,1
-ingress-base,bench_sustained_end_ns,2306.9
-ingress-base,bench_sustained_start_ns,1346.9
+ingress-base,bench_sustained_end_ns,2305
+ingress-base,bench_sustained_start_ns,1345
 ingress-base,cell_area_um2,3590.16
 ingress-base,core_area_um2,7307.61
 ingress-base,die_area_um2,7575.07
@@ -31,10 +32,10 @@ ingress-base,synth_cells,19284
 ingress-base,timed_endpoints,21242
 ingress-base,wire_length_um,102663
 ingress-final,bench_cycles,2590
-ingress-final,bench_dirty_streams_cycles_per_line,11.73
+ingress-final,bench_dirty_streams_cycles_per_line,11.66
 ingress-final,bench_downstream_lines,352
-ingress-final,bench_idle_end_ns,2949.4
-ingress-final,bench_idle_start_ns,949.4
+ingress-final,bench_idle_end_ns,2950
+ingress-final,bench_idle_start_ns,950
 ingress-final,bench_register_write_cycles,56
 ingress-final,bench_regulator_green_bytes_per_cycle,0.981
 ingress-final,bench_regulator_group0_committed_rate,4
@@ -61,18 +62,19 @@ ingress-final,bench_regulator_over_rate_bytes,0
 ingress-final,bench_regulator_rate_window_cycles,1200
 ingress-final,bench_regulator_yellow_bytes_per_cycle,0.491
 ingress-final,bench_reset_cut_writes_landed_after_reset,0
-ingress-final,bench_reset_cut_writes_refused,22
+ingress-final,bench_reset_cut_writes_refused,23
 ingress-final,bench_small_write_cycles_per_write,4
-ingress-final,bench_snoop_to_aw_cd_before_cr_lines,48
-ingress-final,bench_snoop_to_aw_dirty_lines,49
-ingress-final,bench_snoop_to_aw_lines,282
+ingress-final,bench_snoop_to_aw_cd_before_cr_lines,39
+ingress-final,bench_snoop_to_aw_dirty_lines,37
+ingress-final,bench_snoop_to_aw_lines,305
 ingress-final,bench_snoop_to_aw_max_cycles,4
-ingress-final,bench_snoop_to_aw_pairs,14
-ingress-final,bench_snoop_to_aw_stalled_lines,71
+ingress-final,bench_snoop_to_aw_pairs,24
+ingress-final,bench_snoop_to_aw_queued_lines,0
+ingress-final,bench_snoop_to_aw_stalled_lines,74
 ingress-final,bench_sustained_beats_per_cycle,1
 ingress-final,bench_sustained_downstream_beats_per_cycle,1
-ingress-final,bench_sustained_end_ns,2306.9
-ingress-final,bench_sustained_start_ns,1346.9
+ingress-final,bench_sustained_end_ns,2305
+ingress-final,bench_sustained_start_ns,1345
 ingress-final,cell_area_um2,4030.93
 ingress-final,core_area_um2,7307.61
 ingress-final,die_area_um2,7575.07
@@ -94,24 +96,25 @@ ingress-final,synth_cells,21876
 ingress-final,timed_endpoints,23137
 ingress-final,wire_length_um,123586
 iocb_top-base,bench_cycles,2590
-iocb_top-base,bench_dirty_streams_cycles_per_line,11.73
+iocb_top-base,bench_dirty_streams_cycles_per_line,11.66
 iocb_top-base,bench_downstream_lines,352
-iocb_top-base,bench_idle_end_ns,2949.4
-iocb_top-base,bench_idle_start_ns,949.4
+iocb_top-base,bench_idle_end_ns,2950
+iocb_top-base,bench_idle_start_ns,950
 iocb_top-base,bench_register_write_cycles,56
 iocb_top-base,bench_reset_cut_writes_landed_after_reset,0
-iocb_top-base,bench_reset_cut_writes_refused,22
+iocb_top-base,bench_reset_cut_writes_refused,23
 iocb_top-base,bench_small_write_cycles_per_write,4
-iocb_top-base,bench_snoop_to_aw_cd_before_cr_lines,48
-iocb_top-base,bench_snoop_to_aw_dirty_lines,49
-iocb_top-base,bench_snoop_to_aw_lines,282
+iocb_top-base,bench_snoop_to_aw_cd_before_cr_lines,39
+iocb_top-base,bench_snoop_to_aw_dirty_lines,37
+iocb_top-base,bench_snoop_to_aw_lines,305
 iocb_top-base,bench_snoop_to_aw_max_cycles,4
-iocb_top-base,bench_snoop_to_aw_pairs,14
-iocb_top-base,bench_snoop_to_aw_stalled_lines,71
+iocb_top-base,bench_snoop_to_aw_pairs,24
+iocb_top-base,bench_snoop_to_aw_queued_lines,0
+iocb_top-base,bench_snoop_to_aw_stalled_lines,74
 iocb_top-base,bench_sustained_beats_per_cycle,1
 iocb_top-base,bench_sustained_downstream_beats_per_cycle,1
-iocb_top-base,bench_sustained_end_ns,2306.9
-iocb_top-base,bench_sustained_start_ns,1346.9
+iocb_top-base,bench_sustained_end_ns,2305
+iocb_top-base,bench_sustained_start_ns,1345
 iocb_top-base,cell_area_um2,3887.79
 iocb_top-base,core_area_um2,56143.7
 iocb_top-base,die_area_um2,57070.6
@@ -126,10 +129,10 @@ iocb_top-base,synth_cells,13634
 iocb_top-base,timed_endpoints,26374
 iocb_top-base,wire_length_um,339344
 iocb_top-final,bench_cycles,2590
-iocb_top-final,bench_dirty_streams_cycles_per_line,11.73
+iocb_top-final,bench_dirty_streams_cycles_per_line,11.66
 iocb_top-final,bench_downstream_lines,352
-iocb_top-final,bench_idle_end_ns,2949.4
-iocb_top-final,bench_idle_start_ns,949.4
+iocb_top-final,bench_idle_end_ns,2950
+iocb_top-final,bench_idle_start_ns,950
 iocb_top-final,bench_register_write_cycles,56
 iocb_top-final,bench_regulator_green_bytes_per_cycle,0.981
 iocb_top-final,bench_regulator_group0_committed_rate,4
@@ -156,18 +159,19 @@ iocb_top-final,bench_regulator_over_rate_bytes,0
 iocb_top-final,bench_regulator_rate_window_cycles,1200
 iocb_top-final,bench_regulator_yellow_bytes_per_cycle,0.491
 iocb_top-final,bench_reset_cut_writes_landed_after_reset,0
-iocb_top-final,bench_reset_cut_writes_refused,22
+iocb_top-final,bench_reset_cut_writes_refused,23
 iocb_top-final,bench_small_write_cycles_per_write,4
-iocb_top-final,bench_snoop_to_aw_cd_before_cr_lines,48
-iocb_top-final,bench_snoop_to_aw_dirty_lines,49
-iocb_top-final,bench_snoop_to_aw_lines,282
+iocb_top-final,bench_snoop_to_aw_cd_before_cr_lines,39
+iocb_top-final,bench_snoop_to_aw_dirty_lines,37
+iocb_top-final,bench_snoop_to_aw_lines,305
 iocb_top-final,bench_snoop_to_aw_max_cycles,4
-iocb_top-final,bench_snoop_to_aw_pairs,14
-iocb_top-final,bench_snoop_to_aw_stalled_lines,71
+iocb_top-final,bench_snoop_to_aw_pairs,24
+iocb_top-final,bench_snoop_to_aw_queued_lines,0
+iocb_top-final,bench_snoop_to_aw_stalled_lines,74
 iocb_top-final,bench_sustained_beats_per_cycle,1
 iocb_top-final,bench_sustained_downstream_beats_per_cycle,1
-iocb_top-final,bench_sustained_end_ns,2306.9
-iocb_top-final,bench_sustained_start_ns,1346.9
+iocb_top-final,bench_sustained_end_ns,2305
+iocb_top-final,bench_sustained_start_ns,1345
 iocb_top-final,cell_area_um2,4120.83
 iocb_top-final,core_area_um2,56143.7
 iocb_top-final,die_area_um2,57070.6
@@ -190,24 +194,25 @@ iocb_top-final,synth_cells,13643
 iocb_top-final,timed_endpoints,26416
 iocb_top-final,wire_length_um,353642
 merge_bank,bench_cycles,2590
-merge_bank,bench_dirty_streams_cycles_per_line,11.73
+merge_bank,bench_dirty_streams_cycles_per_line,11.66
 merge_bank,bench_downstream_lines,352
-merge_bank,bench_idle_end_ns,2949.4
-merge_bank,bench_idle_start_ns,949.4
+merge_bank,bench_idle_end_ns,2950
+merge_bank,bench_idle_start_ns,950
 merge_bank,bench_register_write_cycles,56
 merge_bank,bench_reset_cut_writes_landed_after_reset,0
-merge_bank,bench_reset_cut_writes_refused,22
+merge_bank,bench_reset_cut_writes_refused,23
 merge_bank,bench_small_write_cycles_per_write,4
-merge_bank,bench_snoop_to_aw_cd_before_cr_lines,48
-merge_bank,bench_snoop_to_aw_dirty_lines,49
-merge_bank,bench_snoop_to_aw_lines,282
+merge_bank,bench_snoop_to_aw_cd_before_cr_lines,39
+merge_bank,bench_snoop_to_aw_dirty_lines,37
+merge_bank,bench_snoop_to_aw_lines,305
 merge_bank,bench_snoop_to_aw_max_cycles,4
-merge_bank,bench_snoop_to_aw_pairs,14
-merge_bank,bench_snoop_to_aw_stalled_lines,71
+merge_bank,bench_snoop_to_aw_pairs,24
+merge_bank,bench_snoop_to_aw_queued_lines,0
+merge_bank,bench_snoop_to_aw_stalled_lines,74
 merge_bank,bench_sustained_beats_per_cycle,1
 merge_bank,bench_sustained_downstream_beats_per_cycle,1
-merge_bank,bench_sustained_end_ns,2306.9
-merge_bank,bench_sustained_start_ns,1346.9
+merge_bank,bench_sustained_end_ns,2305
+merge_bank,bench_sustained_start_ns,1345
 merge_bank,cell_area_um2,4029.66
 merge_bank,core_area_um2,8706.94
 merge_bank,die_area_um2,8995.39
