@@ -142,7 +142,9 @@ hold ECO.
 Each script was seen to fail on a bad input made from the routed bank or
 from the RTL by the files in ``tests/cases``. ``make own-cases`` ran every
 case again at commit ``f300b62``, on the layouts of the first release run,
-and each failed as it must (868 s). The cases and the lines that the
+and each failed as it must (868 s). It ran them once more at commit
+``21dfb33``, with the testbench of release 1.1 and the bank layout of release
+1.0, and each failed as it must again (about 680 s). The cases and the lines that the
 scripts printed are listed below. The three regulator cases edit a copy of
 the final revision's meters, and the unit rules check fails on them because
 the testbench's regulator run fails.
