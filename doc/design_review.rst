@@ -220,3 +220,52 @@ the test or run that covers each.
 |      |          | and 5, and its AW comes in cycle 8     | their AW first valid within the three  | runs/latency_commit_queue.rst      |
 |      |          | against a bound of 7.                  | cycles before.                         |                                    |
 +------+----------+----------------------------------------+----------------------------------------+------------------------------------+
+| RR-2 | medium   | The bench ran different traces on the  | Each draw is a statement of its own,   | every run on both simulators,      |
+|      |          | two simulators (``random`` seed 1 took | outside the arms of a conditional.     | equal cycle counts;                |
+|      |          | 65,884 and 65,370 cycles). Several     | Test steps are taken on the falling    | runs/bench_simulators.rst          |
+|      |          | draws in one expression were evaluated | edge, and the master reports a write   |                                    |
+|      |          | in different orders, test steps shared | pushed at a rising edge. The edges of  |                                    |
+|      |          | the time step of the rising ``clk``    | ``pclk`` lie 1 ps off those of         |                                    |
+|      |          | edge with the models, a draw in an     | ``clk``.                               |                                    |
+|      |          | untaken conditional arm was made by    |                                        |                                    |
+|      |          | one simulator, and a ``pclk`` edge     |                                        |                                    |
+|      |          | fell in the time step of a test step.  |                                        |                                    |
++------+----------+----------------------------------------+----------------------------------------+------------------------------------+
+| RR-3 | medium   | A cluster never wrote a changed line   | At the end of every phase the clusters | every run; bad inputs in           |
+|      |          | back, so a change that no later snoop  | evict their changed lines into the     | runs/bench_write_back.rst          |
+|      |          | took stayed out of the system cache    | system cache while the line is quiet,  |                                    |
+|      |          | and of the image check.                | and the scoreboard checks each against |                                    |
+|      |          |                                        | its reference before the image is      |                                    |
+|      |          |                                        | compared.                              |                                    |
++------+----------+----------------------------------------+----------------------------------------+------------------------------------+
+| RR-4 | low      | The system cache model kept the fill   | The model follows every write from     | +test=port_disable and             |
+|      |          | window by AC counts per port. A write  | ``s_aw`` to ``m_b``, passes over a     | +test=resets with +with_refills    |
+|      |          | that skips a disabled port, or one cut | disabled port and drops the writes at  | (not sign-off runs);               |
+|      |          | by a core-only reset, put every later  | a core reset. A later write waiting on | runs/bench_write_back.rst          |
+|      |          | write of its line outside the window.  | a port that is disabled and enabled    |                                    |
+|      |          |                                        | again, and a write cut by a core reset |                                    |
+|      |          |                                        | alone, are not exercised.              |                                    |
++------+----------+----------------------------------------+----------------------------------------+------------------------------------+
+| RR-5 | low      | After an APB access cut by a core      | None in the RTL, which must see the    | own check unit rules,              |
+|      |          | reset, the register file's root gate   | request line low once after a reset to | +test=resets;                      |
+|      |          | stayed open in the cycle after the     | drop a request left high from before   | runs/bench_simulators.rst          |
+|      |          | third ``clk`` edge from the release,   | it. The rule counts four edges for the |                                    |
+|      |          | where the closing rule took the reset  | end of a core reset, the fourth arming |                                    |
+|      |          | to end.                                | the register file.                     |                                    |
++------+----------+----------------------------------------+----------------------------------------+------------------------------------+
+| RR-6 | low      | The worst setup path of each top runs  | None needed. The gate must open in the | sign-off slack of both tops;       |
+|      |          | from a snoop handshake input into the  | cycle of the handshake, and the paths  | runs/release_1_1.rst, section      |
+|      |          | enable of a copy of the north port's   | keep +44.9 ps (base) and +22.8 ps      | Worst Paths                        |
+|      |          | root clock gate. The gate is clocked   | (final) at sign-off.                   |                                    |
+|      |          | about 0.3 ns before the register that  |                                        |                                    |
+|      |          | the port budget counts from.           |                                        |                                    |
++------+----------+----------------------------------------+----------------------------------------+------------------------------------+
+| RR-7 | medium   | Flat timing with every partition's     | The own check times the flat design in | own check flat_timing;             |
+|      |          | parasitics read at the top differs     | the layout tool, whose timer joins     | runs/release_1_1.rst, section Flat |
+|      |          | between timers. OpenSTA keeps only one | both halves of a boundary net. The     | Timing                             |
+|      |          | half of a boundary net, as the bank    | difference is listed, and the flat     |                                    |
+|      |          | output cm_region[3], whose 12.6 fF top | hold margin of the final top stays the |                                    |
+|      |          | half it drops, and reads the final     | smallest figure of the release.        |                                    |
+|      |          | top's flat hold at FF as -14.5 ps      |                                        |                                    |
+|      |          | where the own check reads +4.443 ps.   |                                        |                                    |
++------+----------+----------------------------------------+----------------------------------------+------------------------------------+
