@@ -261,11 +261,14 @@ the test or run that covers each.
 |      |          | the port budget counts from.           |                                        |                                    |
 +------+----------+----------------------------------------+----------------------------------------+------------------------------------+
 | RR-7 | medium   | Flat timing with every partition's     | The own check times the flat design in | own check flat_timing;             |
-|      |          | parasitics read at the top differs     | the layout tool, whose timer joins     | runs/release_1_1.rst, section Flat |
-|      |          | between timers. OpenSTA keeps only one | both halves of a boundary net. The     | Timing                             |
-|      |          | half of a boundary net, as the bank    | difference is listed, and the flat     |                                    |
-|      |          | output cm_region[3], whose 12.6 fF top | hold margin of the final top stays the |                                    |
-|      |          | half it drops, and reads the final     | smallest figure of the release.        |                                    |
-|      |          | top's flat hold at FF as -14.5 ps      |                                        |                                    |
-|      |          | where the own check reads +4.443 ps.   |                                        |                                    |
+|      |          | parasitics read at the top differs     | the layout tool, whose timer joins the | runs/release_1_1.rst, section Flat |
+|      |          | between timers. OpenSTA keeps part of  | parts of such a net. The difference is | Timing                             |
+|      |          | a net that crosses a partition's edge: | listed, and the flat hold margin of    |                                    |
+|      |          | no wire on the bank output             | the final top stays the smallest       |                                    |
+|      |          | cm_region[3] against 12.8 fF, and      | figure of the release.                 |                                    |
+|      |          | about 21 fF against 35 fF on the       |                                        |                                    |
+|      |          | partitions' clock net. It reads flat   |                                        |                                    |
+|      |          | hold at FF as -7.3 ps (base) and -14.5 |                                        |                                    |
+|      |          | ps (final), where the own check reads  |                                        |                                    |
+|      |          | +8.405 and +4.443 ps.                  |                                        |                                    |
 +------+----------+----------------------------------------+----------------------------------------+------------------------------------+

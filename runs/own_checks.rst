@@ -81,11 +81,12 @@ set of extraction rules, so maximum and minimum RC are the same file.
 3. Results on the current design
 --------------------------------
 
-The checks were run by the release run, ``make signoff RELEASE=1`` at
-commit ``6243ec9``, on the layouts that it built, with the parasitics of its
-sign-off runs (``release_1_0.rst``). Every figure equals that of the run at
-commit ``9e0b613`` (``top_signoff_6.rst``) but those of the unit rules,
-whose tests now hold the refills run in place of ``random`` with seed 2. Neither top carries an ECO buffer. The flat timing
+The checks were run by the release run of release 1.1, ``make signoff
+RELEASE=1`` at commit ``fe1d16e``, on the layouts that it built, with the
+parasitics of its sign-off runs (``release_1_1.rst``). The layouts are those
+of release 1.0. The figures that the changed testbench moved since release
+1.0 are the latency lines, the unit rules' counts and the IR drop sum, which
+the sign-off command computes at the bench's workload power. Neither top carries an ECO buffer. The flat timing
 check reads its slacks to 0.001 ps. The results of the base revision are
 listed below.
 
@@ -96,7 +97,7 @@ scan, ``merge_bank``     PASS    4 chains of 1458 to 1459 flops, 1715 cycles eac
 scan, ``ingress``        PASS    4 chains of 1275 to 1276 flops, 1532 cycles each
 scan, ``iocb_top``       PASS    24 chains of 91 to 1737 flops, 1993 cycles each (``10_eco.v``)
 reset from X             PASS    0 unknown control samples
-unit rules               PASS    11 tests, 474 idle intervals and 56,604 RAM writes judged, every gate closed from the first idle cycle
+unit rules               PASS    11 tests, 485 idle intervals and 57,070 RAM writes judged, every gate closed from the first idle cycle
 flat timing, func SS     PASS    setup +66.4 ps, hold +26.034 ps
 flat timing, func FF     PASS    setup +290.4 ps, hold +8.405 ps
 flat timing, shift SS    PASS    setup +759.8 ps, hold +26.034 ps
@@ -104,9 +105,9 @@ flat timing, shift FF    PASS    setup +1012.2 ps, hold +8.405 ps
 utilization, bank        PASS    53.22 %, SLVT 0.0 % of 24623 cells
 utilization, ingress     PASS    49.47 %, SLVT 0.0 % of 23463 cells
 utilization, top         PASS    widest margin 12.00 um (east of ``u_bank0``), SLVT 0.0 % of 27002 cells
-latency                  PASS    worst 4 cycles over 487 lines of 2 runs
+latency                  PASS    worst 4 cycles over 517 lines of 2 runs
 idle power               PASS    0.880 mW against 21.700 mW, 4.1 %
-IR drop sum              PASS    VDD 1.30 % (top 0.91 + partition 0.39), VSS 1.21 % (top 0.83 + partition 0.38)
+IR drop sum              PASS    VDD 1.29 % (top 0.91 + partition 0.39), VSS 1.21 % (top 0.82 + partition 0.38)
 =======================  ======  ================================================================
 
 Total negative slack was 0 in every flat timing row. The results of the
@@ -118,16 +119,16 @@ Check                    Result  Figure
 scan, ``ingress``        PASS    4 chains of 1389 to 1390 flops, 1646 cycles each
 scan, ``iocb_top``       PASS    24 chains of 91 to 1737 flops, 1993 cycles each (``10_eco.v``)
 reset from X             PASS    0 unknown control samples
-unit rules               PASS    12 tests, 570 idle intervals and 61,514 RAM writes judged, every gate closed from the first idle cycle, the meter gate while its buckets are full
+unit rules               PASS    12 tests, 581 idle intervals and 61,980 RAM writes judged, every gate closed from the first idle cycle, the meter gate while its buckets are full
 flat timing, func SS     PASS    setup +36.4 ps, hold +26.129 ps
 flat timing, func FF     PASS    setup +293.4 ps, hold +4.443 ps
 flat timing, shift SS    PASS    setup +757.3 ps, hold +26.129 ps
 flat timing, shift FF    PASS    setup +1011.0 ps, hold +4.443 ps
 utilization, ingress     PASS    55.50 % against 58 %, SLVT 0.0 % of 26260 cells
 utilization, top         PASS    widest margin 12.00 um, SLVT 0.0 % of 29771 cells
-latency                  PASS    worst 4 cycles over 487 lines of 2 runs
+latency                  PASS    worst 4 cycles over 517 lines of 2 runs
 idle power               PASS    0.980 mW against 22.500 mW, 4.4 %
-IR drop sum              PASS    VDD 1.30 % (top 0.91 + partition 0.39), VSS 1.21 % (top 0.83 + partition 0.38)
+IR drop sum              PASS    VDD 1.29 % (top 0.91 + partition 0.39), VSS 1.21 % (top 0.83 + partition 0.38)
 =======================  ======  ================================================================
 
 Total negative slack was 0 in every flat timing row. The final top's flat

@@ -611,9 +611,68 @@ in the last column.
      - 0
      - -
      - release_1_0.rst
+   * - release-1.1
+     - merge_bank
+     - make signoff RELEASE=1, clean clone
+     - +51.2
+     - 0
+     - +8.9
+     - -
+     - 0
+     - -
+     - release_1_1.rst
+   * - release-1.1
+     - ingress
+     - make signoff RELEASE=1, clean clone
+     - +54.7
+     - 0
+     - +9.0
+     - -
+     - 0
+     - -
+     - release_1_1.rst
+   * - release-1.1
+     - iocb_top
+     - make signoff RELEASE=1, clean clone
+     - +44.9
+     - 0
+     - +8.4
+     - -
+     - 0
+     - -
+     - release_1_1.rst
+   * - release-1.1
+     - ingress, final
+     - make signoff RELEASE=1, clean clone
+     - +31.2
+     - 0
+     - +10.6
+     - -
+     - 0
+     - -
+     - release_1_1.rst
+   * - release-1.1
+     - iocb_top, final
+     - make signoff RELEASE=1, clean clone
+     - +22.8
+     - 0
+     - +8.1
+     - -
+     - 0
+     - -
+     - release_1_1.rst
 
 2. Latest runs
 --------------
+
+Run release-1.1 is ``make signoff RELEASE=1`` at commit ``fe1d16e``, in a
+clean clone with the locked limits beside it: SIGNOFF PASS at every level
+of both revisions and every own check passing, in 221 minutes. The RTL,
+constraints and flow are those of release 1.0, and every DEF, GDS and routed
+netlist equals, byte for byte, those of run r10-layout, which built the
+layouts of commit ``6243ec9`` again in another clean clone. The same record
+gives the worst paths of every level, the flat timing of both tops in two
+timers and the insertion delay of the top's tree (``release_1_1.rst``).
 
 Run release-1.0 is ``make signoff RELEASE=1`` at commit ``6243ec9``, in a
 clean clone with the locked limits beside it: every level of both revisions
