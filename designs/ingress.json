@@ -49,6 +49,7 @@
       "rtl/top/iocb_port_slice.sv",
       "rtl/top/iocb_read_merge.sv",
       "rtl/top/iocb_registers.sv",
+      "rtl/top/iocb_revision_bit.sv",
       "rtl/top/iocb_snoop_router.sv",
       "rtl/top/iocb_snoop_tags.sv",
       "rtl/top/iocb_south_port.sv",

@@ -50,6 +50,7 @@
       "build/final/rtl/top/iocb_port_slice.sv",
       "build/final/rtl/top/iocb_read_merge.sv",
       "build/final/rtl/top/iocb_registers.sv",
+      "build/final/rtl/top/iocb_revision_bit.sv",
       "build/final/rtl/top/iocb_snoop_router.sv",
       "build/final/rtl/top/iocb_snoop_tags.sv",
       "build/final/rtl/top/iocb_south_port.sv",

@@ -253,7 +253,7 @@ domain. The register map is given in the following table.
 =======  ===============  ========  ===========  ==========================================
 Address  Name             Access    Reset        Description
 =======  ===============  ========  ===========  ==========================================
-0x000    ``ID``           RO        0x10CB_0100  identification
+0x000    ``ID``           RO        0x10CB_0100  identification (base revision)
 0x004    ``CTRL``         RW        0x0000_0001  drain control
 0x008    ``SNOOP_EN``     RW        0x0000_0003  snoop port enables
 0x00C    ``STATUS``       RO        0x0000_0007  idle status
@@ -269,7 +269,9 @@ ignore writes.
 ===============  =======  =======================================================
 Register         Bits     Field
 ===============  =======  =======================================================
-``ID``           [31:0]   0x10CB_0100
+``ID``           [31:16]  ``PART_NUMBER``, 0x10CB
+``ID``           [15:8]   ``MAJOR_REVISION``, 1 in the base revision and 2 in the final
+``ID``           [3:0]    ``METAL_REVISION``, 0 at first cut, set by metal and vias alone
 ``CTRL``         [0]      ``DRAIN``, 1 refuses new AWs at the south pins
 ``SNOOP_EN``     [0]      port 0 enable
 ``SNOOP_EN``     [1]      port 1 enable
@@ -282,6 +284,11 @@ Register         Bits     Field
 ``OUTSTANDING``  [7:0]    AWs accepted whose B has not yet left, 0 to 128
 ``ERRORS``       [15:0]   SLVERR and DECERR responses given, saturating at 0xFFFF
 ===============  =======  =======================================================
+
+``ID`` reads 0x10CB_0100 in the base revision and 0x10CB_0200 in the final
+revision at first cut. Each bit of ``METAL_REVISION`` is driven by one of two
+tie cells that stand side by side, so that a change of metal and vias alone
+sets it to 0 or 1. A metal respin raises the field by one.
 
 A snoop of port ``n`` is outstanding from its AC issue into the north port
 slice until its CR handshake, or until its last CD beat when the CR has

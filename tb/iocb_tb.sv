@@ -554,7 +554,16 @@ module iocb_tb;
 
   task automatic check_identity();
     logic [31:0] data;
-    reg_expect(REG_ID, ID_VALUE);
+    reg_read(REG_ID, data);
+    if (data[31:16] !== PART_NUMBER)
+      bench_error($sformatf("ID reads %h: part number %h, expected %h", data, data[31:16], PART_NUMBER));
+    if (data[15:8] !== MAJOR_REVISION)
+      bench_error($sformatf("ID reads %h: major revision %h, expected %h", data, data[15:8], MAJOR_REVISION));
+    if (data[3:0] !== METAL_REVISION)
+      bench_error($sformatf("ID reads %h: metal revision %h, expected %h", data, data[3:0], METAL_REVISION));
+    if (data[7:4] !== 4'h0)
+      bench_error($sformatf("ID reads %h: bits 7 to 4 are not 0", data));
+    $display("ID reads %h: part %h, major revision %0d, metal revision %0d", data, data[31:16], data[15:8], data[3:0]);
     reg_read(REG_CONFIG, data);
     if (data[15:8] != 8'd4 || data[23:16] != 8'd8 || data[31:24] != 8'd0 || data[7:0] < 12 || data[7:0] > 24)
       bench_error($sformatf("CONFIG reads %h", data));

@@ -33,7 +33,11 @@ package iocb_tb_pkg;
   localparam logic [11:0] REG_OUTSTANDING = 12'h100;
   localparam logic [11:0] REG_ERRORS      = 12'h104;
 
-  localparam logic [31:0] ID_VALUE = 32'h10CB_0100;
+  // ID fields. The metal revision is set by metal and vias alone.
+  localparam logic [15:0] PART_NUMBER    = 16'h10CB;
+  localparam logic [7:0]  MAJOR_REVISION = 8'h01;
+  localparam logic [3:0]  METAL_REVISION = 4'h0;
+  localparam logic [31:0] ID_VALUE       = {PART_NUMBER, MAJOR_REVISION, 4'h0, METAL_REVISION};
 
   // Strobe choice of the master, per write
   localparam int STROBE_FULL    = 0;

@@ -10,9 +10,10 @@ Purpose
 The final revision adds the write bandwidth regulator to the ingress partition.
 The base revision's RTL is frozen, so the regulator is kept here as one patch,
 ``regulator.patch``, which make applies to a copy of ``rtl/`` before it builds
-the final revision. The patch changes only the ingress. Its ports, the top and
-the merge bank are untouched, so the final revision keeps the base revision's
-outline and pins. The regulator itself is described in ``doc/regulator.rst``.
+the final revision. The patch changes the ingress, and the major revision of
+the ``ID`` register at the top from 1 to 2. The partitions' ports and the merge
+bank are untouched, so the final revision keeps the base revision's outline
+and pins. The regulator itself is described in ``doc/regulator.rst``.
 
 Changes
 =======
@@ -20,7 +21,7 @@ Changes
 The patch makes the changes listed in the following table.
 
 ==========================  ==============================================================
-File (rtl/ingress)          Change
+File (rtl/ingress, top)     Change
 ==========================  ==============================================================
 ``ingress_meter.sv``        New unit with four two-rate meters, their registers and clock
                             gate
@@ -32,6 +33,7 @@ File (rtl/ingress)          Change
                             one cycle later
 ``ingress.sv``              ``u_meter`` is placed on the free clock and wired to the AW
                             buffer head, the decoded stage and the register slave
+``iocb_registers.sv``       The major revision of ``ID`` is 2
 ==========================  ==============================================================
 
 The meters use the ``cfg_wdata`` and ``cfg_wstrb`` inputs, which the base

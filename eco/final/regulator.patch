@@ -1,6 +1,6 @@
 --- a/rtl/ingress/ingress.sv
 +++ b/rtl/ingress/ingress.sv
-@@ -204,6 +204,18 @@
+@@ -206,6 +206,18 @@
    logic [15:0]                   errors;
    logic                          errors_clear;
  
@@ -19,7 +19,7 @@
    assign scan_out = 4'd0;
  
    // --------------------------------------------------------------------------
-@@ -364,7 +376,6 @@
+@@ -366,7 +378,6 @@
      .aw_burst     (aw_burst),
      .aw_cache     (aw_cache),
      .aw_prot      (aw_prot),
@@ -27,7 +27,7 @@
      .aw_region    (aw_region),
      .aw_snoop     (aw_snoop),
      .aw_domain    (aw_domain),
-@@ -377,6 +388,9 @@
+@@ -379,6 +390,9 @@
      .ac_room      (ac_room),
      .auto_room    (auto_room),
      .snoop_en     (snoop_en_q),
@@ -37,7 +37,7 @@
      .accept       (accept),
      .accept_legal (accept_legal),
      .accept_data  (accept_data),
-@@ -416,6 +430,37 @@
+@@ -418,6 +432,37 @@
    );
  
    // --------------------------------------------------------------------------
@@ -75,7 +75,7 @@
    // Write tracker
    // --------------------------------------------------------------------------
  
-@@ -530,12 +575,21 @@
+@@ -537,12 +582,21 @@
      .cfg_req      (cfg_req),
      .cfg_write    (cfg_write),
      .cfg_addr     (cfg_addr),
@@ -756,3 +756,14 @@
 +  assign refill_busy = |committed_busy | |excess_busy;
 +
 +endmodule
+--- a/rtl/top/iocb_registers.sv
++++ b/rtl/top/iocb_registers.sv
+@@ -38,7 +38,7 @@
+ );
+ 
+   localparam logic [15:0] PART_NUMBER    = 16'h10CB;
+-  localparam logic [7:0]  MAJOR_REVISION = 8'h01;
++  localparam logic [7:0]  MAJOR_REVISION = 8'h02;
+   localparam logic [3:0]  METAL_REVISION = 4'h0;
+   localparam logic [31:0] CONFIG_VALUE   = {8'd0, 8'(TRK_PER_BANK), 8'(NUM_BANKS), 8'(LINES_PER_BANK)};
+ 

@@ -1,6 +1,6 @@
 --- a/tb/iocb_tb.sv
 +++ b/tb/iocb_tb.sv
-@@ -2058,6 +2058,275 @@
+@@ -2493,6 +2493,275 @@
    endtask
  
    // ---------------------------------------------------------------------------
@@ -276,7 +276,7 @@
    // Main
    // ---------------------------------------------------------------------------
    initial begin
-@@ -2081,6 +2350,7 @@
+@@ -2517,6 +2786,7 @@
        "latency":       test_latency();
        "port_disable":  test_port_disable();
        "resets":        test_resets();
@@ -286,7 +286,7 @@
      if (test_name != "idle" && u_scoreboard.downstream_lines == 0)
 --- a/tb/iocb_tb_pkg.sv
 +++ b/tb/iocb_tb_pkg.sv
-@@ -32,6 +32,12 @@
+@@ -32,10 +32,16 @@
    localparam logic [11:0] REG_CONFIG      = 12'h010;
    localparam logic [11:0] REG_OUTSTANDING = 12'h100;
    localparam logic [11:0] REG_ERRORS      = 12'h104;
@@ -297,11 +297,16 @@
 +  localparam int METER_EIR = 2;
 +  localparam int METER_EBS = 3;
  
-   localparam logic [31:0] ID_VALUE = 32'h10CB_0100;
+   // ID fields. The metal revision is set by metal and vias alone.
+   localparam logic [15:0] PART_NUMBER    = 16'h10CB;
+-  localparam logic [7:0]  MAJOR_REVISION = 8'h01;
++  localparam logic [7:0]  MAJOR_REVISION = 8'h02;
+   localparam logic [3:0]  METAL_REVISION = 4'h0;
+   localparam logic [31:0] ID_VALUE       = {PART_NUMBER, MAJOR_REVISION, 4'h0, METAL_REVISION};
  
 --- a/tb/iocb_tb_scoreboard.sv
 +++ b/tb/iocb_tb_scoreboard.sv
-@@ -109,6 +109,23 @@
+@@ -123,6 +123,23 @@
    int bank_b_edges[4][$];
    int line_last_b_edge[logic [33:0]];
    int port_disabled_edge[2];
@@ -325,7 +330,7 @@
    int early_beats[2];
    logic w_cd_early [DEPTH];
  
-@@ -619,10 +636,10 @@
+@@ -884,10 +901,10 @@
      if (m_awaddr != {line, 6'd0} || m_awlen != 8'd3 || m_awsize != 3'd4 || m_awburst != BURST_INCR || m_awlock != 1'b0)
        bench_error($sformatf("downstream AW addr %h len %0d size %0d burst %0d lock %b for %s",
                              m_awaddr, m_awlen, m_awsize, m_awburst, m_awlock, describe(seq)));
@@ -340,7 +345,7 @@
      if (m_awid[4:3] != line[1:0])
        bench_error($sformatf("downstream AWID %h does not carry bank %0d", m_awid, line[1:0]));
      if (w_beats_in[index] != w_beats[index])
-@@ -655,6 +672,62 @@
+@@ -920,6 +937,62 @@
      match_downstream_beats();
    endtask
  

@@ -37,8 +37,10 @@ module iocb_registers
   input  logic [1:0]  port_idle
 );
 
-  localparam logic [31:0] ID_VALUE     = 32'h10CB_0100;
-  localparam logic [31:0] CONFIG_VALUE = {8'd0, 8'(TRK_PER_BANK), 8'(NUM_BANKS), 8'(LINES_PER_BANK)};
+  localparam logic [15:0] PART_NUMBER    = 16'h10CB;
+  localparam logic [7:0]  MAJOR_REVISION = 8'h01;
+  localparam logic [3:0]  METAL_REVISION = 4'h0;
+  localparam logic [31:0] CONFIG_VALUE   = {8'd0, 8'(TRK_PER_BANK), 8'(NUM_BANKS), 8'(LINES_PER_BANK)};
 
   localparam logic [9:0] WORD_ID       = 10'h000;
   localparam logic [9:0] WORD_CTRL     = 10'h001;
@@ -62,6 +64,7 @@ module iocb_registers
   logic [2:0]  status;
   logic [31:0] local_rdata;
   logic        local_err;
+  logic [3:0]  metal_revision;
 
   assign force_open = ~rst_n;
 
@@ -170,13 +173,27 @@ module iocb_registers
     local_rdata = 32'd0;
     local_err   = 1'b0;
     case (word)
-      WORD_ID:       local_rdata = ID_VALUE;
+      WORD_ID:       local_rdata = {PART_NUMBER, MAJOR_REVISION, 4'd0, metal_revision};
       WORD_CTRL:     local_rdata = {31'd0, drain};
       WORD_SNOOP_EN: local_rdata = {30'd0, snoop_en};
       WORD_STATUS:   local_rdata = {29'd0, status};
       WORD_CONFIG:   local_rdata = CONFIG_VALUE;
       default:       local_err   = 1'b1;
     endcase
+  end
+
+  // --------------------------------------------------------------------------
+  // Metal revision
+  // --------------------------------------------------------------------------
+
+  // A metal change that sets a bit moves its load from the low tie to the
+  // high tie, and METAL_REVISION follows it
+  for (genvar index = 0; index < 4; index++) begin : g_metal_revision
+    iocb_revision_bit #(
+      .VALUE (METAL_REVISION[index])
+    ) u_bit (
+      .value (metal_revision[index])
+    );
   end
 
   // --------------------------------------------------------------------------
