@@ -86,6 +86,7 @@ $(BUILD)/%/$(1).odb: $(BUILD)/%/$(PREVIOUS_$(1)).odb $(SCRIPT_$(1)) $(FLOW_COMMO
 endef
 $(foreach s,$(wordlist 2,99,$(PLACE_STAGES)) $(LATER_STAGES),$(eval $(call stage_rule,$(s))))
 $(BUILD)/iocb_top/7_clock_tree.odb: flow/clock_trunk.tcl
+$(foreach l,$(LEVELS),$(eval $(BUILD)/$(l)/6_detail_place.odb: flow/spare_cells.tcl))
 
 $(foreach l,$(LEVELS),$(eval place-$(l): $(BUILD)/$(l)/6_detail_place.odb))
 $(foreach l,$(LEVELS),$(eval route-$(l): $(BUILD)/$(l)/final.def))

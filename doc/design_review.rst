@@ -272,3 +272,27 @@ the test or run that covers each.
 |      |          | ps (final), where the own check reads  |                                        |                                    |
 |      |          | +8.405 and +4.443 ps.                  |                                        |                                    |
 +------+----------+----------------------------------------+----------------------------------------+------------------------------------+
+
+Release 1.2 Review
+==================
+
+Release 1.2 makes both revisions ready for a metal-only change. The cases are
+listed in the following table with the test or run that covers each. The ID
+register is the only change to the RTL in this release.
+
++------+----------+----------------------------------------+----------------------------------------+------------------------------------+
+| ID   | Severity | Failing case                           | Fix or reason for none                 | Test or run                        |
++======+==========+========================================+========================================+====================================+
+| RR-8 | medium   | Both revisions read 0x10CB_0100 from   | ID holds the part number, a major      | check_identity in every bench run, |
+|      |          | ID, and no field of it can be set by a | revision (1 base, 2 final) and a       | both revisions; own check          |
+|      |          | metal change, so software cannot tell  | four-bit metal revision. Each metal    | utilization (ties of each bit side |
+|      |          | an engineering sample from a           | revision bit reads one of two tie      | by side, one driving it)           |
+|      |          | production part or a metal respin from | cells that stand side by side and are  |                                    |
+|      |          | its first cut.                         | kept through synthesis and layout.     |                                    |
++------+----------+----------------------------------------+----------------------------------------+------------------------------------+
+| RR-9 | medium   | No level has a spare cell, so a fix    | Every level has spare sets (gates,     | own check utilization (sets whole, |
+|      |          | found on engineering samples would     | buffer, delay cell, flop, ties) on a   | tied, within reach); the ECO dry   |
+|      |          | need a full mask set.                  | pitch of 24 um where its logic is, and | run's sign-off run                 |
+|      |          |                                        | a scripted metal-only ECO stage builds |                                    |
+|      |          |                                        | a change from them.                    |                                    |
++------+----------+----------------------------------------+----------------------------------------+------------------------------------+

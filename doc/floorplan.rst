@@ -250,3 +250,52 @@ iocb_top    1       ``[23]``       pclk
 A synchronizer's first stage always precedes its second stage in a chain,
 so that in shift mode too it feeds that flop alone. The chains invert,
 because SDFH has only a QN output.
+
+8. Spare cells
+--------------
+
+Every level carries spare cells, so that a fix found on silicon can be made
+by a change of metal and vias alone. They are placed in sets, one set in
+each bin of 24 by 24 um of the core that holds logic cells or macro pins, at
+the centre of that logic, after global placement and ahead of the repairs.
+At the top this puts them in the port slices, the channels and the margins,
+since the partitions hold no logic of the top. Each set holds the cells
+listed in the following table.
+
+=========================  =====  ===========================================
+Cell                       Count  Use
+=========================  =====  ===========================================
+``INVx1``                  2      inverter, and with ``AO22x1`` a multiplexer
+``NAND2x1``, ``NOR2x1``    1, 1   small logic fix
+``AOI21x1``, ``OAI21x1``   1, 1   small logic fix
+``AO22x1``                 1      multiplexer (the kit has no MUX2) or OR
+``XOR2x1``                 1      small logic fix
+``BUFx2``                  1      setup fix, long wire
+``HB1xp67``                1      hold fix
+``DFFHQNx1``               1      new state bit
+``TIEHIx1``                1      constant 1 for a changed input
+``TIELOx1``                1      holds every input of the set
+=========================  =====  ===========================================
+
+The inputs of a set are tied to its own low tie and its outputs are left
+open. The flop's clock pin is on the level's clock ``clk``, so that the
+tree builder takes it as a sink and a change needs no new clock wire. It is
+not a scan flop, and no chain passes through it. The gates and ties are
+kept from the repairs, the flop is not, since a kept flop stops the tree
+builder.
+
+The pitch sets the reach. A set stands at the centre of its bin's logic, so
+that any logic cell is at most about one and a half pitches, 36 um, from a
+whole set, at the core's corners. A 36 um wire on M2 and M3 adds about 6 fF
+and 1.2 kOhm, which the spare ``BUFx2`` drives in about 24 ps more at SS
+(3.2 ps/fF in its SS table, and half the wire's RC). A change that takes
+such a wire therefore still meets the setup slack that each level keeps at
+sign-off. A finer pitch would not fit the partitions' utilization limits,
+which leave a few tens of um2 free. The own check utilization fails a level
+where a set is not whole, an input is not tied, an output is connected, or
+a logic cell is farther than 36 um from a whole set.
+
+The four bits of the ID register's metal revision each read one of two tie
+cells (``TIELOx1`` and ``TIEHIx1``) that stand side by side in the top. The
+layout puts each high tie beside its low tie, and the own check fails where
+they are apart or where a bit is driven by both or neither.

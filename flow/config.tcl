@@ -54,6 +54,30 @@ set dont_use     {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*
 set row_height   0.27
 set site_width   0.054
 
+# Spare set for metal-only changes: gates for a small logic fix (the kit has
+# no MUX2, so an AO22 with one inverter serves), a buffer and a delay cell
+# for timing, a flop for a new state bit, and a high tie. A low tie of its
+# own holds the inputs. One set stands in each bin of spare_pitch (um) that
+# holds logic, so a cell is at most about one pitch from a set.
+set spare_set {
+  INVx1_ASAP7_75t_R    2
+  NAND2x1_ASAP7_75t_R  1
+  NOR2x1_ASAP7_75t_R   1
+  AOI21x1_ASAP7_75t_R  1
+  OAI21x1_ASAP7_75t_R  1
+  AO22x1_ASAP7_75t_R   1
+  XOR2x1_ASAP7_75t_R   1
+  BUFx2_ASAP7_75t_R    1
+  HB1xp67_ASAP7_75t_R  1
+  DFFHQNx1_ASAP7_75t_R 1
+  TIEHIx1_ASAP7_75t_R  1
+}
+set spare_pitch  24.0
+set spare_clock  clk
+
+# Low ties of the ID's metal revision bits; each has a high tie beside it
+set revision_tie_pattern *g_metal_revision*.u_tie_low
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------

@@ -20,6 +20,10 @@ foreach group [[ord::get_db_block] getGroups] {
   }
 }
 
+# Spares and the metal revision ties go in ahead of the repairs, which leave
+# them as they are
+source flow/spare_cells.tcl
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------

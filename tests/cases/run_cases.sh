@@ -66,6 +66,11 @@ expect_fail spef_heavy env SIGNOFF_RUNS=merge_bank:$cases/spef_heavy PARASITICS=
 
 $LAYOUT tests/cases/utilization_crowded.tcl > "$cases/utilization_crowded.log" 2>&1
 expect_fail utilization_crowded env LEVEL=merge_bank DATABASE=$cases/utilization_crowded.odb $LAYOUT scripts/utilization.tcl
+for case in short output apart; do
+  CASE=$case $LAYOUT tests/cases/utilization_spares.tcl > "$cases/utilization_spares_$case.log" 2>&1
+  level=$([ $case = apart ] && echo iocb_top || echo merge_bank)
+  expect_fail utilization_spares_$case env LEVEL=$level DATABASE=$cases/utilization_spares_$case.odb $LAYOUT scripts/utilization.tcl
+done
 
 # ----------------------------------------------------------------------------
 # Latency
