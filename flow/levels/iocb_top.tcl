@@ -137,3 +137,11 @@ set hold_setup_margin  20
 # ----------------------------------------------------------------------------
 
 set route_adjustment   0.25
+
+# ----------------------------------------------------------------------------
+# Metal-only changes
+# ----------------------------------------------------------------------------
+
+# Tie cells of the ID's metal revision bits, * for the bit
+set revision_bit_low   {u_registers.g_metal_revision\[*\].u_bit.u_tie_low}
+set revision_bit_high  {u_registers.g_metal_revision\[*\].u_bit.u_tie_high}
