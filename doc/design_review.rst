@@ -260,15 +260,15 @@ the test or run that covers each.
 |      |          | about 0.3 ns before the register that  |                                        |                                    |
 |      |          | the port budget counts from.           |                                        |                                    |
 +------+----------+----------------------------------------+----------------------------------------+------------------------------------+
-| RR-7 | medium   | Flat timing with every partition's     | The own check times the flat design in | own check flat_timing;             |
-|      |          | parasitics read at the top differs     | the layout tool, whose timer joins the | runs/release_1_1.rst, section Flat |
-|      |          | between timers. OpenSTA keeps part of  | parts of such a net. The difference is | Timing                             |
-|      |          | a net that crosses a partition's edge: | listed, and the flat hold margin of    |                                    |
-|      |          | no wire on the bank output             | the final top stays the smallest       |                                    |
-|      |          | cm_region[3] against 12.8 fF, and      | figure of the release.                 |                                    |
-|      |          | about 21 fF against 35 fF on the       |                                        |                                    |
-|      |          | partitions' clock net. It reads flat   |                                        |                                    |
-|      |          | hold at FF as -7.3 ps (base) and -14.5 |                                        |                                    |
+| RR-7 | medium   | Flat timing with every partition's     | OpenSTA starts a net's network anew    | own check flat_timing, case        |
+|      |          | parasitics read at the top differs     | when the top's SPEF, read last, names  | spef_ports_lost;                   |
+|      |          | between timers. OpenSTA keeps part of  | it, and so drops the partitions'       | runs/flat_timers.rst               |
+|      |          | a net that crosses a partition's edge: | halves. The layout tool's timer holds  |                                    |
+|      |          | no wire on the bank output             | both halves in either order. Both      |                                    |
+|      |          | cm_region[3] against 12.8 fF, and      | scripts now read the top's SPEF first, |                                    |
+|      |          | about 21 fF against 35 fF on the       | where OpenSTA agrees within 0.8 ps on  |                                    |
+|      |          | partitions' clock net. It reads flat   | the base, and the own check fails on a |                                    |
+|      |          | hold at FF as -7.3 ps (base) and -14.5 | driver with part of its parasitics.    |                                    |
 |      |          | ps (final), where the own check reads  |                                        |                                    |
 |      |          | +8.405 and +4.443 ps.                  |                                        |                                    |
 +------+----------+----------------------------------------+----------------------------------------+------------------------------------+

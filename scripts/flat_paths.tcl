@@ -53,12 +53,13 @@ foreach level $levels {
 foreach lib [concat [cell_libs $corner] $macro_libs] { read_liberty $lib }
 dict for {level files} $sources { read_verilog [lindex $files 0] }
 link_design $top
+
+# The top's parasitics first, so that OpenSTA joins the partitions' halves
+# of each boundary net to them instead of starting that net anew
+read_spef [lindex [dict get $sources $top] 1]
 dict for {level files} $sources {
   set spef [lindex $files 1]
-  if {$level eq $top} {
-    read_spef $spef
-    continue
-  }
+  if {$level eq $top} continue
   foreach copy [get_cells -filter "ref_name == $level" *] {
     read_spef -path [get_full_name $copy] $spef
   }

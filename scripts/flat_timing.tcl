@@ -58,17 +58,18 @@ if {![file exists $sdc]} { fail "constraints $sdc are missing" }
 # Design
 # ----------------------------------------------------------------------------
 
-# Each partition's parasitics go on every copy of it
+# The top's parasitics go first and each partition's on every copy of it.
+# OpenSTA starts a net's network anew where a later file names it again, so
+# with the top read last it keeps only the top's half of each net that
+# crosses a partition's edge (runs/flat_timers.rst).
 proc read_design {} {
   foreach lib [concat [cell_libs $::corner] $::macro_libs] { read_liberty $lib }
   dict for {level files} $::sources { read_verilog [lindex $files 0] }
   link_design $::top
+  read_spef [lindex [dict get $::sources $::top] 1]
   dict for {level files} $::sources {
     set spef [lindex $files 1]
-    if {$level eq $::top} {
-      read_spef $spef
-      continue
-    }
+    if {$level eq $::top} continue
     set copies [get_cells -quiet -filter "ref_name == $level" *]
     if {![llength $copies]} { error "no instance of $level in $::top" }
     foreach copy $copies { read_spef -path [get_full_name $copy] $spef }
@@ -100,12 +101,16 @@ set hold_wns  [figure {report_worst_slack -min}]
 set hold_tns  [figure {report_tns -min}]
 
 with_output_to_variable annotation { report_parasitic_annotation }
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   fail "cannot read the parasitic annotation"
 }
 
-# A few drivers of unused outputs carry no parasitics; more means a lost SPEF
+# A few drivers of unused outputs carry no parasitics; more means a lost
+# SPEF. A driver whose net lost part of its network (a half of a net that
+# crosses a partition's edge) fails at once.
 if {$unannotated > 100} { fail "$unannotated drivers without parasitics" }
+if {$partial > 0} { fail "$partial drivers with part of their parasitics" }
 
 set figures "setup WNS [format %.1f $setup_wns] ps TNS [format %.1f $setup_tns] ps, hold WNS [format %.3f $hold_wns] ps TNS [format %.3f $hold_tns] ps, $unannotated drivers without parasitics ([llength $levels] levels, parasitics from [join [lsort -unique [lmap {name files} $sources { expr {[string match build/signoff/* [lindex $files 1]] ? "sign-off" : "own extraction"} }]] { and }])"
 if {$setup_wns < 0 || $hold_wns < 0} {

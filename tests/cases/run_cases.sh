@@ -60,6 +60,19 @@ fi
 awk -f tests/cases/spef_heavy.awk "$OWN/parasitics/merge_bank.spef" > "$cases/spef_heavy/merge_bank.spef"
 expect_fail spef_heavy env SIGNOFF_RUNS=merge_bank:$cases/spef_heavy PARASITICS=$cases/spef_heavy LEVEL=merge_bank MODE=func CORNER=SS $LAYOUT scripts/flat_timing.tcl
 
+# The flat top with the bank's port nets left out of its SPEF
+mkdir -p "$cases/spef_ports_lost"
+for level in ingress iocb_top; do
+  database=build/$level/$([ $level = iocb_top ] && echo 10_eco || echo 9_fill).odb
+  if [ ! -f "$OWN/parasitics/$level.spef" ] || [ $database -nt "$OWN/parasitics/$level.spef" ]; then
+    DATABASE=$database SPEF=$OWN/parasitics/$level.spef $LAYOUT scripts/extract.tcl > "$cases/spef_ports_lost/extract_$level.log" 2>&1
+  fi
+  cp "$OWN/parasitics/$level.spef" "$cases/spef_ports_lost/"
+done
+awk -f tests/cases/spef_ports_lost.awk "$OWN/parasitics/merge_bank.spef" > "$cases/spef_ports_lost/merge_bank.spef"
+expect_fail spef_ports_lost env SIGNOFF_RUNS="merge_bank:$cases/none ingress:$cases/none iocb_top:$cases/none" \
+  PARASITICS=$cases/spef_ports_lost LEVEL=iocb_top MODE=func CORNER=SS $LAYOUT scripts/flat_timing.tcl
+
 # ----------------------------------------------------------------------------
 # Utilization and SLVT share
 # ----------------------------------------------------------------------------
