@@ -164,8 +164,8 @@ PICTURE_SIZE            := 1600 800
 PICTURE_LAYERS_iocb_top := 40 50 60 70
 PICTURE_SIZE_iocb_top   := 700 1400
 
-$(BUILD)/%.png: $$(@D)/final.gds flow/picture.py
-	klayout -zz -rd gds_file=$< -rd layer_props=$(PLATFORM)/KLayout/asap7.lyp \
+$(BUILD)/%.png: $$(@D)/final.gds $$(@D)/final.def flow/picture.py
+	klayout -zz -rd gds_file=$< -rd def_file=$(@D)/final.def -rd layer_props=$(PLATFORM)/KLayout/asap7.lyp \
 	  -rd layers="$(or $(PICTURE_LAYERS_$(*F)),$(PICTURE_LAYERS))" \
 	  -rd width=$(word 1,$(or $(PICTURE_SIZE_$(*F)),$(PICTURE_SIZE))) \
 	  -rd height=$(word 2,$(or $(PICTURE_SIZE_$(*F)),$(PICTURE_SIZE))) \

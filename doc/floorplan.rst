@@ -258,9 +258,13 @@ Every level carries spare cells, so that a fix found on silicon can be made
 by a change of metal and vias alone. They are placed in sets, one set in
 each bin of 24 by 24 um of the core that holds logic cells or macro pins, at
 the centre of that logic, after global placement and ahead of the repairs.
-At the top this puts them in the port slices, the channels and the margins,
-since the partitions hold no logic of the top. Each set holds the cells
-listed in the following table.
+A centre that falls on a macro or a partition moves to the bin's logic cell
+nearest it. At the top this puts the sets in the port slices, the channels
+and the margins, since the partitions hold no logic of the top. A set that
+legalization splits by more than 10 um, as in a full channel, is placed
+again whole beside its flop. The sets and the revision ties are then fixed
+in place for the later stages. Each set holds the cells listed in the
+following table.
 
 =========================  =====  ===========================================
 Cell                       Count  Use

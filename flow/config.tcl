@@ -73,6 +73,7 @@ set spare_set {
   TIEHIx1_ASAP7_75t_R  1
 }
 set spare_pitch  24.0
+set spare_spread 10.0
 set spare_clock  clk
 
 # Low ties of the ID's metal revision bits; each has a high tie beside it

@@ -61,8 +61,47 @@ if {[info exists reset_port_buffers]} {
 # ----------------------------------------------------------------------------
 
 detailed_placement
+
+# A set that legalization split, as in a crowded channel, goes whole beside
+# its flop, the largest cell, and is legalized again
+set sets {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^(spare_[0-9]+)_[0-9]+$} [$inst getName] -> set_name]} { dict lappend sets $set_name $inst }
+}
+set split 0
+dict for {set_name members} $sets {
+  set xs {}
+  set ys {}
+  foreach inst $members {
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+    if {[string match DFF* [[$inst getMaster] getName]]} { set flop $inst }
+  }
+  set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$spread <= $spare_spread * [[ord::get_db_block] getDbUnitsPerMicron]} continue
+  lassign [$flop getLocation] x y
+  foreach inst $members {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set x [expr {$x + [[$inst getMaster] getWidth]}]
+  }
+  incr split
+}
+if {$split} {
+  puts "detail_place: $split split spare sets placed again"
+  detailed_placement
+}
 optimize_mirroring
 check_placement -verbose
+
+# Spares and revision ties keep these places through the later repairs,
+# which would else drift a set apart or a tie from its partner
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]] || [$inst getName] in $revision_ties} {
+    $inst setPlacementStatus FIRM
+  }
+}
 
 estimate_parasitics -placement
 report_stage 6_detail_place

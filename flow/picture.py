@@ -3,6 +3,8 @@
 # PNG picture of a level's GDS
 # ============================================================================
 
+import re
+
 import pya
 
 view = pya.LayoutView()
@@ -29,6 +31,31 @@ while not item.at_end():
         props.dither_pattern = 1
     view.set_layer_properties(item, props)
     item.next()
+
+# Spare sets as white boxes over the metal, each round its cells' origins
+# in the DEF
+spares = {}
+with open(def_file) as handle:
+    text = handle.read()
+units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+for name, x, y in re.findall(r"^\s*-\s+(spare_\d+)_\d+\s.*?\(\s*(-?\d+)\s+(-?\d+)\s*\)", text, re.M):
+    spares.setdefault(name, []).append((int(x), int(y)))
+layout = view.cellview(0).layout()
+top = layout.top_cell()
+marker = layout.layer(pya.LayerInfo(255, 0))
+for points in spares.values():
+    xs = [point[0] for point in points]
+    ys = [point[1] for point in points]
+    box = pya.DBox(min(xs) / units - 1.0, min(ys) / units - 1.0, max(xs) / units + 2.0, max(ys) / units + 1.3)
+    top.shapes(marker).insert(box)
+props = pya.LayerPropertiesNode()
+props.source = "255/0@1"
+props.fill_color = 0xffffff
+props.frame_color = 0xffffff
+props.dither_pattern = 0
+props.visible = True
+view.insert_layer(view.end_layers(), props)
+print("picture: %d spare sets marked" % len(spares))
 
 view.save_image(png_file, int(width), int(height))
 print("picture: wrote " + png_file)

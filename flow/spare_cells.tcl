@@ -36,12 +36,15 @@ if {[llength $revision_ties]} {
 # One set in each bin of spare_pitch that holds logic, at the centre of the
 # bin's logic cells and macro pins. Taps, fill and the macros themselves are
 # not logic. The pins count because hold buffers gather there later, in
-# bins that hold no logic at placement.
+# bins that hold no logic at placement. A centre that falls on a macro or a
+# partition moves to the bin's logic cell nearest it, since legalization
+# would else scatter the set round the block.
 set columns [expr {int(ceil(double([$core dx]) / $dbu / $spare_pitch))}]
 set rows    [expr {int(ceil(double([$core dy]) / $dbu / $spare_pitch))}]
 set bin_x   [expr {double([$core dx]) / $columns}]
 set bin_y   [expr {double([$core dy]) / $rows}]
 set logic {}
+set cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[string match TAPCELL* [$master getName]] || [$master isFiller]} continue
@@ -62,7 +65,12 @@ foreach inst [$block getInsts] {
     set column [expr {min($columns - 1, max(0, int(($x - [$core xMin]) / $bin_x)))}]
     set row    [expr {min($rows - 1, max(0, int(($y - [$core yMin]) / $bin_y)))}]
     dict lappend logic "$column,$row" $point
+    if {![$master isBlock]} { dict lappend cells "$column,$row" $point }
   }
+}
+set blocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend blocks [$inst getBBox] }
 }
 set targets {}
 dict for {bin points} $logic {
@@ -72,7 +80,24 @@ dict for {bin points} $logic {
     incr sum_x [lindex $point 0]
     incr sum_y [lindex $point 1]
   }
-  dict set targets $bin [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+  set x [expr {$sum_x / [llength $points]}]
+  set y [expr {$sum_y / [llength $points]}]
+  foreach box $blocks {
+    if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax] && [dict exists $cells $bin]} {
+      set nearest ""
+      foreach point [dict get $cells $bin] {
+        set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+        if {$nearest eq "" || $distance < $nearest} {
+          set nearest $distance
+          lassign $point snap_x snap_y
+        }
+      }
+      set x $snap_x
+      set y $snap_y
+      break
+    }
+  }
+  dict set targets $bin [list $x $y]
 }
 
 # Inputs go to the set's own low tie and outputs stay open. The flop is
