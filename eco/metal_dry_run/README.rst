@@ -54,30 +54,33 @@ Spare mapping
 =============
 
 No tool derives the gates of a functional change, so the change list maps
-it by hand onto two spare sets, with the nets of the routed base top. Set 0
-stands in the south margin beside the register decode, and set 7 in the
-west margin beside ``ack_rdata[3]``. The mapping is given in the following
-table.
+it by hand onto spare sets, with the nets of the routed base top. The top's
+register logic lies in the margins: the bridge idle gate in the north
+margin, the register decode and ``DRAIN`` in the south-west corner, and
+``ack_rdata[3]`` half way up the west margin. The new flop is taken from
+set 54, beside the idle gate, whose output comes late in the cycle. The
+static ``DRAIN``, the flop's output and the decoded read travel instead,
+each through the spare buffers of sets about 100 um apart, so that no spare
+drives more than about 140 um of wire. The mapping is given in the
+following table.
 
-======================  ===============  ========================================
-Function                Spare            Inputs
-======================  ===============  ========================================
-``~(DRAIN & IDLE)``     ``spare_0_3``    ``DRAIN``, ``BRIDGE_IDLE``
-                        NAND2
-next ``DRAINED``        ``spare_0_1``    the NAND2
-                        INV
-``DRAINED`` register    ``spare_0_11``   the inverter, clock ``clk`` as placed
-                        DFFHQN
-~(local and word 3)     ``spare_0_6``    local access (twice), ``STATUS`` decode
-                        OAI21
-bit 3 of the read       ``spare_0_4``    the OAI21, the flop's QN
-                        NOR2
-constant 1              ``spare_7_12``
-                        TIEHI
-next ``ack_rdata[3]``   ``spare_7_7``    old next value and the NOR2, each
-                        AO22             with the constant 1 (an OR)
-metal revision bit 0    revision ties    the bit's loads move to its high tie
-======================  ===============  ========================================
+=======================  ==================  ======================================
+Function                 Spare               Inputs
+=======================  ==================  ======================================
+``DRAIN``, buffered      BUF of sets 0, 4,   ``DRAIN`` in the south-west corner,
+                         9 and 14            north along the west margin
+``~(DRAIN & IDLE)``      NAND2 of set 54     buffered ``DRAIN``, bridge idle
+next ``DRAINED``         INV of set 54       the NAND2
+``DRAINED`` register     DFFHQN of set 54    the inverter, clock ``clk`` as placed
+``~DRAINED``, buffered   BUF of sets 54, 12  the flop's QN
+~(local and word 3)      OAI21 of set 0      local access (twice), word 3 decode
+the same, buffered       BUF of set 3        the OAI21
+bit 3 of the read        NOR2 of set 7       both buffered signals
+constant 1               TIEHI of set 7
+next ``ack_rdata[3]``    AO22 of set 7       old next value and the NOR2, each
+                                             with the constant 1 (an OR)
+metal revision bit 0     revision ties       the bit's loads move to its high tie
+=======================  ==================  ======================================
 
 The bench case fails without the change: the changed bench on the base RTL
 reads ``ID`` as 0x10CB_0100 and ``STATUS`` as 0x7 where it expects
