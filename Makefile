@@ -156,6 +156,9 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/gds.py
 	  -rd cell_gds="$(GDS_CELLS) $(if $(filter iocb_top,$*),$(PARTITIONS:%=$(BUILD)/%/final.gds))" \
 	  -r flow/gds.py > $(BUILD)/$*/gds.log 2>&1 || { tail -20 $(BUILD)/$*/gds.log; exit 1; }
 
+# The top's GDS takes in the partitions' GDS, so it is made again after theirs
+$(BUILD)/iocb_top/final.gds: $(PARTITIONS:%=$(BUILD)/%/final.gds)
+
 # Layout picture of a level, from its GDS
 $(foreach l,$(LEVELS),$(eval picture-$(l): $(BUILD)/$(l)/$(l).png))
 
