@@ -106,13 +106,38 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
   fail "cannot read the parasitic annotation"
 }
 
-# A few drivers of unused outputs carry no parasitics; more means a lost
-# SPEF. A driver whose net lost part of its network (a half of a net that
-# crosses a partition's edge) fails at once.
-if {$unannotated > 100} { fail "$unannotated drivers without parasitics" }
-if {$partial > 0} { fail "$partial drivers with part of their parasitics" }
+# Outputs that drive nothing, such as the spare cells', carry no
+# parasitics. Any driver with a load and without parasitics, or with part
+# of them (a half of a net that crosses a partition's edge), fails. A name
+# that cannot be found counts as loaded.
+proc loaded {name} {
+  set object [get_pins -quiet $name]
+  if {$object eq ""} { set object [get_ports -quiet $name] }
+  if {$object eq ""} { return 1 }
+  set net [get_nets -quiet -of_objects $object]
+  if {$net eq ""} { return 0 }
+  return [expr {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0}]
+}
+with_output_to_variable listed { report_parasitic_annotation -report_unannotated }
+set unloaded 0
+set loaded_drivers {}
+foreach line [split $listed "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [regexp {^Found \d+} $name]} continue
+  if {[loaded $name]} {
+    lappend loaded_drivers $name
+  } else {
+    incr unloaded
+  }
+}
+if {$unloaded + [llength $loaded_drivers] != $unannotated + $partial} {
+  fail "read [expr {$unloaded + [llength $loaded_drivers]}] of [expr {$unannotated + $partial}] drivers without parasitics"
+}
+if {[llength $loaded_drivers]} {
+  fail "[llength $loaded_drivers] loaded drivers without all their parasitics, such as [lrange $loaded_drivers 0 4]"
+}
 
-set figures "setup WNS [format %.1f $setup_wns] ps TNS [format %.1f $setup_tns] ps, hold WNS [format %.3f $hold_wns] ps TNS [format %.3f $hold_tns] ps, $unannotated drivers without parasitics ([llength $levels] levels, parasitics from [join [lsort -unique [lmap {name files} $sources { expr {[string match build/signoff/* [lindex $files 1]] ? "sign-off" : "own extraction"} }]] { and }])"
+set figures "setup WNS [format %.1f $setup_wns] ps TNS [format %.1f $setup_tns] ps, hold WNS [format %.3f $hold_wns] ps TNS [format %.3f $hold_tns] ps, $unloaded unloaded drivers without parasitics ([llength $levels] levels, parasitics from [join [lsort -unique [lmap {name files} $sources { expr {[string match build/signoff/* [lindex $files 1]] ? "sign-off" : "own extraction"} }]] { and }])"
 if {$setup_wns < 0 || $hold_wns < 0} {
   report_checks -path_delay [expr {$setup_wns < 0 ? "max" : "min"}] -digits 3 -group_path_count 20 -endpoint_path_count 1
   fail $figures
