@@ -84,8 +84,11 @@ $(OWN_CHECKS) $(SIGNOFF_LEVELS:%=own-idle-power-%): THREADS = $(OWN_THREADS)
 own-checks: THREADS = $(OWN_THREADS)
 own-checks: $(OWN_CHECKS)
 	@echo "Own checks ($(REVISION)):"
-	@cat $(OWN_CHECKS:own-%=$(OWN)/results/%.txt) | sed 's/^/  /'
-	@! cat $(OWN_CHECKS:own-%=$(OWN)/results/%.txt) | grep -q ': FAIL'
+	@for file in $(OWN_CHECKS:own-%=$(OWN)/results/%.txt); do \
+	  [ -f $$file ] || { echo "own checks: $$file is missing"; exit 1; }; \
+	  sed 's/^/  /' $$file; \
+	done
+	@grep -q ': FAIL' $(OWN_CHECKS:own-%=$(OWN)/results/%.txt); [ $$? -eq 1 ]
 
 # Scan shift through every chain, on the latest netlist of each level
 $(SIGNOFF_LEVELS:%=own-scan-%): own-scan-%:

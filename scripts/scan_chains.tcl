@@ -168,7 +168,7 @@ proc trace {module bit chain} {
           incr flops
           incr inversions
           set next SI
-        } elseif {[regexp {^INV} $master]} {
+        } elseif {[regexp {^(INV|CKINVDC)} $master]} {
           incr inversions
           set next A
         } elseif {[regexp {^(BUF|HB)} $master]} {
