@@ -280,19 +280,29 @@ Release 1.2 makes both revisions ready for a metal-only change. The cases are
 listed in the following table with the test or run that covers each. The ID
 register is the only change to the RTL in this release.
 
-+------+----------+----------------------------------------+----------------------------------------+------------------------------------+
-| ID   | Severity | Failing case                           | Fix or reason for none                 | Test or run                        |
-+======+==========+========================================+========================================+====================================+
-| RR-8 | medium   | Both revisions read 0x10CB_0100 from   | ID holds the part number, a major      | check_identity in every bench run, |
-|      |          | ID, and no field of it can be set by a | revision (1 base, 2 final) and a       | both revisions; own check          |
-|      |          | metal change, so software cannot tell  | four-bit metal revision. Each metal    | utilization (ties of each bit side |
-|      |          | an engineering sample from a           | revision bit reads one of two tie      | by side, one driving it)           |
-|      |          | production part or a metal respin from | cells that stand side by side and are  |                                    |
-|      |          | its first cut.                         | kept through synthesis and layout.     |                                    |
-+------+----------+----------------------------------------+----------------------------------------+------------------------------------+
-| RR-9 | medium   | No level has a spare cell, so a fix    | Every level has spare sets (gates,     | own check utilization (sets whole, |
-|      |          | found on engineering samples would     | buffer, delay cell, flop, ties) on a   | tied, within reach); the ECO dry   |
-|      |          | need a full mask set.                  | pitch of 24 um where its logic is, and | run's sign-off run                 |
-|      |          |                                        | a scripted metal-only ECO stage builds |                                    |
-|      |          |                                        | a change from them.                    |                                    |
-+------+----------+----------------------------------------+----------------------------------------+------------------------------------+
++-------+----------+----------------------------------------+----------------------------------------+------------------------------------+
+| ID    | Severity | Failing case                           | Fix or reason for none                 | Test or run                        |
++=======+==========+========================================+========================================+====================================+
+| RR-8  | medium   | Both revisions read 0x10CB_0100 from   | ID holds the part number, a major      | check_identity in every bench run, |
+|       |          | ID, and no field of it can be set by a | revision (1 base, 2 final) and a       | both revisions; own check          |
+|       |          | metal change, so software cannot tell  | four-bit metal revision. Each metal    | utilization (ties of each bit side |
+|       |          | an engineering sample from a           | revision bit reads one of two tie      | by side, one driving it)           |
+|       |          | production part or a metal respin from | cells that stand side by side and are  |                                    |
+|       |          | its first cut.                         | kept through synthesis and layout.     |                                    |
++-------+----------+----------------------------------------+----------------------------------------+------------------------------------+
+| RR-9  | medium   | No level has a spare cell, so a fix    | Every level has spare sets (gates,     | own check utilization (sets whole, |
+|       |          | found on engineering samples would     | buffer, delay cell, flop, ties) on a   | tied, within reach); the ECO dry   |
+|       |          | need a full mask set.                  | pitch of 24 um where its logic is, and | run's sign-off run                 |
+|       |          |                                        | a scripted metal-only ECO stage builds |                                    |
+|       |          |                                        | a change from them.                    |                                    |
++-------+----------+----------------------------------------+----------------------------------------+------------------------------------+
+| RR-10 | medium   | With the spares, the base top's flat   | Open. The own check passes in the      | own check flat_timing;             |
+|       |          | hold at FF is +0.231 ps in the layout  | layout tool. A hold margin at the base | scripts/flat_paths.tcl in OpenSTA; |
+|       |          | tool and -0.1 ps in OpenSTA, from      | top's inputs or a routed ECO buffer    | runs/flat_timers.rst               |
+|       |          | snp0_acready to                        | ahead of that register is to restore a |                                    |
+|       |          | u_north.u_snp0_ac_slice.valid_q. The   | margin of some ps in both timers       |                                    |
+|       |          | flat budget of the input counts from a | before release 1.2.                    |                                    |
+|       |          | bank register clocked 52 ps before the |                                        |                                    |
+|       |          | capturing register, as the partitions' |                                        |                                    |
+|       |          | trunk now holds one delay buffer.      |                                        |                                    |
++-------+----------+----------------------------------------+----------------------------------------+------------------------------------+

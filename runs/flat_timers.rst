@@ -134,3 +134,30 @@ with the bank's port nets taken out of its SPEF (70 such drivers, case
 ``spef_ports_lost``). Review case RR-7 is closed on this evidence. The
 cell delay difference that remains on the final top is a property of the
 two timers, not of the layout.
+
+The new layouts
+===============
+
+The layouts of release 1.2's spare cells (run r12-layout) were timed flat
+in both timers, both now reading the top's SPEF first, on the sign-off
+parasitics of run r12-signoff: the layout tool by the own check
+``flat_timing`` (run r12-own) and OpenSTA 3.1.0 by
+``scripts/flat_paths.tcl`` on one thread (run r12-flat). The worst slacks
+in functional mode are given in the following table, in ps.
+
+==================  ============  =========
+Figure              Layout tool   OpenSTA
+==================  ============  =========
+base, setup SS      +73.1         +73.1
+base, hold FF       +0.231        -0.1
+final, setup SS     +32.0         +35.4
+final, hold FF      +7.404        +7.4
+==================  ============  =========
+
+Both timers give the base top's worst hold at FF on the same path, from
+the input ``snp0_acready`` to ``u_north.u_snp0_ac_slice.valid_q``. The
+input's budget counts from a bank register clocked at 253.3 ps, while the
+capturing register is clocked at 305.5 ps, since the partitions' trunk now
+holds one delay buffer where it held three at release 1.1. OpenSTA reads
+that path 0.3 ps shorter in cell delay, and so 0.1 ps short. This is listed
+open as review case RR-10; the own check, in the layout tool, passes.
