@@ -81,14 +81,13 @@ set of extraction rules, so maximum and minimum RC are the same file.
 3. Results on the current design
 --------------------------------
 
-The checks were run by the release run of release 1.1, ``make signoff
-RELEASE=1`` at commit ``fe1d16e``, on the layouts that it built, with the
-parasitics of its sign-off runs (``release_1_1.rst``). The layouts are those
-of release 1.0. The figures that the changed testbench moved since release
-1.0 are the latency lines, the unit rules' counts and the IR drop sum, which
-the sign-off command computes at the bench's workload power. Neither top carries an ECO buffer. The flat timing
-check reads its slacks to 0.001 ps. The results of the base revision are
-listed below.
+The checks were run by ``make own-checks`` for each revision (run r12-own)
+on the layouts with spare cells of run r12-layout (commit ``29e5c6d``),
+with the parasitics of the sign-off runs r12-signoff. This is not a release
+run; release 1.1's results are in ``release_1_1.rst``. The flat timing check
+now reads the top's SPEF first and counts only drivers with a load, and the
+scan check traces clock inverters (``flat_timers.rst``). The results of the
+base revision are listed below.
 
 =======================  ======  ================================================================
 Check                    Result  Figure
@@ -98,20 +97,27 @@ scan, ``ingress``        PASS    4 chains of 1275 to 1276 flops, 1532 cycles eac
 scan, ``iocb_top``       PASS    24 chains of 91 to 1737 flops, 1993 cycles each (``10_eco.v``)
 reset from X             PASS    0 unknown control samples
 unit rules               PASS    11 tests, 485 idle intervals and 57,070 RAM writes judged, every gate closed from the first idle cycle
-flat timing, func SS     PASS    setup +66.4 ps, hold +26.034 ps
-flat timing, func FF     PASS    setup +290.4 ps, hold +8.405 ps
-flat timing, shift SS    PASS    setup +759.8 ps, hold +26.034 ps
-flat timing, shift FF    PASS    setup +1012.2 ps, hold +8.405 ps
-utilization, bank        PASS    53.22 %, SLVT 0.0 % of 24623 cells
-utilization, ingress     PASS    49.47 %, SLVT 0.0 % of 23463 cells
-utilization, top         PASS    widest margin 12.00 um (east of ``u_bank0``), SLVT 0.0 % of 27002 cells
+flat timing, func SS     PASS    setup +73.1 ps, hold +20.721 ps
+flat timing, func FF     PASS    setup +300.0 ps, hold +0.231 ps
+flat timing, shift SS    PASS    setup +773.4 ps, hold +20.721 ps
+flat timing, shift FF    PASS    setup +1018.9 ps, hold +0.231 ps
+utilization, bank        PASS    53.08 %, SLVT 0.0 % of 24472 cells, 18 whole spare sets, reach 34.9 um
+utilization, ingress     PASS    49.42 %, SLVT 0.0 % of 23172 cells, 18 whole spare sets, reach 28.7 um
+utilization, top         PASS    widest margin 12.00 um, SLVT 0.0 % of 30098 cells, 83 whole spare sets, reach 22.4 um, revision ties side by side, metal revision 0
 latency                  PASS    worst 4 cycles over 517 lines of 2 runs
-idle power               PASS    0.880 mW against 21.700 mW, 4.1 %
-IR drop sum              PASS    VDD 1.29 % (top 0.91 + partition 0.39), VSS 1.21 % (top 0.82 + partition 0.38)
+idle power               PASS    1.480 mW against 22.500 mW, 6.6 %
+IR drop sum              PASS    VDD 1.30 % (top 0.92 + partition 0.39), VSS 1.21 % (top 0.83 + partition 0.38)
 =======================  ======  ================================================================
 
-Total negative slack was 0 in every flat timing row. The results of the
-final revision are listed below.
+The spare flops, 173 in the base revision's flat design, are clocked in
+every cycle, which raised the idle power from 0.880 mW (4.1 %) at release
+1.1. The flat hold at FF of +0.231 ps, on the input ``snp0_acready``, is
+open as review case RR-10. The results of the final revision are listed
+below. Its first run failed the scan check on a clock inverter that the
+final top's repair had put into chain 21, which the script did not yet
+trace, and the summary passed in spite of that failure, because ``cat``
+could take SIGPIPE in the pipe that looked for failures. Both were mended
+and the scan check of the final top was run again.
 
 =======================  ======  ================================================================
 Check                    Result  Figure
@@ -120,22 +126,18 @@ scan, ``ingress``        PASS    4 chains of 1389 to 1390 flops, 1646 cycles eac
 scan, ``iocb_top``       PASS    24 chains of 91 to 1737 flops, 1993 cycles each (``10_eco.v``)
 reset from X             PASS    0 unknown control samples
 unit rules               PASS    12 tests, 581 idle intervals and 61,980 RAM writes judged, every gate closed from the first idle cycle, the meter gate while its buckets are full
-flat timing, func SS     PASS    setup +36.4 ps, hold +26.129 ps
-flat timing, func FF     PASS    setup +293.4 ps, hold +4.443 ps
-flat timing, shift SS    PASS    setup +757.3 ps, hold +26.129 ps
-flat timing, shift FF    PASS    setup +1011.0 ps, hold +4.443 ps
-utilization, ingress     PASS    55.50 % against 58 %, SLVT 0.0 % of 26260 cells
-utilization, top         PASS    widest margin 12.00 um, SLVT 0.0 % of 29771 cells
+flat timing, func SS     PASS    setup +32.0 ps, hold +28.233 ps
+flat timing, func FF     PASS    setup +284.2 ps, hold +7.404 ps
+flat timing, shift SS    PASS    setup +796.6 ps, hold +28.233 ps
+flat timing, shift FF    PASS    setup +1017.8 ps, hold +7.404 ps
+utilization, ingress     PASS    55.64 % against 58 %, SLVT 0.0 % of 26349 cells, 18 whole spare sets, reach 27.5 um
+utilization, top         PASS    widest margin 12.00 um, SLVT 0.0 % of 27311 cells, 89 whole spare sets, reach 22.7 um, metal revision 0
 latency                  PASS    worst 4 cycles over 517 lines of 2 runs
-idle power               PASS    0.980 mW against 22.500 mW, 4.4 %
-IR drop sum              PASS    VDD 1.29 % (top 0.91 + partition 0.39), VSS 1.21 % (top 0.83 + partition 0.38)
+idle power               PASS    1.550 mW against 22.800 mW, 6.8 %
+IR drop sum              PASS    VDD 1.30 % (top 0.92 + partition 0.39), VSS 1.21 % (top 0.83 + partition 0.38)
 =======================  ======  ================================================================
 
-Total negative slack was 0 in every flat timing row. The final top's flat
-hold at FF, +4.443 ps at a register fed from ``snp0_cdvalid``, is the
-smallest hold margin of the design (``hold_correlation.rst``, section 5).
-Before this pass it was +1.755 ps, reached after three rounds of the routed
-hold ECO.
+Total negative slack was 0 in every flat timing row.
 
 4. Bad inputs
 -------------
