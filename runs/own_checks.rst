@@ -147,7 +147,13 @@ from the RTL by the files in ``tests/cases``. ``make own-cases`` ran every
 case again at commit ``f300b62``, on the layouts of the first release run,
 and each failed as it must (868 s). It ran them once more at commit
 ``21dfb33``, with the testbench of release 1.1 and the bank layout of release
-1.0, and each failed as it must again (about 680 s). The cases and the lines that the
+1.0, and each failed as it must again (about 680 s). At commit ``9b58f74``,
+on the layouts with spare cells, every case failed as it must (run
+r12-cases, 33 minutes on a shared machine), but the case with a revision
+tie moved apart was read from a layout left by an earlier run: the fixed
+tie refused the move, and the script went on. The cases now remove their
+bad layout first and count as missed if it is not made again; that case
+was made again and failed as it must. The cases and the lines that the
 scripts printed are listed below. The three regulator cases edit a copy of
 the final revision's meters, and the unit rules check fails on them because
 the testbench's regulator run fails.
@@ -167,7 +173,15 @@ the testbench's regulator run fails.
    * - ``spef_heavy.awk``, every capacitance eight times over
      - ``flat_timing merge_bank func SS: FAIL setup WNS -1661.3 ps TNS -2393291.5 ps, hold WNS -42.3 ps TNS -459.2 ps``
    * - ``utilization_crowded.tcl``, 9,000 SLVT buffers added to the bank
-     - ``utilization merge_bank: FAIL utilization 60.8 % (limit 54 %, base), SLVT 26.8 % of 33627 cells (limit 25 %)``
+     - ``utilization merge_bank: FAIL utilization 60.62 % (limit 54 %, base), SLVT 26.9 % of 33472 cells (limit 25 %)``
+   * - ``utilization_spares.tcl``, the NOR2 of the bank's spare set 3 removed
+     - ``utilization merge_bank: FAIL ... spares 17 sets of 18 ...``, set 3 not whole
+   * - ``utilization_spares.tcl``, a spare output driving another spare's input
+     - ``utilization merge_bank: FAIL ... spares 16 sets of 18 ...``, ``output spare_3_4/Y is connected``, ``input spare_4_4/A not on spare_4_low``
+   * - ``utilization_spares.tcl``, a metal revision high tie moved 20 um away
+     - ``utilization iocb_top: FAIL ... over: ties of u_registers.g_metal_revision\[2\].u_bit.u_tie_low apart``
+   * - ``spef_ports_lost.awk``, the bank's port nets taken out of its SPEF
+     - ``flat_timing iocb_top func SS: FAIL 2 loaded drivers without all their parasitics, such as u_core_reset_sync.u_mode/Y clk_partitions_buffer/Y``
    * - ``latency_six_cycles.sed``, the latency run's log with 6 cycles
      - ``latency iocb_top: FAIL worst 6 cycles over 182 lines of 1 runs (limit 5)``
    * - ``latency_no_figure.sed``, the latency run's log without its figure

@@ -77,10 +77,14 @@ expect_fail spef_ports_lost env SIGNOFF_RUNS="merge_bank:$cases/none ingress:$ca
 # Utilization and SLVT share
 # ----------------------------------------------------------------------------
 
-$LAYOUT tests/cases/utilization_crowded.tcl > "$cases/utilization_crowded.log" 2>&1
+rm -f "$cases/utilization_crowded.odb"
+$LAYOUT tests/cases/utilization_crowded.tcl > "$cases/utilization_crowded.log" 2>&1 \
+  || { echo "case utilization_crowded: MISSED, its bad layout was not made"; missed=1; }
 expect_fail utilization_crowded env LEVEL=merge_bank DATABASE=$cases/utilization_crowded.odb $LAYOUT scripts/utilization.tcl
 for case in short output apart; do
-  CASE=$case $LAYOUT tests/cases/utilization_spares.tcl > "$cases/utilization_spares_$case.log" 2>&1
+  rm -f "$cases/utilization_spares_$case.odb"
+  CASE=$case $LAYOUT tests/cases/utilization_spares.tcl > "$cases/utilization_spares_$case.log" 2>&1 \
+    || { echo "case utilization_spares_$case: MISSED, its bad layout was not made"; missed=1; continue; }
   level=$([ $case = apart ] && echo iocb_top || echo merge_bank)
   expect_fail utilization_spares_$case env LEVEL=$level DATABASE=$cases/utilization_spares_$case.odb $LAYOUT scripts/utilization.tcl
 done

@@ -28,6 +28,7 @@ switch -- $case {
   apart {
     set high [$block findInst {u_registers.g_metal_revision\[2\].u_bit.u_tie_high}]
     lassign [$high getLocation] x y
+    $high setPlacementStatus PLACED
     $high setLocation $x [expr {$y + 20000}]
   }
 }
