@@ -661,9 +661,82 @@ in the last column.
      - 0
      - -
      - release_1_1.rst
+   * - r12-signoff
+     - merge_bank
+     - routed, whole sign-off run
+     - +93.7
+     - 0
+     - +8.8
+     - -
+     - 0
+     - 4,017 placed
+     - metal_eco_readiness.rst
+   * - r12-signoff
+     - ingress
+     - routed, whole sign-off run
+     - +51.8
+     - 0
+     - +9.5
+     - -
+     - 0
+     - 3,586 placed
+     - metal_eco_readiness.rst
+   * - r12-signoff
+     - ingress, final
+     - routed, whole sign-off run
+     - +24.8
+     - 0
+     - +10.4
+     - -
+     - 0
+     - 4,041 placed
+     - metal_eco_readiness.rst
+   * - r12-signoff
+     - iocb_top
+     - routed, sign-off run without routing and DRC
+     - +46.3
+     - 0
+     - +7.5
+     - -
+     - -
+     - 4,126 placed
+     - metal_eco_readiness.rst
+   * - r12-signoff
+     - iocb_top, final
+     - routed, sign-off run without routing and DRC
+     - +41.5
+     - 0
+     - +7.4
+     - -
+     - -
+     - 3,940 placed
+     - metal_eco_readiness.rst
+   * - r12-dry
+     - iocb_top, metal ECO
+     - routed ECO, whole sign-off run
+     - +46.2
+     - 0
+     - +7.5
+     - -
+     - 0
+     - -
+     - metal_eco_dry_run.rst
 
 2. Latest runs
 --------------
+
+Runs r12-layout and r12-signoff are the layouts of every level of both
+revisions with the spare cells and the ID register's metal revision, made
+from the RTL at commit ``29e5c6d``, and the sign-off command's runs on them
+(``metal_eco_readiness.rst``). The partitions' runs are whole and gave
+SIGNOFF PASS. The tops' runs left out the routing check and DRC, whose
+record figures come from runs of the routing check alone, and the bench's
+coverage and mutants, which CI runs. Run r12-dry is the metal-only ECO dry
+run on the base top and its whole sign-off run
+(``metal_eco_dry_run.rst``): every check passed but power, IR drop and the
+levels check, which found no report of the base ingress while that run was
+made again, and passed when run again alone (r12-dry-power). Both come before release 1.2, which is not
+yet declared.
 
 Run release-1.1 is ``make signoff RELEASE=1`` at commit ``fe1d16e``, in a
 clean clone with the locked limits beside it: SIGNOFF PASS at every level

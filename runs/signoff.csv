@@ -19,18 +19,18 @@ ingress-base,bench_sustained_beats_per_cycle,1
 ingress-base,bench_sustained_downstream_beats_per_cycle,1
 ingress-base,bench_sustained_end_ns,2305
 ingress-base,bench_sustained_start_ns,1345
-ingress-base,cell_area_um2,3590.16
+ingress-base,cell_area_um2,3586.39
 ingress-base,core_area_um2,7307.61
 ingress-base,die_area_um2,7575.07
 ingress-base,excepted_endpoints,0
 ingress-base,exceptions,4
-ingress-base,hold_slack_ns,0.009028
+ingress-base,hold_slack_ns,0.009504
 ingress-base,period_ns,1.25
-ingress-base,power_mw,4.78116
-ingress-base,setup_slack_ns,0.054748
+ingress-base,power_mw,4.78024
+ingress-base,setup_slack_ns,0.051752
 ingress-base,synth_cells,19284
 ingress-base,timed_endpoints,21242
-ingress-base,wire_length_um,102663
+ingress-base,wire_length_um,101085
 ingress-final,bench_cycles,2590
 ingress-final,bench_dirty_streams_cycles_per_line,11.66
 ingress-final,bench_downstream_lines,352
@@ -75,14 +75,14 @@ ingress-final,bench_sustained_beats_per_cycle,1
 ingress-final,bench_sustained_downstream_beats_per_cycle,1
 ingress-final,bench_sustained_end_ns,2305
 ingress-final,bench_sustained_start_ns,1345
-ingress-final,cell_area_um2,4030.93
+ingress-final,cell_area_um2,4040.82
 ingress-final,core_area_um2,7307.61
 ingress-final,die_area_um2,7575.07
 ingress-final,excepted_endpoints,0
 ingress-final,exceptions,4
-ingress-final,hold_slack_ns,0.010621
+ingress-final,hold_slack_ns,0.010374
 ingress-final,period_ns,1.25
-ingress-final,power_mw,5.11884
+ingress-final,power_mw,5.04375
 ingress-final,regulator_group0_green_rate_error,0
 ingress-final,regulator_group0_yellow_rate_error,0.0133
 ingress-final,regulator_group1_green_rate_error,-0.0133
@@ -91,10 +91,10 @@ ingress-final,regulator_group2_green_rate_error,-0.0267
 ingress-final,regulator_group2_yellow_rate_error,0.0267
 ingress-final,regulator_group3_green_rate_error,-0.0067
 ingress-final,regulator_group3_yellow_rate_error,0.0067
-ingress-final,setup_slack_ns,0.031201
+ingress-final,setup_slack_ns,0.024802
 ingress-final,synth_cells,21876
 ingress-final,timed_endpoints,23137
-ingress-final,wire_length_um,123586
+ingress-final,wire_length_um,123589
 iocb_top-base,bench_cycles,2590
 iocb_top-base,bench_dirty_streams_cycles_per_line,11.66
 iocb_top-base,bench_downstream_lines,352
@@ -115,19 +115,51 @@ iocb_top-base,bench_sustained_beats_per_cycle,1
 iocb_top-base,bench_sustained_downstream_beats_per_cycle,1
 iocb_top-base,bench_sustained_end_ns,2305
 iocb_top-base,bench_sustained_start_ns,1345
-iocb_top-base,cell_area_um2,3887.79
+iocb_top-base,cell_area_um2,4125.69
 iocb_top-base,core_area_um2,56143.7
 iocb_top-base,die_area_um2,57070.6
 iocb_top-base,excepted_endpoints,384
 iocb_top-base,exceptions,12
-iocb_top-base,hold_slack_ns,0.008407
+iocb_top-base,hold_slack_ns,0.007465
 iocb_top-base,max_delays_ns,1.25
 iocb_top-base,period_ns,1.25
-iocb_top-base,power_mw,40.2664
-iocb_top-base,setup_slack_ns,0.044852
-iocb_top-base,synth_cells,13634
+iocb_top-base,power_mw,40.8418
+iocb_top-base,setup_slack_ns,0.046256
+iocb_top-base,synth_cells,13969
 iocb_top-base,timed_endpoints,26374
 iocb_top-base,wire_length_um,339344
+iocb_top-dry_run,bench_cycles,2590
+iocb_top-dry_run,bench_dirty_streams_cycles_per_line,11.66
+iocb_top-dry_run,bench_downstream_lines,352
+iocb_top-dry_run,bench_idle_end_ns,2950
+iocb_top-dry_run,bench_idle_start_ns,950
+iocb_top-dry_run,bench_register_write_cycles,56
+iocb_top-dry_run,bench_reset_cut_writes_landed_after_reset,0
+iocb_top-dry_run,bench_reset_cut_writes_refused,23
+iocb_top-dry_run,bench_small_write_cycles_per_write,4
+iocb_top-dry_run,bench_snoop_to_aw_cd_before_cr_lines,39
+iocb_top-dry_run,bench_snoop_to_aw_dirty_lines,37
+iocb_top-dry_run,bench_snoop_to_aw_lines,305
+iocb_top-dry_run,bench_snoop_to_aw_max_cycles,4
+iocb_top-dry_run,bench_snoop_to_aw_pairs,24
+iocb_top-dry_run,bench_snoop_to_aw_queued_lines,0
+iocb_top-dry_run,bench_snoop_to_aw_stalled_lines,74
+iocb_top-dry_run,bench_sustained_beats_per_cycle,1
+iocb_top-dry_run,bench_sustained_downstream_beats_per_cycle,1
+iocb_top-dry_run,bench_sustained_end_ns,2305
+iocb_top-dry_run,bench_sustained_start_ns,1345
+iocb_top-dry_run,cell_area_um2,4125.69
+iocb_top-dry_run,core_area_um2,56143.7
+iocb_top-dry_run,die_area_um2,57070.6
+iocb_top-dry_run,excepted_endpoints,384
+iocb_top-dry_run,exceptions,12
+iocb_top-dry_run,hold_slack_ns,0.007465
+iocb_top-dry_run,max_delays_ns,1.25
+iocb_top-dry_run,period_ns,1.25
+iocb_top-dry_run,setup_slack_ns,0.046194
+iocb_top-dry_run,synth_cells,13566
+iocb_top-dry_run,timed_endpoints,26376
+iocb_top-dry_run,wire_length_um,351828
 iocb_top-final,bench_cycles,2590
 iocb_top-final,bench_dirty_streams_cycles_per_line,11.66
 iocb_top-final,bench_downstream_lines,352
@@ -172,15 +204,15 @@ iocb_top-final,bench_sustained_beats_per_cycle,1
 iocb_top-final,bench_sustained_downstream_beats_per_cycle,1
 iocb_top-final,bench_sustained_end_ns,2305
 iocb_top-final,bench_sustained_start_ns,1345
-iocb_top-final,cell_area_um2,4120.83
+iocb_top-final,cell_area_um2,3940.06
 iocb_top-final,core_area_um2,56143.7
 iocb_top-final,die_area_um2,57070.6
 iocb_top-final,excepted_endpoints,384
 iocb_top-final,exceptions,12
-iocb_top-final,hold_slack_ns,0.008138
+iocb_top-final,hold_slack_ns,0.00743
 iocb_top-final,max_delays_ns,1.25
 iocb_top-final,period_ns,1.25
-iocb_top-final,power_mw,40.7509
+iocb_top-final,power_mw,40.9995
 iocb_top-final,regulator_group0_green_rate_error,0
 iocb_top-final,regulator_group0_yellow_rate_error,0.0133
 iocb_top-final,regulator_group1_green_rate_error,-0.0133
@@ -189,8 +221,8 @@ iocb_top-final,regulator_group2_green_rate_error,-0.0267
 iocb_top-final,regulator_group2_yellow_rate_error,0.0267
 iocb_top-final,regulator_group3_green_rate_error,-0.0067
 iocb_top-final,regulator_group3_yellow_rate_error,0.0067
-iocb_top-final,setup_slack_ns,0.022842
-iocb_top-final,synth_cells,13643
+iocb_top-final,setup_slack_ns,0.041518
+iocb_top-final,synth_cells,13669
 iocb_top-final,timed_endpoints,26416
 iocb_top-final,wire_length_um,353642
 merge_bank,bench_cycles,2590
@@ -213,15 +245,15 @@ merge_bank,bench_sustained_beats_per_cycle,1
 merge_bank,bench_sustained_downstream_beats_per_cycle,1
 merge_bank,bench_sustained_end_ns,2305
 merge_bank,bench_sustained_start_ns,1345
-merge_bank,cell_area_um2,4029.66
+merge_bank,cell_area_um2,4017.48
 merge_bank,core_area_um2,8706.94
 merge_bank,die_area_um2,8995.39
 merge_bank,excepted_endpoints,0
 merge_bank,exceptions,4
-merge_bank,hold_slack_ns,0.008943
+merge_bank,hold_slack_ns,0.008804
 merge_bank,period_ns,1.25
-merge_bank,power_mw,8.00668
-merge_bank,setup_slack_ns,0.051154
+merge_bank,power_mw,8.04943
+merge_bank,setup_slack_ns,0.09373
 merge_bank,synth_cells,18978
 merge_bank,timed_endpoints,24585
-merge_bank,wire_length_um,144900
+merge_bank,wire_length_um,143534
