@@ -127,7 +127,7 @@ iocb_top-base,power_mw,40.8418
 iocb_top-base,setup_slack_ns,0.046256
 iocb_top-base,synth_cells,13969
 iocb_top-base,timed_endpoints,26374
-iocb_top-base,wire_length_um,339344
+iocb_top-base,wire_length_um,350937
 iocb_top-dry_run,bench_cycles,2590
 iocb_top-dry_run,bench_dirty_streams_cycles_per_line,11.66
 iocb_top-dry_run,bench_downstream_lines,352
@@ -224,7 +224,7 @@ iocb_top-final,regulator_group3_yellow_rate_error,0.0067
 iocb_top-final,setup_slack_ns,0.041518
 iocb_top-final,synth_cells,13669
 iocb_top-final,timed_endpoints,26416
-iocb_top-final,wire_length_um,353642
+iocb_top-final,wire_length_um,349466
 merge_bank,bench_cycles,2590
 merge_bank,bench_dirty_streams_cycles_per_line,11.66
 merge_bank,bench_downstream_lines,352
