@@ -729,9 +729,9 @@ Runs r12-layout and r12-signoff are the layouts of every level of both
 revisions with the spare cells and the ID register's metal revision, made
 from the RTL at commit ``29e5c6d``, and the sign-off command's runs on them
 (``metal_eco_readiness.rst``). The partitions' runs are whole and gave
-SIGNOFF PASS. The tops' runs left out the routing check and DRC, whose
-record figures come from runs of the routing check alone, and the bench's
-coverage and mutants, which CI runs. Run r12-dry is the metal-only ECO dry
+SIGNOFF PASS. The tops' runs left out the routing check and DRC, and the
+bench's coverage and mutants, which CI runs. Run r12-routing is the routing
+check of each top alone, with its figures recorded: both passed. Run r12-dry is the metal-only ECO dry
 run on the base top and its whole sign-off run
 (``metal_eco_dry_run.rst``): every check passed but power, IR drop and the
 levels check, which found no report of the base ingress while that run was
