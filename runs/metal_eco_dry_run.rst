@@ -23,9 +23,9 @@ engineering samples, where a fix found by the first users would be made as
 a metal respin, and because it keeps the larger setup margin. The change is
 not released, and the released layouts keep metal revision 0.
 
-The change list (``eco/metal_dry_run/changes.txt``) uses the spares of six
+The change list (``eco/metal_dry_run/changes.txt``) uses the spares of eight
 sets and the revision ties of bit 0: a spare flop, a NAND2, an OAI21, a
-NOR2, an AO22 with a spare high tie as an OR, one inverter and six spare
+NOR2, an AO22 with a spare high tie as an OR, one inverter and seven spare
 buffers. The buffers carry ``DRAIN``, the flop's output and the decoded
 read between the top's margins, where its register logic lies, so that no
 spare drives more than about 140 um of wire. A first mapping with one
