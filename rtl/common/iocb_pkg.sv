@@ -28,7 +28,7 @@ package iocb_pkg;
 
   // Credits
   localparam int WBUF_DEPTH     = 4;
-  localparam int COMMIT_CREDITS = 2;
+  localparam int COMMIT_CREDITS = 3;
 
   // Snoop opcodes
   localparam logic [3:0] AC_CLEAN_INVALID = 4'b1001;

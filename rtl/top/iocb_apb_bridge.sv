@@ -94,13 +94,14 @@ module iocb_apb_bridge (
   // Held request
   // --------------------------------------------------------------------------
 
-  // Address, data and strobes stay still while the request is up, so the
-  // register file takes them as qualified data.
+  // Address, data and strobes load only at a launch and stay still until the
+  // next one, also through a reset of this side, so the register file takes
+  // them as qualified data.
   iocb_clock_gate u_hold_gate (
     .clk        (pclk),
     .enable     (launch),
     .test_mode  (test_mode),
-    .force_open (force_open),
+    .force_open (1'b0),
     .gated_clk  (hold_clk)
   );
 

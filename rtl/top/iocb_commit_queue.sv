@@ -1,10 +1,13 @@
 // ============================================================================
 // iocb_commit_queue.sv
-// Two-entry commit request queue of one bank
+// Commit request queue of one bank, one place for each of the bank's credits
 // ============================================================================
 
-module iocb_commit_queue #(
-  parameter int WIDTH = 50
+module iocb_commit_queue
+  import iocb_pkg::*;
+#(
+  parameter int WIDTH = 50,
+  parameter int DEPTH = COMMIT_CREDITS
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -19,14 +22,13 @@ module iocb_commit_queue #(
   output logic             empty
 );
 
-  logic [1:0]       count;
-  logic [WIDTH-1:0] entry0;
-  logic [WIDTH-1:0] entry1;
-  logic             load0;
-  logic             load1;
-  logic             shift;
-  logic             entry0_clk;
-  logic             entry1_clk;
+  localparam int COUNT_W = $clog2(DEPTH + 1);
+
+  logic [COUNT_W-1:0] count;
+  logic [WIDTH-1:0]   entry [DEPTH];
+  logic [DEPTH-1:0]   load;
+  logic [DEPTH-1:0]   shift;
+  logic [DEPTH-1:0]   entry_clk;
 
   // --------------------------------------------------------------------------
   // Head with bypass
@@ -34,20 +36,21 @@ module iocb_commit_queue #(
 
   // An empty queue offers the push of this cycle, so that a request can be
   // granted in the cycle it arrives.
-  assign empty      = (count == 2'd0);
+  assign empty      = (count == '0);
   assign head_valid = ~empty | push_valid;
-  assign head_data  = empty ? push_data : entry0;
+  assign head_data  = empty ? push_data : entry[0];
 
   // --------------------------------------------------------------------------
   // Occupancy and credit
   // --------------------------------------------------------------------------
 
+  // The bank pushes only against a credit, so the queue never overflows.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count  <= 2'd0;
+      count  <= '0;
       credit <= 1'b0;
     end else begin
-      count  <= count + 2'(push_valid) - 2'(pop);
+      count  <= count + COUNT_W'(push_valid) - COUNT_W'(pop);
       credit <= pop;
     end
   end
@@ -56,32 +59,37 @@ module iocb_commit_queue #(
   // Entries
   // --------------------------------------------------------------------------
 
-  assign shift = pop & (count == 2'd2);
-  assign load0 = (push_valid & ~pop & (count == 2'd0)) | (push_valid & pop & (count == 2'd1)) | shift;
-  assign load1 = push_valid & (((count == 2'd1) & ~pop) | shift);
+  // Entry 0 is the head. A pop moves every held entry one place down, and a
+  // push goes to the first place that is free after the pop; a push into an
+  // empty queue that is popped at once is not stored.
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    if (index < DEPTH - 1) begin : g_shift
+      assign shift[index] = pop & (count > COUNT_W'(index + 1));
+    end else begin : g_last
+      assign shift[index] = 1'b0;
+    end
 
-  iocb_clock_gate u_entry0_gate (
-    .clk        (clk),
-    .enable     (load0),
-    .test_mode  (test_mode),
-    .force_open (force_open),
-    .gated_clk  (entry0_clk)
-  );
+    assign load[index] = shift[index] |
+                         (push_valid & (pop ? (count == COUNT_W'(index + 1))
+                                            : (count == COUNT_W'(index))));
 
-  iocb_clock_gate u_entry1_gate (
-    .clk        (clk),
-    .enable     (load1),
-    .test_mode  (test_mode),
-    .force_open (force_open),
-    .gated_clk  (entry1_clk)
-  );
+    iocb_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (load[index]),
+      .test_mode  (test_mode),
+      .force_open (force_open),
+      .gated_clk  (entry_clk[index])
+    );
 
-  always_ff @(posedge entry0_clk) begin
-    entry0 <= shift ? entry1 : push_data;
-  end
-
-  always_ff @(posedge entry1_clk) begin
-    entry1 <= push_data;
+    if (index < DEPTH - 1) begin : g_shift_data
+      always_ff @(posedge entry_clk[index]) begin
+        entry[index] <= shift[index] ? entry[index + 1] : push_data;
+      end
+    end else begin : g_push_data
+      always_ff @(posedge entry_clk[index]) begin
+        entry[index] <= push_data;
+      end
+    end
   end
 
 endmodule

@@ -134,6 +134,9 @@ module iocb_registers
   // Access capture
   // --------------------------------------------------------------------------
 
+  // Registers are words, so address bits [1:0] are ignored; the ingress
+  // decodes its registers from a word address.
+
   iocb_clock_gate u_access_gate (
     .clk        (root_clk),
     .enable     (start),
@@ -144,7 +147,7 @@ module iocb_registers
 
   always_ff @(posedge access_clk) begin
     word      <= req_addr[11:2];
-    cfg_addr  <= req_addr[7:0];
+    cfg_addr  <= {req_addr[7:2], 2'b00};
     cfg_wdata <= req_wdata;
     cfg_wstrb <= req_wstrb;
     cfg_write <= req_write;
@@ -208,9 +211,18 @@ module iocb_registers
     .gated_clk  (result_clk)
   );
 
+  // The APB side may still take the result for a few cycles after a core
+  // reset begins, until it sees the acknowledge fall. The reset keeps the
+  // read data and sets the error, so such an access ends with an error or
+  // with the result from before the reset, never with the ingress's reset
+  // values.
   always_ff @(posedge result_clk) begin
-    ack_rdata <= local_busy ? local_rdata : cfg_rdata;
-    ack_err   <= local_busy ? local_err : cfg_err;
+    if (!rst_n) begin
+      ack_err   <= 1'b1;
+    end else begin
+      ack_rdata <= local_busy ? local_rdata : cfg_rdata;
+      ack_err   <= local_busy ? local_err : cfg_err;
+    end
   end
 
 endmodule
