@@ -195,6 +195,8 @@ for layer, box, net in drawn:
 # shapes there are obstructed as drawn (routed shapes, above).
 notch_length = 50
 notch_side = 35
+wire_half = 12
+sliver = 4
 
 
 def behind(box):
@@ -230,8 +232,13 @@ for pin, layer, pin_box, clear_box in pin_shapes:
     index = metals.index(layer)
     for neighbour in metals[max(index - 1, 0):index] + metals[index + 1:index + 2]:
         landing.setdefault(neighbour, pya.Region()).insert(pin_box.enlarged(clear, clear) & outline)
-# No pin's notch, nor a pin and its sides, lies under a neighbour's frame
+# No pin's notch, nor a pin and its sides, lies under a neighbour's frame.
+# Notches of pins four tracks apart left a frame 2 nm wide between them,
+# which the router takes at its layer's minimum width and marks against the
+# top's wire on the pin (86 markers at the bank edges): gaps narrower than a
+# wire are closed.
 for layer in frames:
+    notches[layer] = notches[layer].merged().sized(wire_half).sized(-wire_half)
     landing.setdefault(layer, pya.Region()).insert(frames[layer] - notches[layer])
 for layer in metals:
     if layer in landing and layer not in layers:
@@ -258,6 +265,8 @@ for layer in layers:
         before = region.area()
         region = (region + landing[layer]).merged()
         landed += region.area() - before
+    # Slivers of a few nm are cut-offs of the clearances, not metal
+    region = region.sized(-sliver).sized(sliver)
     lines.append("    LAYER %s ;" % layer)
     for box in region.decompose_trapezoids():
         box = box.bbox()
