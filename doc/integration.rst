@@ -46,6 +46,7 @@ Clock     Frequency  Shift    Relation
 ``pclk``  100 MHz    100 MHz  asynchronous to ``clk``
 ========  =========  =======  ======================================
 
+Both clocks run continuously, except that ``pclk`` may stop between APB accesses.
 The block generates and divides no clock. The clock latency from the ``clk`` pin
 to the partitions is given in the block's timing views. The block gates its own
 clocks, so the clocks can run through screen-on standby at low idle power.
@@ -98,7 +99,9 @@ resets the core and enables the snoop ports again in these steps:
 1. Write ``CTRL.DRAIN`` = 1. No AW is accepted after this write has ended.
 2. Poll ``STATUS.BRIDGE_IDLE`` until it reads 1. The I/O masters must send every
    W beat of the writes already accepted, and the clusters and the system cache
-   must answer every snoop and write.
+   must answer every snoop and write. A write held by a meter group whose rates
+   are both 0 waits until that group is disabled or one of its burst registers is
+   written.
 3. Hold ``rst_n`` low for at least 32 ``clk`` cycles and release it.
 4. Poll ``ID`` until it reads without ``apb_pslverr``.
 5. Write ``SNOOP_EN`` with a 1 for each cluster that is powered.
@@ -107,7 +110,8 @@ resets the core and enables the snoop ports again in these steps:
 Steps 4 to 6 are needed after every core reset, because the core reset returns
 ``SNOOP_EN`` to both ports enabled and ``DRAIN`` to 1. Without step 5, traffic
 that restarts would snoop a cluster that is powered down. An APB access while
-the core is in reset ends at once with ``apb_pslverr`` and has no effect.
+the core is in reset ends with ``apb_pslverr`` and has no effect (Interface,
+section *Resets and APB*).
 
 APB Reset
 ---------
@@ -137,7 +141,8 @@ A cluster is powered up by these steps:
 1. Power the cluster and keep its caches from allocating lines.
 2. Set its bit in ``SNOOP_EN``.
 3. Write ``CTRL.DRAIN`` = 1, poll ``STATUS.BRIDGE_IDLE`` until it reads 1, and
-   write ``CTRL.DRAIN`` = 0.
+   write ``CTRL.DRAIN`` = 0. A write held by a meter group whose rates are both 0
+   waits until that group is disabled or one of its burst registers is written.
 4. Let the cluster allocate lines.
 
 The drain in step 3 makes sure that no write whose snoop skipped the cluster is

@@ -241,8 +241,9 @@ Each legal write produces one downstream write of one whole line. Its AW fields
 are given in the table of pins above. ``m_awid`` is {addr[7:6], completion
 tracker}, and no two downstream writes that wait for their B share an ID, so at
 most 32 downstream writes are outstanding. The W beats of the downstream writes
-come in AW order, four per line with ``m_wlast`` on the fourth, and never before
-their own AW. The B responses may come back in any order.
+come in AW order, four per line with ``m_wlast`` on the fourth. A line's W beats
+may come before its AW is valid, by at most one line, while the AW of the line
+before it waits for ``m_awready``. The B responses may come back in any order.
 
 Registers
 =========
@@ -281,7 +282,7 @@ Register         Bits     Field
 ``CONFIG``       [7:0]    ``LINES_PER_BANK``, 24
 ``CONFIG``       [15:8]   ``NUM_BANKS``, 4
 ``CONFIG``       [23:16]  ``TRK_PER_BANK``, 8
-``OUTSTANDING``  [7:0]    AWs accepted whose B has not yet left, 0 to 128
+``OUTSTANDING``  [7:0]    writes accepted by the ingress whose B has not left it, 0 to 129
 ``ERRORS``       [15:0]   SLVERR and DECERR responses given, saturating at 0xFFFF
 ===============  =======  =======================================================
 
@@ -295,8 +296,9 @@ slice until its CR handshake, or until its last CD beat when the CR has
 DataTransfer set, with clean or dirty data. ``BRIDGE_IDLE`` is 1 when no
 accepted AW waits for its B, no W beat is owed, every port slice and every queue
 is empty, and both ``PORTn_IDLE`` bits are 1.
-``OUTSTANDING`` and ``ERRORS`` count at the ingress, up to two transfers ahead of
-the south pins. They equal the counts at the pins whenever ``BRIDGE_IDLE`` is 1.
+``OUTSTANDING`` and ``ERRORS`` count at the ingress. An AW is counted up to five
+AWs after its handshake at the south pins, and a B leaves ``OUTSTANDING`` and is
+counted in ``ERRORS`` up to two Bs before its handshake there. The counts equal the counts at the pins whenever ``BRIDGE_IDLE`` is 1.
 In the final revision the meters of ID group ``g`` (``s_awid[7:6]``) are the four
 registers at 0x140 + 16g, which hold its committed rate, committed burst, excess
 rate and excess burst in that order. Their field widths, units and reset values
@@ -317,7 +319,7 @@ write of ``ERRORS``                    count cleared, whatever data and strobes
 write of an RO register                no effect, ``apb_pslverr`` = 0
 read of an unmapped address            ``apb_prdata`` = 0, ``apb_pslverr`` = 1
 write of an unmapped address           no effect, ``apb_pslverr`` = 1
-any access while the core is in reset  ends in its first access cycle, ``apb_pslverr`` = 1, no effect
+any access while the core is in reset  ``apb_pslverr`` = 1, no effect, at the times of section *Resets and APB*
 =====================================  ============================================================
 
 Unmapped addresses are 0x014 to 0x0FC, 0x108 to 0x1FC apart from the meters of
@@ -325,6 +327,7 @@ the final revision, and 0x200 to 0xFFC. An access may have wait states while it
 crosses into the core domain. While the core is out of reset, every access ends
 within 16 ``pclk`` cycles of its setup phase. ``apb_prdata`` changes only in the
 cycle in which ``apb_pready`` is high, and holds its value between transfers.
+``presetn`` clears it to 0.
 
 Where Requests Meet
 ===================
@@ -397,8 +400,8 @@ Case                              Rule or outcome
 ================================  ============================================================
 core reset and core transfers     From at most 4 ``clk`` cycles after ``rst_n`` falls until the release, no core-side port accepts a transfer. Transfers in flight are lost, and the peers must be reset with ``rst_n`` or the bridge drained first.
 transfer just after ``rst_n``     An AW offered in the first cycle after the release waits with ``s_awready`` low until software clears ``DRAIN``. The other ports accept transfers from at most 4 ``clk`` cycles after the release.
-APB access during core reset      Ends in its first access cycle with ``apb_pslverr`` = 1 and no effect.
-core reset during an APB access   The access ends with ``apb_pslverr`` = 1 and may or may not have taken effect.
+APB access during core reset      An access that starts 4 ``pclk`` cycles or more after ``rst_n`` falls, and ends before its release, ends in its first access cycle with ``apb_pslverr`` = 1 and no effect.
+core reset during an APB access   The access ends with ``apb_pslverr`` = 1 and may or may not have taken effect, unless its ``apb_pready`` rises within 5 ``clk`` cycles after ``rst_n`` falls, when it may end normally, with read data from before the reset.
 APB access after ``rst_n``        An access that starts within 4 ``pclk`` cycles after the release may still end with ``apb_pslverr`` = 1 and no effect. Later accesses are served.
 ``presetn`` during an APB access  The access may or may not take effect. Core traffic and register contents are not affected.
 APB access after ``presetn``      An access that starts in the first ``pclk`` cycle after the release waits with ``apb_pready`` low until the APB side leaves reset, within 4 ``pclk`` cycles, and then completes normally.
@@ -418,27 +421,18 @@ conditions hold:
 
 - The line's last W beat was taken at ``s_w`` at least 12 cycles before cycle 0,
   and no dirty CD beat of a line in the same bank was taken on either port in
-  those 12 cycles.
+  cycles -12 to -1.
 - Every earlier legal write to the same line had its ``m_b`` handshake at least
   6 cycles before cycle 0.
 
-The bound grows by one cycle for each cycle from cycle 1 until the line's AW in
-which one of these holds:
+The bound grows by one cycle for each cycle from cycle 1 to the last cycle before
+the line's AW is first valid in which one of these holds:
 
 - ``m_awvalid`` is high for another line.
 - Four or more lines have had their ``m_aw`` handshake without their ``m_wlast``
   handshake.
 - Eight lines of the same bank are between their ``m_aw`` handshake and the third
   cycle after their ``m_b`` handshake.
-- Two other lines of the same bank had the first cycle of their AW (the first
-  cycle in which ``m_awvalid`` is high for the line) within the three cycles
-  before.
-
-The last condition follows from the two commit queue places of each bank. A
-place is taken when the bank selects a line, and the bank can select into it
-again in the second cycle after that line's AW is first valid. A third line of
-one bank that is ready together with two older ones therefore has its AW four
-cycles after the first of them.
 
 A line with both ports disabled has no cycle 0 and no latency bound.
 
@@ -451,7 +445,8 @@ conditions hold:
 - Every write is legal and line-sized (four beats of 16 bytes), with any strobes.
 - Consecutive writes go to consecutive lines, so each bank gets every fourth line.
 - Each CR follows its AC handshake by at most 366 cycles, ``crready`` is met at
-  once, and CD beats, if any, follow their CR at one beat per cycle.
+  once, and CD beats, if any, follow their CR at one beat per cycle, and the two
+  ports never offer dirty beats in the same cycle.
 - Each ``m_b`` follows its ``m_wlast`` handshake by at most 64 cycles.
 - ``m_awready``, ``m_wready``, ``s_bready`` and both ``acready`` are high.
 

@@ -177,7 +177,7 @@ port slices        two-entry full-throughput register slice on every channel, pl
 ``apb_bridge``     APB slave in the ``pclk`` domain, four-phase request and acknowledge into the core domain
 register file      core-domain registers, ``cfg_`` bus to the ingress, drain and idle status
 snoop data router  tag queue of 96 tags per port filled at AC issue, pairs CR with its tag, drops clean data, sends dirty beats to the banks on the ``sd_`` bus
-bank arbiter       two-entry commit queue per bank, round robin among the queue heads, AW issue, W job queue, ``rd_req`` to the banks, W buffer of nine beats, B routed by ``m_bid[4:3]``
+bank arbiter       three-entry commit queue per bank, round robin among the queue heads, AW issue, W job queue, ``rd_req`` to the banks, W buffer of nine beats, B routed by ``m_bid[4:3]``
 reset and clock    reset synchronizers for ``rst_n`` and ``presetn``, test-mode overrides
 =================  ============================================================
 
@@ -232,10 +232,10 @@ Cycle  Register                                        Level
 The bank arbiter reaches cycle 4 only because an empty commit queue offers the
 request it is being pushed with in the same cycle. A second line of the same bank
 whose last CR comes one cycle later leaves one cycle later, because the bank
-pushes commit requests against credits and does not wait for a grant. A third
-line of the bank waits for a credit, which the bank can use again two cycles
-after the first line's AW is valid, so its AW comes four cycles after the
-first line's. The bound
+pushes commit requests against credits and does not wait for a grant. The bank
+has three credits, one for each place of its commit queue, so a third line ready
+together with two older ones is pushed at once and its AW follows theirs. A
+credit is back in the bank two cycles after its line's AW is first valid. The bound
 holds when the line's W beats are in RAM by cycle 2, no older line of the same
 address waits, and the AW path is free. The Interface document, section
 "Latency", states these conditions as they are seen at the pins.
@@ -560,7 +560,7 @@ following table.
 =================  ============================================================
 Reset              Effect
 =================  ============================================================
-``rst_n`` alone    Resets the core domain, with every partition and register. The APB side keeps running and ends every access at once with ``apb_pslverr``. The peers on the ACE-Lite, AXI and snoop ports must be reset with it, since their channel state is part of the core reset.
+``rst_n`` alone    Resets the core domain, with every partition and register. The APB side keeps running and ends accesses with ``apb_pslverr`` as the Interface states in section *Resets and APB*. The peers on the ACE-Lite, AXI and snoop ports must be reset with it, since their channel state is part of the core reset.
 ``presetn`` alone  Resets the APB side only. Registers, which are in the core domain, keep their values, and core traffic continues. An access cut by the reset may or may not take effect.
 both               Power-on reset of the whole bridge.
 =================  ============================================================
@@ -702,7 +702,7 @@ Port                       Dir  Meaning
 ``sd_entry[ENTRY_W-1:0]``  in   entry of the beat
 ``sd_row[1:0]``            in   row of the beat
 ``sd_data[127:0]``         in   beat data
-``cm_credit``              in   one pulse per commit queue slot freed (the bank starts with 2)
+``cm_credit``              in   one pulse per commit queue slot freed (the bank starts with 3)
 ``rd_req``                 in   pulse, read the next committed line in commit order
 ``done_valid``             in   downstream B for a completion tracker
 ``done_trk[2:0]``          in   completion tracker
