@@ -179,9 +179,12 @@ if {$::sdc_mode eq "shift"} {
 # ----------------------------------------------------------------------------
 
 # The APB bridge and the register file exchange a four-phase request and
-# acknowledge through two-flop synchronizers, and the data beside them is
-# held until the far side answers. The paths keep a bound of one core
-# period, without clock latency, and no hold check.
+# acknowledge through two-flop synchronizers. The request data is held from
+# its launch until the next one, and the result data from the acknowledge
+# until the next access finishes, through a reset of either side; only the
+# result's error bit changes under a core reset, and either value is right
+# for the access it cuts. The paths keep a bound of one core period, without
+# clock latency, and no hold check.
 set_max_delay -ignore_clock_latency 1250 -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency 1250 -from [get_clocks clk] -to [get_clocks pclk]

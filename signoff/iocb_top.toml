@@ -106,8 +106,8 @@ reason = "snoops address whole lines, and CleanInvalid and MakeInvalid differ in
 
 [[allow]]
 what   = "unread_input"
-names  = ["apb_penable", "apb_pprot"]
-reason = "an access starts from its setup phase, and protection does not change register access"
+names  = ["apb_penable", "apb_pprot", "apb_paddr[0]", "apb_paddr[1]"]
+reason = "an access starts from its setup phase, protection does not change register access, and registers are words, so address bits [1:0] are ignored"
 
 # ----------------------------------------------------------------------------
 # Crossings between the APB and core clocks
@@ -126,9 +126,9 @@ reason = "the core reset, seen on the APB side through a two-flop synchronizer, 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_apb.req_addr", "u_apb.req_wdata", "u_apb.req_wstrb", "u_apb.req_write"]
-reason = "held stable from before the request rises until the acknowledge is seen, and read only after the synchronized request"
+reason = "loaded only at a launch, also through an APB reset, so held stable from before the request rises until the next launch, and read only after the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_registers.ack_rdata", "u_registers.ack_err"]
-reason = "held stable while the acknowledge is high, and read only after the synchronized acknowledge"
+reason = "loaded with the acknowledge and held until the next access finishes; a core reset keeps the data and sets the error bit, which the APB side may take old or new, both correct for an access that the reset cuts"
