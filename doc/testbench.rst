@@ -47,43 +47,52 @@ revision adds the run ``test=regulator`` for the bandwidth regulator, which
 takes 20,548 cycles. Every run gives the same trace and cycle count on the
 team's simulator and on the sign-off command's simulator, and so do
 ``random`` seed 2, ``refills`` seeds 1 and 3 and every run of the final
-revision (run record *Bench Trace on Both Simulators*). Test steps are taken
-on the falling edge of ``clk``, each random draw is a statement of its own and
-outside the arms of a conditional, and the edges of ``pclk`` lie 1 ps off those
-of ``clk``. The times are processor times in the sign-off command's simulator
-on the base revision in bench run *s8-bench-base2*, 7.2 s for all runs
-together.
+revision (run record *Bench Trace on Both Simulators*). The traces were
+compared before the cases of sections *Latency Run* and *Resets Run* and the
+``ERRORS`` and ``OUTSTANDING`` reads of ``errors`` were added. With them, only
+the cycle counts were compared, and every run has the same count on both
+simulators in both revisions. Test steps are taken on the falling edge of
+``clk``, each random draw is a statement of its own and outside the arms of a
+conditional, and the edges of ``pclk`` lie 1 ps off those of ``clk``. The
+times are processor times in the sign-off command's simulator on the base
+revision in bench run *b-base*, 9.9 s for all runs together (11.9 s for the
+twelve runs of the final revision in bench run *b-final*).
 
 ======================  ============================================================  =======  =======
 Run                     Function                                                      Cycles   Time
 ======================  ============================================================  =======  =======
-``test=sustained``      352 line writes at a snoop round trip of 366 cycles and a     2,590    0.16 s
+``test=sustained``      352 line writes at a snoop round trip of 366 cycles and a     2,590    0.21 s
                         system cache latency of 64 cycles, a quarter of the snoops
                         dirty, one W beat per cycle in the measured window
-``test=idle``           no traffic for 1,600 cycles after reset, then single lines    4,500    0.12 s
+``test=idle``           no traffic for 1,600 cycles after reset, then single lines    4,500    0.17 s
                         after long gaps that meet stopped root clocks
-``test=random``         random legal and illegal writes, random peer timing and       65,884   2.0 s
+``test=random``         random legal and illegal writes, random peer timing and       66,734   2.5 s
 ``+seed=1``             errors, narrow and WRAP bursts, same-line chains and age
                         order cases in bank 0
-``test=refills``        fills held inside the hold window on each port and on both,   68,989   2.2 s
+``test=refills``        fills held inside the hold window on each port and on both,   68,989   2.7 s
 ``+seed=2``             overlapping writes of one line, changed lines merged under
                         partial writes, then the traffic of ``random`` seed 2 with
                         refills on in both clusters
-``test=errors``         every illegal AW class, snoop and downstream errors in every  15,982   0.55 s
+``test=errors``         every illegal AW class, snoop and downstream errors in every  16,849   0.96 s
                         write tracker slot, entry reuse before the old B, every tag
-                        answered with one port late
-``test=dirty_streams``  dirty snoop data on every line, CD before and after CR        2,053    0.07 s
-``test=latency``        CR to downstream AW latency of clean and dirty lines, two     8,841    0.32 s
-                        lines of one bank on consecutive CRs, and a third line that
-                        waits for a commit queue place behind two older ones
-``test=port_disable``   cluster power-down and power-up sequences under traffic,      3,553    0.17 s
+                        answered with one port late, ``OUTSTANDING`` and
+                        ``ERRORS`` read at each byte address of their words and
+                        ``ERRORS`` cleared from each
+``test=dirty_streams``  dirty snoop data on every line, CD before and after CR        2,053    0.17 s
+``test=latency``        CR to downstream AW latency of clean and dirty lines, two     9,146    0.32 s
+                        lines of one bank on consecutive CRs, and a third line of
+                        one bank ready together with two older ones (section
+                        *Latency Run*)
+``test=port_disable``   cluster power-down and power-up sequences under traffic,      3,553    0.33 s
                         both ports disabled
-``test=resets``         core and APB resets during traffic, drain and reset           22,281   0.96 s
-                        sequences, accesses in the first cycles after reset
+``test=resets``         core and APB resets during traffic, drain and reset           34,486   1.8 s
+                        sequences, accesses in the first cycles after reset, a
+                        core reset at every phase of an APB access (section
+                        *Resets Run*)
 ``test=full_queues``    each snoop port's AC queue held full by a slow ``acready``,   8,207    0.31 s
                         each port's CR held until every line waits on it, the
                         downstream W channel stopped in long stretches
-``test=small_writes``   single and two-beat writes at one write every four cycles,    7,589    0.40 s
+``test=small_writes``   single and two-beat writes at one write every four cycles,    7,589    0.38 s
                         then narrow bursts from every start offset
 ======================  ============================================================  =======  =======
 
@@ -110,7 +119,8 @@ W buffer credits of a bank      4      ``random``, ``errors``, ``resets``, ``sma
 line free list of a bank        24     ``sustained``, ``errors``, ``small_writes``, ``full_queues``
                                        (bank 0 also ``random`` and ``dirty_streams``)
 snoop tag queue of a port       96     ``sustained``, ``errors``, ``small_writes``, ``full_queues``
-commit queue of a bank          2      ``errors``, ``port_disable``, ``small_writes``, ``full_queues``
+commit queue of a bank          3      ``errors``, ``small_writes``, ``full_queues`` (bank 0 also
+                                       ``port_disable``)
 arbiter W job queue             8      ``sustained``, ``errors``, ``port_disable``, ``small_writes``,
                                        ``full_queues``
 W buffer                        9      ``full_queues``
@@ -132,6 +142,11 @@ runs inside ``refills``. Of the queues listed for ``random``, only the east
 AW slice has no other run that fills it, and both ``random`` seed 1 and
 ``refills`` fill it (run record *Bench Refills*). The other queue levels of
 ``refills`` have not been measured.
+
+The levels of the commit queue were read from the RTL of both revisions with
+three places per bank. ``latency`` never leaves a request in it, because an
+empty queue passes a request on in the cycle in which it arrives, and the bank
+arbiter grants it there.
 
 The snoop order store of a port counts its store, its next stage and its head
 stage together. A line waits on a port at most once, so these hold at most
@@ -168,6 +183,82 @@ Phase  Function
 The number of lines is read from ``CONFIG``, so the run holds at any built
 value of ``LINES_PER_BANK``. Phases 3 and 4 start from pointers that earlier
 phases have left inside the order store, so both stores wrap while full.
+
+Latency Run
+===========
+
+The scoreboard judges every line that meets the conditions of the Interface
+document, section *Latency*, against the bound given there, in every run. It
+prints the figures in the following table, and ``scripts/latency.tcl`` holds
+the net figure of ``latency`` and ``sustained`` to 5 cycles and reports the
+gross figure beside it.
+
+====================================  ======================================================
+Figure                                Meaning
+====================================  ======================================================
+``snoop_to_aw_max_cycles``            worst latency less the cycles by which the bound grew
+                                      (net)
+``snoop_to_aw_gross_max_cycles``      worst latency before any cycle is excused (gross)
+``snoop_to_aw_lines``                 lines judged
+``snoop_to_aw_stalled_lines``         lines whose bound grew
+``snoop_to_aw_behind_two_lines``      lines whose AW was first valid within three cycles
+                                      after those of two other lines of the same bank
+====================================  ======================================================
+
+The run ``test=latency`` builds a third line that becomes ready together with
+two older lines of its bank. The first writes to lines X and Y go downstream,
+and the system cache holds their B. Second writes to X and Y are snooped and
+wait for those Bs. A write to Z, of the same bank, is snooped with the CRs of
+port 1 held, and 40 cycles later Z's CR and the two Bs are released, with
+``m_awready``, ``m_wready``, ``s_bready`` and ``acready`` high.
+
+Ten sets move the release of the Bs from two cycles before to two cycles after
+that of the CR, and the run fails unless at least one Z has its AW first valid
+right behind those of X and Y. One more set, without dirty data, places Z's CR
+handshake at the start of cycle 0 and ``m_bvalid`` for the Bs of X and Y in
+cycles 0 and 1. The run prints the first valid cycle of each AW and fails
+unless the bound judged Z and Z followed both older lines. With two commit
+queue places per bank, Z waited for a place and the set failed the bound. The
+first valid cycles of the set are given in the following table.
+
+=====  ==============================  ================================
+Line   AW first valid, two places      AW first valid, three places
+=====  ==============================  ================================
+X      cycle 4                         cycle 4
+Y      cycle 5                         cycle 5
+Z      cycle 8, bound 7                cycle 6, bound 7
+=====  ==============================  ================================
+
+Resets Run
+==========
+
+The run ``test=resets`` ends with a core reset across single APB accesses,
+which are a read of ``ID``, a read of ``SNOOP_EN`` written to 1 just before,
+and a write of 0 to ``CTRL``. For each access ``rst_n`` falls first in its setup
+phase and then 1.2 ns later in each pass, finer than one eighth of a ``pclk``
+cycle, until the access ends before ``rst_n`` falls. Each reset lasts 32
+``clk`` cycles, and the next access starts more than four ``pclk`` cycles after
+the release.
+
+A cut access must end with ``apb_pslverr`` = 1. It may end without the error
+only if ``apb_pready`` rose within ``APB_RESET_OKAY_CYCLES`` (5 ``clk``
+cycles) after ``rst_n`` fell, and then a read must return the value from before
+the reset (the bench's ``ID_VALUE`` for ``ID``, 1 for ``SNOOP_EN``). An access
+that ended before ``rst_n`` fell must end normally. The longest time from
+``rst_n`` falling to ``apb_pready`` rising among the accesses cut without an
+error is printed as ``FIGURE apb_reset_okay_max_clk_cycles``. The outcomes of
+each access are given in the following table.
+
+=================  ======  ===========  ==============  ======
+Access             Passes  ``pslverr``  No ``pslverr``  Cycles
+=================  ======  ===========  ==============  ======
+``ID`` read        35      31           3               3,001
+``SNOOP_EN`` read  43      39           3               5,922
+``CTRL`` write     35      30           4               3,001
+=================  ======  ===========  ==============  ======
+
+In the last pass of each access the access ended first. The worst time of an
+access cut without an error is 3.30 ``clk`` cycles in both revisions.
 
 Refills Run
 ===========

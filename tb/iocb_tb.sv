@@ -19,6 +19,12 @@ module iocb_tb;
   localparam int      RST_CYCLES  = 32;
   localparam int      PRST_CYCLES = 4;
 
+  // Core reset across an APB access, in steps finer than 1/8 pclk. The step
+  // is a whole number of 5 ps, so rst_n keeps the 1 ps offset of the pclk
+  // edge it is timed from and never falls on a clk edge.
+  localparam realtime RESET_STEP            = 1.2;
+  localparam real     APB_RESET_OKAY_CYCLES = 5.0;
+
   realtime clk_period = 1.25;
   logic    clk = 1'b0;
   logic    pclk = 1'b0;
@@ -286,6 +292,12 @@ module iocb_tb;
     end
   end
 
+  // Last rise of apb_pready, timed against a core reset
+  realtime pready_rise = 0.0;
+
+  always @(posedge apb_pready)
+    pready_rise = $realtime;
+
   iocb_tb_scoreboard u_scoreboard (
     .clk(clk), .rst_n(rst_n), .peer_rst_n(peer_rst_n), .port_enable_shadow(port_enable_shadow), .drain_shadow(drain_shadow),
     .s_awvalid(s_awvalid), .s_awready(s_awready), .s_aw(s_aw),
@@ -350,13 +362,15 @@ module iocb_tb;
 
   task automatic finish_run();
     $display("FIGURE cycles %0d", cycles);
-    if (u_scoreboard.latency_checked > 0)
+    if (u_scoreboard.latency_checked > 0) begin
       $display("FIGURE snoop_to_aw_max_cycles %0d", u_scoreboard.latency_worst);
+      $display("FIGURE snoop_to_aw_gross_max_cycles %0d", u_scoreboard.latency_gross_worst);
+    end
     $display("FIGURE snoop_to_aw_lines %0d", u_scoreboard.latency_checked);
     $display("FIGURE snoop_to_aw_dirty_lines %0d", u_scoreboard.latency_dirty);
     $display("FIGURE snoop_to_aw_cd_before_cr_lines %0d", u_scoreboard.latency_early_cd);
     $display("FIGURE snoop_to_aw_stalled_lines %0d", u_scoreboard.latency_stalled);
-    $display("FIGURE snoop_to_aw_queued_lines %0d", u_scoreboard.latency_queued);
+    $display("FIGURE snoop_to_aw_behind_two_lines %0d", u_scoreboard.latency_behind_two);
     $display("FIGURE downstream_lines %0d", u_scoreboard.downstream_lines);
     if (error_count == 0) begin
       $display("BENCH PASS");
@@ -1777,13 +1791,26 @@ module iocb_tb;
     for (int round = 0; round < 4; round++)
       snoop_answers_every_tag(round / 2, round % 2);
 
-    // ERRORS counts and clears
+    // ERRORS counts, reads alike at every byte address of its word, and
+    // clears from each of them. A fresh error response precedes each clear
+    // after the first.
     reg_expect(REG_ERRORS, 32'(u_scoreboard.error_responses));
     if (u_scoreboard.error_responses < ILLEGAL_CLASSES + 12)
       bench_error($sformatf("errors: only %0d error responses", u_scoreboard.error_responses));
-    reg_write(REG_ERRORS, 32'h0, 4'h1);
-    u_scoreboard.error_responses = 0;
-    reg_expect(REG_ERRORS, 32'h0);
+    for (int offset = 1; offset < 4; offset++)
+      reg_expect(REG_ERRORS + 12'(offset), 32'(u_scoreboard.error_responses));
+    for (int offset = 0; offset < 4; offset++) begin
+      if (offset > 0) begin
+        u_master.push(illegal_write(0, illegal_base + 40'h30_0000 + 40'(offset) * 64, 8'(offset)), STROBE_FULL, W_WITH_AW);
+        wait_quiet(2000);
+        reg_expect(REG_ERRORS, 32'(u_scoreboard.error_responses));
+      end
+      if (u_scoreboard.error_responses == 0)
+        bench_error($sformatf("testbench: ERRORS is 0 before its clear at %h", REG_ERRORS + 12'(offset)));
+      reg_write(REG_ERRORS + 12'(offset), 32'h0, 4'h1 << offset);
+      u_scoreboard.error_responses = 0;
+      reg_expect(REG_ERRORS, 32'h0);
+    end
 
     // Read-only registers, strobes and unmapped addresses
     reg_write(REG_ID, 32'h0);
@@ -1824,6 +1851,8 @@ module iocb_tb;
     reg_read(REG_OUTSTANDING, data);
     if (data < 1 || data > 6)
       bench_error($sformatf("OUTSTANDING reads %0d with six writes waiting for B", data));
+    for (int offset = 1; offset < 4; offset++)
+      reg_expect(REG_OUTSTANDING + 12'(offset), data);
     status_read(data);
     if (data[0])
       bench_error("STATUS.BRIDGE_IDLE reads 1 with six writes waiting for B");
@@ -2060,8 +2089,91 @@ module iocb_tb;
       bench_error($sformatf("dirty streams: %0d of %0d lines had dirty data", u_scoreboard.dirty_lines, 2 * lines));
   endtask
 
+  // Lines X and Y (x, x + 0x100) of one bank wait for the held m_b of their
+  // first writes, and line Z (x + 0x200) for its CR on port 1. The CR, the B
+  // of X and the B of Y are released after their own delays. The first
+  // cycles of m_bvalid for X and Y and of m_awvalid for each line come back
+  // counted from cycle 0, with the lines judged by the bound after the
+  // releases and how many of them followed two older lines of their bank.
+  task automatic third_line(input logic [39:0] line_x, input int flavour, input int cr_delay, input int x_delay,
+                            input int y_delay, output int b_cycles[2], output int aw_cycles[3], output int judged,
+                            output int behind_two);
+    logic [39:0] lines[3];
+    logic [33:0] b_line;
+    int          start;
+    int          snoops1;
+    int          cr_step;
+    int          b_steps[2];
+    int          aw_steps[3];
+    lines = '{line_x, line_x + 40'h100, line_x + 40'h200};
+    hold_line(lines[0]);
+    hold_line(lines[1]);
+    start = u_cache.writes;
+    push_line(lines[0], 1);
+    push_line(lines[1], 1);
+    wait_writes(start + 2, 400);
+    push_line(lines[0], flavour % 3);
+    push_line(lines[1], (flavour + 1) % 3);
+    wait_cycles(80);
+
+    snoops1 = u_cluster1.snoops;
+    u_cluster1.hold_cr = 1'b1;
+    push_line(lines[2], (flavour + 2) % 3);
+    while (u_cluster1.snoops < snoops1 + 1)
+      @(negedge clk);
+    wait_cycles(40);
+
+    // Releases and pins. A valid seen at a falling edge began at the rising
+    // edge before it, and a handshake seen there completes at the next one.
+    cr_step = -1;
+    b_steps = '{-1, -1};
+    aw_steps = '{-1, -1, -1};
+    judged = u_scoreboard.latency_checked;
+    behind_two = u_scoreboard.latency_behind_two;
+    fork
+      begin
+        wait_cycles(cr_delay);
+        u_cluster1.hold_cr = 1'b0;
+      end
+      begin
+        wait_cycles(x_delay);
+        release_line(lines[0]);
+      end
+      begin
+        wait_cycles(y_delay);
+        release_line(lines[1]);
+      end
+      for (int step = 0; step < 24; step++) begin
+        @(negedge clk);
+        if (crvalid[1] && crready[1])
+          cr_step = step;
+        if (m_bvalid) begin
+          b_line = u_scoreboard.line_of(u_scoreboard.ds_id_seq[m_bid]);
+          for (int line = 0; line < 2; line++)
+            if (b_line == lines[line][39:6] && b_steps[line] < 0)
+              b_steps[line] = step;
+        end
+        for (int line = 0; line < 3; line++)
+          if (m_awvalid && m_awaddr[39:6] == lines[line][39:6] && aw_steps[line] < 0)
+            aw_steps[line] = step;
+      end
+    join
+    judged = u_scoreboard.latency_checked - judged;
+    behind_two = u_scoreboard.latency_behind_two - behind_two;
+    for (int line = 0; line < 2; line++)
+      b_cycles[line] = b_steps[line] - cr_step - 1;
+    for (int line = 0; line < 3; line++)
+      aw_cycles[line] = aw_steps[line] - cr_step - 1;
+    wait_cycles(80);
+  endtask
+
   task automatic test_latency();
     logic [39:0] base;
+    int          b_cycles[2];
+    int          aw_cycles[3];
+    int          judged;
+    int          behind_two;
+    int          sweep_behind_two;
     watchdog_cycles = 12000;
     base = 40'h09_0000_0000;
     u_cluster0.round_trip = 30;
@@ -2113,47 +2225,32 @@ module iocb_tb;
     end
 
     // Two older lines of one bank become commit-ready by their m_b with the
-    // last CR of a younger third line, which then waits for a place in the
-    // bank's commit queue. The m_b release sweeps from two cycles before to
+    // last CR of a younger third line of the bank. The bank has a commit
+    // queue place for each of them, so the third line's AW follows the older
+    // two without a wait. The m_b release sweeps from two cycles before to
     // two cycles after the CR release.
+    sweep_behind_two = 0;
     for (int index = 0; index < 10; index++) begin
-      logic [39:0] line_a;
-      logic [39:0] line_b;
-      logic [39:0] line_x;
-      int          start;
-      int          snoops1;
-      line_a = base + 40'h8000 + 40'(index) * 1024 + 40'(index % 4) * 64;
-      line_b = line_a + 40'h100;
-      line_x = line_a + 40'h200;
-      hold_line(line_a);
-      hold_line(line_b);
-      start = u_cache.writes;
-      push_line(line_a, 1);
-      push_line(line_b, 1);
-      wait_writes(start + 2, 400);
-      push_line(line_a, index % 3);
-      push_line(line_b, (index + 1) % 3);
-      wait_cycles(80);
-
-      snoops1 = u_cluster1.snoops;
-      u_cluster1.hold_cr = 1'b1;
-      push_line(line_x, (index + 2) % 3);
-      while (u_cluster1.snoops < snoops1 + 1)
-        @(negedge clk);
-      wait_cycles(40);
-      fork
-        begin
-          wait_cycles(index % 5);
-          u_cluster1.hold_cr = 1'b0;
-        end
-        begin
-          wait_cycles(2);
-          release_line(line_a);
-          release_line(line_b);
-        end
-      join
-      wait_cycles(100);
+      third_line(base + 40'h8000 + 40'(index) * 1024 + 40'(index % 4) * 64, index, index % 5, 2, 2, b_cycles,
+                 aw_cycles, judged, behind_two);
+      sweep_behind_two += behind_two;
     end
+    $display("latency: %0d of 10 third lines had their AW right behind two older lines of their bank", sweep_behind_two);
+    if (sweep_behind_two == 0)
+      bench_error("latency: no third line had its AW right behind two older lines of its bank");
+
+    // Third line with the Bs of X and Y valid in cycles 0 and 1
+    u_cluster0.dirty_percent = 0;
+    u_cluster1.dirty_percent = 0;
+    third_line(base + 40'h7080, 0, 1, 2, 3, b_cycles, aw_cycles, judged, behind_two);
+    $display("latency: third line case in bank 2: B valid for X in cycle %0d and for Y in cycle %0d, AW first valid for X in cycle %0d, Y in %0d, Z in %0d",
+             b_cycles[0], b_cycles[1], aw_cycles[0], aw_cycles[1], aw_cycles[2]);
+    if (b_cycles[0] != 0 || b_cycles[1] != 1)
+      bench_error($sformatf("testbench: the third line case has the Bs of X and Y valid in cycles %0d and %0d, not 0 and 1",
+                            b_cycles[0], b_cycles[1]));
+    if (judged != 1 || behind_two != 1)
+      bench_error($sformatf("latency: the third line case judged %0d lines, %0d of them behind two older lines of its bank, expected 1 and 1",
+                            judged, behind_two));
 
     // A stream over every bank, clean and dirty, CD before and after CR
     u_cluster0.dirty_percent = 50;
@@ -2175,8 +2272,6 @@ module iocb_tb;
                             u_scoreboard.latency_dirty, u_scoreboard.latency_early_cd));
     if (u_scoreboard.latency_pairs < 8)
       bench_error($sformatf("latency: only %0d back-to-back pairs in one bank", u_scoreboard.latency_pairs));
-    if (u_scoreboard.latency_queued < 1)
-      bench_error("latency: no line waited for a place in its bank's commit queue");
     if (u_cluster0.data_ahead_count + u_cluster1.data_ahead_count < 8)
       bench_error("latency: too few snoops with CD before CR");
   endtask
@@ -2374,7 +2469,7 @@ module iocb_tb;
     int          start_cycle;
     int          refused;
     int          landed_late;
-    watchdog_cycles = 30000;
+    watchdog_cycles = 45000;
     base = 40'h0B_0000_0000;
     u_cluster0.round_trip = 24;
     u_cluster1.round_trip = 28;
@@ -2490,6 +2585,93 @@ module iocb_tb;
     $display("FIGURE reset_cut_writes_refused %0d", refused);
     $display("FIGURE reset_cut_writes_landed_after_reset %0d", landed_late);
     finish_test();
+
+    // Core reset at every phase of an APB access
+    reset_cut_accesses();
+    finish_test();
+  endtask
+
+  // Read of ID (kind 0), read of SNOOP_EN set to 1 (kind 1) or write of 0 to
+  // CTRL (kind 2), with rst_n falling one step later in each pass, from the
+  // setup phase until the access ends first. A cut access ends with pslverr,
+  // or without it only if pready rose within APB_RESET_OKAY_CYCLES clk
+  // cycles of rst_n falling and with the value from before the reset. Each
+  // pass starts more than four pclk cycles after the release, when accesses
+  // must be served, so ID is polled only at the end.
+  task automatic reset_cut_access(input int kind, inout real okay_worst);
+    logic        write;
+    logic [11:0] addr;
+    logic [31:0] expected;
+    logic [31:0] data;
+    logic        slverr;
+    logic        cut;
+    logic        ended_before;
+    string       name;
+    realtime     reset_fall;
+    real         delay;
+    int          step;
+    int          refused;
+    int          okay;
+    int          start_cycle;
+    start_cycle = cycles;
+    write = kind == 2;
+    addr = kind == 0 ? REG_ID : kind == 1 ? REG_SNOOP_EN : REG_CTRL;
+    expected = kind == 0 ? ID_VALUE : 32'h1;
+    name = kind == 0 ? "ID read" : kind == 1 ? "SNOOP_EN read" : "CTRL write";
+    step = 0;
+    refused = 0;
+    okay = 0;
+    do begin
+      if (kind == 1)
+        reg_write(REG_SNOOP_EN, expected);
+      fork
+        register_access(write, addr, 32'h0, 4'hF, data, slverr, cut);
+        begin
+          @(posedge apb_psel);
+          #(step * RESET_STEP);
+          reset_fall = $realtime;
+          rst_n = 1'b0;
+          drain_shadow = 1'b1;
+          port_enable_shadow = 2'b11;
+          #(RST_CYCLES * clk_period);
+          rst_n = 1'b1;
+          repeat (PRST_CYCLES) @(posedge pclk);
+        end
+      join
+
+      delay = (pready_rise - reset_fall) / clk_period;
+      ended_before = pready_rise < reset_fall;
+      if (ended_before) begin
+        if (slverr || !write && data !== expected)
+          bench_error($sformatf("%s ended before the core reset with pslverr %b and data %h, expected 0 and %h",
+                                name, slverr, data, expected));
+      end else if (slverr) begin
+        refused++;
+      end else begin
+        okay++;
+        if (delay > okay_worst)
+          okay_worst = delay;
+        if (delay > APB_RESET_OKAY_CYCLES || !write && data !== expected)
+          bench_error($sformatf("%s cut by a core reset ended without pslverr%s, pready %0.2f clk cycles after rst_n fell (at most %0.0f)",
+                                name, write ? "" : $sformatf(" with data %h (expected %h)", data, expected), delay,
+                                APB_RESET_OKAY_CYCLES));
+      end
+      step++;
+    end while (!ended_before && step < 80);
+    poll_id();
+    if (!ended_before)
+      bench_error($sformatf("%s still cut by a core reset %0.1f ns after its setup phase", name, step * RESET_STEP));
+    $display("reset across an APB access, %s: %0d steps of %0.1f ns in %0d cycles, %0d cut with pslverr, %0d cut without it",
+             name, step, RESET_STEP, cycles - start_cycle, refused, okay);
+  endtask
+
+  task automatic reset_cut_accesses();
+    real okay_worst;
+    okay_worst = 0.0;
+    for (int kind = 0; kind < 3; kind++)
+      reset_cut_access(kind, okay_worst);
+    $display("FIGURE apb_reset_okay_max_clk_cycles %0.2f", okay_worst);
+    core_setup();
   endtask
 
   // ---------------------------------------------------------------------------

@@ -129,10 +129,10 @@ module iocb_tb_scoreboard
   // Latency history, one entry per clock edge. stall_sum[b][n] counts the
   // cycles up to the one that begins at edge n in which the bound of a bank b
   // line grows. dirty_cd_at[p][n] is 4 * write + bank for a dirty CD beat
-  // taken on port p at edge n, else -1.
+  // taken on port p at edge n, else -1. bank_aw_edges[b] holds the edges that
+  // began the first valid cycle of bank b's AWs of the last four cycles.
   int           stall_sum[4][$];
   int           stall_detail[4][$];
-  int           queue_sum[4][$];
   int           bank_aw_edges[4][$];
   int           dirty_cd_at[2][$];
   logic         latency_seen[int];
@@ -160,11 +160,12 @@ module iocb_tb_scoreboard
 
   int   latency_checked;
   int   latency_worst;
+  int   latency_gross_worst;
   int   latency_pairs;
   int   latency_dirty;
   int   latency_early_cd;
   int   latency_stalled;
-  int   latency_queued;
+  int   latency_behind_two;
   int   order_checked;
 
   int   window_start_edge;
@@ -208,11 +209,12 @@ module iocb_tb_scoreboard
     dirty_lines = 0;
     latency_checked = 0;
     latency_worst = 0;
+    latency_gross_worst = 0;
     latency_pairs = 0;
     latency_dirty = 0;
     latency_early_cd = 0;
     latency_stalled = 0;
-    latency_queued = 0;
+    latency_behind_two = 0;
     order_checked = 0;
     fills_checked = 0;
     copies_merged = 0;
@@ -692,8 +694,7 @@ module iocb_tb_scoreboard
   // Cycle 0 begins at the edge of the last CR handshake on an enabled port.
   // The line's AW must be valid by cycle 5, plus one cycle for each cycle from
   // cycle 1 until its AW in which another AW is valid, four lines owe their
-  // downstream W beats, eight lines of the bank hold a completion tracker, or
-  // two lines of the bank had their AW first valid in the three cycles before.
+  // downstream W beats, or eight lines of the bank hold a completion tracker.
   task automatic check_latency(int seq, int valid_edge);
     int   index;
     int   last_cr;
@@ -732,10 +733,12 @@ module iocb_tb_scoreboard
     latency_checked++;
     if (stalls > 0)
       latency_stalled++;
-    if (valid_edge - 2 > last_cr && queue_sum[bank][valid_edge - 2] > queue_sum[bank][last_cr])
-      latency_queued++;
+    if (bank_aw_edges[bank].size() >= 2)
+      latency_behind_two++;
     if (latency - stalls > latency_worst)
       latency_worst = latency - stalls;
+    if (latency > latency_gross_worst)
+      latency_gross_worst = latency;
     if (w_dirty[index])
       latency_dirty++;
     if (w_cd_early[index])
@@ -755,15 +758,15 @@ module iocb_tb_scoreboard
 
   // Growth of the bound in the cycle that ended at this edge, before its
   // handshakes are taken. As for cycle 0, the cycle of a handshake is the one
-  // that begins with its edge, so a line holds its bank's place through the
-  // cycle that begins three edges after its m_b handshake. A bank has two
-  // places in the commit queue, and a place comes back three cycles after the
-  // first valid cycle of its line's AW.
+  // that begins with its edge, so a line holds its completion tracker through
+  // the cycle that begins three edges after its m_b handshake. The bank's AWs
+  // first valid in the three cycles before only go into the trace, since a
+  // bank has three commit queue places and a third line does not wait for the
+  // two before it.
   task automatic record_stalls();
-    int   held;
-    int   previous;
-    int   recent;
-    logic queued;
+    int held;
+    int previous;
+    int recent;
     for (int bank = 0; bank < 4; bank++) begin
       while (bank_b_edges[bank].size() > 0 && bank_b_edges[bank][0] < edge_count - 4)
         void'(bank_b_edges[bank].pop_front());
@@ -771,12 +774,9 @@ module iocb_tb_scoreboard
       while (bank_aw_edges[bank].size() > 0 && bank_aw_edges[bank][0] < edge_count - 4)
         void'(bank_aw_edges[bank].pop_front());
       recent = bank_aw_edges[bank].size();
-      queued = recent >= 2;
       previous = stall_sum[bank].size() > 0 ? stall_sum[bank][$] : 0;
-      stall_sum[bank].push_back(previous + int'(rst_n && (m_awvalid || ds_jobs.size() >= 4 || held >= 8 || queued)));
+      stall_sum[bank].push_back(previous + int'(rst_n && (m_awvalid || ds_jobs.size() >= 4 || held >= 8)));
       stall_detail[bank].push_back(100000 * recent + 10000 * int'(m_awvalid) + 100 * ds_jobs.size() + held);
-      previous = queue_sum[bank].size() > 0 ? queue_sum[bank][$] : 0;
-      queue_sum[bank].push_back(previous + int'(rst_n && queued && !m_awvalid && ds_jobs.size() < 4 && held < 8));
     end
   endtask
 
@@ -861,13 +861,13 @@ module iocb_tb_scoreboard
     seq = find_downstream_target(m_awaddr[39:6]);
     aw_open = 1'b1;
     aw_open_seq = seq;
-    bank_aw_edges[m_awaddr[7:6]].push_back(edge_count - 1);
     if (seq < 0) begin
       bench_error($sformatf("downstream AW for line %h with no accepted write of that line", m_awaddr));
-      return;
+    end else begin
+      check_latency(seq, edge_count);
+      check_commit_order(seq);
     end
-    check_latency(seq, edge_count);
-    check_commit_order(seq);
+    bank_aw_edges[m_awaddr[7:6]].push_back(edge_count - 1);
   endtask
 
   task automatic accept_downstream();

@@ -1,6 +1,6 @@
 --- a/tb/iocb_tb.sv
 +++ b/tb/iocb_tb.sv
-@@ -2493,6 +2493,275 @@
+@@ -2675,6 +2675,275 @@
    endtask
  
    // ---------------------------------------------------------------------------
@@ -276,7 +276,7 @@
    // Main
    // ---------------------------------------------------------------------------
    initial begin
-@@ -2517,6 +2786,7 @@
+@@ -2699,6 +2968,7 @@
        "latency":       test_latency();
        "port_disable":  test_port_disable();
        "resets":        test_resets();
