@@ -101,8 +101,10 @@ $(BUILD)/%/final.def: $(BUILD)/%/9_fill.odb
 # The final revision has lists of its own (eco/final).
 TOP_ECO_PINS   ?= flow/eco/iocb_top_pins.txt
 TOP_ECO_NETS   ?= flow/eco/iocb_top_nets.txt
-$(BUILD)/iocb_top/10_eco.odb: $(BUILD)/iocb_top/9_fill.odb flow/eco.tcl $(TOP_ECO_PINS) $(TOP_ECO_NETS)
-	LEVEL=iocb_top BUILD_DIR=$(@D) ECO_PINS=$(TOP_ECO_PINS) ECO_NETS=$(TOP_ECO_NETS) $(LAYOUT) flow/eco.tcl \
+TOP_ECO_REMOVE ?= flow/eco/iocb_top_remove.txt
+$(BUILD)/iocb_top/10_eco.odb: $(BUILD)/iocb_top/9_fill.odb flow/eco.tcl $(TOP_ECO_PINS) $(TOP_ECO_NETS) $(TOP_ECO_REMOVE)
+	LEVEL=iocb_top BUILD_DIR=$(@D) ECO_PINS=$(TOP_ECO_PINS) ECO_NETS=$(TOP_ECO_NETS) ECO_REMOVE=$(TOP_ECO_REMOVE) \
+	  $(LAYOUT) flow/eco.tcl \
 	  > $(@D)/10_eco.log 2>&1 || { tail -20 $(@D)/10_eco.log; exit 1; }
 
 $(BUILD)/iocb_top/final.def: $(BUILD)/iocb_top/10_eco.odb

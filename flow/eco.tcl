@@ -12,7 +12,8 @@ proc listed_lines {file} {
   close $handle
   return $lines
 }
-if {![llength [listed_lines $::env(ECO_PINS)]] && ![llength [listed_lines $::env(ECO_NETS)]]} {
+if {![llength [listed_lines $::env(ECO_PINS)]] && ![llength [listed_lines $::env(ECO_NETS)]] &&
+    ![llength [listed_lines $::env(ECO_REMOVE)]]} {
   # The copy keeps the source's time in whole seconds, which would leave it
   # older than 9_fill for make, so it is given the current time
   foreach suffix {odb def v} {
@@ -32,15 +33,44 @@ set dbu [$block getDbUnitsPerMicron]
 set eco_route_seed 7
 set seed_args [expr {[llength [listed_lines $::env(ECO_NETS)]] ? [list -or_seed $eco_route_seed] : {}}]
 
+remove_fillers
+global_route -start_incremental
+set touched {}
+
+# ----------------------------------------------------------------------------
+# Buffers taken out
+# ----------------------------------------------------------------------------
+
+# Each line of the removal list names a buffer whose delay a path no longer
+# needs. An empty or unmatched argument would strip every buffer, the clock
+# tree's too, so each name must exist and the count must fall by the list.
+set removed {}
+foreach line [listed_lines $::env(ECO_REMOVE)] {
+  set name [lindex $line 0]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "eco: no instance $name to remove" }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend touched [$net getName] }
+  }
+  lappend removed $name
+}
+if {[llength $removed]} {
+  set before [llength [$block getInsts]]
+  remove_buffers {*}$removed
+  set after [llength [$block getInsts]]
+  if {$before - $after != [llength $removed]} {
+    error "eco: [expr {$before - $after}] instances removed for [llength $removed] listed"
+  }
+  puts "eco: removed $removed"
+}
+
 # ----------------------------------------------------------------------------
 # Buffers
 # ----------------------------------------------------------------------------
 
 # Each line of the pin list names a load pin, a buffer cell and how many of
 # them go in a chain ahead of the pin
-remove_fillers
-global_route -start_incremental
-set touched {}
 set added 0
 set handle [open $::env(ECO_PINS)]
 foreach line [split [read $handle] "\n"] {

@@ -47,7 +47,7 @@ final-top: final-ingress $(BUILD)/iocb_top/final.def $(BUILD)/merge_bank/final.g
 	if [ $(BUILD)/iocb_top/final.def -nt $(FINAL_DIR)/iocb_top/1_floorplan.odb ]; then \
 	  rm -f $(FINAL_DIR)/iocb_top/*.odb $(FINAL_DIR)/iocb_top/*.def $(FINAL_DIR)/iocb_top/final.*; fi
 	FROZEN_PINS_DEF=$(abspath $(BUILD)/iocb_top/final.def) $(MAKE) gds-iocb_top RTL_DIR=$(FINAL_DIR)/rtl BUILD=$(FINAL_DIR) \
-	  TOP_ECO_PINS=eco/final/hold_pins.txt TOP_ECO_NETS=eco/final/route_nets.txt
+	  TOP_ECO_PINS=eco/final/hold_pins.txt TOP_ECO_NETS=eco/final/route_nets.txt TOP_ECO_REMOVE=eco/final/remove_buffers.txt
 
 # ----------------------------------------------------------------------------
 # Final revision hand-off views
@@ -59,7 +59,7 @@ final-top: final-ingress $(BUILD)/iocb_top/final.def $(BUILD)/merge_bank/final.g
 # base layout
 final-handoff: final-top
 	$(MAKE) handoff RTL_DIR=$(FINAL_DIR)/rtl BUILD=$(FINAL_DIR) \
-	  TOP_ECO_PINS=eco/final/hold_pins.txt TOP_ECO_NETS=eco/final/route_nets.txt
+	  TOP_ECO_PINS=eco/final/hold_pins.txt TOP_ECO_NETS=eco/final/route_nets.txt TOP_ECO_REMOVE=eco/final/remove_buffers.txt
 
 final-handoff-check:
 	$(MAKE) handoff-check BUILD=$(FINAL_DIR)
