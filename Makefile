@@ -347,7 +347,6 @@ $(foreach l,$(LEVELS),$(eval $(call check_rule,$(l))))
 include ci.mk
 include signoff.mk
 include eco/final/final.mk
-include eco/metal_dry_run/dry_run.mk
 
 CI_TARGETS += ci-flow
 ci: $(CI_TARGETS)

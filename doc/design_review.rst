@@ -213,12 +213,12 @@ the test or run that covers each.
 +------+----------+----------------------------------------+----------------------------------------+------------------------------------+
 | ID   | Severity | Failing case                           | Fix or reason for none                 | Test or run                        |
 +======+==========+========================================+========================================+====================================+
-| RR-1 | low      | Two older lines of one bank become     | None in the RTL, which has the two     | +test=latency, directed case of    |
-|      |          | commit-ready in the cycle of a third   | commit queue places of the plan. The   | three lines of one bank; +test=    |
-|      |          | line's last CR. The bank has no credit | Interface document's latency bound now | refills +seed=1 on both            |
-|      |          | left for the third line in cycles 4    | grows while two lines of the bank had  | simulators;                        |
-|      |          | and 5, and its AW comes in cycle 8     | their AW first valid within the three  | runs/latency_commit_queue.rst      |
-|      |          | against a bound of 7.                  | cycles before.                         |                                    |
+| RR-1 | low      | Two older lines of one bank become     | Each bank has three commit queue       | +test=latency, directed case of    |
+|      |          | commit-ready in the cycle of a third   | places and three credits, so the third | three lines of one bank; +test=    |
+|      |          | line's last CR. The bank has no credit | line is pushed at once and its AW      | refills +seed=1 on both            |
+|      |          | left for the third line in cycles 4    | comes in cycle 6. The latency bound    | simulators;                        |
+|      |          | and 5, and its AW comes in cycle 8     | has no condition for it (RR-13).       | runs/latency_commit_queue.rst      |
+|      |          | against a bound of 7.                  |                                        |                                    |
 +------+----------+----------------------------------------+----------------------------------------+------------------------------------+
 | RR-2 | medium   | The bench ran different traces on the  | Each draw is a statement of its own,   | every run on both simulators,      |
 |      |          | two simulators (``random`` seed 1 took | outside the arms of a conditional.     | equal cycle counts;                |
@@ -305,4 +305,35 @@ register is the only change to the RTL in this release.
 |       |          | bank register clocked 52 ps before the |                                        |                                    |
 |       |          | capturing register, as the partitions' |                                        |                                    |
 |       |          | trunk now holds one delay buffer.      |                                        |                                    |
++-------+----------+----------------------------------------+----------------------------------------+------------------------------------+
+
+Register Path and Latency Review
+================================
+
+The cases below were found at the pins on the RTL of section *Release 1.2
+Review*, and were fixed in the RTL and laid out again at every level. They are listed in
+the following table with the test or run that covers each.
+
++-------+----------+----------------------------------------+----------------------------------------+------------------------------------+
+| ID    | Severity | Failing case                           | Fix or reason for none                 | Test or run                        |
++=======+==========+========================================+========================================+====================================+
+| RR-11 | high     | An APB read cut by a core reset ended  | A core reset keeps the register        | +test=resets, a core reset at      |
+|       |          | OKAY with ``apb_prdata`` = 0, and a    | result's data and sets its error bit,  | every 1.2 ns step of three         |
+|       |          | cut ``CTRL`` write ended OKAY although | so a cut access ends with              | accesses; runs/register_path.rst   |
+|       |          | ``DRAIN`` was back at 1. The result    | ``apb_pslverr`` = 1, or with the value |                                    |
+|       |          | registers loaded the ingress's reset   | from before the reset when             |                                    |
+|       |          | outputs while the APB side still       | ``apb_pready`` rises within 5 ``clk``  |                                    |
+|       |          | finished on the synchronized           | cycles (3.3 measured).                 |                                    |
+|       |          | acknowledge.                           |                                        |                                    |
++-------+----------+----------------------------------------+----------------------------------------+------------------------------------+
+| RR-12 | medium   | ``apb_paddr[1:0]`` were decoded at     | The ingress is given the word address. | +test=errors, each byte address of |
+|       |          | ``OUTSTANDING`` and ``ERRORS``: 0x101  |                                        | both words read, and ``ERRORS``    |
+|       |          | read as unmapped, and 0x105 did not    |                                        | cleared from each;                 |
+|       |          | clear the count.                       |                                        | runs/register_path.rst             |
++-------+----------+----------------------------------------+----------------------------------------+------------------------------------+
+| RR-13 | medium   | The 5-cycle latency limit was met only | The condition is gone from the         | +test=latency directed case;       |
+|       |          | through a latency condition that       | Interface, the bench's bound and the   | every bench run; own check         |
+|       |          | excused cycles in which a ready line   | own check. Each bank has three commit  | latency (net and gross figures);   |
+|       |          | waited for a commit queue credit with  | queue places and credits (RR-1).       | runs/latency_commit_queue.rst      |
+|       |          | ``m_awvalid`` low.                     |                                        |                                    |
 +-------+----------+----------------------------------------+----------------------------------------+------------------------------------+

@@ -129,3 +129,50 @@ With the new timing of the test steps, ``refills`` seed 1 no longer builds the
 case of write #1454, and it passes on both simulators in 69,101 cycles, with 15
 lines that met the conditions only through the new one. The runs are listed in
 the run record *Bench Trace on Both Simulators*, section 3.
+
+6. Third commit queue place
+---------------------------
+
+The condition of section 3 excused cycles in which the line was ready and
+``m_awvalid`` was low, so the limit of requirement 5 was met only on paper.
+It was taken out of the Interface's latency conditions, the bench's bound
+and the own check, and the cause was mended in the RTL at commit
+``9f62c29``: each bank has three commit queue places and starts with three
+credits (``COMMIT_CREDITS`` in ``iocb_pkg``), so a third line that is ready
+together with two older ones is pushed at once, behind them.
+
+The run ``test=latency`` now also builds the case from the pins directly:
+lines X, Y and Z of bank 2, the Bs of the first writes of X and Y held, the
+second writes of X and Y waiting for them, Z's CR held on port 1 and given
+40 cycles later with ``m_bvalid`` for X's and Y's Bs high in cycles 0 and 1.
+The ten sets of section 4 remain, and the run fails unless at least one
+third line has its AW right behind the two older ones
+(``FIGURE snoop_to_aw_behind_two_lines``). On the RTL from before the mend,
+with the condition gone from the bound, the run fails as the requirement
+says it must:
+
+.. code-block:: text
+
+   AW first valid for X in cycle 4, Y in 5, Z in 8
+   latency: write #110 ... has its downstream AW in cycle 8 after its last CR, bound 7 (2 stalled cycles)
+
+and the ten sets fail at writes #65 and #90 as in section 4. On the mended
+RTL Z's AW is first valid in cycle 6 against a bound of 7, 8 of the ten sets
+have the third AW right behind the other two, and every run of both
+revisions passes on both simulators. The following table gives the latency
+figures of the runs on the mended RTL on the team's simulator. The net
+figure is the latency less the cycles that the three remaining conditions
+add, and the gross figure is the latency itself.
+
+===========================  ========  ===========  =============  =========
+Run                          Lines     Net worst    Gross worst    Cycles
+===========================  ========  ===========  =============  =========
+``latency``                  215       4            6              9,146
+``sustained``                305       4            5              2,590
+``refills`` seed 1           271       4            252            69,101
+``refills`` seed 3           267       4            231            69,519
+``random`` seed 2            227       4            212            65,988
+===========================  ========  ===========  =============  =========
+
+The gross worst of the random runs comes from lines whose AW waited for
+``m_awready`` or for W beats owed downstream, which the conditions excuse.

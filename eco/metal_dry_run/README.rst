@@ -15,7 +15,10 @@ Purpose
 
 This folder holds a late change made to the base top by metal and vias
 alone, from its spare cells and tie cells, to show that the flow's
-metal-only ECO stage works on the routed layout. The change is not
+metal-only ECO stage works on the routed layout. The change list names
+spare cells and nets of the base top laid out at commit ``29e5c6d``, which
+later layouts do not keep, so the dry run runs at commit ``9d1c120`` and is
+no longer part of the build or of CI. The change is not
 released, and the released layouts keep metal revision 0. The base top was
 chosen because the base revision goes to engineering samples, where a fix
 found by the first users would be made as a metal respin. It also keeps the
