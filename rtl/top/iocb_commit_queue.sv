@@ -24,11 +24,11 @@ module iocb_commit_queue
 
   localparam int COUNT_W = $clog2(DEPTH + 1);
 
-  logic [COUNT_W-1:0] count;
-  logic [WIDTH-1:0]   entry [DEPTH];
-  logic [DEPTH-1:0]   load;
-  logic [DEPTH-1:0]   shift;
-  logic [DEPTH-1:0]   entry_clk;
+  logic [COUNT_W-1:0]            count;
+  logic [DEPTH-1:0][WIDTH-1:0]   entry;
+  logic [DEPTH-1:0]              load;
+  logic [DEPTH-1:0]              shift;
+  logic [DEPTH-1:0]              entry_clk;
 
   // --------------------------------------------------------------------------
   // Head with bypass
