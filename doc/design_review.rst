@@ -296,12 +296,12 @@ register is the only change to the RTL in this release.
 |       |          |                                        | a scripted metal-only ECO stage builds |                                    |
 |       |          |                                        | a change from them.                    |                                    |
 +-------+----------+----------------------------------------+----------------------------------------+------------------------------------+
-| RR-10 | medium   | With the spares, the base top's flat   | Open. The own check passes in the      | own check flat_timing;             |
-|       |          | hold at FF is +0.231 ps in the layout  | layout tool. A hold margin at the base | scripts/flat_paths.tcl in OpenSTA; |
-|       |          | tool and -0.1 ps in OpenSTA, from      | top's inputs or a routed ECO buffer    | runs/flat_timers.rst               |
-|       |          | snp0_acready to                        | ahead of that register is to restore a |                                    |
-|       |          | u_north.u_snp0_ac_slice.valid_q. The   | margin of some ps in both timers       |                                    |
-|       |          | flat budget of the input counts from a | before release 1.2.                    |                                    |
+| RR-10 | medium   | With the spares, the base top's flat   | Closed by the layouts of runs r13,     | own check flat_timing;             |
+|       |          | hold at FF is +0.231 ps in the layout  | which meet flat hold at FF as routed:  | scripts/flat_paths.tcl in OpenSTA; |
+|       |          | tool and -0.1 ps in OpenSTA, from      | +7.082 ps (base) and +6.465 ps (final) | runs/flat_timers.rst,              |
+|       |          | snp0_acready to                        | in the layout tool, +7.0 and +5.3 ps   | runs/signoff_r13.rst               |
+|       |          | u_north.u_snp0_ac_slice.valid_q. The   | in OpenSTA.                            |                                    |
+|       |          | flat budget of the input counts from a |                                        |                                    |
 |       |          | bank register clocked 52 ps before the |                                        |                                    |
 |       |          | capturing register, as the partitions' |                                        |                                    |
 |       |          | trunk now holds one delay buffer.      |                                        |                                    |

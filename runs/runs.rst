@@ -721,9 +721,66 @@ in the last column.
      - 0
      - -
      - metal_eco_dry_run.rst
+   * - r13-signoff
+     - merge_bank
+     - routed, whole sign-off run
+     - +62.4
+     - 0
+     - +10.0
+     - -
+     - 0
+     - 4,046 placed
+     - signoff_r13.rst
+   * - r13-signoff
+     - ingress
+     - routed, whole sign-off run
+     - +51.8
+     - 0
+     - +9.5
+     - -
+     - 0
+     - 3,586 placed
+     - signoff_r13.rst
+   * - r13-signoff
+     - ingress, final
+     - routed, whole sign-off run
+     - +24.8
+     - 0
+     - +10.4
+     - -
+     - 0
+     - 4,041 placed
+     - signoff_r13.rst
+   * - r13-signoff
+     - iocb_top
+     - routed, whole sign-off run
+     - +26.2
+     - 0
+     - +7.0
+     - -
+     - 0
+     - 4,202 placed
+     - signoff_r13.rst
+   * - r13-signoff
+     - iocb_top, final
+     - routed, whole sign-off run
+     - +28.2
+     - 0
+     - +7.2
+     - -
+     - 0
+     - 4,240 placed
+     - signoff_r13.rst
 
 2. Latest runs
 --------------
+
+Runs r13-layout and r13-signoff are the layouts of every level of both
+revisions with the register path fixes and three commit queue places per
+bank, made from the RTL at commit ``33657c5``, and the sign-off command's
+whole runs on them, each with ``--record`` (``signoff_r13.rst``). Every run
+gave SIGNOFF PASS. Run r13-own is the own checks of both revisions on them,
+all passing, and run r13-flat the flat timing of both tops in OpenSTA.
 
 Runs r12-layout and r12-signoff are the layouts of every level of both
 revisions with the spare cells and the ID register's metal revision, made

@@ -1,4 +1,5 @@
 name,figure,value
+ingress-base,bench_apb_reset_okay_max_clk_cycles,3.3
 ingress-base,bench_cycles,2590
 ingress-base,bench_dirty_streams_cycles_per_line,11.66
 ingress-base,bench_downstream_lines,352
@@ -6,14 +7,15 @@ ingress-base,bench_idle_end_ns,2950
 ingress-base,bench_idle_start_ns,950
 ingress-base,bench_register_write_cycles,56
 ingress-base,bench_reset_cut_writes_landed_after_reset,0
-ingress-base,bench_reset_cut_writes_refused,23
+ingress-base,bench_reset_cut_writes_refused,38
 ingress-base,bench_small_write_cycles_per_write,4
+ingress-base,bench_snoop_to_aw_behind_two_lines,0
 ingress-base,bench_snoop_to_aw_cd_before_cr_lines,39
 ingress-base,bench_snoop_to_aw_dirty_lines,37
+ingress-base,bench_snoop_to_aw_gross_max_cycles,5
 ingress-base,bench_snoop_to_aw_lines,305
 ingress-base,bench_snoop_to_aw_max_cycles,4
-ingress-base,bench_snoop_to_aw_pairs,24
-ingress-base,bench_snoop_to_aw_queued_lines,0
+ingress-base,bench_snoop_to_aw_pairs,25
 ingress-base,bench_snoop_to_aw_stalled_lines,74
 ingress-base,bench_sustained_beats_per_cycle,1
 ingress-base,bench_sustained_downstream_beats_per_cycle,1
@@ -31,6 +33,7 @@ ingress-base,setup_slack_ns,0.051752
 ingress-base,synth_cells,19284
 ingress-base,timed_endpoints,21242
 ingress-base,wire_length_um,101085
+ingress-final,bench_apb_reset_okay_max_clk_cycles,3.3
 ingress-final,bench_cycles,2590
 ingress-final,bench_dirty_streams_cycles_per_line,11.66
 ingress-final,bench_downstream_lines,352
@@ -62,14 +65,15 @@ ingress-final,bench_regulator_over_rate_bytes,0
 ingress-final,bench_regulator_rate_window_cycles,1200
 ingress-final,bench_regulator_yellow_bytes_per_cycle,0.491
 ingress-final,bench_reset_cut_writes_landed_after_reset,0
-ingress-final,bench_reset_cut_writes_refused,23
+ingress-final,bench_reset_cut_writes_refused,38
 ingress-final,bench_small_write_cycles_per_write,4
+ingress-final,bench_snoop_to_aw_behind_two_lines,0
 ingress-final,bench_snoop_to_aw_cd_before_cr_lines,39
 ingress-final,bench_snoop_to_aw_dirty_lines,37
+ingress-final,bench_snoop_to_aw_gross_max_cycles,5
 ingress-final,bench_snoop_to_aw_lines,305
 ingress-final,bench_snoop_to_aw_max_cycles,4
-ingress-final,bench_snoop_to_aw_pairs,24
-ingress-final,bench_snoop_to_aw_queued_lines,0
+ingress-final,bench_snoop_to_aw_pairs,25
 ingress-final,bench_snoop_to_aw_stalled_lines,74
 ingress-final,bench_sustained_beats_per_cycle,1
 ingress-final,bench_sustained_downstream_beats_per_cycle,1
@@ -95,6 +99,7 @@ ingress-final,setup_slack_ns,0.024802
 ingress-final,synth_cells,21876
 ingress-final,timed_endpoints,23137
 ingress-final,wire_length_um,123589
+iocb_top-base,bench_apb_reset_okay_max_clk_cycles,3.3
 iocb_top-base,bench_cycles,2590
 iocb_top-base,bench_dirty_streams_cycles_per_line,11.66
 iocb_top-base,bench_downstream_lines,352
@@ -102,32 +107,33 @@ iocb_top-base,bench_idle_end_ns,2950
 iocb_top-base,bench_idle_start_ns,950
 iocb_top-base,bench_register_write_cycles,56
 iocb_top-base,bench_reset_cut_writes_landed_after_reset,0
-iocb_top-base,bench_reset_cut_writes_refused,23
+iocb_top-base,bench_reset_cut_writes_refused,38
 iocb_top-base,bench_small_write_cycles_per_write,4
+iocb_top-base,bench_snoop_to_aw_behind_two_lines,0
 iocb_top-base,bench_snoop_to_aw_cd_before_cr_lines,39
 iocb_top-base,bench_snoop_to_aw_dirty_lines,37
+iocb_top-base,bench_snoop_to_aw_gross_max_cycles,5
 iocb_top-base,bench_snoop_to_aw_lines,305
 iocb_top-base,bench_snoop_to_aw_max_cycles,4
-iocb_top-base,bench_snoop_to_aw_pairs,24
-iocb_top-base,bench_snoop_to_aw_queued_lines,0
+iocb_top-base,bench_snoop_to_aw_pairs,25
 iocb_top-base,bench_snoop_to_aw_stalled_lines,74
 iocb_top-base,bench_sustained_beats_per_cycle,1
 iocb_top-base,bench_sustained_downstream_beats_per_cycle,1
 iocb_top-base,bench_sustained_end_ns,2305
 iocb_top-base,bench_sustained_start_ns,1345
-iocb_top-base,cell_area_um2,4125.69
+iocb_top-base,cell_area_um2,4201.82
 iocb_top-base,core_area_um2,56143.7
 iocb_top-base,die_area_um2,57070.6
-iocb_top-base,excepted_endpoints,384
+iocb_top-base,excepted_endpoints,376
 iocb_top-base,exceptions,12
-iocb_top-base,hold_slack_ns,0.007465
+iocb_top-base,hold_slack_ns,0.007045
 iocb_top-base,max_delays_ns,1.25
 iocb_top-base,period_ns,1.25
-iocb_top-base,power_mw,40.8418
-iocb_top-base,setup_slack_ns,0.046256
-iocb_top-base,synth_cells,13969
-iocb_top-base,timed_endpoints,26374
-iocb_top-base,wire_length_um,350937
+iocb_top-base,power_mw,41.0086
+iocb_top-base,setup_slack_ns,0.02616
+iocb_top-base,synth_cells,14260
+iocb_top-base,timed_endpoints,27173
+iocb_top-base,wire_length_um,352690
 iocb_top-dry_run,bench_cycles,2590
 iocb_top-dry_run,bench_dirty_streams_cycles_per_line,11.66
 iocb_top-dry_run,bench_downstream_lines,352
@@ -160,6 +166,7 @@ iocb_top-dry_run,setup_slack_ns,0.046194
 iocb_top-dry_run,synth_cells,13566
 iocb_top-dry_run,timed_endpoints,26376
 iocb_top-dry_run,wire_length_um,351828
+iocb_top-final,bench_apb_reset_okay_max_clk_cycles,3.3
 iocb_top-final,bench_cycles,2590
 iocb_top-final,bench_dirty_streams_cycles_per_line,11.66
 iocb_top-final,bench_downstream_lines,352
@@ -191,28 +198,29 @@ iocb_top-final,bench_regulator_over_rate_bytes,0
 iocb_top-final,bench_regulator_rate_window_cycles,1200
 iocb_top-final,bench_regulator_yellow_bytes_per_cycle,0.491
 iocb_top-final,bench_reset_cut_writes_landed_after_reset,0
-iocb_top-final,bench_reset_cut_writes_refused,23
+iocb_top-final,bench_reset_cut_writes_refused,38
 iocb_top-final,bench_small_write_cycles_per_write,4
+iocb_top-final,bench_snoop_to_aw_behind_two_lines,0
 iocb_top-final,bench_snoop_to_aw_cd_before_cr_lines,39
 iocb_top-final,bench_snoop_to_aw_dirty_lines,37
+iocb_top-final,bench_snoop_to_aw_gross_max_cycles,5
 iocb_top-final,bench_snoop_to_aw_lines,305
 iocb_top-final,bench_snoop_to_aw_max_cycles,4
-iocb_top-final,bench_snoop_to_aw_pairs,24
-iocb_top-final,bench_snoop_to_aw_queued_lines,0
+iocb_top-final,bench_snoop_to_aw_pairs,25
 iocb_top-final,bench_snoop_to_aw_stalled_lines,74
 iocb_top-final,bench_sustained_beats_per_cycle,1
 iocb_top-final,bench_sustained_downstream_beats_per_cycle,1
 iocb_top-final,bench_sustained_end_ns,2305
 iocb_top-final,bench_sustained_start_ns,1345
-iocb_top-final,cell_area_um2,3940.06
+iocb_top-final,cell_area_um2,4240.05
 iocb_top-final,core_area_um2,56143.7
 iocb_top-final,die_area_um2,57070.6
-iocb_top-final,excepted_endpoints,384
+iocb_top-final,excepted_endpoints,376
 iocb_top-final,exceptions,12
-iocb_top-final,hold_slack_ns,0.00743
+iocb_top-final,hold_slack_ns,0.007217
 iocb_top-final,max_delays_ns,1.25
 iocb_top-final,period_ns,1.25
-iocb_top-final,power_mw,40.9995
+iocb_top-final,power_mw,41.1853
 iocb_top-final,regulator_group0_green_rate_error,0
 iocb_top-final,regulator_group0_yellow_rate_error,0.0133
 iocb_top-final,regulator_group1_green_rate_error,-0.0133
@@ -221,10 +229,11 @@ iocb_top-final,regulator_group2_green_rate_error,-0.0267
 iocb_top-final,regulator_group2_yellow_rate_error,0.0267
 iocb_top-final,regulator_group3_green_rate_error,-0.0067
 iocb_top-final,regulator_group3_yellow_rate_error,0.0067
-iocb_top-final,setup_slack_ns,0.041518
-iocb_top-final,synth_cells,13669
-iocb_top-final,timed_endpoints,26416
-iocb_top-final,wire_length_um,349466
+iocb_top-final,setup_slack_ns,0.028232
+iocb_top-final,synth_cells,14301
+iocb_top-final,timed_endpoints,27215
+iocb_top-final,wire_length_um,355219
+merge_bank,bench_apb_reset_okay_max_clk_cycles,3.3
 merge_bank,bench_cycles,2590
 merge_bank,bench_dirty_streams_cycles_per_line,11.66
 merge_bank,bench_downstream_lines,352
@@ -232,28 +241,29 @@ merge_bank,bench_idle_end_ns,2950
 merge_bank,bench_idle_start_ns,950
 merge_bank,bench_register_write_cycles,56
 merge_bank,bench_reset_cut_writes_landed_after_reset,0
-merge_bank,bench_reset_cut_writes_refused,23
+merge_bank,bench_reset_cut_writes_refused,38
 merge_bank,bench_small_write_cycles_per_write,4
+merge_bank,bench_snoop_to_aw_behind_two_lines,0
 merge_bank,bench_snoop_to_aw_cd_before_cr_lines,39
 merge_bank,bench_snoop_to_aw_dirty_lines,37
+merge_bank,bench_snoop_to_aw_gross_max_cycles,5
 merge_bank,bench_snoop_to_aw_lines,305
 merge_bank,bench_snoop_to_aw_max_cycles,4
-merge_bank,bench_snoop_to_aw_pairs,24
-merge_bank,bench_snoop_to_aw_queued_lines,0
+merge_bank,bench_snoop_to_aw_pairs,25
 merge_bank,bench_snoop_to_aw_stalled_lines,74
 merge_bank,bench_sustained_beats_per_cycle,1
 merge_bank,bench_sustained_downstream_beats_per_cycle,1
 merge_bank,bench_sustained_end_ns,2305
 merge_bank,bench_sustained_start_ns,1345
-merge_bank,cell_area_um2,4017.48
+merge_bank,cell_area_um2,4046.02
 merge_bank,core_area_um2,8706.94
 merge_bank,die_area_um2,8995.39
 merge_bank,excepted_endpoints,0
 merge_bank,exceptions,4
-merge_bank,hold_slack_ns,0.008804
+merge_bank,hold_slack_ns,0.010038
 merge_bank,period_ns,1.25
-merge_bank,power_mw,8.04943
-merge_bank,setup_slack_ns,0.09373
-merge_bank,synth_cells,18978
+merge_bank,power_mw,8.09536
+merge_bank,setup_slack_ns,0.062433
+merge_bank,synth_cells,18972
 merge_bank,timed_endpoints,24585
-merge_bank,wire_length_um,143534
+merge_bank,wire_length_um,141146
