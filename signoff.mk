@@ -77,7 +77,7 @@ endef
 # ----------------------------------------------------------------------------
 
 OWN_CHECKS := $(SIGNOFF_LEVELS:%=own-scan-%) own-reset-x own-unit-rules own-flat-timing \
-              $(SIGNOFF_LEVELS:%=own-utilization-%) own-latency own-idle-power own-ir-sum
+              $(SIGNOFF_LEVELS:%=own-utilization-%) own-latency own-idle-power own-ir-sum own-drc-gaps
 .PHONY: $(OWN_CHECKS) $(SIGNOFF_LEVELS:%=own-idle-power-%)
 $(OWN_CHECKS) $(SIGNOFF_LEVELS:%=own-idle-power-%): THREADS = $(OWN_THREADS)
 
@@ -143,6 +143,11 @@ $(SIGNOFF_LEVELS:%=own-idle-power-%): own-idle-power-%:
 
 own-ir-sum:
 	$(call own_check,ir-sum,$(LEVEL_DIRS) tclsh scripts/ir_sum.tcl signoff/merge_bank.toml)
+
+# M1 to M3 gaps at short edges and corners over the whole die of the top,
+# whose GDS holds every partition's
+own-drc-gaps:
+	$(call own_check,drc-gaps,python3 scripts/drc_gaps.py $(call layout_dir,iocb_top)/final.gds iocb_top $(OWN_THREADS))
 
 # ----------------------------------------------------------------------------
 # Bad inputs

@@ -171,6 +171,18 @@ for name in regulator_rates_swapped regulator_excess_doubled regulator_rate_of_n
 done
 
 # ----------------------------------------------------------------------------
+# M1 to M3 gaps
+# ----------------------------------------------------------------------------
+
+# The routed bank's GDS with one gap under its rule added beside it
+for case in corner tip_side tip_tip; do
+  mkdir -p "$cases/drc_gaps"
+  python3 tests/cases/drc_gaps_edit.py build/merge_bank/final.gds merge_bank $case "$cases/drc_gaps/$case.gds" \
+    || { echo "case drc_gaps_$case: MISSED, its bad layout was not made"; missed=1; continue; }
+  expect_fail drc_gaps_$case python3 scripts/drc_gaps.py "$cases/drc_gaps/$case.gds" merge_bank 4
+done
+
+# ----------------------------------------------------------------------------
 # IR drop sum
 # ----------------------------------------------------------------------------
 
