@@ -90,6 +90,13 @@ if {$level eq "iocb_top"} {
   set clock_layers  M4-M7
 }
 
+# Keep-outs that hold the router to the design rule manual's M1 to M3 gaps
+# where the technology LEF gives it less (um): beside the short sides of the
+# supply vias' M3 (25 nm tip to side, less the LEF's 18 nm spacing), and
+# around a partition at the top (31 nm tip to tip)
+set via_side_reach     0.007
+set partition_keepout  0.031
+
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------

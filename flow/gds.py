@@ -18,6 +18,8 @@ options.lefdef_config.lef_files = lefs.split()
 # abstracts put signal pins 24 nm from their own supply stripes.
 options.lefdef_config.macro_resolution_mode = 2
 options.lefdef_config.produce_placement_blockages = False
+# Routing obstructions steer the router only; they are no layout
+options.lefdef_config.produce_blockages = False
 options.lefdef_config.produce_regions = False
 
 layout = pya.Layout()

@@ -118,6 +118,61 @@ proc drop_vias_beside_pins {keepout} {
 if {$macro_style eq "bank"} {
   drop_vias_beside_pins $pin_via_keepout
 }
+
+# The M3 of each supply via stack is 28 to 34 nm tall, so its sides are
+# short edges, and a wire on the next track stood 21 nm from one, where the
+# design rule manual wants 25 nm (M3.S.2, tip to side). The technology LEF
+# gives the router 18 nm there. Each such M3 gets an obstruction 7 nm wide
+# beside either side, over its height: with the LEF's 18 nm from it, no
+# wire comes nearer than 25 nm. Only the track next to each side is lost.
+proc keep_wires_off_via_sides {layer_name reach_um} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set reach [expr {round($reach_um * [$block getDbUnitsPerMicron])}]
+  set boxes {}
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia]} continue
+        foreach shape [$sbox getViaBoxes] {
+          if {[[$shape getTechLayer] getName] ne $layer_name} continue
+          dict set boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] 1
+        }
+      }
+    }
+  }
+  foreach box [dict keys $boxes] {
+    lassign $box x1 y1 x2 y2
+    odb::dbObstruction_create $block $layer [expr {$x1 - $reach}] $y1 $x1 $y2
+    odb::dbObstruction_create $block $layer $x2 $y1 [expr {$x2 + $reach}] $y2
+  }
+  puts "power_grid: [dict size $boxes] supply via $layer_name shapes, kept off on either side"
+}
+keep_wires_off_via_sides M3 $via_side_reach
+
+# The top routes no M1 to M3 over or beside a partition. The partitions'
+# abstracts draw their own metal there as solid obstructions, so the router
+# put the ends of the top's M3 wires beside gaps in the partition's metal,
+# 19.7 nm corner to corner from its wires (M3.S.6 wants 20 nm). Each
+# partition's outline, grown by the longest M1 to M3 spacing of the design
+# rule manual (31 nm, tip to tip), is obstructed on M1 to M3. Its pins are
+# on M4 to M6, and the top's cells keep the macro halo from it.
+if {$macro_style eq "partitions"} {
+  set block [ord::get_db_block]
+  set grow [expr {round($partition_keepout * [$block getDbUnitsPerMicron])}]
+  set kept 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach layer {M1 M2 M3} {
+      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+        [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
+        [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]
+    }
+    incr kept
+  }
+  puts "power_grid: M1 to M3 obstructed over $kept partitions"
+}
 check_power_grid -net VDD
 check_power_grid -net VSS
 save_stage 2_power_grid
