@@ -71,6 +71,10 @@ Script                          Check                                           
 ``scripts/ir_sum.tcl``          Static drop of the top plus the worse           3 % per rail
                                 partition for each rail, from each level's
                                 sign-off report, with 2.5 mW per register file
+``scripts/drc_gaps.py``         Every gap under 31 nm on M1 to M3 over the      rules S.1 to S.6
+                                whole GDS of the top, partitions included,      of the ASAP7 design
+                                held to the tip and corner rules of the         rule manual, section
+                                ASAP7 design rule manual (``drc_gaps.rst``)     *M1-M3 Design Rules*
 ==============================  ==============================================  ==================
 
 Parasitics come from the sign-off run of a level once it has been made
@@ -80,6 +84,10 @@ set of extraction rules, so maximum and minimum RC are the same file.
 
 3. Results on the current design
 --------------------------------
+
+The latest results are those of run r14-own, with the check ``drc_gaps``,
+on the layouts of commit ``7cff5ea`` (``drc_gaps.rst``, section 6). The
+tables below are run r12-own.
 
 The checks were run by ``make own-checks`` for each revision (run r12-own)
 on the layouts with spare cells of run r12-layout (commit ``29e5c6d``),
@@ -153,8 +161,10 @@ r12-cases, 33 minutes on a shared machine), but the case with a revision
 tie moved apart was read from a layout left by an earlier run: the fixed
 tie refused the move, and the script went on. The cases now remove their
 bad layout first and count as missed if it is not made again; that case
-was made again and failed as it must. The cases and the lines that the
-scripts printed are listed below. The three regulator cases edit a copy of
+was made again and failed as it must. The three cases of ``drc_gaps_edit.py`` were added with that check and run
+by hand on the bank of run r14-layout, each with the command that ``make
+own-cases`` gives it; the whole of ``make own-cases`` was not run again. The
+cases and the lines that the scripts printed are listed below. The three regulator cases edit a copy of
 the final revision's meters, and the unit rules check fails on them because
 the testbench's regulator run fails.
 
@@ -188,6 +198,12 @@ the testbench's regulator run fails.
      - ``latency iocb_top: FAIL no snoop_to_aw_max_cycles in build/own/cases/latency/latency_no_figure.log``
    * - the idle window read from the sustained run's dump
      - ``idle_power merge_bank: FAIL idle 1.840 mW against sustained 2.200 mW, ratio 83.6 % (limit 15 %)``
+   * - ``drc_gaps_edit.py corner``, an M3 wire end 19.7 nm corner to corner from another M3 wire, across cells
+     - ``drc_gaps: FAIL 1 gaps under their rule on M1 to M3 (M3.S.6 1)``
+   * - ``drc_gaps_edit.py tip_side``, an M3 wire 21 nm beside the 28 nm side of a supply via's M3
+     - ``drc_gaps: FAIL 1 gaps under their rule on M1 to M3 (M3.S.2 1)``
+   * - ``drc_gaps_edit.py tip_tip``, two M2 wire ends 20 nm apart
+     - ``drc_gaps: FAIL 1 gaps under their rule on M1 to M3 (M2.S.4 1)``
    * - ``ir_sum``, drops of 0.9 % at the top and 2.3 % in the bank on VDD
      - ``ir_sum iocb_top: FAIL VDD 3.20 % (top 0.90 + partition 2.30), VSS 2.90 % (top 0.80 + partition 2.10), limit 3.0 %``
    * - ``rules_bank_root_enable.sed``, a term of the bank's root gate enable held at 1

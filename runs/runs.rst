@@ -771,9 +771,90 @@ in the last column.
      - 0
      - 4,240 placed
      - signoff_r13.rst
+   * - r14-gaps
+     - iocb_top, at 1a75a83
+     - routed, own check drc_gaps
+     - -
+     - -
+     - -
+     - -
+     - 5,938 M1 to M3 gaps
+     - -
+     - drc_gaps.rst
+   * - r14-signoff
+     - merge_bank
+     - routed, whole sign-off run
+     - +45.3
+     - 0
+     - +9.2
+     - -
+     - 0
+     - 4,042 placed
+     - drc_gaps.rst
+   * - r14-signoff
+     - ingress
+     - routed, whole sign-off run
+     - +48.1
+     - 0
+     - +9.6
+     - -
+     - 0
+     - 3,587 placed
+     - drc_gaps.rst
+   * - r14-signoff
+     - ingress, final
+     - routed, whole sign-off run
+     - +22.2
+     - 0
+     - +7.8
+     - -
+     - 0
+     - 4,042 placed
+     - drc_gaps.rst
+   * - r14-signoff
+     - iocb_top
+     - routed, whole sign-off run
+     - +30.7
+     - 0
+     - +6.6
+     - -
+     - 0
+     - 4,216 placed
+     - drc_gaps.rst
+   * - r14-signoff
+     - iocb_top, final
+     - routed ECO, whole sign-off run
+     - +1.7
+     - 0
+     - +4.0
+     - -
+     - 0
+     - 4,293 placed
+     - drc_gaps.rst
+   * - r14-seed4
+     - iocb_top
+     - routed, DRC check alone with --seed 4
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - drc_gaps.rst
 
 2. Latest runs
 --------------
+
+Run r14-gaps is the own check ``drc_gaps`` on the base top of commit
+``1a75a83``, built again: 5,938 M1 to M3 gaps under the design rule
+manual's rules, which its sign-off run r13-signoff had passed. Runs
+r14-layout and r14-signoff are the layouts of every level of both revisions
+with the M3 keep-outs beside the supply vias and over the partitions, made
+from the RTL at commit ``7cff5ea``, and the sign-off command's whole runs on
+them, each with ``--record`` (``drc_gaps.rst``). Every run gave SIGNOFF
+PASS. The final top's routed ECO puts eight hold buffers ahead of seven
+register inputs, which flat timing at FF had read at -5.960 to +3.467 ps.
+Run r14-own is the own checks of both revisions on them, all passing.
 
 Runs r13-layout and r13-signoff are the layouts of every level of both
 revisions with the register path fixes and three commit queue places per

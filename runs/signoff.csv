@@ -21,18 +21,18 @@ ingress-base,bench_sustained_beats_per_cycle,1
 ingress-base,bench_sustained_downstream_beats_per_cycle,1
 ingress-base,bench_sustained_end_ns,2305
 ingress-base,bench_sustained_start_ns,1345
-ingress-base,cell_area_um2,3586.39
+ingress-base,cell_area_um2,3587.28
 ingress-base,core_area_um2,7307.61
 ingress-base,die_area_um2,7575.07
 ingress-base,excepted_endpoints,0
 ingress-base,exceptions,4
-ingress-base,hold_slack_ns,0.009504
+ingress-base,hold_slack_ns,0.009605
 ingress-base,period_ns,1.25
-ingress-base,power_mw,4.78024
-ingress-base,setup_slack_ns,0.051752
+ingress-base,power_mw,4.78389
+ingress-base,setup_slack_ns,0.04808
 ingress-base,synth_cells,19284
 ingress-base,timed_endpoints,21242
-ingress-base,wire_length_um,101085
+ingress-base,wire_length_um,101494
 ingress-final,bench_apb_reset_okay_max_clk_cycles,3.3
 ingress-final,bench_cycles,2590
 ingress-final,bench_dirty_streams_cycles_per_line,11.66
@@ -79,14 +79,14 @@ ingress-final,bench_sustained_beats_per_cycle,1
 ingress-final,bench_sustained_downstream_beats_per_cycle,1
 ingress-final,bench_sustained_end_ns,2305
 ingress-final,bench_sustained_start_ns,1345
-ingress-final,cell_area_um2,4040.82
+ingress-final,cell_area_um2,4042.28
 ingress-final,core_area_um2,7307.61
 ingress-final,die_area_um2,7575.07
 ingress-final,excepted_endpoints,0
 ingress-final,exceptions,4
-ingress-final,hold_slack_ns,0.010374
+ingress-final,hold_slack_ns,0.007822
 ingress-final,period_ns,1.25
-ingress-final,power_mw,5.04375
+ingress-final,power_mw,5.02834
 ingress-final,regulator_group0_green_rate_error,0
 ingress-final,regulator_group0_yellow_rate_error,0.0133
 ingress-final,regulator_group1_green_rate_error,-0.0133
@@ -95,10 +95,10 @@ ingress-final,regulator_group2_green_rate_error,-0.0267
 ingress-final,regulator_group2_yellow_rate_error,0.0267
 ingress-final,regulator_group3_green_rate_error,-0.0067
 ingress-final,regulator_group3_yellow_rate_error,0.0067
-ingress-final,setup_slack_ns,0.024802
+ingress-final,setup_slack_ns,0.02224
 ingress-final,synth_cells,21876
 ingress-final,timed_endpoints,23137
-ingress-final,wire_length_um,123589
+ingress-final,wire_length_um,123061
 iocb_top-base,bench_apb_reset_okay_max_clk_cycles,3.3
 iocb_top-base,bench_cycles,2590
 iocb_top-base,bench_dirty_streams_cycles_per_line,11.66
@@ -121,19 +121,19 @@ iocb_top-base,bench_sustained_beats_per_cycle,1
 iocb_top-base,bench_sustained_downstream_beats_per_cycle,1
 iocb_top-base,bench_sustained_end_ns,2305
 iocb_top-base,bench_sustained_start_ns,1345
-iocb_top-base,cell_area_um2,4201.82
+iocb_top-base,cell_area_um2,4216.14
 iocb_top-base,core_area_um2,56143.7
 iocb_top-base,die_area_um2,57070.6
-iocb_top-base,excepted_endpoints,376
+iocb_top-base,excepted_endpoints,378
 iocb_top-base,exceptions,12
-iocb_top-base,hold_slack_ns,0.007045
+iocb_top-base,hold_slack_ns,0.006646
 iocb_top-base,max_delays_ns,1.25
 iocb_top-base,period_ns,1.25
-iocb_top-base,power_mw,41.0086
-iocb_top-base,setup_slack_ns,0.02616
-iocb_top-base,synth_cells,14260
-iocb_top-base,timed_endpoints,27173
-iocb_top-base,wire_length_um,352690
+iocb_top-base,power_mw,41.0885
+iocb_top-base,setup_slack_ns,0.030692
+iocb_top-base,synth_cells,14178
+iocb_top-base,timed_endpoints,27174
+iocb_top-base,wire_length_um,360420
 iocb_top-dry_run,bench_cycles,2590
 iocb_top-dry_run,bench_dirty_streams_cycles_per_line,11.66
 iocb_top-dry_run,bench_downstream_lines,352
@@ -212,15 +212,15 @@ iocb_top-final,bench_sustained_beats_per_cycle,1
 iocb_top-final,bench_sustained_downstream_beats_per_cycle,1
 iocb_top-final,bench_sustained_end_ns,2305
 iocb_top-final,bench_sustained_start_ns,1345
-iocb_top-final,cell_area_um2,4240.05
+iocb_top-final,cell_area_um2,4292.59
 iocb_top-final,core_area_um2,56143.7
 iocb_top-final,die_area_um2,57070.6
 iocb_top-final,excepted_endpoints,376
 iocb_top-final,exceptions,12
-iocb_top-final,hold_slack_ns,0.007217
+iocb_top-final,hold_slack_ns,0.004012
 iocb_top-final,max_delays_ns,1.25
 iocb_top-final,period_ns,1.25
-iocb_top-final,power_mw,41.1853
+iocb_top-final,power_mw,41.4124
 iocb_top-final,regulator_group0_green_rate_error,0
 iocb_top-final,regulator_group0_yellow_rate_error,0.0133
 iocb_top-final,regulator_group1_green_rate_error,-0.0133
@@ -229,10 +229,10 @@ iocb_top-final,regulator_group2_green_rate_error,-0.0267
 iocb_top-final,regulator_group2_yellow_rate_error,0.0267
 iocb_top-final,regulator_group3_green_rate_error,-0.0067
 iocb_top-final,regulator_group3_yellow_rate_error,0.0067
-iocb_top-final,setup_slack_ns,0.028232
-iocb_top-final,synth_cells,14301
+iocb_top-final,setup_slack_ns,0.001665
+iocb_top-final,synth_cells,14242
 iocb_top-final,timed_endpoints,27215
-iocb_top-final,wire_length_um,355219
+iocb_top-final,wire_length_um,367649
 merge_bank,bench_apb_reset_okay_max_clk_cycles,3.3
 merge_bank,bench_cycles,2590
 merge_bank,bench_dirty_streams_cycles_per_line,11.66
@@ -255,15 +255,15 @@ merge_bank,bench_sustained_beats_per_cycle,1
 merge_bank,bench_sustained_downstream_beats_per_cycle,1
 merge_bank,bench_sustained_end_ns,2305
 merge_bank,bench_sustained_start_ns,1345
-merge_bank,cell_area_um2,4046.02
+merge_bank,cell_area_um2,4042.2
 merge_bank,core_area_um2,8706.94
 merge_bank,die_area_um2,8995.39
 merge_bank,excepted_endpoints,0
 merge_bank,exceptions,4
-merge_bank,hold_slack_ns,0.010038
+merge_bank,hold_slack_ns,0.00916
 merge_bank,period_ns,1.25
-merge_bank,power_mw,8.09536
-merge_bank,setup_slack_ns,0.062433
+merge_bank,power_mw,8.09529
+merge_bank,setup_slack_ns,0.045266
 merge_bank,synth_cells,18972
 merge_bank,timed_endpoints,24585
-merge_bank,wire_length_um,141146
+merge_bank,wire_length_um,141345
