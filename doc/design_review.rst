@@ -337,3 +337,27 @@ the following table with the test or run that covers each.
 |       |          | waited for a commit queue credit with  | queue places and credits (RR-1).       | runs/latency_commit_queue.rst      |
 |       |          | ``m_awvalid`` low.                     |                                        |                                    |
 +-------+----------+----------------------------------------+----------------------------------------+------------------------------------+
+
+Layout Rule Review
+==================
+
+The case below was found in the GDS of the base top of commit ``1a75a83``,
+which the sign-off run r13-signoff had passed. It was fixed in the flow and
+every level of both revisions was laid out again.
+
++-------+----------+----------------------------------------+----------------------------------------+------------------------------------+
+| ID    | Severity | Failing case                           | Fix or reason for none                 | Test or run                        |
++=======+==========+========================================+========================================+====================================+
+| RR-14 | high     | The top broke the M3 corner rule of    | Every level obstructs M3 over 7 nm     | own check drc_gaps over the whole  |
+|       |          | the ASAP7 design rule manual (M3.S.6,  | beside the sides of the supply vias'   | top, partitions included, both     |
+|       |          | 20 nm) at (148.491, 121.233) um, 19.7  | M3; the top obstructs M1 to M3 over    | revisions; three bad layouts;      |
+|       |          | nm, where its wire over ``u_bank2``    | each partition and 31 nm beyond it.    | runs/drc_gaps.rst                  |
+|       |          | ended beside a gap in the bank's       | Both tops have no M1 to M3 gap under   |                                    |
+|       |          | metal, and its M3 tip rules (S.2 and   | its rule.                              |                                    |
+|       |          | S.4) at 5,937 more places: wires 21 nm |                                        |                                    |
+|       |          | beside the short sides of the supply   |                                        |                                    |
+|       |          | vias' M3 at every level, and wire ends |                                        |                                    |
+|       |          | of the top over the partitions. The    |                                        |                                    |
+|       |          | sign-off deck reads 116 of the top's   |                                        |                                    |
+|       |          | 578 windows.                           |                                        |                                    |
++-------+----------+----------------------------------------+----------------------------------------+------------------------------------+
