@@ -29,38 +29,72 @@ foreach inst [$block getInsts] {
   }
 }
 
-# A root clock gate opens on valids straight from the ports, and the tree
-# clocks it ahead of its registers by its own subtree, some 340 ps, which
-# left its enable 4 to 37 ps short of the port budget. A gate with more than
-# root_gate_max_loads loads is copied, each copy taking the loads of one
-# stretch of its margin, so that each subtree is shallower and the copies
-# are clocked later. The copies share the gate's clock, enable and test
-# enable.
-if {[info exists root_gate_max_loads]} {
-  set dbu [$block getDbUnitsPerMicron]
-  foreach inst [$block getInsts] {
-    if {![string match $root_gate_pattern [$inst getName]]} continue
-    set gated_net [[$inst findITerm GCLK] getNet]
-    set loads {}
-    foreach iterm [$gated_net getITerms] {
-      if {[$iterm isInputSignal]} { lappend loads $iterm }
-    }
-    set copies [expr {int(ceil(double([llength $loads]) / $root_gate_max_loads))}]
-    if {$copies < 2} continue
+# A root clock gate opens on valids straight from the ports, while the
+# budget of those ports counts from the registers' mean clock arrival. The
+# tree clocks the gate ahead of its registers by the depth of its own
+# subtree, and that depth comes off the enable's time. A root gate with over
+# root_gate_max_loads loads is therefore copied, each copy taking one compact
+# group of registers, or of at most root_gate_max_gate_loads of the gates
+# inside the unit, whose own subtrees make a copy that drives them the
+# earliest. The copies share the gate's clock, enable and test enable.
 
-    # Loads in order along the longer side of their box
-    set box [$gated_net getTermBBox]
-    set axis [expr {[$box getDX] >= [$box getDY] ? 0 : 1}]
-    set keyed {}
-    foreach iterm $loads {
-      lassign [$iterm getAvgXY] found x y
-      lappend keyed [list [expr {$axis == 0 ? $x : $y}] $iterm $x $y]
-    }
-    set keyed [lsort -integer -index 0 $keyed]
-    set share [expr {int(ceil(double([llength $keyed]) / $copies))}]
+# Splits {x y item} entries into count groups of near equal size, each
+# time across the longer side of the entries' box, so that every group is
+# compact
+proc split_loads {entries count} {
+  if {$count < 2} { return [list $entries] }
+  set xs [lmap entry $entries { lindex $entry 0 }]
+  set ys [lmap entry $entries { lindex $entry 1 }]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$dx >= $dy ? 0 : 1}] $entries]
+  set low [expr {$count / 2}]
+  set cut [expr {int(round(double([llength $entries]) * $low / $count))}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$cut - 1}]] $low] \
+                 [split_loads [lrange $sorted $cut end] [expr {$count - $low}]]]
+}
 
-    for {set copy 1} {$copy < $copies} {incr copy} {
-      set group [lrange $keyed [expr {$copy * $share}] [expr {($copy + 1) * $share - 1}]]
+proc copy_clock_gate {inst max_loads max_gate_loads} {
+  global block
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set registers {}
+  set gates {}
+  foreach iterm [$gated_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend gates [list $x $y $iterm]
+    } else {
+      lappend registers [list $x $y $iterm]
+    }
+  }
+  set count [expr {[llength $registers] + [llength $gates]}]
+  if {$count <= $max_loads} { return 0 }
+
+  # Registers and inner gates go to copies of their own: a copy that drives
+  # both is clocked as early as the inner gates' subtrees need, and pads its
+  # registers' branch below it. The gate keeps the first group, and each
+  # group's gate stands at the group's centre.
+  set groups {}
+  foreach kind [list $registers $gates] most [list $max_loads $max_gate_loads] {
+    if {![llength $kind]} continue
+    set parts [expr {int(ceil(double([llength $kind]) / $most))}]
+    lappend groups {*}[split_loads $kind $parts]
+  }
+  set copies [llength $groups]
+  set copy 0
+  foreach group $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach entry $group {
+      lassign $entry x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set centre [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+    if {$copy == 0} {
+      $inst setLocation {*}$centre
+    } else {
       set name "[$inst getName]_copy$copy"
       set clone [odb::dbInst_create $block [$inst getMaster] $name]
       foreach pin {CLK ENA SE} {
@@ -68,19 +102,27 @@ if {[info exists root_gate_max_loads]} {
       }
       set net [odb::dbNet_create $block ${name}_clock]
       [$clone findITerm GCLK] connect $net
-      set sum_x 0
-      set sum_y 0
       foreach entry $group {
-        lassign $entry key iterm x y
+        set iterm [lindex $entry 2]
         $iterm disconnect
         $iterm connect $net
-        incr sum_x $x
-        incr sum_y $y
       }
-      $clone setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $clone setLocation {*}$centre
       $clone setPlacementStatus PLACED
     }
-    puts "clock_tree: [$inst getName] shared by $copies copies, [llength $loads] loads"
+    incr copy
+  }
+  return $copies
+}
+
+if {[info exists root_gate_max_loads]} {
+  set root_gates {}
+  foreach inst [$block getInsts] {
+    if {[string match $root_gate_pattern [$inst getName]]} { lappend root_gates $inst }
+  }
+  foreach inst $root_gates {
+    set copies [copy_clock_gate $inst $root_gate_max_loads $root_gate_max_gate_loads]
+    if {$copies} { puts "clock_tree: [$inst getName] shared by $copies copies" }
   }
   detailed_placement
 }
@@ -107,7 +149,7 @@ report_clock_latency -include_internal_latency
 # Repair
 # ----------------------------------------------------------------------------
 
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $setup_margin
 add_macro_hold_margin $macro_hold_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -34,7 +34,7 @@ foreach vt {R L} {
   repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_$vt/L
 }
 repair_design
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $setup_margin
 
 # Reset inputs get a chain of buffers of their own that no repair takes
 # out: their hold is timed only in shift mode, where the synchronizers are

@@ -15,7 +15,7 @@ set_global_routing_layer_adjustment [lindex [split $signal_layers -] 0]-[lindex 
 global_route -congestion_report_file $build_dir/reports/congestion.rpt -congestion_iterations 100
 write_guides $build_dir/reports/global_route.guide
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $setup_margin
 add_macro_hold_margin $macro_hold_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 detailed_placement

@@ -112,10 +112,18 @@ set partition_clock_buffer  BUFx12_ASAP7_75t_R
 set trunk_delay_buffer      BUFx4_ASAP7_75t_R
 set partition_clock_latency 400
 
-# Root clock gates whose enables come from the ports are copied beyond this
-# many loads
-set root_gate_pattern       u_*.u_root_gate.u_icg
-set root_gate_max_loads     150
+# Root clock gates whose enables come from the ports are copied beyond 70
+# loads, with at most 12 of the unit's inner gates to a copy: with one clock
+# tree level below such a copy instead of two or three, the trial layouts
+# clocked these copies 40 to 90 ps later (runs/root_gate_enable.rst)
+set root_gate_pattern        u_*.u_root_gate.u_icg
+set root_gate_max_loads      70
+set root_gate_max_gate_loads 12
+
+# Setup repair aims this much past zero, since the views handed over carry
+# the layout tool's extraction and sign-off its own, which differ by up to
+# 23 ps
+set setup_margin       20
 
 set hold_margin        10
 set macro_hold_margin  40
