@@ -1,16 +1,12 @@
 # ============================================================================
-# hold_pins.txt
-# Hold buffers of the final top's routed ECO
+# hold_pins_7cff5ea.txt
+# Hold buffers of the final top's routed ECO for the layouts of commit 7cff5ea
 # ============================================================================
 
-# The final top laid out with the M1 to M3 keep-outs (runs r14-layout) met
-# hold in its own sign-off run, but flat timing at FF across the hierarchy
-# read -5.960 ps at snoop port 0's response slice and -0.439 ps at the
-# arbiter's beat register, from the inputs snp0_crvalid and m_wready, on the
-# sign-off parasitics. With buffers there, five more register inputs behind
-# m_awready, m_wready and snp0_crvalid kept 0.462 to 3.467 ps, and get one
-# buffer each. Every listed input has over 200 ps of setup at SS.
-# Earlier rounds of buffers are recorded in runs/hold_correlation.rst.
+# Not read by the build. This list fits the final top laid out at commit
+# 7cff5ea, where it was eco/final/hold_pins.txt up to commit 1b38dc9 and
+# made flat hold at FF +3.996 ps (runs r14, runs/drc_gaps.rst). Check out
+# 1b38dc9 to lay that top out with it.
 # load pin                                            buffer              count
 u_north.u_snp0_cr_slice.main_valid$_DFF_P_/D          BUFx2_ASAP7_75t_R   2
 u_east.u_arbiter.beat_sent_q$_SDFF_PP0_/D             BUFx2_ASAP7_75t_R   1
