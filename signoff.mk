@@ -166,14 +166,14 @@ own-cases: $(BUILD)/final/sources.stamp
 # make orders the steps and runs two at a time: the final revision is laid
 # out while the bank is judged, and the two tops are judged side by side. A
 # step that fails is recorded and the others go on; the summary at the end
-# fails unless every level of both revisions gave SIGNOFF PASS and every own
-# check passed. With RELEASE=1 every level is judged at the release bars,
+# fails unless every level of both revisions gave SIGNOFF PASS, the hand-off
+# check of each revision passed and every own check passed. With RELEASE=1 every level is judged at the release bars,
 # where an open item fails.
 STEPS          := $(BUILD)/signoff-steps
 STEP_JOBS      := 2
 BASE_BUILDS    := gds-merge_bank gds-ingress $(PARTITIONS:%=views-%) gds-iocb_top handoff
 SIGNOFF_RUNS_ALL := merge_bank ingress-base iocb_top-base ingress-final iocb_top-final
-STEP_ORDER     := build-base build-final $(SIGNOFF_RUNS_ALL:%=run-%) own-base own-final
+STEP_ORDER     := build-base build-final handoff-base handoff-final $(SIGNOFF_RUNS_ALL:%=run-%) own-base own-final
 
 # A step's own make runs one job at a time. It is named through a variable
 # so that make -n lists the steps without running them.
@@ -201,11 +201,11 @@ signoff:
 	@for name in $(STEP_ORDER); do \
 	  cat $(STEPS)/$$name.txt 2>/dev/null || echo "$$name: FAIL, no verdict"; \
 	done | tee $(STEPS)/summary.txt | sed 's/^/  /'
-	@! grep -v -E '^(build-base|build-final|own-base|own-final): PASS|^run-[^:]*: SIGNOFF PASS' $(STEPS)/summary.txt > /dev/null \
+	@! grep -v -E '^(build-base|build-final|handoff-base|handoff-final|own-base|own-final): PASS|^run-[^:]*: SIGNOFF PASS' $(STEPS)/summary.txt > /dev/null \
 	  || { echo "signoff: FAIL, see $(STEPS)"; exit 1; }
 	@echo "signoff: PASS, both revisions signed off"
 
-signoff-steps: $(STEPS)/own-base.txt $(STEPS)/own-final.txt
+signoff-steps: $(STEPS)/own-base.txt $(STEPS)/own-final.txt $(STEPS)/handoff-base.txt $(STEPS)/handoff-final.txt
 
 # Layouts, views and hand-off views of each revision
 $(STEPS)/build-base.txt:
@@ -213,6 +213,14 @@ $(STEPS)/build-base.txt:
 
 $(STEPS)/build-final.txt: $(STEPS)/build-base.txt
 	$(call step,build-final,$(STEP_MAKE) final-handoff)
+
+# Each revision's hand-off views read alone and timed, as chip integration
+# takes them
+$(STEPS)/handoff-base.txt: $(STEPS)/build-base.txt
+	$(call step,handoff-base,$(STEP_MAKE) handoff-check)
+
+$(STEPS)/handoff-final.txt: $(STEPS)/build-final.txt
+	$(call step,handoff-final,$(STEP_MAKE) final-handoff-check)
 
 # $(call run_rule,RUN,LEVEL,REVISION,BUILD STEP,EARLIER RUNS): the top's
 # levels check reads its partitions' runs. The base ingress waits for the
