@@ -66,13 +66,11 @@ The partitions' abstracts grow their own shapes by two spacings and leave
 the rest of M4 to M6 open, so the top's wires also cross the strips on the
 tracks that a partition does not use (most of M4 to M6). M1 to M3 are
 obstructed at the top over each partition and 31 nm beyond its outline, the
-longest M1 to M3 spacing of the design rule manual (tip to tip): where the
-top's M3 ran over a partition, the abstract showed the partition's metal as
-one solid obstruction, and the top's wires ended beside gaps in it, 19.7 nm
-corner to corner from a partition wire against 20 nm (M3.S.6), and 20 to
-26 nm tip to tip against 31 nm (M3.S.4; ``runs/drc_gaps.rst``). The
-partitions' pins are on M4 to M6, and the top's cells keep the macro halo
-from them. Blocked whole, the
+longest M1 to M3 spacing of the design rule manual (tip to tip): the
+abstracts draw a partition's M1 to M3 as one solid shape, so the router
+cannot see the gaps between the partition's wire ends. The partitions' pins
+are on M4 to M6, and the top's cells keep the macro halo from them. Blocked
+whole, the
 strips left the top's horizontal wires 40 um of the die's height, and its
 global route overflowed. Their obstructions are cleared 0.1 um beside each
 signal pin, where the grown wires of neighbouring pins would else reach
@@ -241,9 +239,7 @@ the ASAP7 design rule manual wants 25 nm from them to the side of a wire
 LEF gives the router 18 nm. Every level therefore obstructs M3 over 7 nm
 beside both sides of each such shape, over its height: with the LEF's 18 nm
 from the obstruction, no wire comes nearer than 25 nm. This costs the one
-track beside each side of a strap's vias. Without it, a wire on that track
-stood 21 nm from the side (5,927 such gaps in the base top with its
-partitions, ``runs/drc_gaps.rst``).
+track beside each side of a strap's vias.
 
 7. Scan chains
 --------------

@@ -120,11 +120,9 @@ if {$macro_style eq "bank"} {
 }
 
 # The M3 of each supply via stack is 28 to 34 nm tall, so its sides are
-# short edges, and a wire on the next track stood 21 nm from one, where the
-# design rule manual wants 25 nm (M3.S.2, tip to side). The technology LEF
-# gives the router 18 nm there. Each such M3 gets an obstruction 7 nm wide
-# beside either side, over its height: with the LEF's 18 nm from it, no
-# wire comes nearer than 25 nm. Only the track next to each side is lost.
+# short edges, which the design rule manual keeps 25 nm from a wire's side
+# (M3.S.2) where the technology LEF gives the router 18 nm. Each such M3
+# gets a 7 nm obstruction beside either side, over its height.
 proc keep_wires_off_via_sides {layer_name reach_um} {
   set block [ord::get_db_block]
   set layer [[ord::get_db_tech] findLayer $layer_name]
@@ -150,13 +148,10 @@ proc keep_wires_off_via_sides {layer_name reach_um} {
 }
 keep_wires_off_via_sides M3 $via_side_reach
 
-# The top routes no M1 to M3 over or beside a partition. The partitions'
-# abstracts draw their own metal there as solid obstructions, so the router
-# put the ends of the top's M3 wires beside gaps in the partition's metal,
-# 19.7 nm corner to corner from its wires (M3.S.6 wants 20 nm). Each
-# partition's outline, grown by the longest M1 to M3 spacing of the design
-# rule manual (31 nm, tip to tip), is obstructed on M1 to M3. Its pins are
-# on M4 to M6, and the top's cells keep the macro halo from it.
+# The partitions' abstracts draw their M1 to M3 as solid shapes, so the
+# router cannot see the gaps between a partition's wire ends. The top keeps
+# M1 to M3 off each partition and partition_keepout beyond it, the design
+# rule manual's longest M1 to M3 spacing (tip to tip).
 if {$macro_style eq "partitions"} {
   set block [ord::get_db_block]
   set grow [expr {round($partition_keepout * [$block getDbUnitsPerMicron])}]

@@ -182,7 +182,9 @@ IR drop sum                1.31 % VDD, 1.22 % VSS            1.31 % VDD, 1.22 % 
 M1 to M3 gaps              PASS, none                        PASS, none
 =========================  ================================  ================================
 
-The hand-off checks of both revisions pass on the views of these layouts.
+The hand-off check of the base revision passes on the views of these
+layouts. That of the final revision fails on the final top's setup at SS
+(section 7).
 
 ``signoff/pending`` holds one row, ``drc_gaps``, whose reason starts with
 ``tool:``: the sign-off DRC passed the layout of ``1a75a83`` with these gaps
