@@ -199,9 +199,32 @@ remark.
   sign-off deck alone, on the windows that it draws.
 - The own check takes the manual's rules as written. Its tip-to-side rule
   counts any edge of 36 nm or less, so the supply vias' M3 counts as a tip.
-- The final revision's hand-off check fails on the final top's setup at SS,
-  -15.768 ps on the layout tool's own extraction, from ``snp0_crvalid`` to
-  the enable of ``u_north.u_root_gate.u_icg_copy2``; the sign-off run reads
-  +1.7 ps at its worst path on its own extraction. No fix was made.
-- The layouts of ``1a75a83`` were not judged by the sign-off DRC with
-  ``--seed 4``.
+- The final revision's hand-off check failed on the final top's setup at
+  SS, -15.768 ps on the layout tool's own extraction, from ``snp0_crvalid``
+  to the enable of ``u_north.u_root_gate.u_icg_copy2``; the sign-off run
+  read +1.7 ps at its worst path on its own extraction. It was mended in
+  runs r15 (run record *Port Inputs into the Root Clock Gates' Enables*).
+
+8. The sign-off DRC on the layout of 1a75a83, run r15-seed4
+-----------------------------------------------------------
+
+The base top of ``1a75a83`` was built again from a clean clone of that
+commit with ``make gds-iocb_top``, and judged by the DRC check of sign-off
+command 1.6d alone with ``--seed 4`` (``signoff run signoff/iocb_top.toml -D
+rev=base --only drc --seed 4``). It failed, in 29 minutes:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 1767 s
+           fail rule/M3.S.6: 1 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (148.49, 121.23) in iocb_top; stock blocks have none
+           note: the deck ran on 116 of the die's 578 windows; --seed draws others
+           note: 83671 markers lie in 15 rules that stock blocks break too, and are not judged
+
+So the corner gap is found where a drawn window holds it. No M3.S.2 or
+M3.S.4 marker was written in those windows, though the own check finds
+5,927 M3.S.2 gaps beside the supply vias all over the die of that layout,
+so that the drawn windows are expected to hold some; which of them lie in
+the drawn windows was not counted. The ``tool:`` row of
+``signoff/pending`` stands for those rules and for the windows that the
+check does not draw.
+
