@@ -253,12 +253,16 @@ the test or run that covers each.
 |      |          | where the closing rule took the reset  | end of a core reset, the fourth arming |                                    |
 |      |          | to end.                                | the register file.                     |                                    |
 +------+----------+----------------------------------------+----------------------------------------+------------------------------------+
-| RR-6 | low      | The worst setup path of each top runs  | None needed. The gate must open in the | sign-off slack of both tops;       |
-|      |          | from a snoop handshake input into the  | cycle of the handshake, and the paths  | runs/release_1_1.rst, section      |
-|      |          | enable of a copy of the north port's   | keep +44.9 ps (base) and +22.8 ps      | Worst Paths                        |
-|      |          | root clock gate. The gate is clocked   | (final) at sign-off.                   |                                    |
-|      |          | about 0.3 ns before the register that  |                                        |                                    |
-|      |          | the port budget counts from.           |                                        |                                    |
+| RR-6 | high     | A snoop handshake input reaches the    | The gate must open in the cycle of the | hand-off checks of both revisions, |
+|      |          | enable of the north port's root clock  | handshake. The top copies each root    | run by make signoff; sign-off      |
+|      |          | gate, which is clocked ahead of its    | gate into copies that drive registers  | slack of both tops;                |
+|      |          | registers by the depth of its own      | alone (up to 70) or the unit's inner   | runs/root_gate_enable.rst          |
+|      |          | subtree, the earliest in a copy that   | gates alone (up to 12), so that each   |                                    |
+|      |          | drives inner gates. The views of the   | copy has a shallow subtree, and its    |                                    |
+|      |          | final top of ``1b38dc9`` read -15.768  | setup repair aims for +20 ps. The      |                                    |
+|      |          | ps there.                              | worst input into a gate enable reads   |                                    |
+|      |          |                                        | +46.63 ps (base) and +68.70 ps (final) |                                    |
+|      |          |                                        | on the views handed over.              |                                    |
 +------+----------+----------------------------------------+----------------------------------------+------------------------------------+
 | RR-7 | medium   | Flat timing with every partition's     | OpenSTA starts a net's network anew    | own check flat_timing, case        |
 |      |          | parasitics read at the top differs     | when the top's SPEF, read last, names  | spef_ports_lost;                   |

@@ -432,15 +432,23 @@ Level           Revision  func setup    func hold    shift setup   shift hold
 ``iocb_top``    final     +45.688 ps    +8.388 ps    +751.193 ps   +8.388 ps
 ==============  ========  ============  ===========  ============  ===========
 
-On the layouts of runs r14 (commit ``7cff5ea``, run record *M1 to M3 Gaps at
-Short Edges and Corners*) the base folder passes, with func setup at SS of
-+31.860 ps (bank), +42.790 ps (ingress) and +57.245 ps (top), and func hold
-at FF of +9.476, +9.601 and +7.690 ps. The final folder fails: its top
-reads -15.768 ps of func setup at SS, from the input ``snp0_crvalid`` to
-the enable of the north root clock gate (``u_north.u_root_gate.u_icg_copy2``),
-where the sign-off run of the same layout reads +1.7 ps of setup at
-its worst path. Its other slacks pass (final ingress +14.910 ps at SS,
-+5.182 ps at FF; top hold +5.364 ps at FF).
+On the layouts of runs r15 (run record *Port Inputs into the Root Clock
+Gates' Enables*) both folders pass, with the following worst slacks, setup
+at SS and hold at FF:
+
+==============  ========  ============  ===========
+Level           Revision  func setup    func hold
+==============  ========  ============  ===========
+``merge_bank``  both      +31.860 ps    +9.476 ps
+``ingress``     base      +42.790 ps    +9.601 ps
+``ingress``     final     +14.910 ps    +5.182 ps
+``iocb_top``    base      +22.224 ps    +9.958 ps
+``iocb_top``    final     +35.021 ps    +6.654 ps
+==============  ========  ============  ===========
+
+The worst input into a clock gate enable of the top reads +46.63 ps (base)
+and +68.70 ps (final). ``make signoff`` runs both checks and fails when one
+fails.
 
 The check times each level on the layout tool's own extraction and the
 partitions' views. The sign-off figures come from the sign-off command's own
