@@ -83,8 +83,11 @@ refills and extracts, and with nothing listed it keeps the routed layout as
 it is. Its DEF and netlist become the final layout's, and the hand-off views
 of the final revision are written from it (``make final-handoff``).
 
-The list is empty. The final top used to close flat hold at FF only after
-three rounds of buffers in this list, 69 in all, which left +1.8 ps. The
-top's hold margins are now set from the measured gap between the flow, the
-sign-off extraction and flat timing, and the final top closes hold in one
-pass (``runs/hold_correlation.rst``).
+The list puts one BUFx2 ahead of each of seven register and clock gate
+enable inputs of the snoop slices, which flat timing across the hierarchy
+at FF finds within 6 ps of hold on the final layout, while the top's own
+timing, which reads the partitions by their views, counts the ports'
+budgets from a mean clock arrival up to 20 ps later. Each has over 190 ps
+of setup at SS. ``hold_pins_7cff5ea.txt`` is the list of the layouts of
+commit ``7cff5ea``; the build does not read it, and it runs at commit
+``1b38dc9`` (``runs/root_gate_enable.rst``, section 5).
