@@ -21,9 +21,9 @@ missing input, report section or tool fails the script.
 
 ``make own-checks`` runs them all and fails at the end if any failed.
 ``make signoff`` rebuilds every level of both revisions to GDS, runs the
-sign-off command on each level of each revision, each into
-``build/signoff/RUN``, and then the own checks of each revision, the final
-revision's into ``build/own/final``. ``make own-cases`` runs each script on its bad inputs. The checks use 4 threads.
+hand-off check of each revision and the sign-off command on each level of
+each revision, each into ``build/signoff/RUN``, and then the own checks of
+each revision, the final revision's into ``build/own/final``. ``make own-cases`` runs each script on its bad inputs. The checks use 4 threads.
 
 2. Checks
 ---------

@@ -841,9 +841,95 @@ in the last column.
      - 0
      - -
      - drc_gaps.rst
+   * - r15-trials
+     - iocb_top, both
+     - routed, 26 trial layouts of the root gate copies
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - root_gate_enable.rst
+   * - r15-signoff
+     - merge_bank
+     - routed, whole sign-off run
+     - +45.3
+     - 0
+     - +9.2
+     - -
+     - 0
+     - 4,042 placed
+     - root_gate_enable.rst
+   * - r15-signoff
+     - ingress
+     - routed, whole sign-off run
+     - +48.1
+     - 0
+     - +9.6
+     - -
+     - 0
+     - 3,587 placed
+     - root_gate_enable.rst
+   * - r15-signoff
+     - ingress, final
+     - routed, whole sign-off run
+     - +22.2
+     - 0
+     - +7.8
+     - -
+     - 0
+     - 4,042 placed
+     - root_gate_enable.rst
+   * - r15-signoff
+     - iocb_top
+     - routed, whole sign-off run
+     - +33.7
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 4,278 placed
+     - root_gate_enable.rst
+   * - r15-signoff
+     - iocb_top, final
+     - routed ECO, whole sign-off run
+     - +41.9
+     - 0
+     - +7.0
+     - -
+     - 0
+     - 4,230 placed
+     - root_gate_enable.rst
+   * - r15-seed4
+     - iocb_top, at 1a75a83
+     - routed, DRC check alone with --seed 4
+     - -
+     - -
+     - -
+     - -
+     - 1 marker (M3.S.6)
+     - -
+     - drc_gaps.rst
 
 2. Latest runs
 --------------
+
+Runs r15-trials laid out both tops again from their placed or stitched
+databases of commit ``1b38dc9``, 26 trial layouts of the root clock gate
+copies and the setup margin, and timed them like the hand-off check
+(``root_gate_enable.rst``, section 4). Runs r15-layout and r15-signoff are
+the layouts of every level of both revisions with the root gates copied by
+kind and the top's setup margin of 20 ps, made from the RTL with the files
+of commit ``17d3396``, and the sign-off command's whole runs on them, each
+with ``--record``. Every run gave SIGNOFF PASS, and the hand-off checks of
+both revisions pass. The partitions' sign-off figures equal those of
+r14. The final top's routed ECO puts seven hold buffers ahead of seven
+snoop slice inputs, which flat timing at FF read at -3.839 to +5.109 ps
+without them. Run r15-own is the own checks of both revisions on them, all
+passing. Run r15-seed4 is the DRC check of sign-off command 1.6d alone with
+``--seed 4`` on the base top of commit ``1a75a83``, built again: it flagged
+the M3 corner gap at (148.49, 121.23) um (``drc_gaps.rst``, section 8).
 
 Run r14-gaps is the own check ``drc_gaps`` on the base top of commit
 ``1a75a83``, built again: 5,938 M1 to M3 gaps under the design rule

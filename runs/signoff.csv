@@ -121,19 +121,19 @@ iocb_top-base,bench_sustained_beats_per_cycle,1
 iocb_top-base,bench_sustained_downstream_beats_per_cycle,1
 iocb_top-base,bench_sustained_end_ns,2305
 iocb_top-base,bench_sustained_start_ns,1345
-iocb_top-base,cell_area_um2,4216.14
+iocb_top-base,cell_area_um2,4278.38
 iocb_top-base,core_area_um2,56143.7
 iocb_top-base,die_area_um2,57070.6
-iocb_top-base,excepted_endpoints,378
+iocb_top-base,excepted_endpoints,376
 iocb_top-base,exceptions,12
-iocb_top-base,hold_slack_ns,0.006646
+iocb_top-base,hold_slack_ns,0.009734
 iocb_top-base,max_delays_ns,1.25
 iocb_top-base,period_ns,1.25
-iocb_top-base,power_mw,41.0885
-iocb_top-base,setup_slack_ns,0.030692
+iocb_top-base,power_mw,41.2116
+iocb_top-base,setup_slack_ns,0.033736
 iocb_top-base,synth_cells,14178
-iocb_top-base,timed_endpoints,27174
-iocb_top-base,wire_length_um,360420
+iocb_top-base,timed_endpoints,27239
+iocb_top-base,wire_length_um,378920
 iocb_top-dry_run,bench_cycles,2590
 iocb_top-dry_run,bench_dirty_streams_cycles_per_line,11.66
 iocb_top-dry_run,bench_downstream_lines,352
@@ -212,15 +212,15 @@ iocb_top-final,bench_sustained_beats_per_cycle,1
 iocb_top-final,bench_sustained_downstream_beats_per_cycle,1
 iocb_top-final,bench_sustained_end_ns,2305
 iocb_top-final,bench_sustained_start_ns,1345
-iocb_top-final,cell_area_um2,4292.59
+iocb_top-final,cell_area_um2,4230.23
 iocb_top-final,core_area_um2,56143.7
 iocb_top-final,die_area_um2,57070.6
 iocb_top-final,excepted_endpoints,376
 iocb_top-final,exceptions,12
-iocb_top-final,hold_slack_ns,0.004012
+iocb_top-final,hold_slack_ns,0.007037
 iocb_top-final,max_delays_ns,1.25
 iocb_top-final,period_ns,1.25
-iocb_top-final,power_mw,41.4124
+iocb_top-final,power_mw,41.2488
 iocb_top-final,regulator_group0_green_rate_error,0
 iocb_top-final,regulator_group0_yellow_rate_error,0.0133
 iocb_top-final,regulator_group1_green_rate_error,-0.0133
@@ -229,10 +229,10 @@ iocb_top-final,regulator_group2_green_rate_error,-0.0267
 iocb_top-final,regulator_group2_yellow_rate_error,0.0267
 iocb_top-final,regulator_group3_green_rate_error,-0.0067
 iocb_top-final,regulator_group3_yellow_rate_error,0.0067
-iocb_top-final,setup_slack_ns,0.001665
+iocb_top-final,setup_slack_ns,0.041909
 iocb_top-final,synth_cells,14242
-iocb_top-final,timed_endpoints,27215
-iocb_top-final,wire_length_um,367649
+iocb_top-final,timed_endpoints,27281
+iocb_top-final,wire_length_um,366363
 merge_bank,bench_apb_reset_okay_max_clk_cycles,3.3
 merge_bank,bench_cycles,2590
 merge_bank,bench_dirty_streams_cycles_per_line,11.66
