@@ -115,7 +115,8 @@ set partition_clock_latency 400
 # Root clock gates whose enables come from the ports are copied beyond 70
 # loads, with at most 12 of the unit's inner gates to a copy: with one clock
 # tree level below such a copy instead of two or three, the trial layouts
-# clocked these copies 40 to 90 ps later (runs/root_gate_enable.rst)
+# clocked these copies at 381 to 401 ps against 307 to 358 ps at SS
+# (runs/root_gate_enable.rst)
 set root_gate_pattern        u_*.u_root_gate.u_icg
 set root_gate_max_loads      70
 set root_gate_max_gate_loads 12
